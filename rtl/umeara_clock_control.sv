@@ -1,0 +1,237 @@
+// Clock and reset control
+
+module umeara_clock_control (
+  input  logic ck_fast,
+  input  logic ck_slow,
+  input  logic scan_clk,
+  input  logic pclk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic presetn,
+  input  logic rate_sel,
+  input  logic test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic core_idle,
+  output logic core_clk,
+  output logic apb_clk,
+  output logic core_rst,
+  output logic apb_rst,
+  output logic rate_current,
+  output logic rate_running,
+  output logic rate_busy,
+  output logic rate_deferred
+);
+
+  logic fast_released;
+  logic slow_seen;
+  logic requested;
+  logic current;
+  logic core_held;
+  logic fast_scan_mode;
+  logic target;
+  logic settled;
+  localparam logic [3:0] CHOICE_HOLD = 4'd10;
+
+  logic choice;
+  logic choice_update;
+  logic [3:0] choice_age;
+  logic choice_steady;
+  logic fast_want;
+  logic slow_released;
+  logic fast_seen;
+  logic slow_choice;
+  logic slow_scan_mode;
+  logic slow_want;
+  logic [1:0] arm_enable;
+  logic [1:0] fast_start_delay;
+  logic [1:0] slow_start_delay;
+  logic fast_started;
+  logic slow_started;
+  logic core_reset_n;
+  logic [1:0] arm_clock;
+  logic scan_core_clock;
+  logic pclk_arm;
+  logic scan_apb_clock;
+  logic rate_requested;
+  logic rate_pending;
+  logic rate_change;
+
+  // rate choice
+  // The choice is made once, on ck_fast, and changes only after the arm it
+  // names has started (or while the fast arm is held in reset), so the two
+  // arms never both see a request to start, even if rate_sel moves in reset.
+  umeara_sync #(.STAGES(5)) u_fast_reset_delay (
+    .clk      (ck_fast),
+    .rst      (1'b0),
+    .async_in (rst_n),
+    .sync_out (fast_released)
+  );
+
+  umeara_sync #(.WIDTH(5)) u_fast_sync (
+    .clk      (ck_fast),
+    .rst      (1'b0),
+    .async_in ({arm_enable[1], rate_sel, rate_current, core_rst, test_mode}),
+    .sync_out ({slow_seen, requested, current, core_held, fast_scan_mode})
+  );
+
+  assign target = core_held ? requested : current;
+  assign settled = choice ? slow_seen : arm_enable[0];
+
+  assign choice_update = ~fast_released | settled;
+
+  always_ff @(posedge ck_fast) begin
+    if (choice_update) begin
+      choice <= target;
+    end
+  end
+
+  // choice age
+  // The slow arm can act on an old choice for up to three of its periods
+  // (synchronizer and metastability), and its enable takes three fast edges
+  // to be seen here. The fast arm therefore starts only once the choice has
+  // held for ten fast edges (8.9 ns against 6.7 ns).
+  always_ff @(posedge ck_fast) begin
+    if (~fast_released | (choice_update & (target != choice))) begin
+      choice_age <= 4'd0;
+    end else if (~choice_steady) begin
+      choice_age <= choice_age + 4'd1;
+    end
+  end
+
+  assign choice_steady = choice_age == CHOICE_HOLD;
+
+  // fast arm
+  // Each arm sees rst_n five edges late, so its enable clears at the sixth
+  // edge. By then the core registers have sampled their timed reset on at
+  // least two edges, so land_we and seq_busy reach their reset values.
+  assign fast_want = ~fast_scan_mode & fast_released & ~choice;
+
+  always_ff @(posedge ck_fast) begin
+    arm_enable[0] <= fast_want & (arm_enable[0] | (~slow_seen & choice_steady));
+  end
+
+  umeara_clock_gate u_fast_gate (
+    .clk         (ck_fast),
+    .enable      (arm_enable[0]),
+    .test_enable (1'b0),
+    .gated_clk   (arm_clock[0])
+  );
+
+  // slow arm
+  umeara_sync #(.STAGES(5)) u_slow_reset_delay (
+    .clk      (ck_slow),
+    .rst      (1'b0),
+    .async_in (rst_n),
+    .sync_out (slow_released)
+  );
+
+  umeara_sync #(.WIDTH(3)) u_slow_sync (
+    .clk      (ck_slow),
+    .rst      (1'b0),
+    .async_in ({arm_enable[0], choice, test_mode}),
+    .sync_out ({fast_seen, slow_choice, slow_scan_mode})
+  );
+
+  assign slow_want = ~slow_scan_mode & slow_released & slow_choice;
+
+  always_ff @(posedge ck_slow) begin
+    arm_enable[1] <= slow_want & (arm_enable[1] | ~fast_seen);
+  end
+
+  umeara_clock_gate u_slow_gate (
+    .clk         (ck_slow),
+    .enable      (arm_enable[1]),
+    .test_enable (1'b0),
+    .gated_clk   (arm_clock[1])
+  );
+
+  // core root
+  umeara_clock_gate u_scan_core_gate (
+    .clk         (scan_clk),
+    .enable      (test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (scan_core_clock)
+  );
+
+  umeara_clock_or3 u_core_root (
+    .clk_a   (arm_clock[0]),
+    .clk_b   (arm_clock[1]),
+    .clk_c   (scan_core_clock),
+    .clk_out (core_clk)
+  );
+
+  // APB root
+  umeara_clock_gate u_pclk_gate (
+    .clk         (pclk),
+    .enable      (~test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (pclk_arm)
+  );
+
+  umeara_clock_gate u_scan_apb_gate (
+    .clk         (scan_clk),
+    .enable      (test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (scan_apb_clock)
+  );
+
+  umeara_clock_or2 u_apb_root (
+    .clk_a   (pclk_arm),
+    .clk_b   (scan_apb_clock),
+    .clk_out (apb_clk)
+  );
+
+  // root start flags
+  // The core reset input stays low until the root has given a few edges after
+  // reset, because the root is stopped while rst_n is low: the synchronizer
+  // then sets on those edges even if it never saw rst_n fall (power-up).
+  always_ff @(posedge ck_fast) begin
+    fast_start_delay <= {fast_start_delay[0], arm_enable[0]};
+    fast_started <= fast_released & (fast_started | fast_start_delay[1]);
+  end
+
+  always_ff @(posedge ck_slow) begin
+    slow_start_delay <= {slow_start_delay[0], arm_enable[1]};
+    slow_started <= slow_released & (slow_started | slow_start_delay[1]);
+  end
+
+  assign core_reset_n = rst_n & (fast_started | slow_started | test_mode);
+
+  // reset synchronizers
+  umeara_reset_sync u_core_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_reset_n),
+    .rst         (core_rst)
+  );
+
+  umeara_reset_sync u_apb_reset (
+    .clk         (apb_clk),
+    .async_rst_n (presetn),
+    .rst         (apb_rst)
+  );
+
+  // core rate select
+  umeara_sync #(.WIDTH(2)) u_core_sync (
+    .clk      (core_clk),
+    .rst      (1'b0),
+    .async_in ({arm_enable[1], rate_sel}),
+    .sync_out ({rate_running, rate_requested})
+  );
+
+  assign rate_pending = rate_running != rate_current;
+  assign rate_change = rate_requested != rate_current;
+  assign rate_busy = rate_change | rate_pending;
+  assign rate_deferred = ~core_rst & rate_change & ~core_idle;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      rate_current <= rate_requested;
+    end else if (core_idle & ~rate_pending) begin
+      rate_current <= rate_requested;
+    end
+  end
+
+endmodule

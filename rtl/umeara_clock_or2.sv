@@ -1,0 +1,15 @@
+// Clock OR2 wrapper
+
+module umeara_clock_or2 (
+  input  logic clk_a,
+  input  logic clk_b,
+  output logic clk_out
+);
+
+  OR2x2_ASAP7_75t_R u_cell (
+    .Y (clk_out),
+    .A (clk_a),
+    .B (clk_b)
+  );
+
+endmodule

@@ -1,0 +1,17 @@
+// Clock OR3 wrapper
+
+module umeara_clock_or3 (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic clk_c,
+  output logic clk_out
+);
+
+  OR3x1_ASAP7_75t_R u_cell (
+    .Y (clk_out),
+    .A (clk_a),
+    .B (clk_b),
+    .C (clk_c)
+  );
+
+endmodule
