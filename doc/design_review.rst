@@ -1,0 +1,272 @@
+==========================
+Umeara-NX design review
+==========================
+
+The design review of the plan found eighteen problems, DR-01 to DR-18. A second review of the revised
+plan found five more cases, SR-1 to SR-5. The table below gives, for each, the case that failed, its
+severity, the fix and the test or run that covers it. The Umeara-NX specification and the Umeara-NX
+interface already describe the design with every fix applied.
+
+The budget review also confirmed the area, the widths, the pin counts, the port budgets, the hop timing
+(the middle-to-egress hop at about 700 ps against 888.9 ps), the SRAM paths, the IR drop, the SLVT
+share and the cell count of about 47,000.
+
+Tests are named by bench run (``+test=NAME`` of the top-level testbench), by make target, by script or
+by a check of the sign-off command. The last column says whether the test has been run and passed on the
+current design (*now*), whether it has been run and missed its limit (*missed*), or whether it waits
+for a run that does not exist yet (*planned*). The runs marked *now* passed in ``make sim`` (eleven bench
+runs), ``make ratemux`` (four seeds, shortest root pulse 444 ps high and 445 ps low) and ``make
+fourstate`` in the simulator, on the RTL and benches of this work tree. The trial tree figures come from
+the run record "First placement and trial clock tree".
+
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 25 25 25 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Test
+     - Covered
+   * - DR-01
+     - serious
+     - Step 5, captured at edge 100, was switched with the settings of step 6, because the select
+       register held word 5 from edge 99. One shared address would also have given the middle, egress
+       and replication stages steps *s* + 1, *s* + 2 and *s* + 3.
+     - The select register of a stage captures word *s* on the same edge as the data register that
+       feeds the stage, and each stage has its own delayed address.
+     - ``+test=random`` with select words that differ in every step and stage, checked against the
+       bench's model. ``+test=workload`` and ``+test=gaps`` against the reference model's cases.
+     - now
+   * - DR-02
+     - serious
+     - With D = 3 and ``seq_run`` captured low at edge 1000, strobed steps still arrived at 1001 and
+       1002 and landed with stale settings after ``seq_busy`` had fallen.
+     - The stop uses the start offset, all stages step until the last step lands, and each step
+       carries a valid bit into ``land_we``.
+     - ``+test=stop_drain`` stops with strobes still arriving. It checks every landed word, that
+       ``seq_busy`` stays high while a valid step is in the pipeline, and that it is low within three
+       edges of the last landing. The exact edge *f* + 9 is not checked.
+     - now
+   * - DR-03
+     - serious
+     - A deferred rate change began as ``seq_busy`` fell, the controller raised ``seq_run``, the start
+       was refused without any sign, and the whole run landed with the idle select words.
+     - ``seq_busy`` stays high while a change is pending or in progress, ``seq_run`` may rise only when
+       ``seq_busy`` is low, and a refused start lands nothing.
+     - ``+test=rate_restart`` changes ``rate_sel`` during a run and restarts at once.
+     - now
+   * - DR-04
+     - serious
+     - ``SCHED_LEN`` written to 100 at step 150 of a 200-step run made the block wrap at another step
+       than the clusters, and ``CLUSTER_EN`` reached the ``land_we`` register straight from ``pclk``.
+     - Both are core-domain registers, written through the commit handshake and refused with
+       ``apb_pslverr`` while the sequencer runs.
+     - ``+test=settings`` writes both while running and checks the error response and an unchanged
+       schedule. The crossings check of the sign-off command.
+     - bench run now, crossings check planned
+   * - DR-05
+     - minor
+     - Lane 7 could reach the staging register after its own commit.
+     - The commit takes lane 7 from ``apb_pwdata`` during the access phase.
+     - ``+test=settings`` and ``+test=workload`` check all eight lanes of every committed word with
+       random data.
+     - now
+   * - DR-06
+     - minor
+     - The kit's macro model ORs writes into the word and starts unknown, so reloading a schedule could
+       never clear a bit, and simulation would disagree with the corrected copy that sign-off uses.
+     - The project's own macro model with replacing writes, named for sign-off.
+     - ``+test=settings`` loads a second schedule over the first.
+     - now
+   * - DR-07
+     - minor
+     - After a reset the root started on the arm of the select register's reset value, not on the one
+       ``rate_sel`` requested.
+     - While the core is in reset, the arms follow the synchronized ``rate_sel``.
+     - ``+test=core_reset`` resets with ``rate_sel`` at reduced rate and checks that landing follows
+       ``ck_slow``.
+     - now
+   * - DR-08
+     - serious
+     - ``rst_n`` stopped the root with no safe stop or restart. Either the reset synchronizer that holds
+       the arms off needed root edges that never came, or the arm enables fell asynchronously inside
+       the ICG's 45 ps window, about one reset in twenty, and cut a runt pulse.
+     - Non-scan synchronizers of ``rst_n`` on each PLL arm clear the enables on that arm's clock, outputs
+       clear through their registers, the root restarts on the requested arm, and the core reset is
+       released once the root runs. The stop was later moved to six edges (SR-3).
+     - ``+test=core_reset`` with ``rst_n`` alone in mid-traffic at random phase in both rates, and an
+       access in the first cycle after the release. ``make ratemux`` with resets at random phase.
+       ``make fourstate``.
+     - now
+   * - DR-09
+     - serious
+     - ``rst_n`` alone in mid-run with ``seq_run`` held high started the core at step 0 while the
+       clusters sent step 140, and every later step landed with the wrong settings.
+     - A start needs a low-to-high change of ``seq_run``, whose previous-sample register resets to 1,
+       and the valid bit of DR-02.
+     - ``+test=core_reset`` keeps ``seq_run`` high through the reset and checks that nothing lands
+       until ``seq_run`` falls and rises again.
+     - now
+   * - DR-10
+     - serious
+     - ``presetn`` alone in mid-traffic reset ``CLUSTER_EN`` and ``SCHED_LEN`` under a running schedule,
+       and a commit that raced a start either corrupted one step or completed without error and wrote
+       nothing.
+     - Settings live in the core domain, the core decides a commit in its write cycle and returns the
+       verdict as ``apb_pslverr``, and the staging register has no reset.
+     - ``+test=apb_reset`` applies ``presetn`` alone in mid-traffic, and writes lane 7 in the cycle
+       ``seq_run`` rises.
+     - now
+   * - DR-11
+     - serious
+     - ``rate_sel`` returning three root cycles after it moved enabled the slow arm while the fast arm
+       re-enabled, which put low gaps of a few ps on the root.
+     - The core's select register takes a new value only when the running arm's status equals it.
+     - ``make ratemux`` bounces ``rate_sel`` at short random dwell times and reports the shortest
+       pulse.
+     - now
+   * - DR-12
+     - serious
+     - In shift mode the staging register and the macros share ``scan_clk``, so the 4,608 write-data
+       pins became same-clock hold checks about 33 ps short at the fast corner, which no flow step
+       would repair.
+     - The SRAM wrapper holds ``ce_in`` and ``we_in`` low in test mode, the shift constraints declare
+       hold to the write-data pins false for that reason, and an assertion in the wrapper backs it.
+     - The slack check of the sign-off command in shift mode at the fast corner on the routed layout.
+       The wrapper's assertion is compiled into all bench runs.
+     - planned, the top-level bench keeps ``test_mode`` at 0, so the assertion is never active there
+   * - DR-13
+     - minor
+     - Entering test mode could cut a root pulse, and ``scan_en`` could open both PLL arms.
+     - ``test_mode`` changes only while ``rst_n`` and ``scan_clk`` are low, and the arm ICGs have their
+       test enables tied low.
+     - ``make ratemux`` enters and leaves test mode under reset and checks that both roots follow
+       ``scan_clk``. It keeps ``scan_en`` at 0. A scan shift simulation that also drives ``scan_en`` is
+       planned.
+     - partly now. Shift simulation planned.
+   * - DR-14
+     - minor
+     - The shift-mode crossings between ``scan_clk`` and the PLL clocks were not listed.
+     - They are crossings with ``set_max_delay`` and a false hold path.
+     - The crossings, constrained and exceptions checks of the sign-off command in shift mode.
+     - partly now. The early sign-off run on the synthesized netlist passed constrained, exceptions and
+       sdc in all three modes. Crossings planned.
+   * - DR-15
+     - minor
+     - The 440 ps pulse limit has only 4.4 ps of margin against the half period of ``ck_fast``.
+     - The switch-over result states the 50% duty-cycle assumption of its sources.
+     - ``make ratemux`` reports the shortest pulse seen and the duty-cycle assumption.
+     - now
+   * - DR-16
+     - serious
+     - The insertion budget left out the cells on the clock path. With a port buffer, ICG, OR2, separate
+       test multiplexer, root buffer and leaf ICG, the tree came to about 360 ps in SLVT, 440 ps in LVT
+       and 560 ps in RVT, against 350 ps.
+     - ``scan_clk`` became a third gated arm into an OR3, the leaf gate is the last level, all clock
+       cells are SLVT, the trunks run on M6 and M7, and the budget is built from per-cell figures.
+     - ``scripts/clock_report.tcl`` on the trial tree (``make cts``), then on the routed layout at both
+       corners in both rate modes.
+     - missed on the first trial tree (357.9 ps at SS in full mode), which was built without the
+       planned trunks. Routed layout planned.
+   * - DR-17
+     - serious
+     - Landing registers at +35 ps and ingress registers at -45 ps met 80 ps of skew, but the ingress
+       registers sat 54 ps from the mean that the port budgets count from.
+     - Each clock's port registers lie on matched leaves, within 30 ps of their mean arrival at both
+       corners.
+     - The clocks check of the sign-off command, and ``scripts/clock_report.tcl``.
+     - missed on the first trial tree (33.3 ps at SS). Sign-off check planned.
+   * - DR-18
+     - minor
+     - The trunk ends and first branch points at the quadrant centres (135, 202.5), (135, 67.5) and
+       (405, 67.5) fell on the macros M0, E0 and R4.
+     - Trunk ends and branch points are named legal places in channels, and their offsets are in the
+       budget.
+     - The insertion figure of the trial tree from ``scripts/clock_report.tcl``.
+     - planned, the first trial tree did not use the trunks
+   * - SR-1
+     - serious
+     - A block in reset showed ``seq_busy`` low, so the controller could raise ``seq_run`` for all
+       blocks, and the block in reset never saw the start.
+     - ``seq_busy`` resets to 1 and stays high in reset. It clears only after the core reset has ended
+       and ``seq_run`` has been captured. The interface states that a block in reset reads busy.
+     - ``+test=core_reset`` checks ``seq_busy`` high throughout the reset and that a ``seq_run`` held
+       high lands nothing.
+     - now
+   * - SR-2
+     - serious
+     - A rate change close to a start could split the 16 blocks, one refusing the start and switching,
+       another starting and deferring the switch.
+     - An interface rule. ``rate_sel`` changes only while ``seq_run`` and all ``seq_busy`` are low, and
+       holds each new value until all ``seq_busy`` have risen and fallen again. ``seq_run`` stays low
+       until then.
+     - ``+test=rate_restart`` keeps to the rule. One block cannot show the case of several blocks, so
+       the rule is part of the integration notes for the controller's own verification.
+     - now for one block. The controller's verification is outside this project.
+   * - SR-3
+     - serious
+     - An asynchronous reset assertion could load a macro's write enable while part of its address had
+       already cleared, or ``land_we`` while ``land_step`` had partly cleared.
+     - The reset synchronizer's output passes two more timed flops, and all core and APB registers have
+       a synchronous reset, so the assertion is timed. The PLL arms stop correspondingly later, six edges
+       after ``rst_n`` falls.
+     - The crossings check of the sign-off command (reset scheme) and its timing checks.
+       ``+test=core_reset`` at random phase.
+     - bench run now, sign-off checks planned
+   * - SR-4
+     - serious
+     - Full scan has no usable capture cycle. The PLL arms are off in test mode, ``scan_clk`` is
+       reserved for shift, and ``test_mode`` may change only in reset.
+     - Open. The rule to be built is that with ``test_mode`` at 1 and ``scan_en`` at 0, a functional arm
+       gives a counted capture pulse, to one root at a time and without a reset.
+     - A load, capture and unload simulation, which does not exist yet.
+     - planned (open item)
+   * - SR-5
+     - serious
+     - The per-cell insertion budget added up to 337 ps, not the 320 ps stated, and with 5% late derate
+       to 354 ps, over the 350 ps limit.
+     - The specification's budget takes 30 ps out of the trunk and H-tree (307 ps, 322 ps with derate).
+       The trial tree is held to 333 ps with derate, which keeps 17 ps for routing.
+     - ``scripts/clock_report.tcl`` on the trial tree (``make cts``), later on the routed layout.
+     - missed on the first trial tree (357.9 ps against 333 ps). Routed layout planned.
+
+
+Further observations
+====================
+
+The following weaknesses were found by reasoning and by probe simulations while the specification and
+interface were written. None has a test of its own yet.
+
+* The Row N channels come out at 14.2 um, only 0.2 um above the width below which a row beside a macro
+  gets no taps. The first synthesis alone would have allowed a core 265.5 um high, and the layout kept
+  270 um for this reason. Any growth of the ingress column or the channels needs a taller core. The
+  floorplan check of the layout flow holds the channels at 14 um or more.
+* The hop budget counts the derate of the clock paths inside the 80 ps skew figure. If the routed skew
+  comes close to 80 ps, the derate on the non-common clock paths (about 10 to 20 ps) comes on top. The
+  slack of the longest hop (186 ps) covers it.
+* The reset release time (at most 22 ns at full rate and 20 ns at reduced rate) and the rate
+  switch-over time (at most about 22 ns) are derived from the synchronizer depths of the RTL. No
+  committed bench reports them. A probe simulation of the RTL outside the committed benches gave
+  20.5 ns and 17.6 ns for the release and 12.3 ns and 17.9 ns for the two switch directions, within the
+  bounds. The interface tells you to wait for ``STATUS`` and ``seq_busy`` rather than for a time.
+* A commit or register write abandoned by ``presetn`` may or may not have taken effect, and nothing
+  reports which. Software must repeat it after an APB reset.
+* The shift-mode false hold path to the macros' ``wd_in`` pins (DR-12) rests on the SRAM wrapper's
+  assertion, but no committed bench runs the wrapper with ``test_mode`` at 1, so the assertion has never
+  been active. The early sign-off run on the synthesized netlist notes that this false path needs the
+  project's proof or assertion. A top-level run in test mode would close the gap.
+* The fix of SR-1 holds for a reset applied while the root runs, but not for the power-up reset. The
+  PLL arm enables can come up off, and ``rst_n`` low keeps them off, so the root does not run and
+  ``seq_busy`` and ``land_we`` keep their power-up values until ``rst_n`` is first released. A
+  probe simulation of the RTL from an all-zero start state, which is not one of the committed bench
+  runs, showed ``seq_busy`` at 0 during the first reset.
+  No fix is in the RTL yet. The integration notes (section 2) ask for the controller and the clusters to
+  be held in reset with the block, or to ignore both outputs until the first release. The four-state run
+  (``make fourstate``) passes because the bench checks the two outputs only after the first release,
+  once ``seq_busy`` has shown 1.

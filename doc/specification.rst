@@ -1,0 +1,812 @@
+=========================
+Umeara-NX specification
+=========================
+
+Umeara-NX is the scheduled net-exchange network of an emulator compute chip. Each core cycle is one
+schedule step. In each step 256 net bits enter the block, pass a three-stage Clos network (ingress,
+middle and egress stages of sixteen 16x16 switches each), and a replication stage copies them to 512
+outputs for fan-out. A landing stage registers the outputs, together with 16 per-cluster write enables
+and the step index, onto the write ports of the clusters' operand memories.
+
+The switch settings of the steps are held in 18 single-port fakeram7_256x256 macros of 256 words by
+256 bits. Word *w* of each macro holds the settings of schedule step *w*, and the macros are read once
+per cycle while a schedule runs. The block is built in ASAP7 for 1.125 GHz (888.9 ps) at the slow
+corner, as one flat level with the top module ``umeara_nx``.
+
+The ports, the register map and the behaviour seen at them are given in the Umeara-NX interface. This
+document describes the inside of the block, its floorplan and clocking, and derives its main sizes and
+margins.
+
+
+1. Data path
+============
+
+Net bit *n* enters ingress switch *n*/16 at input *n* mod 16. Output *j* of ingress switch *i* drives
+input *i* of middle switch *j*, and output *k* of middle switch *j* drives input *j* of egress switch *k*.
+Output *m* of egress switch *k* is egress lane 16\ *k* + *m*.
+
+Each switch output is a 16:1 multiplexer with a 4-bit select. Any select value is legal, and the output
+is simply the selected input. Written as vectors, input *i* of switch *s* is bit 16\ *s* + *i* of the
+stage's input vector, and output *o* is bit 16\ *s* + *o* of its output vector. The wiring between the
+stages is then::
+
+    middle_in[16*j + i] = ingress_out[16*i + j]
+    egress_in[16*k + j] = middle_out[16*j + k]
+
+Replication output *q* (0 to 511) belongs to cluster *q*/32 and takes egress lane
+*W* floor(*q* / 2\ *W*) + rsel[*q*], where *W* is the replication window (parameter ``REPL_WINDOW``) and
+rsel[*q*] has log2(*W*) bits. Cluster *c* therefore reads only lanes 16\ *c* to 16\ *c* + 15, which are
+the outputs of egress switch *c*.
+
+``REPL_WINDOW`` may be 4, 8 or 16. The number of replication macros is 2 log2(*W*), which gives 18
+macros in total at *W* = 8. The default, and the value that the RTL, the benches and the layout use, is
+8. The size runs (run record "Size runs of the replication window") chose it. Without taps, which the
+placed-cell count leaves out, they estimate 43,697 placed cells at *W* = 4 and 47,993 at *W* = 8
+against the planned 46,000, so window 8 is the nearest. The hold allowance in these estimates is the
+least certain part, and the hold repair of the routed design will replace it.
+
+
+2. Select words
+===============
+
+The macros are numbered in the order that the APB window uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Macro index
+     - Name
+     - Contents
+   * - 0 to 3
+     - I0 to I3
+     - ingress switches 4\ *r* to 4\ *r* + 3 in macro I\ *r*
+   * - 4 to 7
+     - M0 to M3
+     - middle switches, same arrangement
+   * - 8 to 11
+     - E0 to E3
+     - egress switches, same arrangement
+   * - 12 to 17
+     - R0 to R5
+     - replication selects (12 to 12 + 2 log2(*W*) - 1 in general)
+
+In a switch stage, the field of switch 4\ *r* + *k* is bits [64\ *k* + 63 : 64\ *k*] of the word of
+macro *r*. Output *o* of that switch selects the input given by field bits [4\ *o* + 3 : 4\ *o*].
+
+The replication selects form one vector in which rsel[*q*] is bits [*B* *q* + *B* - 1 : *B* *q*], with
+*B* = log2(*W*). At *W* = 8 the vector is 1536 bits long, and macro R\ *r* holds its bits
+[256\ *r* + 255 : 256\ *r*].
+
+
+3. Pipeline
+===========
+
+Edges are rising edges of the core root clock. For step *s*, t0 is the edge at which the ingress port
+register captures ``net_data`` and ``net_strobe`` of that step. The step then moves one register per
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Register that captures step *s*
+   * - t0
+     - ingress port register (``net_data``, ``net_strobe``) and the step's valid bit and step tag
+   * - t0 + 1
+     - ingress switch output register
+   * - t0 + 2
+     - middle switch output register
+   * - t0 + 3
+     - egress switch output register
+   * - t0 + 4
+     - replication output register
+   * - t0 + 5
+     - landing port register (``land_data``, ``land_we``, ``land_step``)
+
+The port-to-port latency is therefore 5 cycles, against a bound of 6.
+
+Each stage switches step *s* with the settings of word *s*. To achieve this, stage *j* (0 ingress,
+1 middle, 2 egress, 3 replication) has its own address register and two select registers, timed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Stage *j*
+     - Address register loaded
+     - Macro samples the address
+     - Macro-edge register
+     - Select register and data register
+     - Output register
+   * - 0 ingress
+     - t0 - 3
+     - t0 - 2
+     - t0 - 1
+     - t0
+     - t0 + 1
+   * - 1 middle
+     - t0 - 2
+     - t0 - 1
+     - t0
+     - t0 + 1
+     - t0 + 2
+   * - 2 egress
+     - t0 - 1
+     - t0
+     - t0 + 1
+     - t0 + 2
+     - t0 + 3
+   * - 3 replication
+     - t0
+     - t0 + 1
+     - t0 + 2
+     - t0 + 3
+     - t0 + 4
+
+The select register beside the multiplexers of stage *j* captures word *s* at edge t0 + *j*, the same
+edge that loads the data register feeding those multiplexers. The macro-edge register sits in the pin
+channel of its macro and captures the macro output one edge earlier, so the long wire from the macro to
+the switches has a cycle to itself. Because each stage has a separate address register, the four stages
+read four consecutive steps on any edge.
+
+The sequencer keeps a valid bit and a step index for each step in a pipeline of nine positions. The
+step counter is position 0 and is loaded at edge x = t0 - 3. Position *p* is loaded at edge x + *p*
+(*p* = 0 to 8). Stage *j* takes its address from position *j*, with the chip enable set to the valid
+bit at position *j*. Position 3 travels with the ingress port register (t0), and position 8 with the
+landing port register (t0 + 5).
+
+
+4. Sequencer
+============
+
+A core port register captures ``seq_run`` on each edge. A second register holds the previous sample and
+resets to 1, so a reset with ``seq_run`` high starts nothing.
+
+Start
+   A start is a low-to-high change, seen as a captured 1 whose previous sample is 0. If the change is
+   captured at edge *e*, the counter loads step 0 at edge *e* + 1 and step 0 reaches the ingress port
+   register at edge *e* + *D*, with **D = 4**. The counter then steps through 0, 1, ...,
+   ``SCHED_LEN`` - 1 and wraps to 0.
+
+Refused start
+   A start is accepted only if the block is not busy in the cycle in which it is detected. Otherwise it
+   is refused, ``ERRORS.START_REFUSED`` is set, and nothing runs until ``seq_run`` falls and rises
+   again. A start detected in the same cycle as an SRAM or control commit wins, and the commit is
+   refused.
+
+Stop
+   If ``seq_run`` is first captured low at edge *f*, the last valid step is the one the counter loads
+   at edge *f*. It reaches the ingress port register at edge *f* + *D* - 1 = *f* + 3. All stages keep
+   stepping until that step has landed at *f* + 8. A new run needs a new rising edge of ``seq_run``.
+   A run in which ``seq_run`` is captured high on *N* edges therefore has exactly *N* valid steps.
+
+Valid bit
+   Each step carries a valid bit, set when the sequencer issued the step. A strobe captured with the
+   valid bit clear (a strobe while stopped, or one after the last valid step of a stop) lands nothing
+   and sets ``ERRORS.STRAY_STROBE``. A valid step without a strobe lands nothing either, and is normal.
+
+Busy
+   ``seq_busy`` is a registered output that resets to 1. It is high while the block is in reset, while
+   it runs, while a valid step is still in the pipeline, and while a rate change is pending or in
+   progress (section 7). The ``seq_run`` port register has no reset and samples on each root edge,
+   also in reset, so ``seq_run`` has been captured when the core reset ends. ``seq_busy`` then falls
+   at the first edge at which the core samples its reset released, unless a rate change is pending.
+   After a stop it falls at the edge after the one that lands the last step. The exact edges are given
+   in the Umeara-NX interface, section 3.
+
+``SCHED_LEN`` (9 bits, 1 to 256, reset 256) and ``CLUSTER_EN`` (16 bits, reset 0xFFFF) are core-domain
+registers read by the sequencer and the landing stage. They change only through the commit handshake of
+section 6, which refuses them while the sequencer runs or drains.
+
+
+5. Landing
+==========
+
+The landing port register takes replication output *q* of the landed step into ``land_data[q]``. The
+write enable of cluster *c* is::
+
+    land_we[c] = strobe AND valid AND CLUSTER_EN[c]
+
+where the strobe and valid bit are those captured with the step. ``land_step`` is the step index, which
+is the schedule word address (0 to ``SCHED_LEN`` - 1).
+
+``land_we`` is updated on each edge and resets to 0. ``land_data[32c+31:32c]`` is clock gated per cluster
+and loads only at an edge where ``land_we[c]`` becomes 1. Otherwise it holds. ``land_step`` loads at
+each edge that lands a valid step, with or without a strobe, and otherwise holds. ``land_data`` and
+``land_step`` have no reset and are unknown until first loaded.
+
+
+6. Config loader
+================
+
+The config loader is an APB4 slave in the pclk domain. It holds a 256-bit staging register and hands
+requests to a small config core in the core domain through a four-phase handshake. Its address map and
+the response to each access are given in the Umeara-NX interface, section 4.
+
+Staging register
+   APB writes to lanes 0 to 6 of the SRAM window load 32-bit lanes of the staging register, byte by byte
+   as ``apb_pstrb`` allows, and complete in the APB domain. The staging register has no reset, so a
+   reset of either domain does not change its contents.
+
+Commit
+   A write to lane 7 loads lane 7 from ``apb_pwdata`` during the access phase and raises the request
+   with the macro index *m* and word *w*. The config core synchronizes the request and decides in the
+   cycle it sees the request rise. It writes word *w* of macro *m* with the whole staging word if the
+   sequencer neither runs nor drains and no start is detected in that cycle. Otherwise it refuses the
+   commit and sets ``ERRORS.COMMIT_REFUSED``. The acknowledgement carries the verdict back, and the
+   APB transfer completes after the acknowledgement, with ``apb_pslverr`` = 1 for a refused commit.
+   The staging register does not change until the transfer completes, so the macros see stable data.
+
+Handshake
+   The request and the acknowledgement each pass a two-flop synchronizer. The four phases are:
+
+   #. The APB side raises the request with its fields, which then stay stable.
+   #. The core decides on the rising edge of the synchronized request, issues the macro write, and
+      raises the acknowledgement with the verdict one edge after the write pulse has been registered.
+   #. The APB side completes the transfer on the synchronized acknowledgement and drops the request.
+   #. The core drops the acknowledgement when it sees the request low. The APB side starts the next
+      core request only after it has seen the acknowledgement low.
+
+   The core's previous-sample register of the request resets to 1, so a request held high through a
+   core reset is not taken as a new one. Such a request is answered with an error.
+
+Control registers
+   Writes to ``CTRL``, ``SCHED_LEN`` and ``CLUSTER_EN`` and reads of ``STATUS``, ``SCHED_LEN``,
+   ``CLUSTER_EN`` and ``ERRORS`` use the same handshake. The core refuses writes to ``SCHED_LEN`` and
+   ``CLUSTER_EN`` while the sequencer runs or drains, or in the cycle a start is detected.
+
+Macro pins
+   Each macro's address, chip enable and write enable are driven only by core-domain registers in its
+   SRAM wrapper, with chip enable and write enable forced low in test mode. The write data pins take
+   the staging register directly. This is a qualified crossing, because the data are stable from the
+   lane-7 access until the transfer completes, while the write edge comes at least three core periods
+   after the request rises. The constraints bound the crossing
+   by one core period (888.9 ps), which leaves two periods of margin.
+
+Core reset
+   The APB side sees a synchronized core-alive status. While the core is in reset, any access that needs
+   the core completes with an error and has no effect. Accesses handled in the APB domain (staging lanes
+   0 to 6, ``ID``, refused addresses) go on as usual.
+
+
+7. Clocks, resets and modes
+===========================
+
+Rate multiplexer
+----------------
+
+The core root clock comes from a rate multiplexer built in RTL from wrapped ICG and OR cells. Three gated
+arms (``ck_fast``, ``ck_slow`` and ``scan_clk``) feed one OR3. The scan arm's enable is ``test_mode``,
+and both PLL arms are off while ``test_mode`` is 1. The APB root has two arms into an OR2, ``pclk``
+enabled by the inverse of ``test_mode`` and ``scan_clk`` enabled by ``test_mode``. The test enables of
+all these arm ICGs are tied low, so ``scan_en`` cannot open an arm.
+
+The PLL arm enables are set by non-scan flops on the ungated PLL clocks. An arm's enable may rise only
+when the other PLL arm's enable, synchronized into this arm's clock, is low. The ICG then passes whole
+phases of its source, so every pulse at the root is a whole phase of one source.
+
+The choice between the two arms is made once, on ``ck_fast``, and changes only after the arm it names
+has started, or while the fast arm is held in reset. The slow arm can act on an old choice for up to three
+of its periods (6.7 ns), so the fast arm starts only after the choice has held for ten ``ck_fast`` edges
+(8.9 ns). This keeps the two arms from both seeing a request to start, even if ``rate_sel`` moves during
+a reset.
+
+Because each root pulse is a whole phase of one source, the shortest is the high or low phase of
+``ck_fast``::
+
+    888.9 ps / 2 = 444.4 ps   against the limit of 440 ps, a margin of 4.4 ps
+
+This margin assumes sources with a 50% duty cycle. A ``ck_fast`` duty cycle of 49.5% gives exactly
+440 ps, and any rise and fall imbalance of the clock path comes off the same 4.4 ps.
+
+Rate changes
+------------
+
+The core's rate select register takes the synchronized ``rate_sel`` only while the sequencer is idle
+and no change is pending. A change is pending until the running arm's status, synchronized back into the
+core domain, equals the select. The select therefore cannot move again before a switch has completed. A
+``rate_sel`` change while the sequencer runs is deferred until the run has drained, and it sets
+``ERRORS.RATE_DEFERRED``. While the core domain is in reset, the arms follow the synchronized
+``rate_sel`` directly, so the root restarts on the requested source.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes a reset synchronizer with
+asynchronous assertion in that domain, followed by two more ordinary, timed flops. The reset seen by
+the core and APB registers is therefore synchronous and its assertion is timed. All core and APB
+registers use synchronous reset, since the ASAP7 scan flops have no asynchronous reset. An asynchronous
+assertion could otherwise load a macro's write enable while part of its address had already cleared.
+
+``rst_n`` also reaches each PLL arm through a non-scan synchronizer on that arm's clock. The arm's
+enable clears at its own edge six edges after ``rst_n`` falls. The root thus gives at least two edges
+on which all core registers sample their reset asserted, and ``land_we`` clears and ``seq_busy`` sets
+through their own registers before the root stops. On release, the arm that the synchronized
+``rate_sel`` requests starts through the normal handshake. The core reset synchronizer is held in reset
+until that arm has given three edges, and it then holds the core reset for four more root edges, so
+each core register also samples its reset on two edges after the root has restarted.
+
+The power-up reset is the exception. The arm enables may come up off, and ``rst_n`` low keeps them
+off, so the root may not run before the first release. Until then the core registers, ``seq_busy`` and
+``land_we`` among them, keep their power-up values. This is an open item (section 11).
+
+Modes
+-----
+
+``test_mode`` changes only while ``rst_n`` is low and ``scan_clk`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Mode
+     - Core root
+     - APB root
+     - Setup uncertainty
+   * - full
+     - ``ck_fast``, 888.9 ps
+     - ``pclk``, 10 ns
+     - 27 ps
+   * - reduced
+     - ``ck_slow``, 1333.3 ps
+     - ``pclk``, 10 ns
+     - 40 ps
+   * - shift
+     - ``scan_clk``, 10 ns
+     - ``scan_clk``, 10 ns
+     - 300 ps
+
+Hold uncertainty is 8 ps in all modes.
+
+Scan
+----
+
+All registers are scan flops except the rate multiplexer's flops and the reset synchronizers. The layout
+flow stitches them by location into 16 chains between ``scan_in`` and ``scan_out``, and the RTL drives
+``scan_out`` to 0 until then. Registers are clock gated in groups with ICG cells whose test enable is
+``scan_en``.
+
+The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1, and an assertion in the
+wrapper checks that they are low whenever ``test_mode`` is 1. This backs the shift-mode hold exception on
+the macros' ``wd_in`` pins, which would otherwise be same-clock hold checks from the staging register.
+
+Scan capture is not yet possible. In test mode both PLL arms are off, ``scan_clk`` is reserved for
+shift, and ``test_mode`` may change only in reset, so no capture cycle exists. The rule to be built is
+that with ``test_mode`` at 1 and ``scan_en`` at 0, a functional arm gives a counted capture pulse, to
+one root at a time and without a reset. It will be tested by a load, capture and unload simulation. This
+is an open item (section 11).
+
+
+8. Floorplan
+============
+
+The outline is an L, a 2:1 bounding box with the northeast quarter notched out for the trace-capture
+block. Coordinates below are in micrometres with the origin at the southwest corner of the planning
+core.
+
+Core area
+---------
+
+The starting utilization is 53% over the L core. The L has 3/4 of the area of its 2:1 box, so for a box
+of height *H* and width 2\ *H* the core area is 1.5 *H*\ :sup:`2`::
+
+    macros      18 x 33.25 um x 84 um                               = 50,274 um2
+    std cells   12,000 scan flops x 0.3645 um2     =  4,374 um2
+                35,000 other cells x 0.0945 um2    =  3,307 um2     =  7,700 um2  (planning figure)
+    core area   (50,274 + 7,700) / 0.53                              = 109,385 um2
+    H           sqrt(109,385 / 1.5)                                  = 270 um
+    box         540 um x 270 um, L core 109,350 um2
+
+**The standard-cell area of 7,700 um2 is a planning figure, to be replaced by the first synthesis.**
+It assumes about 47,000 placed cells, of which about 12,000 are flops at the area of the kit's SDFHx1
+scan flop. The method stays the same. Take the synthesized cell area, add the allowance for hold and
+repair buffers, the clock tree and taps that the synthesis size runs state, and solve the three lines
+above for *H*.
+
+The first synthesis gave 36,943 cells with 5,759.3 um2 of standard-cell area and 12,007 registers, as
+recorded in the run record "First placement and trial clock tree" (``make synth`` and ``make place``)::
+
+    core area   (50,274 + 5,759.3) / 0.53                          = 105,723 um2
+    H           sqrt(105,723 / 1.5)                                = 265.5 um
+
+Row N sets a floor on the height, because half the width must hold the 28 um ingress column, three
+macro pairs and three pin channels of at least 14 um (28 + 199.5 + 42 = 269.5 um). The core therefore
+stays at 540 um by 270 um, with a starting utilization of 51.2%. After the scan flop swap and placement
+the same run reached 52.7%, which puts the placed standard-cell area at about 7,350 um2.
+
+The flop count comes from the registers of the data path. Each switch stage has 1024 macro-edge, 1024
+select and 256 output flops, which is 6,912 for three stages. The replication stage has 1536 + 1536 + 512
+= 3,584, the landing register 536, the net port 257 and the staging register 256. This is 11,545 flops,
+and the sequencer, config core and clock control bring it to about 12,000.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place (planning core)
+     - Contents
+   * - Ingress column
+     - x 0 to 28, full height
+     - net port registers, ingress switches 0 to 15 from south to north
+   * - Row N
+     - y 186 to 270, x 28 to 270
+     - I2 I3, M0 M1, M2 M3 as back-to-back pairs
+   * - Middle band
+     - y 114 to 186, west half
+     - middle switches, placed towards the inner corner
+   * - Row S
+     - y 30 to 114, x 28 to 510
+     - I0 I1, E0 R0, R1 E1, R2 E2, R3 R4, E3 R5 as back-to-back pairs
+   * - Control band
+     - y 114 to 135, under the notch edge
+     - rate multiplexer, reset synchronizers, APB loader, staging register, sequencer
+   * - Output band
+     - y 0 to 30, full width
+     - egress switches, replication, landing registers, cluster *c* under x = 33.75\ *c*
+
+.. figure:: layout.png
+   :width: 100%
+
+   The first placement, with the macro pairs in blue and the standard cells coloured by stage, drawn
+   by ``make picture`` from the run of the run record "First placement and trial clock tree".
+
+The fakeram7_256x256 is 33.25 um wide and 84 um high, with all pins on one edge on M4. The macros stand
+upright, and each pair puts its pin edges outward. Each pin edge faces a channel of at least 14 um that
+holds the select and address registers. Both macro rows are exactly one macro high (84 um).
+
+Channel widths follow from the row lengths::
+
+    Row S   482 um - 6 pairs x 66.5 um = 83 um    -> 5 channels of 16.6 um
+    Row N   242 um - 3 pairs x 66.5 um = 42.5 um  -> 3 channels of 14.2 um
+
+In Row S, the outer pin edges face the ingress column and the strip east of x = 510, so only the five
+channels between pairs are needed. In Row N, the east pair's outer pin edge faces the notch's vertical
+edge and needs a channel inside it. The Row N channels are only 0.2 um over the 14 um below which
+a row beside a macro gets no taps. This is the floor on the core height that the first synthesis ran
+into (see Core area above).
+
+Each macro lies near the switches it serves. I0 to I3 face the ingress column, M0 to M3 lie above the
+middle band, and E\ *r* and the replication macros lie above the clusters whose switches and outputs
+they feed (R\ *r* holds the selects of outputs 256\ *r*/3 to (256\ *r* + 255)/3).
+
+Pins
+----
+
+Net bits are on the west edge with ``net_data[0]`` at the south end. The landing bus is on the south edge
+with cluster 0 at the west end. APB, control, clock and test ports are on the notch's horizontal inner
+edge, clocks at its west end near the inner corner. The notch's vertical edge carries no signal pin.
+Pins on a vertical edge use M4 and pins on a horizontal edge M5. Both have a track pitch of 0.048 um in
+the kit's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 14 28
+
+   * - Edge
+     - Length
+     - Layer
+     - Tracks
+     - Pins
+     - Spacing per pin
+   * - West
+     - 270 um
+     - M4
+     - 5,625
+     - 257
+     - 1.05 um (22 tracks)
+   * - South
+     - 540 um
+     - M5
+     - 11,250
+     - 536
+     - 1.01 um (21 tracks)
+   * - Notch, horizontal
+     - 270 um
+     - M5
+     - 5,625
+     - 137
+     - 1.97 um (41 tracks)
+
+The west edge carries ``net_data`` and ``net_strobe`` (257). The south edge carries ``land_data``,
+``land_we`` and ``land_step`` (512 + 16 + 8 = 536). The notch edge carries the rest (137). Each cluster
+has 33 pins (32 data bits and its write enable) in its 33.75 um slot, and each ingress switch has its
+16 net bits in a 16.9 um slot. All edges use under 10% of their tracks.
+
+Power
+-----
+
+The power grid uses M1 and M2 rails, M5 and M6 straps and wide M8 and M9 straps. The block's supply pins
+are on M9. Signals use M1 to M7 only. Static IR drop must stay within 3% per rail, with 3.5 mW per macro.
+
+
+9. Clock tree
+=============
+
+The root is at the inner corner (270, 135). Three balanced trunks on M6 and M7, at double width and
+spacing, run to legal points in channels nearest the quadrant centres. The quadrant centres themselves
+lie on macros, (135, 202.5) on M0, (135, 67.5) on E0 and (405, 67.5) on R4. H-trees run from the trunk
+ends to the leaf clock gates, which are the last level. The macros are on the register tree, and all
+clock cells are SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 14 14
+
+   * - Quadrant
+     - Trunk end
+     - Point
+     - Offset from centre
+     - Trunk length
+   * - NW
+     - Row N channel between I2 I3 and M0 M1
+     - (101.6, 202.5)
+     - 33.4 um
+     - 235.9 um
+   * - SW
+     - Row S channel between I0 I1 and E0 R0
+     - (102.8, 67.5)
+     - 32.2 um
+     - 234.7 um
+   * - SE
+     - Row S channel between R3 R4 and E3 R5
+     - (435.2, 67.5)
+     - 30.2 um
+     - 232.7 um
+
+The trunks match within 3.2 um. The offsets lengthen each H-tree's longest branch from 202.5 um to about
+236 um, and the H-tree figure below allows for that.
+
+Insertion budget
+----------------
+
+Insertion delay is at most 350 ps in each rate mode, and the two modes must be within 25 ps. The budget
+is built from per-cell figures at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Element
+     - First sum (ps)
+     - Budget (ps)
+   * - Clock port buffer
+     - 30
+     - 30
+   * - PLL arm ICG
+     - 24
+     - 24
+   * - OR3
+     - 28
+     - 28
+   * - Root buffer and trunk (M7, double width)
+     - 95
+     - 80
+   * - H-tree to the leaf gates
+     - 110
+     - 95
+   * - Leaf clock gate
+     - 50
+     - 50
+   * - Total
+     - 337
+     - 307
+   * - With 5% late derate
+     - 354
+     - 322
+   * - Margin to 350 ps
+     - -4
+     - 28
+
+The first sum of 337 ps left 13 ps before derate and missed the limit by 4 ps with it. The budget
+therefore takes 30 ps out of the trunk and H-tree, by running the trunks on M7 at double width and by
+holding the H-tree to 95 ps. The trial tree at placement must come to at most 317 ps before derate, which
+is 333 ps with derate, so that at least 17 ps remain for the routed layout. The routed layout must then
+meet 350 ps with derate at both corners in both rate modes.
+
+The ``ck_fast`` and ``ck_slow`` paths differ only in their port buffer and arm ICG, which sit side by
+side at the OR3 inputs, so the two modes stay well within 25 ps of each other.
+
+The first trial tree (``make cts``, read with ``scripts/clock_report.tcl``, run record "First
+placement and trial clock tree") was built by the flow's stock tree builder, not with the trunks
+above. It misses the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Skew
+     - Port spread
+     - Latest macro
+   * - full
+     - SS
+     - 357.9 ps
+     - 53.4 ps
+     - 33.3 ps
+     - 446.5 ps
+   * - full
+     - FF
+     - 237.5 ps
+     - 38.7 ps
+     - 27.4 ps
+     - 319.7 ps
+   * - reduced
+     - SS
+     - 360.3 ps
+     - 53.4 ps
+     - 33.3 ps
+     - 449.0 ps
+   * - reduced
+     - FF
+     - 238.6 ps
+     - 38.7 ps
+     - 27.4 ps
+     - 320.9 ps
+
+Insertion at the slow corner is 8 to 10 ps over 350 ps and 25 to 27 ps over the 333 ps that the trial
+tree must meet. The port register spread at the slow corner is 3.3 ps over 30 ps. The macros, hung on
+the nearest leaf after the tree was built, arrive up to 90 ps after the registers. The two rate modes
+differ by 2.5 ps of insertion at the slow corner. The trunks of this section have not been built yet.
+
+Skew
+----
+
+Skew is at most 80 ps. The port registers of each clock (net, landing, ``seq_run`` and ``seq_busy``)
+lie on matched leaves, within 30 ps of their mean arrival at both corners, because the port budgets
+count from that mean.
+
+
+10. Timing budget
+=================
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV derate, and hold at SS and FF, in all three modes. The
+limits are listed in section 11.
+
+Hop budget
+----------
+
+Each register-to-register hop in the data path pays a fixed cost of about 250 ps at the slow corner in
+full mode::
+
+    clock to output (SDFHx1, LVT, SS, moderate load)            85 ps
+    setup (SDFHx1, LVT, SS)                                     25 ps
+    setup uncertainty                                           27 ps
+    skew, the tree's limit taken whole                          80 ps
+    5% late derate on a data path of about 650 ps               33 ps
+    fixed cost                                                 250 ps
+
+The clock-to-output and setup figures were read from the kit's SS LVT sequential Liberty. A 16:1
+multiplexer costs about 120 ps, and repeated wire on M4 and M5 about 50 to 64 ps per 100 um. These two
+are planning estimates that the placed timing report replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 12 14 12
+
+   * - Hop (full mode)
+     - Wire
+     - Wire delay
+     - Logic
+     - Total
+     - Slack
+   * - Net port register to ingress output
+     - 30 um
+     - 20 ps
+     - 120 ps
+     - 390 ps
+     - 499 ps
+   * - Ingress output to middle output
+     - 440 um
+     - 220 to 282 ps
+     - 120 ps
+     - 590 to 652 ps
+     - 237 ps
+   * - Middle output to egress output
+     - 520 um
+     - 260 to 333 ps
+     - 120 ps
+     - 630 to 703 ps
+     - 186 ps
+   * - Macro-edge register to select register
+     - 300 um
+     - 150 to 192 ps
+     - none
+     - 400 to 442 ps
+     - 447 ps
+   * - Egress output to replication output
+     - 40 um
+     - 26 ps
+     - 120 ps
+     - 396 ps
+     - 493 ps
+
+The wire lengths are Manhattan distances between region extremes of the planning floorplan. By this
+estimate the middle-to-egress hop is the longest. It runs from the middle band near the inner corner to the far end
+of the output band, about 700 ps against 888.9 ps. The replication stage has an 8:1 multiplexer at
+*W* = 8, and its line takes the 16:1 figure as a bound. In reduced mode the period is 1333.3 ps and the
+uncertainty 40 ps, so all hops gain about 430 ps.
+
+The first placement (run record "First placement and trial clock tree") found the ingress-to-middle
+hop worst instead, from ingress switch 0 in the west column to middle switch 12 near the inner corner.
+It missed by 94.3 ps before setup repair, because only slew buffers had been strung along the wire.
+After repair the placed design has a worst setup slack of +87.5 ps in full mode and +292.9 ps in
+reduced mode at the slow corner. Hold is not repaired before the clock tree and stood at -10.4 ps with
+ideal clocks.
+
+SRAM paths
+----------
+
+The macro has a typical view only, so its delays carry a 10% derate. Its clock-to-output of 218 ps
+becomes 240 ps. With the macro-edge register in the pin channel (about 20 um and 10 ps of wire), the
+read hop is 240 + 10 + 25 + 27 + 80 = 382 ps, a slack of about 500 ps. The address, chip enable and write
+enable registers also sit in the channel. Their hop is 85 + 10 + 55 (the 50 ps setup with derate) + 27 +
+80 = 257 ps.
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the port registers. An input delay of 400 ps leaves
+488.9 ps for the pin, the input buffer and the setup of the net port register in the ingress column. An
+output delay of 490 ps leaves 398.9 ps for the clock to output of the landing register and the short
+route from the output band to the south edge. ``seq_run`` is timed like the net bits and ``seq_busy``
+like the landing bus.
+
+
+11. Limits and open items
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Limit
+   * - Clock periods
+     - ``ck_fast`` 888.9 ps, ``ck_slow`` 1333.3 ps, ``pclk`` 10 ns, ``scan_clk`` 10 ns
+   * - Setup uncertainty
+     - 27 ps full, 40 ps reduced, 300 ps shift
+   * - Hold uncertainty
+     - 8 ps
+   * - Net-bit and ``seq_run`` input delay
+     - 400 ps full, 600 ps reduced
+   * - Landing bus and ``seq_busy`` output delay
+     - 490 ps full, 733 ps reduced
+   * - APB input and output delay
+     - 4 ns
+   * - Ingress port register to landing port register
+     - at most 6 cycles
+   * - Clock insertion delay
+     - at most 350 ps in each rate mode, the two within 25 ps
+   * - Clock skew
+     - at most 80 ps
+   * - Port registers of each clock
+     - within 30 ps of their mean arrival, both corners
+   * - Shortest pulse at the core root
+     - 440 ps
+   * - SLVT cells
+     - at most 28% of cells
+   * - Static IR drop
+     - 3% per rail, with 3.5 mW per macro
+   * - Placed cells
+     - planned 46,000, ceiling 92,000
+   * - Signal routing layers
+     - M1 to M7
+
+The following items are open:
+
+* Scan capture (section 7) has no capture cycle yet.
+* ``seq_busy`` and ``land_we`` are undefined during the power-up reset (section 7). The integration
+  notes ask for the schedule controller and the clusters to be held in reset with the block.
+* The first trial tree misses the insertion and port spread limits (section 9). The planned trunks
+  have not been built.
+* The multiplexer and wire figures of the hop budget are estimates. Only the placed timing of the first
+  placement exists, and no routed timing.
