@@ -1,0 +1,126 @@
+# Umeara-NX sign-off
+include = "signoff/umeara_nx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/umeara_nx.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# Timing modes, the full rate first
+[[mode]]
+name = "full"
+sdc = ["constraints/full.sdc"]
+
+[[mode]]
+name = "reduced"
+sdc = ["constraints/reduced.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Schedule run request and busy flag, timed as the net bits and the landing bus
+[[timing.port]]
+name = "seq_run"
+modes = ["full"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "seq_run"
+modes = ["reduced"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "seq_busy"
+modes = ["full"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "seq_busy"
+modes = ["reduced"]
+output_ns = [0.0, 0.733]
+
+# Scan ports in the functional modes, budgeted as the net bits and the landing bus
+[[timing.port]]
+name = "scan_in"
+modes = ["full"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["reduced"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["full"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["reduced"]
+output_ns = [0.0, 0.733]
+
+# Tester budgets in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Schedule memories
+[[macro]]
+name = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.sv"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched by location in the layout, so the RTL only declares the scan ports"
+
+# APB protection bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "APB4 protection has no effect in this block"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+reason = "rate select from the chip's schedule controller, asynchronous to every clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "core and APB resets, asserted asynchronously and released through their synchronizers"
+
+# Core and APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_loader.req", "u_config_core.ack", "u_config_core.core_alive"]
+reason = "four-phase request and acknowledge, and the core's alive status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_loader.req_*", "u_apb_loader.g_lane*", "u_config_core.ack_error", "u_config_core.ack_rdata"]
+reason = "request fields, staging word and answer, held stable while the synchronized handshake is high"
+
+# Rate multiplexer handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.arm_enable", "u_clock_control.choice", "u_clock_control.u_slow_sync.stage", "u_clock_control.rate_current", "u_clock_control.u_core_reset.timed_stage"]
+reason = "arm enables, rate choice and its echo, rate select and core reset state passed between the arms and the core"
+
+# Power
+[power]
+workload = "test=workload"
