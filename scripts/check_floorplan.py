@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+UTILIZATION = 0.53
+CORE_FLOOR = (540.0, 270.0)
+ROW_HEIGHT = 0.27
+HALO = 2.0
+MIN_CHANNEL = 14.0
+CHAIN_COUNT = 16
+TOP_SIGNAL_LAYER = 7
+ROW_N = ["I2", "I3", "M0", "M1", "M2", "M3"]
+ROW_S = ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"]
+STAGE_PREFIX = {"ingress": "I", "middle": "M", "egress": "E", "replication": "R"}
+CLOCK_PORTS = ["ck_fast", "ck_slow", "pclk", "scan_clk"]
+ASYNC_PORTS = {"rst_n", "presetn", "rate_sel"}
+REPEATER = re.compile(r"^(BUF|INV|HB[0-9]|CKINV)")
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.items.append(message)
+            print(f"check_floorplan: FAIL {message}")
+        return condition
+
+
+def read_lef_masters(paths):
+    """Size and pin directions of every LEF macro"""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return masters
+
+
+def read_def(path):
+    """Die, components, pins and nets of a DEF"""
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "die": [], "unit": 1000.0}
+    unit = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not unit:
+        raise ValueError("no UNITS line")
+    design["unit"] = float(unit.group(1))
+    scale = design["unit"]
+    die = re.search(r"^DIEAREA (.*?);", text, re.M)
+    if not die:
+        raise ValueError("no DIEAREA line")
+    points = [(float(x) / scale, float(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    design["die"] = points
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise ValueError(f"no {name} section")
+        return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+    for statement in section("COMPONENTS"):
+        words = statement.split()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "at": (float(placed.group(2)) / scale, float(placed.group(3)) / scale) if placed else None,
+            "orient": placed.group(4) if placed else None,
+        }
+    for statement in section("PINS"):
+        words = statement.split()
+        if "+ SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        design["pins"][words[1]] = {
+            "net": re.search(r"\+ NET (\S+)", statement).group(1),
+            "layer": layer.group(1) if layer else None,
+            "at": (float(placed.group(2)) / scale, float(placed.group(3)) / scale) if placed else None,
+        }
+    for statement in section("NETS"):
+        words = statement.split()
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
+        design["nets"][words[1]] = {"terms": terms, "layers": layers}
+    return design
+
+
+def netlist_cell_area(path, masters):
+    """Area of the synthesized standard cells, macros apart"""
+    area = 0.0
+    pattern = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($")
+    with open(path) as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) in masters:
+                master = masters[match.group(1)]
+                if master["class"] != "BLOCK":
+                    area += master["size"][0] * master["size"][1]
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", default="build/synth/umeara_nx.v")
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--inject", action="store_true",
+                        help="break the design on purpose (a macro turned, a pin moved, a chain cut short) to see the check fail")
+    args = parser.parse_args()
+    failures = Failures()
+
+    # Read the views
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in
+            ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+    for path in lefs + [args.def_file, args.netlist]:
+        if not os.path.exists(path):
+            print(f"check_floorplan: FAIL missing {path}")
+            return 1
+    masters = read_lef_masters(lefs)
+    print(f"check_floorplan: reading {args.def_file}")
+    design = read_def(args.def_file)
+    components = design["components"]
+    pins = design["pins"]
+    nets = design["nets"]
+    for name, component in components.items():
+        if component["master"] not in masters:
+            print(f"check_floorplan: FAIL {name} has an unknown cell {component['master']}")
+            return 1
+
+    # Find the macros by slot
+    slots = {}
+    for name, component in components.items():
+        if masters[component["master"]]["class"] != "BLOCK":
+            continue
+        match = re.match(r"^u_(ingress|middle|egress|replication)[./](?:.*[./])?u_sram_(\d+)[./]u_macro$", name.replace("\\", ""))
+        if failures.check(match is not None, f"macro {name} has no slot"):
+            slots[STAGE_PREFIX[match.group(1)] + match.group(2)] = name
+    failures.check(len(slots) == 18, f"{len(slots)} macros found, 18 expected")
+
+    if args.inject:
+        print("check_floorplan: injecting faults")
+        first = slots.get("I0")
+        if first:
+            components[first]["orient"] = "S"
+        if "net_data[0]" in pins:
+            west_top = max(pin["at"][1] for pin in pins.values() if pin["at"])
+            pins["net_data[0]"]["at"] = (pins["net_data[0]"]["at"][0], west_top + 1.0)
+        victim = min(name for name, component in components.items() if component["master"].startswith("SDFH"))
+        for net in nets.values():
+            net["terms"] = [term for term in net["terms"] if term != (victim, "SI")]
+
+    # Check the L outline
+    die = design["die"]
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    failures.check(len(die) == 6 and len(xs) == 3 and len(ys) == 3, f"die is not an L: {die}")
+    die_x0, die_xm, die_x1 = xs if len(xs) == 3 else (xs[0], xs[0], xs[-1])
+    die_y0, die_ym, die_y1 = ys if len(ys) == 3 else (ys[0], ys[0], ys[-1])
+    failures.check((die_x1, die_y1) not in die and (die_xm, die_ym) in die and (die_x1, die_ym) in die
+                   and (die_xm, die_y1) in die, "the notch is not the northeast corner")
+    ratio = (die_x1 - die_x0) / (die_y1 - die_y0)
+    failures.check(abs(ratio - 2.0) < 0.02, f"bounding box is {ratio:.3f}:1, not 2:1")
+    rows = [(float(x) / design["unit"], float(y) / design["unit"]) for x, y in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", open(args.def_file).read(), re.M)]
+    margin = min(x for x, _ in rows) - die_x0
+    core_x0, core_y0 = die_x0 + margin, die_y0 + margin
+    width = die_x1 - die_x0 - 2 * margin
+    height = die_y1 - die_y0 - 2 * margin
+    core_xm, core_ym = core_x0 + width / 2, core_y0 + height / 2
+    failures.check(abs(die_xm - margin - core_xm) < 0.01 and abs(die_ym - margin - core_ym) < 0.01,
+                   "the notch is not exactly the northeast quarter")
+    l_area = 0.75 * width * height
+    print(f"check_floorplan: core {width:.2f} x {height:.2f} um L, {l_area:.1f} um2")
+
+    # Check the core size against 53% of the synthesized cells and the macros
+    macro_area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
+                     for name in slots.values())
+    cell_area = netlist_cell_area(args.netlist, masters)
+    ideal = max(CORE_FLOOR[1], math.sqrt((cell_area + macro_area) / UTILIZATION / 1.5))
+    starting = 100 * (cell_area + macro_area) / l_area
+    print(f"check_floorplan: synthesized cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {starting:.1f}%")
+    failures.check(abs(height - ideal) <= 2 * ROW_HEIGHT + 1e-6,
+                   f"core height {height:.2f} um, 53% utilization (or the 270 um floor) gives {ideal:.2f} um")
+    failures.check(starting <= 100 * UTILIZATION + 0.1, f"starting utilization {starting:.1f}% is over 53%")
+
+    # Check the placed utilization over the L core
+    placed_area = 0.0
+    unplaced = []
+    for name, component in components.items():
+        size = masters[component["master"]]["size"]
+        placed_area += size[0] * size[1]
+        if component["at"] is None:
+            unplaced.append(name)
+    failures.check(not unplaced, f"{len(unplaced)} instances unplaced, first {unplaced[:3]}")
+    utilization = 100 * placed_area / l_area
+    print(f"check_floorplan: placed utilization {utilization:.1f}% of the L core")
+    failures.check(utilization < 70.0, f"placed utilization {utilization:.1f}% leaves no room for the tree and repair")
+
+    # Check that every cell lies inside the L
+    outside = []
+    for name, component in components.items():
+        if component["at"] is None:
+            continue
+        x, y = component["at"]
+        size = masters[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            size = (size[1], size[0])
+        x1, y1 = x + size[0], y + size[1]
+        if x < core_x0 - 1e-3 or y < core_y0 - 1e-3 or x1 > core_x0 + width + 1e-3 or y1 > core_y0 + height + 1e-3 \
+                or (x1 > core_xm + 1e-3 and y1 > core_ym + 1e-3):
+            outside.append(name)
+    failures.check(not outside, f"{len(outside)} instances outside the L core, first {outside[:3]}")
+
+    # Check macro orientation, pairs and pin channels
+    boxes = {}
+    for slot, name in slots.items():
+        x, y = components[name]["at"]
+        w, h = masters[components[name]["master"]]["size"]
+        boxes[slot] = (x, y, x + w, y + h)
+    for slot, name in sorted(slots.items()):
+        orient = components[name]["orient"]
+        failures.check(orient in ("N", "FN"), f"macro {slot} stands {orient}, not upright (N or FN)")
+    for row, members, top in (("N", ROW_N, True), ("S", ROW_S, False)):
+        present = [slot for slot in members if slot in boxes]
+        order = sorted(present, key=lambda slot: boxes[slot][0])
+        failures.check(order == present, f"row {row} order {order}, expected {members}")
+        lows = {round(boxes[slot][1], 3) for slot in present}
+        failures.check(len(lows) == 1, f"row {row} macros are not in one row")
+        if top and present:
+            failures.check(abs(boxes[present[0]][3] - (core_y0 + height)) < 0.3, "row N is not flush with the top edge")
+        for index in range(0, len(present) - 1, 2):
+            west, east = present[index], present[index + 1]
+            failures.check(components[slots[west]]["orient"] == "N" and components[slots[east]]["orient"] == "FN",
+                           f"pair {west} {east} is not back to back with pins outward (N then FN)")
+            failures.check(abs(boxes[east][0] - boxes[west][2]) < 0.5, f"pair {west} {east} does not abut")
+    for slot, (x0, y0, x1, y1) in sorted(boxes.items()):
+        pins_west = components[slots[slot]]["orient"] == "N"
+        edge = x0 if pins_west else x1
+        limits = [core_x0 if pins_west else core_x0 + width]
+        if not pins_west and y1 > core_ym + 1e-6:
+            limits.append(core_xm)
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other != slot and oy0 < y1 and oy1 > y0:
+                limits.append(ox1 if pins_west else ox0)
+        if pins_west:
+            channel = edge - max(limit for limit in limits if limit <= edge + 1e-6)
+        else:
+            channel = min(limit for limit in limits if limit >= edge - 1e-6) - edge
+        failures.check(channel >= MIN_CHANNEL - 1e-6, f"macro {slot} pin channel {channel:.2f} um, under 14 um")
+    print("check_floorplan: macros checked: " + ", ".join(
+        f"{slot} {components[slots[slot]]['orient']}" for slot in sorted(slots)))
+
+    # Check the halo around each macro
+    intruders = []
+    for name, component in components.items():
+        if masters[component["master"]]["class"] == "BLOCK" or component["at"] is None:
+            continue
+        x, y = component["at"]
+        w, h = masters[component["master"]]["size"]
+        for slot, (x0, y0, x1, y1) in boxes.items():
+            if x < x1 + HALO - 1e-6 and x + w > x0 - HALO + 1e-6 and y < y1 + HALO - 1e-6 and y + h > y0 - HALO + 1e-6:
+                intruders.append(f"{name} at {slot}")
+    failures.check(not intruders, f"{len(intruders)} cells inside a macro halo, first {intruders[:3]}")
+
+    # Check pin sides and order
+    def on_edge(pin, edge):
+        x, y = pin["at"]
+        if edge == "west":
+            return abs(x - die_x0) < 1.0 and core_y0 <= y <= core_y0 + height
+        if edge == "south":
+            return abs(y - die_y0) < 1.0 and core_x0 <= x <= core_x0 + width
+        if edge == "notch":
+            return abs(y - die_ym) < 1.0 and die_xm < x <= die_x1
+        return False
+
+    unplaced_pins = [name for name, pin in pins.items() if pin["at"] is None]
+    failures.check(not unplaced_pins, f"{len(unplaced_pins)} pins unplaced, first {unplaced_pins[:3]}")
+    west = [f"net_data[{i}]" for i in range(256)] + ["net_strobe"]
+    positions = []
+    for name in west:
+        if failures.check(name in pins and pins[name]["at"] and on_edge(pins[name], "west"), f"{name} is not on the west edge"):
+            positions.append(pins[name]["at"][1])
+    failures.check(positions == sorted(positions), "net bits do not rise in order from the south end")
+    scale = width / CORE_FLOOR[0]
+    for cluster in range(16):
+        low = core_x0 + scale * 33.75 * cluster
+        high = low + scale * 33.75
+        names = [f"land_data[{32 * cluster + i}]" for i in range(32)] + [f"land_we[{cluster}]"]
+        xs_cluster = []
+        for name in names:
+            pin = pins.get(name)
+            if failures.check(pin and pin["at"] and on_edge(pin, "south"), f"{name} is not on the south edge"):
+                xs_cluster.append(pin["at"][0])
+                failures.check(low - 1.0 <= pin["at"][0] <= high + 1.0, f"{name} is not under cluster {cluster}")
+        failures.check(xs_cluster == sorted(xs_cluster), f"cluster {cluster} landing bits are out of order")
+    for i in range(8):
+        name = f"land_step[{i}]"
+        failures.check(name in pins and pins[name]["at"] and on_edge(pins[name], "south"), f"{name} is not on the south edge")
+    others = [name for name in pins if not re.match(r"^(net_data|net_strobe|land_)", name)]
+    clock_x = []
+    other_x = []
+    for name in others:
+        pin = pins[name]
+        if failures.check(pin["at"] and on_edge(pin, "notch"), f"{name} is not on the notch's horizontal edge"):
+            (clock_x if name in CLOCK_PORTS else other_x).append(pin["at"][0])
+    failures.check(clock_x and other_x and max(clock_x) < min(other_x), "clock pins are not at the west end of the notch edge")
+    vertical = [name for name, pin in pins.items() if pin["at"] and abs(pin["at"][0] - die_xm) < 1.0 and pin["at"][1] > die_ym + 1.0]
+    failures.check(not vertical, f"pins on the notch's vertical edge: {vertical[:3]}")
+    print(f"check_floorplan: {len(pins)} signal pins checked")
+
+    # Check signal layers against M7
+    def layer_number(layer):
+        match = re.match(r"^M(\d+)$", layer or "")
+        return int(match.group(1)) if match else 99
+
+    high_pins = [name for name, pin in pins.items() if layer_number(pin["layer"]) > TOP_SIGNAL_LAYER]
+    failures.check(not high_pins, f"pins above M7: {high_pins[:3]}")
+    high_nets = [name for name, net in nets.items() if any(layer_number(layer) > TOP_SIGNAL_LAYER for layer in net["layers"])]
+    failures.check(not high_nets, f"signal wires above M7 on {len(high_nets)} nets")
+    settings = []
+    for path in sorted(glob.glob(os.path.join(args.flow, "*.tcl"))):
+        settings += re.findall(r"set_routing_layers\b[^\n]*-signal\s+(M\d+)-(M\d+)", open(path).read())
+    failures.check(bool(settings), "the flow sets no signal routing layers")
+    for low, high in settings:
+        failures.check(layer_number(high) <= TOP_SIGNAL_LAYER and layer_number(low) >= 1, f"the flow routes signals on {low}-{high}")
+
+    # Build connectivity for the chains
+    drivers = {}
+    loads = defaultdict(list)
+    terms_of = defaultdict(dict)
+    for net_name, net in nets.items():
+        for component, pin in net["terms"]:
+            if component == "PIN":
+                continue
+            terms_of[component][pin] = net_name
+            if component not in components:
+                continue
+            direction = masters[components[component]["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                drivers[net_name] = (component, pin)
+            else:
+                loads[net_name].append((component, pin))
+    port_of_net = {pin["net"]: name for name, pin in pins.items()}
+
+    def source(net_name):
+        for _ in range(64):
+            if net_name in port_of_net and net_name not in drivers:
+                return ("port", port_of_net[net_name])
+            if net_name not in drivers:
+                return None
+            component, pin = drivers[net_name]
+            if not REPEATER.match(components[component]["master"]):
+                return (component, pin)
+            net_name = terms_of[component].get("A")
+        return None
+
+    def clock_root(component):
+        net_name = terms_of[component].get("CLK")
+        for _ in range(64):
+            found = source(net_name)
+            if found is None:
+                return None
+            if found[0] == "port" or not components[found[0]]["master"].startswith("ICG"):
+                return found[1] if found[0] == "port" else found[0]
+            net_name = terms_of[found[0]].get("CLK")
+        return None
+
+    def sync_first_stage(component):
+        found = source(terms_of[component].get("D"))
+        if found is None:
+            return False
+        if found[0] == "port":
+            return found[1] in ASYNC_PORTS
+        if not REGISTER.match(components[found[0]]["master"]):
+            return False
+        return clock_root(found[0]) != clock_root(component)
+
+    # Trace the chains from scan_in to scan_out
+    def next_hop(net_name, chain):
+        frontier = [net_name]
+        seen = set()
+        while frontier:
+            current = frontier.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            if port_of_net.get(current) == f"scan_out[{chain}]":
+                return ("port", None)
+            for component, pin in loads.get(current, []):
+                if pin == "SI":
+                    return ("flop", component)
+            for component, pin in loads.get(current, []):
+                if REPEATER.match(components[component]["master"]) and pin == "A":
+                    following = terms_of[component].get("Y")
+                    if following:
+                        frontier.append(following)
+        return (None, None)
+
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    chained = set()
+    lengths = []
+    for chain in range(CHAIN_COUNT):
+        port = pins.get(f"scan_in[{chain}]")
+        if not failures.check(port is not None and f"scan_out[{chain}]" in pins, f"chain {chain} has no scan ports"):
+            continue
+        net_name = port["net"]
+        members = []
+        while True:
+            kind, component = next_hop(net_name, chain)
+            if kind == "flop" and component not in chained:
+                members.append(component)
+                chained.add(component)
+                net_name = terms_of[component].get("QN")
+                continue
+            break
+        failures.check(kind == "port", f"chain {chain} breaks after {len(members)} flops")
+        if members:
+            failures.check(not sync_first_stage(members[-1]), f"chain {chain} ends on a synchronizer's first stage {members[-1]}")
+        lengths.append(len(members))
+    print(f"check_floorplan: chain lengths {lengths}")
+    failures.check(len(lengths) == CHAIN_COUNT and max(lengths) - min(lengths) <= 1, f"chains are not balanced: {lengths}")
+    failures.check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
+    sync_count = sum(1 for name in scan_flops if sync_first_stage(name))
+    print(f"check_floorplan: {len(scan_flops)} scan flops, {sync_count} synchronizer first stages among them")
+
+    if failures.items:
+        print(f"check_floorplan: FAILED, {len(failures.items)} findings")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,118 @@
+# Clock insertion and skew report
+
+source [file join [file dirname [info script]] .. flow lib.tcl]
+set mode $::env(PNR_MODE)
+set report $::env(PNR_REPORT)
+set ::clock_tree_built 1
+
+# Load the tree at both corners
+set_thread_count $::env(THREADS)
+define_corners ss ff
+read_db $pnr_dir/$::env(PNR_STAGE).odb
+read_kit_liberty SS ss
+read_kit_liberty FF ff
+set ::env(PNR_SDC) [file join $flow_dir .. constraints $mode.sdc]
+read_flow_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set mode_clock [dict get {full ck_fast reduced ck_slow} $mode]
+puts "clock_report: $mode mode, $mode_clock at the core root, corners ss ff"
+
+# Arrival of the rising edge at a clock pin, midway between early and late
+proc rise_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock_report: no rising arrival of $clock at [get_full_name $pin] ($corner)"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Collect the register and macro clock pins of the core clock
+set registers {}
+set macros {}
+foreach pin [all_registers -clock $mode_clock -rise_clock $mode_clock -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[regexp {^u_clock_control[./]} [get_full_name $cell]] || [string match fakeram* [get_property $cell ref_name]]} continue
+  lappend registers $pin
+}
+foreach {slot inst} [macro_slots] {
+  lappend macros {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]
+}
+set port_pins {}
+foreach data [get_fanout -from [get_ports {net_data[*] net_strobe seq_run}] -endpoints_only -flat] {
+  if {[catch {$data instance} cell] || $cell eq "NULL"} continue
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+    lappend port_pins $clock_pin
+  }
+}
+foreach start [get_fanin -to [get_ports {land_data[*] land_we[*] land_step[*] seq_busy}] -startpoints_only -flat] {
+  if {[catch {$start instance} cell] || $cell eq "NULL"} continue
+  if {[get_property $start is_clock]} {
+    lappend port_pins $start
+  }
+}
+set port_pins [lsort -unique $port_pins]
+if {![llength $registers] || ![llength $port_pins]} {
+  error "clock_report: no registers ([llength $registers]) or port registers ([llength $port_pins]) on $mode_clock"
+}
+puts "clock_report: [llength $registers] registers, [llength $macros] macros, [llength $port_pins] port registers"
+
+# Measure each corner
+set out [open $report w]
+puts $out "# Clock tree report, $mode mode, $mode_clock at the core root, $::env(PNR_STAGE)"
+puts $out [format "%-6s %10s %10s %10s %10s %10s %12s %12s" corner registers min_ps mean_ps max_ps skew_ps macro_max_ps port_spread_ps]
+set results {}
+foreach corner {ss ff} {
+  set times [lmap pin $registers { rise_arrival $pin $mode_clock $corner }]
+  set macro_times [lmap pin $macros { rise_arrival $pin $mode_clock $corner }]
+  set port_times [lmap pin $port_pins { rise_arrival $pin $mode_clock $corner }]
+  set minimum [tcl::mathfunc::min {*}$times]
+  set maximum [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+  set spread [tcl::mathfunc::max {*}[lmap time $port_times { expr {abs($time - $port_mean)} }]]
+  set macro_max [expr {[llength $macro_times] ? [tcl::mathfunc::max {*}$macro_times] : 0.0}]
+  dict set results $corner [list $maximum [expr {$maximum - $minimum}] $spread]
+  puts $out [format "%-6s %10d %10.1f %10.1f %10.1f %10.1f %12.1f %12.1f" $corner [llength $times] \
+    $minimum $mean $maximum [expr {$maximum - $minimum}] $macro_max $spread]
+  puts [format "clock_report: %s %s insertion %.1f ps, skew %.1f ps, port spread %.1f ps" \
+    $mode $corner $maximum [expr {$maximum - $minimum}] $spread]
+}
+
+# Hold the figures to the tree's limits
+set findings {}
+dict for {corner values} $results {
+  lassign $values insertion skew spread
+  if {$insertion > 350.0} { lappend findings "$corner insertion [format %.1f $insertion] ps over 350 ps" }
+  if {$skew > 80.0} { lappend findings "$corner skew [format %.1f $skew] ps over 80 ps" }
+  if {$spread > 30.0} { lappend findings "$corner port register spread [format %.1f $spread] ps over 30 ps" }
+}
+
+# Compare with full mode, which the reduced run follows
+set summary $pnr_dir/$::env(PNR_STAGE)_clock_$mode.txt
+set file [open $summary w]
+puts $file $results
+close $file
+set other [dict get {full reduced reduced full} $mode]
+set other_summary $pnr_dir/$::env(PNR_STAGE)_clock_$other.txt
+if {$mode eq "reduced" && [file exists $other_summary] && [file mtime $other_summary] >= [file mtime $pnr_dir/$::env(PNR_STAGE).odb]} {
+  set file [open $other_summary]
+  set other_results [read $file]
+  close $file
+  foreach corner {ss ff} {
+    set difference [expr {abs([lindex [dict get $results $corner] 0] - [lindex [dict get $other_results $corner] 0])}]
+    puts $out [format "%s insertion differs from %s mode by %.1f ps" $corner $other $difference]
+    if {$difference > 25.0} { lappend findings "$corner insertion differs between modes by [format %.1f $difference] ps" }
+  }
+} else {
+  puts $out "modes are compared in the reduced mode report"
+}
+foreach finding $findings {
+  puts $out "MISS $finding"
+  puts "clock_report: MISS $finding"
+}
+puts $out [expr {[llength $findings] ? "clock tree misses [llength $findings] limits" : "clock tree meets its limits"}]
+close $out
