@@ -389,8 +389,9 @@ class CommittedCases(unittest.TestCase):
             print(f"  {folder.name}: {count} landings match the model")
 
         # Check that every sustained step routes a full permutation
+        sustained_len = self.read_hex(folders[0], "params.hex", 8)[1]
         schedule = [self.read_hex(folders[0], "schedule.hex", 64)[256 * m:256 * m + 256] for m in range(12)]
-        for step in range(256):
+        for step in range(sustained_len):
             selects = [model.unpack_switch_selects([schedule[4 * stage + r][step] for r in range(4)])
                        for stage in range(3)]
             sources = [clos_router.trace_lane(lane, *selects)[0] for lane in range(256)]

@@ -29,8 +29,8 @@ def random_replication(rng, schedule, step):
 
 
 def sustained(rng):
-    sched_len = 256
-    count = 768
+    sched_len = 64
+    count = 512
     schedule = empty_schedule(WINDOW)
     for step in range(sched_len):
         permutation = random_permutation(rng)
@@ -43,8 +43,8 @@ def sustained(rng):
         random_replication(rng, schedule, step)
     inputs = [(1, rng.getrandbits(256)) for _ in range(count)]
     text = (
-        "The full schedule of 256 steps runs three times without a break, so the step counter wraps "
-        "twice. Every step carries a random permutation of the 256 net bits, routed into the ingress, "
+        "A schedule of 64 steps runs eight times without a break, so the step counter wraps seven "
+        "times. Every step carries a random permutation of the 256 net bits, routed into the ingress, "
         "middle and egress selects by the model's own Clos router, and random replication selects. "
         "All 16 clusters are enabled and the strobe is high on every step.")
     return sched_len, 0xFFFF, schedule, inputs, text
