@@ -1,0 +1,83 @@
+# Simulation: testbench runs in Poppy and in Verilator
+
+SIM_DIR       := $(BUILD)/tb
+SIM_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+SIM_MACRO     := model/fakeram7_256x256.sv
+SIM_BENCH     := tb/umeara_nx_tb.sv
+SIM_PERIOD_NS ?= 0.8889
+
+# Bench runs as test/seed, the same list as the sign-off bench runs
+SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset/7 apb_reset/8 \
+            rate_switch/9 slow_random/10 registers/11
+RATEMUX_SEEDS ?= 1 2 3 4
+
+# The kit's gate and clock-gate models carry timing checks meant for netlists, so RTL runs drop them
+POPPY_SIM := poppy sim --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/poppy_cache \
+             $(addprefix -v ,$(SIM_CELLS))
+
+VERILATOR_DIR   := $(SIM_DIR)/verilator
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-SPECIFYIGN -Wno-ZERODLY
+
+# Judge a run log: the last line must be BENCH PASS (the simulator's own trailer lines start with "- ")
+define judge_log
+	if [ "$$status" = 0 ] && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1); then \
+	  echo "$(3): PASS $(2)"; \
+	else \
+	  echo "$(3): FAIL $(2) (see $(1))"; failed=$$((failed + 1)); \
+	fi
+endef
+
+.PHONY: sim ratemux fourstate sim-verilator
+
+sim:
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  test=$${run%/*}; seed=$${run#*/}; log=$(SIM_DIR)/poppy/$$test.$$seed.log; \
+	  echo "sim: running $$test seed $$seed"; \
+	  $(POPPY_SIM) --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
+	    +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  grep -h "^FIGURE" $$log | sed "s/^/sim: $$test: /"; \
+	  $(call judge_log,$$log,$$test seed $$seed,sim); \
+	done; \
+	[ $$failed = 0 ] || { echo "sim: $$failed runs failed"; exit 1; }
+
+ratemux:
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; \
+	for seed in $(RATEMUX_SEEDS); do \
+	  log=$(SIM_DIR)/poppy/ratemux.$$seed.log; \
+	  $(POPPY_SIM) --top rate_mux_tb $(RTL_FILES) tb/rate_mux_tb.sv +seed=$$seed > $$log 2>&1; status=$$?; \
+	  grep -h "shortest root pulses\|duty-cycle" $$log | sed "s/^/ratemux: seed $$seed: /"; \
+	  $(call judge_log,$$log,seed $$seed,ratemux); \
+	done; \
+	[ $$failed = 0 ] || { echo "ratemux: $$failed runs failed"; exit 1; }
+
+# Four-state run from unknown: every register and the macros start X
+fourstate:
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; log=$(SIM_DIR)/poppy/fourstate.log; \
+	$(POPPY_SIM) --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
+	  +test=fourstate +seed=1 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	$(call judge_log,$$log,four-state run,fourstate); \
+	[ $$failed = 0 ]
+
+$(VERILATOR_DIR)/Vumeara_nx_tb: $(SIM_BENCH) $(SIM_MACRO) $(RTL_FILES)
+	@mkdir -p $(VERILATOR_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module umeara_nx_tb -Mdir $(VERILATOR_DIR) \
+	  $(SIM_CELLS) $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
+
+sim-verilator: $(VERILATOR_DIR)/Vumeara_nx_tb
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  test=$${run%/*}; seed=$${run#*/}; log=$(VERILATOR_DIR)/$$test.$$seed.log; \
+	  start=$$(date +%s%N); \
+	  $(VERILATOR_DIR)/Vumeara_nx_tb +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  echo "sim-verilator: $$test took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	  $(call judge_log,$$log,$$test seed $$seed,sim-verilator); \
+	done; \
+	[ $$failed = 0 ] || { echo "sim-verilator: $$failed runs failed"; exit 1; }
