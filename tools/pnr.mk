@@ -19,7 +19,8 @@ endef
 
 .PHONY: place cts picture
 
-place: $(PNR_DIR)/3_place.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_place_$(mode).rpt)
+place: $(PNR_DIR)/3_place.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_place_$(mode).rpt) \
+    $(foreach mode,full reduced shift,$(PNR_DIR)/3_place_checks_$(mode).log)
 
 cts: $(PNR_DIR)/4_cts.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/4_cts_clock_$(mode).rpt)
 
@@ -46,6 +47,16 @@ $(PNR_DIR)/3_place_%.rpt: $(PNR_DIR)/3_place.odb flow/report.tcl constraints/%.s
 	@$(PNR_ENV) PNR_STAGE=3_place PNR_MODE=$* PNR_REPORT=$@ laypnr -threads $(THREADS) -no_splash -exit flow/report.tcl \
 	    > $(PNR_DIR)/3_place_$*.log 2>&1 || { tail -30 $(PNR_DIR)/3_place_$*.log; exit 1; }
 	@grep "^flow:" $(PNR_DIR)/3_place_$*.log
+
+# Gate the placed design in each mode: unconstrained endpoints, constraints that match
+# nothing, illegal macros and unconnected supplies
+$(PNR_DIR)/3_place_checks_%.log: $(PNR_DIR)/3_place.odb flow/checks.tcl constraints/%.sdc
+	@echo "pnr: placed-design checks, $* mode"
+	@$(PNR_ENV) PNR_STAGE=3_place PNR_MODE=$* laypnr -threads $(THREADS) -no_splash -exit flow/checks.tcl \
+	    > $@.tmp 2>&1 || { grep "^flow: FAIL" $@.tmp; tail -5 $@.tmp; exit 1; }
+	@if grep -E "STA-[0-9]+.*(not found|matches no)|Warning: .*not found" $@.tmp; then \
+	    echo "pnr: $* mode constraints name objects that do not exist"; exit 1; fi
+	@grep "^flow:" $@.tmp; mv $@.tmp $@
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl
 	$(call pnr_stage,4_cts,flow/cts.tcl)
