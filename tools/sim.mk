@@ -81,3 +81,75 @@ sim-verilator: $(VERILATOR_DIR)/Vumeara_nx_tb
 	  $(call judge_log,$$log,$$test seed $$seed,sim-verilator); \
 	done; \
 	[ $$failed = 0 ] || { echo "sim-verilator: $$failed runs failed"; exit 1; }
+
+# Scan shift through every chain of the placed netlist
+# The netlist is read where the layout flow left it (make place), so the scan runs never
+# start a layout step themselves.
+SCAN_DIR        := $(BUILD)/scan
+SCAN_NETLIST    ?= $(BUILD)/pnr/3_place.v
+SCAN_RECORD     ?= $(BUILD)/pnr/scan_chains.txt
+SCAN_NON_SCAN   ?= 52
+SCAN_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SCAN_BREAKS     ?= swap=swap:2:100,5:400 cut=cut:9:300 invert=invert:12:500 \
+                   enable=tie:u_middle.u_sram_2.u_macro:ce_in busy=tie:u_sequencer.seq_busy:D \
+                   landing=tie:u_landing.land_we[0]:D=rst_n ready=tie:u_apb_loader.apb_pready:D=presetn
+
+# The kit models only RVT cells; scan_cells.py renames their twins for the LVT and SLVT masters
+POPPY_SCAN := poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+              --cache $(SCAN_DIR)/poppy_cache $(addprefix -v ,$(SCAN_KIT_MODELS)) -v $(SCAN_DIR)/cells_vt.v \
+              --top scan_shift_tb $(SIM_MACRO) tb/scan_shift_tb.sv +lengths=$(SCAN_DIR)/chain_lengths.hex
+
+.PHONY: scan-sim scan-sim-inject scan-prepare
+
+scan-prepare:
+	@test -f $(SCAN_NETLIST) && test -f $(SCAN_RECORD) \
+	  || { echo "scan-sim: FAIL $(SCAN_NETLIST) or $(SCAN_RECORD) missing (make place)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/poppy $(SCAN_DIR)/bad
+	$(PYTHON) scripts/scan_cells.py --netlist $(SCAN_NETLIST) --models $(dir $(firstword $(SCAN_KIT_MODELS))) \
+	  --macro fakeram7_256x256 --out $(SCAN_DIR)/cells_vt.v
+
+scan-sim: scan-prepare
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex
+	@failed=0; log=$(SCAN_DIR)/poppy/scan_shift.log; \
+	echo "scan-sim: shifting through $(SCAN_NETLIST)"; \
+	$(POPPY_SCAN) $(SCAN_NETLIST) > $$log 2>&1; status=$$?; \
+	grep -h "^scan:\|ERROR" $$log | sed "s/^/scan-sim: /"; \
+	$(call judge_log,$$log,scan shift,scan-sim); \
+	[ $$failed = 0 ]
+
+# Negative runs: each broken copy must fail the chain trace and the shift, except that the
+# copies with a pin tied to scan_en leave the chains whole and only the shift sees them
+scan-sim-inject: scan-prepare
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex > $(SCAN_DIR)/chains.log
+	@set -o pipefail -o noglob; missed=0; \
+	if $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+	     --non-scan $$(($(SCAN_NON_SCAN) - 1)) > $(SCAN_DIR)/bad/chains_count.log; then \
+	  echo "scan-sim-inject: MISSED by the chain trace: a wrong non-scan count"; missed=$$((missed + 1)); \
+	else \
+	  grep "FAIL" $(SCAN_DIR)/bad/chains_count.log | sed "s/^/scan-sim-inject: /"; \
+	fi; \
+	for break in $(SCAN_BREAKS); do \
+	  name=$${break%%=*}; rest=$${break#*=}; mode=$${rest%%:*}; links=$${rest#*:}; \
+	  copy=$(SCAN_DIR)/bad/3_place_$$name.v; log=$(SCAN_DIR)/poppy/scan_shift_$$name.log; \
+	  $(PYTHON) scripts/scan_break.py --netlist $(SCAN_NETLIST) --mode $$mode \
+	    $$(echo $$links | tr ',' ' ' | sed 's/[^ ]*/--target &/g') --out $$copy | sed "s/^/scan-sim-inject: /" \
+	    || exit 1; \
+	  if [ $$mode = tie ]; then \
+	    echo "scan-sim-inject: the chain trace does not read functional pins"; \
+	  elif $(PYTHON) scripts/scan_chains.py --netlist $$copy --record $(SCAN_RECORD) \
+	       --non-scan $(SCAN_NON_SCAN) > $(SCAN_DIR)/bad/chains_$$name.log; then \
+	    echo "scan-sim-inject: MISSED by the chain trace: $$name"; missed=$$((missed + 1)); \
+	  else \
+	    grep "FAIL" $(SCAN_DIR)/bad/chains_$$name.log | sed "s/^/scan-sim-inject: /"; \
+	  fi; \
+	  $(POPPY_SCAN) $$copy > $$log 2>&1; status=$$?; \
+	  grep -h "ERROR\|expected\|not low\|BENCH" $$log | sed "s/^/scan-sim-inject: /"; \
+	  if [ "$$status" = 0 ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "scan-sim-inject: MISSED by the shift: $$name"; missed=$$((missed + 1)); \
+	  else \
+	    echo "scan-sim-inject: caught $$name (exit $$status)"; \
+	  fi; \
+	done; \
+	[ $$missed = 0 ]
