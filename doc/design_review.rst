@@ -139,17 +139,21 @@ Findings
      - The SRAM wrapper holds ``ce_in`` and ``we_in`` low in test mode, the shift constraints declare
        hold to the write-data pins false for that reason, and an assertion in the wrapper backs it.
      - The slack check of the sign-off command in shift mode at the fast corner on the routed layout.
-       The wrapper's assertion is compiled into all bench runs.
-     - planned, the top-level bench keeps ``test_mode`` at 0, so the assertion is never active there
+       The wrapper's assertion is active in ``+test=core_reset``, which runs about 420 ``scan_clk``
+       cycles in test mode with random APB commits, and the bench then reruns the schedule loaded
+       before test mode to show that no macro was written. ``make scan-sim`` checks ``ce_in`` and
+       ``we_in`` of every macro on each of 2,828 shift edges.
+     - assertion and shift simulation now, routed slack planned
    * - DR-13
      - minor
      - Entering test mode could cut a root pulse, and ``scan_en`` could open both PLL arms.
      - ``test_mode`` changes only while ``rst_n`` and ``scan_clk`` are low, and the arm ICGs have their
        test enables tied low.
      - ``make ratemux`` enters and leaves test mode under reset and checks that both roots follow
-       ``scan_clk``. It keeps ``scan_en`` at 0. A scan shift simulation that also drives ``scan_en`` is
-       planned.
-     - partly now. Shift simulation planned.
+       ``scan_clk``. ``+test=core_reset`` enters test mode under reset, toggles ``scan_en`` with traffic
+       and leaves it again. ``make scan-sim`` enters test mode under reset, shifts through all 16
+       chains of the placed netlist and leaves it with a clean release.
+     - now
    * - DR-14
      - minor
      - The shift-mode crossings between ``scan_clk`` and the PLL clocks were not listed.
@@ -258,9 +262,8 @@ interface were written. None has a test of its own yet.
 * A commit or register write abandoned by ``presetn`` may or may not have taken effect, and nothing
   reports which. Software must repeat it after an APB reset.
 * The shift-mode false hold path to the macros' ``wd_in`` pins (DR-12) rests on the SRAM wrapper's
-  assertion, but no committed bench runs the wrapper with ``test_mode`` at 1, so the assertion has never
-  been active. The early sign-off run on the synthesized netlist notes that this false path needs the
-  project's proof or assertion. A top-level run in test mode would close the gap.
+  assertion. It is active in the test-mode part of ``+test=core_reset``. A copy of the wrapper without
+  the test-mode gating fired it in the simulator; that copy was not run in Verilator.
 * The fix of SR-1 holds for a reset applied while the root runs, but not for the power-up reset. The
   PLL arm enables can come up off, and ``rst_n`` low keeps them off, so the root does not run and
   ``seq_busy`` and ``land_we`` keep their power-up values until ``rst_n`` is first released. A
