@@ -51,7 +51,7 @@ early: $(BUILD)/pnr/3_place.def
 check-floorplan: $(BUILD)/pnr/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/pnr/3_place.def
 
-ci: model-test cases-check bench mutants place check-floorplan equivalence early
+ci: model-test cases-check bench mutants place check-floorplan scan-sim equivalence early
 	@echo "CI PASS"
 
 signoff:
