@@ -1,11 +1,18 @@
-# Trial clock tree
+# Clock tree
 
 source [file join [file dirname [info script]] lib.tcl]
+
+# Build the tree in scan shift, where scan_clk reaches both roots
+# The APB tree then comes out as late as the core tree. Built for the flow constraints
+# it was 130 ps earlier, and every chain link and crossing from it into the core missed
+# hold in shift by up to 110 ps.
 set ::clock_tree_built 0
+set ::env(PNR_SDC) [file join $flow_dir .. constraints shift.sdc]
 read_stage 3_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set unit [$block getDbUnitsPerMicron]
 
 # Swap the clock gates and root cells to SLVT
 set swapped 0
@@ -19,76 +26,67 @@ foreach inst [$block getInsts] {
 }
 puts "flow: $swapped clock gates and root cells swapped to SLVT"
 
-# Take the macros off the clock before the tree is built
-# The tree builder puts macros on a tree of their own, which clocked them far earlier
-# than the registers. They join the register tree afterwards.
-set macro_clocks {}
-foreach {slot inst} [macro_slots] {
-  set iterm [$inst findITerm clk]
-  dict set macro_clocks $slot [list $inst [$iterm getNet]]
-  $iterm disconnect
-}
+# Note the clock root of the macros
+set old_net [[[dict get [macro_slots] I0] findITerm clk] getNet]
 
 # Build the tree from SLVT buffers, its wires valued on M5
+# The macros stay on their clock nets, so the builder balances them with the registers
+# of the same tree. Taken off and hung on the nearest register leaf afterwards, they
+# came 20 to 80 ps after the registers, the far ones behind 100 um of wire.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 -max_skew 40
+  -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr none
 
-# Hang each macro on the nearest leaf of its own clock's tree
-# A leaf is a tree buffer that drives register clock pins; it must trace back to the
-# net that clocked the macro before the tree was built.
-set unit [$block getDbUnitsPerMicron]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  set sinks 0
+# Check that every macro hangs on the register tree of its clock
+foreach {slot inst} [macro_slots] {
+  set net [[$inst findITerm clk] getNet]
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  if {!$sinks} continue
-  set root_net [[$inst findITerm A] getNet]
-  while {[set source [net_source $root_net]] ne {} && [lindex $source 0] ne "port"
-         && [lsearch -exact $clock_buffers [[[lindex $source 0] getMaster] getName]] >= 0} {
-    set root_net [[[lindex $source 0] findITerm A] getNet]
+  if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0
+      || [lindex [net_source $net] 0] ne [lindex [net_source $old_net] 0]} {
+    error "flow: macro $slot is not clocked from the tree"
   }
-  lappend leaves [list $net [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] [net_source $root_net]]
-}
-dict for {slot entry} $macro_clocks {
-  lassign $entry inst old_net
-  set want [net_source $old_net]
-  set pin [[$inst findITerm clk] getBBox]
-  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net x y source
-    if {$source ne $want} continue
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set registers 0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
     }
   }
-  if {$best eq ""} {
-    [$inst findITerm clk] connect $old_net
-    puts "flow: macro $slot back on [$old_net getName], no leaf of its tree"
-  } else {
-    [$inst findITerm clk] connect $best
-    puts [format "flow: macro %s on leaf %s, %.1f um away" $slot [$best getName] [expr {$best_distance / double($unit)}]]
-  }
+  puts "flow: macro $slot on [$net getName] from [$driver getName], which also clocks $registers registers"
 }
+
+# Give the trunks double spacing on M6 and M7
+# A trunk net drives only tree buffers and reaches no register or macro, so the
+# router keeps it to the clock layers set here. The kit's width tables on M6 and M7
+# skip from 32 nm to 160 nm, so the router wrote double-width wires at the least width
+# as taper; the trunks keep the least width.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[lsearch -exact $clock_buffers [[[$iterm getInst] getMaster] getName]] >= 0} {
+      incr tree_loads
+    }
+  }
+  if {$loads == 0 || $loads != $tree_loads} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+set_routing_layers -clock M6-M7
+puts "flow: $trunks trunk nets on M6 and M7 at double spacing"
 
 # Legalize the tree cells
 detailed_placement
 check_placement
-set ::clock_tree_built 1
-read_flow_sdc
-estimate_parasitics -placement
-report_clock_skew
-write_stage 4_cts {odb def}
+
+write_stage 4_1_tree

@@ -15,9 +15,23 @@ set ::env(PNR_SDC) [file join $flow_dir .. constraints $mode.sdc]
 read_flow_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Take extracted parasitics where the stage is routed, else estimates
+if {[info exists ::env(PNR_SPEF)] && $::env(PNR_SPEF) ne ""} {
+  foreach corner {ss ff} {
+    set spef [string map [list CORNER $corner] $::env(PNR_SPEF)]
+    if {![file exists $spef]} {
+      error "clock_report: parasitics $spef not found"
+    }
+    read_spef -corner $corner $spef
+  }
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics estimated
+}
 set mode_clock [dict get {full ck_fast reduced ck_slow} $mode]
-puts "clock_report: $mode mode, $mode_clock at the core root, corners ss ff"
+puts "clock_report: $mode mode, $mode_clock at the core root, corners ss ff, $parasitics parasitics"
 
 # Arrival of the rising edge at a clock pin, midway between early and late
 proc rise_arrival {pin clock corner} {
@@ -62,22 +76,35 @@ puts "clock_report: [llength $registers] registers, [llength $macros] macros, [l
 
 # Measure each corner
 set out [open $report w]
-puts $out "# Clock tree report, $mode mode, $mode_clock at the core root, $::env(PNR_STAGE)"
-puts $out [format "%-6s %10s %10s %10s %10s %10s %12s %12s" corner registers min_ps mean_ps max_ps skew_ps macro_max_ps port_spread_ps]
+puts $out "# Clock tree report, $mode mode, $mode_clock at the core root, $::env(PNR_STAGE), $parasitics parasitics"
+puts $out "# min, max and skew take in the macros' clock pins, mean is the registers' alone"
+puts $out [format "%-6s %10s %10s %10s %10s %10s %12s %12s %12s" corner registers min_ps mean_ps max_ps skew_ps macro_min_ps macro_max_ps port_spread_ps]
 set results {}
 foreach corner {ss ff} {
   set times [lmap pin $registers { rise_arrival $pin $mode_clock $corner }]
   set macro_times [lmap pin $macros { rise_arrival $pin $mode_clock $corner }]
   set port_times [lmap pin $port_pins { rise_arrival $pin $mode_clock $corner }]
-  set minimum [tcl::mathfunc::min {*}$times]
-  set maximum [tcl::mathfunc::max {*}$times]
+  set minimum [tcl::mathfunc::min {*}$times {*}$macro_times]
+  set maximum [tcl::mathfunc::max {*}$times {*}$macro_times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
   set spread [tcl::mathfunc::max {*}[lmap time $port_times { expr {abs($time - $port_mean)} }]]
-  set macro_max [expr {[llength $macro_times] ? [tcl::mathfunc::max {*}$macro_times] : 0.0}]
+  set order [lsort -real -indices $port_times]
+  foreach index [list [lindex $order 0] [lindex $order end]] {
+    puts [format "clock_report: %s port register %s at %.1f ps, mean %.1f ps" $corner \
+      [get_full_name [lindex $port_pins $index]] [lindex $port_times $index] $port_mean]
+  }
+  if {[llength $macro_times] != 18} {
+    error "clock_report: [llength $macro_times] macro clock pins timed, expected 18"
+  }
+  foreach pin $macros time $macro_times {
+    puts [format "clock_report: %s macro %s at %.1f ps" $corner [get_full_name $pin] $time]
+  }
+  set macro_min [tcl::mathfunc::min {*}$macro_times]
+  set macro_max [tcl::mathfunc::max {*}$macro_times]
   dict set results $corner [list $maximum [expr {$maximum - $minimum}] $spread]
-  puts $out [format "%-6s %10d %10.1f %10.1f %10.1f %10.1f %12.1f %12.1f" $corner [llength $times] \
-    $minimum $mean $maximum [expr {$maximum - $minimum}] $macro_max $spread]
+  puts $out [format "%-6s %10d %10.1f %10.1f %10.1f %10.1f %12.1f %12.1f %12.1f" $corner [llength $times] \
+    $minimum $mean $maximum [expr {$maximum - $minimum}] $macro_min $macro_max $spread]
   puts [format "clock_report: %s %s insertion %.1f ps, skew %.1f ps, port spread %.1f ps" \
     $mode $corner $maximum [expr {$maximum - $minimum}] $spread]
 }
