@@ -17,7 +17,7 @@ define pnr_stage
 	@grep "^flow:" $(PNR_DIR)/$(1).log | grep -v "^flow: plain" || true
 endef
 
-.PHONY: place cts picture
+.PHONY: place cts route final picture
 
 place: $(PNR_DIR)/3_place.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_place_$(mode).rpt) \
     $(foreach mode,full reduced shift,$(PNR_DIR)/3_place_checks_$(mode).log)
@@ -58,12 +58,15 @@ $(PNR_DIR)/3_place_checks_%.log: $(PNR_DIR)/3_place.odb flow/checks.tcl constrai
 	    echo "pnr: $* mode constraints name objects that do not exist"; exit 1; fi
 	@grep "^flow:" $@.tmp; mv $@.tmp $@
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl
-	$(call pnr_stage,4_cts,flow/cts.tcl)
+$(PNR_DIR)/4_1_tree.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl constraints/shift.sdc
+	$(call pnr_stage,4_1_tree,flow/cts.tcl)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/corners.tcl $(PNR_SDC) constraints/shift.sdc
+	$(call pnr_stage,4_cts,flow/cts_repair.tcl)
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.odb ;
 
-# Insertion delay and skew of the trial tree at both corners, full mode first so that
+# Insertion delay and skew of the tree at both corners, full mode first so that
 # the reduced run compares the two
 $(PNR_DIR)/4_cts_clock_%.rpt: $(PNR_DIR)/4_cts.odb scripts/clock_report.tcl constraints/%.sdc
 	@echo "pnr: clock report, $* mode, log in $(PNR_DIR)/4_cts_clock_$*.log"
@@ -72,6 +75,61 @@ $(PNR_DIR)/4_cts_clock_%.rpt: $(PNR_DIR)/4_cts.odb scripts/clock_report.tcl cons
 	@cat $@
 
 $(PNR_DIR)/4_cts_clock_reduced.rpt: $(PNR_DIR)/4_cts_clock_full.rpt
+
+# Global route, judged before detailed routing starts
+route: $(PNR_DIR)/5_route.odb
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl
+	$(call pnr_stage,5_1_grt,flow/global_route.tcl)
+
+$(PNR_DIR)/5_1_grt.rpt: $(PNR_DIR)/5_1_grt.odb ;
+
+# Detailed route, refused by its script after overflow or a setup miss at global route
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl
+	$(call pnr_stage,5_route,flow/route.tcl)
+	@grep -E "DRT-9910|Number of violations" $(PNR_DIR)/5_route.log | tail -1
+
+# Fill, final views, GDS and the routed reports
+FINAL_MODES = full reduced shift
+FINAL_CORNERS = SS FF
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+final: $(PNR_DIR)/final.gds \
+    $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(PNR_DIR)/final_timing_$(mode)_$(corner).rpt)) \
+    $(foreach mode,$(PNR_MODES),$(PNR_DIR)/final_clock_$(mode).rpt)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb flow/final.tcl flow/corners.tcl
+	$(call pnr_stage,final,flow/final.tcl)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final_drc.rpt: $(PNR_DIR)/final.odb ;
+
+# Merge the cells' layouts into the routed DEF; the macro ships no layout and stays empty
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	@echo "pnr: GDS merge, log in $(PNR_DIR)/final_gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top umeara_nx \
+	    --tech $(PNR_PLATFORM)/KLayout/asap7.lyt --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PNR_PLATFORM)/lef/fakeram7_256x256.lef \
+	    $(foreach vt,R L SL,--gds $(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty fakeram7_256x256 --out $@ > $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
+	@tail -2 $(PNR_DIR)/final_gds.log
+
+# Time the routed design in each mode and corner on its extracted parasitics
+$(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/final_report.tcl
+	@echo "pnr: routed timing, $*"
+	@$(PNR_ENV) PNR_MODE=$(word 1,$(subst _, ,$*)) PNR_CORNER=$(word 2,$(subst _, ,$*)) PNR_REPORT=$@ \
+	    laypnr -threads $(THREADS) -no_splash -exit flow/final_report.tcl > $(PNR_DIR)/final_timing_$*.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/final_timing_$*.log; exit 1; }
+	@grep "^flow:" $(PNR_DIR)/final_timing_$*.log
+
+# Clock tree of the routed design, on its extracted parasitics
+$(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/clock_report.tcl constraints/%.sdc
+	@echo "pnr: routed clock report, $* mode, log in $(PNR_DIR)/final_clock_$*.log"
+	@$(PNR_ENV) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ PNR_SPEF=$(PNR_DIR)/final.spef \
+	    laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl > $(PNR_DIR)/final_clock_$*.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/final_clock_$*.log; exit 1; }
+	@cat $@
+
+$(PNR_DIR)/final_clock_reduced.rpt: $(PNR_DIR)/final_clock_full.rpt
 
 # Draw the placed design
 picture: $(PNR_DIR)/3_place.def scripts/layout_picture.py
