@@ -1,3 +1,15 @@
 run,date,stage,wns_full_ps,tns_full_ps,wns_reduced_ps,hold_ps,overflow,drc,cell_area_um2,notes
 place_first,2026-12-20,placement,87.5,0,292.9,-10.4,not run,not run,not read,first netlist; setup repair between legalizations
 place_second,2026-12-20,placement,56.6,0,245.0,-8.9,not run,not run,7077,current RTL; trial tree 397.9 ps insertion and 102.6 ps skew at SS
+cts_trial,2026-12-20,clock tree,,,,,not run,not run,7077,trial tree as found: SS insertion 397.9 ps skew 102.6 ps port spread 32.8 ps; macros hung on far leaves
+cts_macro_leaves,2026-12-20,clock tree,,,,,not run,not run,not read,own leaf buffer per macro: SS insertion 365.8 ps skew 70.5 ps port spread 13.9 ps; far macros still late
+cts_builder_macros,2026-12-20,clock tree,,,,,not run,not run,not read,macros left to the tree builder: SS insertion 306.7 ps skew 22.5 ps port spread 7.9 ps; kept
+route_flow_tree,2026-12-20,routed,98.4,0,306.5,-83.8,0,4,7498.7,tree built for the flow constraints; shift hold misses by 83.8 ps (APB tree 130 ps early); 4 markers from supply pins moved by the pin step
+route_shift_repair,2026-12-20,routed,-99.5,-533.6,283.6,6.2,0,4,7522.1,shift hold repaired after the flow repair; hold cells broke the full-mode crossing bound; dropped
+route_shift_tree,2026-12-20,routed,52.0,0,295.2,8.4,0,0,7455.9,tree built in shift and repairs in four scenes; all modes meet at SS and FF; clock limits met routed; plain fill (1.6 million cells)
+route_decap_fill,2026-12-20,routed,51.9,0,295.1,8.4,0,0,7455.9,same route filled with decaps first (192154 fill cells); 0 markers after fill
+route_ports_m6_15,2026-12-20,global route,35.2,0,,9.6,9,not run,not read,figures over four scenes at global route; 904 port buffers and slew repair added; 9 edges over on M6 at 15% adjustment; detailed route refused
+route_ports,2026-12-20,routed,65.8,0,297.9,6.7,0,0,7534.1,M6 and M7 adjustment 10%; port buffers and slew repair; no slew or load violator in the routed reports
+route_ports_kept,2026-12-20,routed,59.2,0,273.4,2.1,0,0,7559.5,port buffers kept from repairs (set_dont_touch); global route hold pad 8 ps
+route_pad15,2026-12-20,routed,59.1,0,273.2,2.0,0,0,7577.5,port buffers kept from repairs; global route hold pad 15 ps; FF hold 2.0 ps on a macro address pin (1.2 ps at sign-off)
+route_final,2026-12-20,routed,59.1,0,273.2,14.0,0,0,7590.8,hold repair on extracted wires after detailed route (227 cells) and incremental route; layout given to sign-off

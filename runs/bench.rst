@@ -1,0 +1,51 @@
+Testbench, coverage and mutants
+===============================
+
+The top-level testbench (eleven runs) was judged by the sign-off command's bench,
+coverage and mutants checks on the RTL and bench as committed, and by CI's run of
+``make ci`` on a clean clone (``bench`` and ``mutants`` targets).
+
+Bench
+-----
+
+All 17 items passed. The workload run prints ``FIGURE in_bits_per_cycle 256`` and
+``FIGURE landed_bits_per_cycle 512``, measured at the ports over the steady window of
+the sustained case (a 64-step schedule run eight times, strobe on every step, all
+clusters enabled). In plain Verilator the eleven runs took 35.0 s together, the
+workload 14.8 s of it.
+
+The first version of the sustained case had a 256-step schedule, whose APB load took
+about 40 s alone and put the runs at 49 s against the 40 s budget. The case was cut to
+64 steps, and the wrap at SCHED_LEN 256 moved into a round of ``+test=random`` and
+``+test=slow_random`` that runs 256 steps with CLUSTER_EN 0 and checks every
+``land_step``, without loading the schedule.
+
+Coverage
+--------
+
+98.4% of lines (240 of 244) and 97.7% of branches (85 of 87) against 90%. The misses
+are in the config core: the default verdict of its request decoder, which no request
+kind reaches, and the answer to a request still held high after a core reset, which
+needs a core reset of a few cycles inside an APB transfer.
+
+Mutants
+-------
+
+CI's run: 30 of 30 caught over all modules, 19 of 20 in control logic (bars 85% and
+70%). The survivor is::
+
+    survivor 94 (control): rtl/umeara_clock_control.sv:97: u_clock_control.choice stuck at 0
+    in 'target != choice', in the logic of u_clock_control.choice_age
+
+It removes part of the ten-edge hold of the rate choice, which guards against the slow
+arm acting on a choice that is still settling through its synchronizer. In a
+zero-delay simulation the choice never settles late, so neither the top-level bench nor
+``make ratemux`` (six seeds) tells the mutant from the design. It stays a known gap of
+the benches.
+
+Earlier draws (``--seed 2``) left survivors on the byte strobes of the staging register,
+on ``seq_run_prev`` at the last reset edge and on the reset delay of the fast arm; the
+bench gained a byte-strobe round, release trials aimed at the last reset edge, and bounds
+on the reset release time, and catches them now. One survivor of that draw stays: the
+read data of a completed write (``req_write`` stuck at 0 in the answer's read data),
+which the interface does not define and the config core already forces to 0.
