@@ -176,8 +176,9 @@ Findings
        cells are SLVT, the trunks run on M6 and M7, and the budget is built from per-cell figures.
      - ``scripts/clock_report.tcl`` on the trial tree (``make cts``), then on the routed layout at both
        corners in both rate modes.
-     - missed on the first trial tree (357.9 ps at SS in full mode), which was built without the
-       planned trunks. Routed layout planned.
+     - now on the routed layout (run route_final): 293.8 ps at SS and 191.5 ps at FF in full mode, the
+       rate modes 0.5 ps apart. The trial trees had missed (357.9 and 397.9 ps) because the macros hung
+       on far leaves.
    * - DR-17
      - serious
      - Landing registers at +35 ps and ingress registers at -45 ps met 80 ps of skew, but the ingress
@@ -185,7 +186,8 @@ Findings
      - Each clock's port registers lie on matched leaves, within 30 ps of their mean arrival at both
        corners.
      - The clocks check of the sign-off command, and ``scripts/clock_report.tcl``.
-     - missed on the first trial tree (33.3 ps at SS). Sign-off check planned.
+     - now on the routed layout (run route_final): 9.4 ps at SS and 6.5 ps at FF from the mean, skew
+       31.6 ps at SS with the macros' clock pins. The whole sign-off run judges the clocks check.
    * - DR-18
      - minor
      - The trunk ends and first branch points at the quadrant centres (135, 202.5), (135, 67.5) and
@@ -193,7 +195,9 @@ Findings
      - Trunk ends and branch points are named legal places in channels, and their offsets are in the
        budget.
      - The insertion figure of the trial tree from ``scripts/clock_report.tcl``.
-     - planned, the first trial tree did not use the trunks
+     - not built as planned. The tree is the tree builder's own, with double spacing on M6 and M7 for
+       the trunk nets, and no hand-placed trunk ends. It meets the insertion, skew and spread limits
+       without them, so the finding no longer applies to the built tree.
    * - SR-1
      - serious
      - A block in reset showed ``seq_busy`` low, so the controller could raise ``seq_run`` for all

@@ -613,9 +613,21 @@ meet 350 ps with derate at both corners in both rate modes.
 The ``ck_fast`` and ``ck_slow`` paths differ only in their port buffer and arm ICG, which sit side by
 side at the OR3 inputs, so the two modes stay well within 25 ps of each other.
 
-The first trial tree (``make cts``, read with ``scripts/clock_report.tcl``, run record "First
-placement and trial clock tree") was built by the flow's stock tree builder, not with the trunks
-above. It misses the limits.
+As built
+--------
+
+The tree on the routed layout is the tree builder's own, not the trunks and H-trees above. It is built
+under the shift constraints, in which ``scan_clk`` reaches the registers of both roots, so that the
+core and APB trees arrive together in shift mode. The trunk nets (those that drive only tree buffers)
+get double spacing on M6 and M7; the kit's width table on those layers has no double width. The macros
+stay on their clock nets while the tree is built, and each gets a leaf buffer of its own. The trial
+trees, which took the macros off the clock and hung them on the nearest register leaf afterwards, missed
+the insertion limit by up to 48 ps because one leaf drove four far macros (run record "Clock tree of the
+second placement").
+
+The routed figures, with extracted parasitics, come from run route_final
+(``scripts/clock_report.tcl`` on ``build/pnr/final.odb``). Skew, minimum and maximum include the
+macros' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -629,33 +641,20 @@ above. It misses the limits.
      - Latest macro
    * - full
      - SS
-     - 357.9 ps
-     - 53.4 ps
-     - 33.3 ps
-     - 446.5 ps
+     - 293.8 ps
+     - 31.6 ps
+     - 9.4 ps
+     - 289.5 ps
    * - full
      - FF
-     - 237.5 ps
-     - 38.7 ps
-     - 27.4 ps
-     - 319.7 ps
-   * - reduced
-     - SS
-     - 360.3 ps
-     - 53.4 ps
-     - 33.3 ps
-     - 449.0 ps
-   * - reduced
-     - FF
-     - 238.6 ps
-     - 38.7 ps
-     - 27.4 ps
-     - 320.9 ps
+     - 191.5 ps
+     - 19.8 ps
+     - 6.5 ps
+     - 189.5 ps
 
-Insertion at the slow corner is 8 to 10 ps over 350 ps and 25 to 27 ps over the 333 ps that the trial
-tree must meet. The port register spread at the slow corner is 3.3 ps over 30 ps. The macros, hung on
-the nearest leaf after the tree was built, arrive up to 90 ps after the registers. The two rate modes
-differ by 2.5 ps of insertion at the slow corner. The trunks of this section have not been built yet.
+The reduced mode differs from the full mode by 0.5 ps of insertion at the slow corner. The insertion of
+293.8 ps leaves 56 ps against 350 ps, more than the 28 ps of the per-cell budget, because the builder's
+tree has fewer levels than the planned H-trees below trunks.
 
 Skew
 ----
