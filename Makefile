@@ -16,7 +16,7 @@ RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 # Tool recipes: simulation, synthesis, layout, equivalence
 include $(wildcard tools/*.mk)
 
-.PHONY: help cases cases-check model-test bench mutants early check-floorplan ci signoff clean
+.PHONY: help cases cases-check model-test bench mutants early check-floorplan ci signoff own-checks slvt-share clock-check clean
 
 help:
 	@echo "make sim | ratemux | fourstate   simulation runs"
@@ -54,8 +54,23 @@ check-floorplan: $(BUILD)/pnr/3_place.def
 ci: model-test cases-check bench mutants place check-floorplan scan-sim equivalence early
 	@echo "CI PASS"
 
-signoff:
+# SLVT share of the routed cells
+slvt-share: $(BUILD)/pnr/final.def
+	$(PYTHON) scripts/slvt_share.py --def $(BUILD)/pnr/final.def
+
+# Insertion delay, skew and port-register spread of the routed tree
+clock-check: final
+	@if grep -h "^MISS" $(BUILD)/pnr/final_clock_*.rpt; then echo "clock-check: FAIL"; exit 1; fi
+	@echo "clock-check: PASS"
+
+# Targets that the sign-off command does not measure
+own-checks: ratemux fourstate scan-sim check-floorplan slvt-share clock-check
+	@echo "own-checks: PASS"
+
+# Every level from the sources to GDS, then the whole sign-off and the own checks
+signoff: final
 	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)/*
