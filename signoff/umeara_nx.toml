@@ -93,6 +93,12 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "APB4 protection has no effect in this block"
 
+# Byte address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and lane is a 32-bit word, so the two byte-address bits are ignored"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -103,6 +109,19 @@ reason = "rate select from the chip's schedule controller, asynchronous to every
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "core and APB resets, asserted asynchronously and released through their synchronizers"
+
+# Root start flags into the core reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.fast_started", "u_clock_control.slow_started"]
+reason = "each PLL arm's start flag joins rst_n at the core reset synchronizer's asynchronous clear, so the core reset is released only once the root runs"
+
+# Scan chain ends in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["u_apb_loader.g_lane*"]
+to = ["scan_out*"]
+reason = "a chain that ends on a staging register flop drives its scan output from pclk; scan outputs carry data only in shift, where scan_clk clocks both roots"
 
 # Core and APB handshake
 [[crossing]]
@@ -118,9 +137,9 @@ reason = "request fields, staging word and answer, held stable while the synchro
 # Rate multiplexer handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_control.arm_enable", "u_clock_control.choice", "u_clock_control.u_slow_sync.stage", "u_clock_control.rate_current", "u_clock_control.u_core_reset.timed_stage"]
+from = ["u_clock_control.arm_enable", "u_clock_control.choice", "u_clock_control.rate_current", "u_clock_control.u_core_reset.timed_stage"]
 reason = "arm enables, rate choice and its echo, rate select and core reset state passed between the arms and the core"
 
 # Power
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
