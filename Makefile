@@ -38,7 +38,7 @@ model-test:
 
 # Sign-off checks on the sources
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
