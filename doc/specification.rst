@@ -805,7 +805,17 @@ The following items are open:
 * Scan capture (section 7) has no capture cycle yet.
 * ``seq_busy`` and ``land_we`` are undefined during the power-up reset (section 7). The integration
   notes ask for the schedule controller and the clusters to be held in reset with the block.
-* The first trial tree misses the insertion and port spread limits (section 9). The planned trunks
-  have not been built.
-* The multiplexer and wire figures of the hop budget are estimates. Only the placed timing of the first
-  placement exists, and no routed timing.
+* The planned trunks and H-trees of the clock tree (section 9) were not built. The tree builder's own
+  tree meets the limits on the routed layout.
+* The multiplexer and wire figures of the hop budget are estimates. The routed timing of run
+  route_final replaces them where it exists.
+
+The block is hardened flat as one level, so its sign-off timing is flat timing, and the whole IR-drop
+limit of 3% belongs to this level.
+
+RTL freeze
+----------
+
+The RTL is frozen from the tag ``rtl-freeze``. After it, an RTL change needs a reason from a report,
+a review finding or a failing test, and that reason goes into the change's commit message and the run
+record that follows it. The coverage check runs in CI from the freeze on.

@@ -1,0 +1,56 @@
+Whole sign-off of the first routed layout
+=========================================
+
+``signoff run signoff/umeara_nx.toml -j 8 --record`` ran on the routed layout of run
+route_final (``build/pnr/final.def`` and ``final.gds``, synthesized netlist
+``build/synth/umeara_nx.v``) in 57 minutes (run signoff_full). It wrote
+``runs/signoff.csv``. Its verdict was SIGNOFF FAIL, with 24 checks passed::
+
+    FAIL  structure    6 of 7 items passed, 83 s
+            fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1]
+    ERROR power        0 of 1 items passed, 177 s
+            error run: power.workload is plusargs, or one of the bench's runs: test=workload,seed=1, ...
+    ERROR ir           0 of 1 items passed, 177 s
+    FAIL  crossings    5 of 9 items passed, 302 s
+            fail unlisted/full: 2 crossings with no [[crossing]] entry: u_clock_control.slow_started (ck_slow)
+                 to u_clock_control.u_core_reset.release_stage[1] (ck_fast)
+            fail qualified/u_apb_loader.req_*: scan_out[10] takes u_apb_loader.g_lane[*].lane_data with no
+                 select, enable or clock gate that follows from a listed synchroniser out of pclk
+            fail synchroniser/u_clock_control.arm_enable: u_clock_control.u_slow_sync.stage: matches no
+                 crossing that an earlier entry has not taken
+    PASS  slack        69 of 69 items passed, 757 s
+    PASS  clocks       21 of 21 items passed, 1959 s
+    PASS  drc          3 of 3 items passed, 3410 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+            note: 117895 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF FAIL umeara_nx (not signed off): 24 passed; failed: structure, crossings, power, ir
+
+The other passes were lock, size, design, placement, grid, equiv, lvs, rtl, macros,
+parasitics, electrical, corners, coverage, bench, routing, gatesim, constrained,
+exceptions, sdc, mutants and goals. antenna (no rules in the kit), rebuilt, frozen,
+levels, faults and record had nothing to judge.
+
+Diagnosis and fix
+-----------------
+
+All four failures came from the configuration, not the layout:
+
+- The APB address's two byte bits are read by nothing, since every register and lane is
+  a word. They are now listed as allowed unread inputs.
+- ``power.workload`` named the run without its seed. It now reads
+  ``test=workload,seed=1``; ir failed only because power did.
+- The PLL arms' start flags join ``rst_n`` at the core reset synchronizer's asynchronous
+  clear, which the crossing list did not name. They are listed as a reset crossing.
+- Chain 10 ends on a staging register flop, so in the functional modes ``scan_out[10]``
+  carries a pclk value on a port timed against the core clock. The scan outputs carry
+  data only in shift, so this path is listed as scheme other, with that reason. The
+  check prints it as not verified.
+- A synchronizer's destination (``u_slow_sync.stage``) stood among the sources of the
+  rate multiplexer's synchronizer entry, and was taken out.
+
+``signoff run signoff/umeara_nx.toml --only structure,crossings,power,ir -j 4 --out
+build/signoff/fix1`` (run signoff_fix1) then gave::
+
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  crossings    11 of 11 items passed, 123 s
+            note: listed with a reason, and not verified: other/u_apb_loader.g_lane*
