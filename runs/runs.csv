@@ -13,3 +13,4 @@ route_ports,2026-12-20,routed,65.8,0,297.9,6.7,0,0,7534.1,M6 and M7 adjustment 1
 route_ports_kept,2026-12-20,routed,59.2,0,273.4,2.1,0,0,7559.5,port buffers kept from repairs (set_dont_touch); global route hold pad 8 ps
 route_pad15,2026-12-20,routed,59.1,0,273.2,2.0,0,0,7577.5,port buffers kept from repairs; global route hold pad 15 ps; FF hold 2.0 ps on a macro address pin (1.2 ps at sign-off)
 route_final,2026-12-20,routed,59.1,0,273.2,14.0,0,0,7590.8,hold repair on extracted wires after detailed route (227 cells) and incremental route; layout given to sign-off
+signoff_full,2026-12-20,sign-off,52.0,0,297.7,13.5,0,0,7590.8,whole run: 24 checks passed; structure crossings power ir failed on the configuration and passed in signoff_fix1 (IR 0.80/0.84%)

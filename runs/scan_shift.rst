@@ -61,7 +61,13 @@ flops, except chain 11, where the APB registers near its start had been reset by
 The 52 non-scan flops are the 52 registers of the clock control: 48 plain flops
 (rate multiplexer, its synchronizers, the core's rate select register and the
 timed reset stages) and the 4 asynchronous-clear release stages of the two reset
-synchronizers.
+synchronizers. The rate multiplexer's flops sit on the ungated PLL clocks and set the
+arm enables, so shifting through them would gate the roots while they shift; the
+reset synchronizers need an asynchronous clear, which no ASAP7 scan flop has. The
+core's rate select register and its four synchronizer flops also stay plain, because
+the flow keeps every flop of the clock control off the chains. The specification
+exempts only the first two groups, so these five flops are a known gap in scan
+coverage.
 
 Broken netlists
 ---------------

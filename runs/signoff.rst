@@ -54,3 +54,28 @@ build/signoff/fix1`` (run signoff_fix1) then gave::
     PASS  structure    7 of 7 items passed, 68 s
     PASS  crossings    11 of 11 items passed, 123 s
             note: listed with a reason, and not verified: other/u_apb_loader.g_lane*
+    PASS  power        5 of 5 items passed, 856 s
+            note: the power of fakeram7_256x256 is only what Liberty and power.macro_mw state, if
+                  anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 1486 s
+            note: static, with ideal supplies: VDD over its 25 pin shapes on M9; VSS over its 25 pin shapes on M9
+    figures: power_mw=123.72
+
+The static drop was 5.60 mV on VDD (0.80%) and 5.88 mV on VSS (0.84%) against 3%, at
+123.7 mW from the workload run, with 3.5 mW counted for each macro.
+
+Figures before and after
+------------------------
+
+==========================  ==================  ==================
+Check                       signoff_full        signoff_fix1
+==========================  ==================  ==================
+structure                   FAIL, 6 of 7        PASS, 7 of 7
+crossings                   FAIL, 5 of 9        PASS, 11 of 11
+power                       ERROR               PASS, 123.7 mW
+ir                          ERROR               PASS, 0.80 / 0.84%
+==========================  ==================  ==================
+
+Not run yet: a whole run with the mended configuration, which is the only one that can
+give SIGNOFF PASS. ``runs/signoff.csv`` holds the figures of signoff_full; the partial
+run was not recorded.
