@@ -816,6 +816,6 @@ limit of 3% belongs to this level.
 RTL freeze
 ----------
 
-The RTL is frozen from the tag ``rtl-freeze``. After it, an RTL change needs a reason from a report,
+The RTL is frozen as it stands at commit b3c1c7b, tagged ``rtl-freeze``. After it, an RTL change needs a reason from a report,
 a review finding or a failing test, and that reason goes into the change's commit message and the run
 record that follows it. The coverage check runs in CI from the freeze on.
