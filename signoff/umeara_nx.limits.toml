@@ -93,3 +93,10 @@ min = 256
 [[goal]]
 figure = "bench_landed_bits_per_cycle"
 min = 512
+
+# Outline at 53% starting utilization, from the frozen netlist's standard cells
+# (5,759 um2) and the 18 macros (50,274 um2): an L core 531.4 x 265.7 um inside a
+# 1.08 um ring, whose bounding box is 533.5 x 267.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 142900
