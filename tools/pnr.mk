@@ -7,6 +7,7 @@ PNR_MODES ?= full reduced
 PYTHON_EXE ?= python3
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) laypnr -threads $(THREADS) -no_splash -exit
+PNR_STAMPS = $(PNR_DIR)/stamps
 
 # Run one stage script into its own log
 # $(1) stage, $(2) script
@@ -24,25 +25,73 @@ place: $(PNR_DIR)/3_place.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_place_$(m
 
 cts: $(PNR_DIR)/4_cts.odb $(foreach mode,$(PNR_MODES),$(PNR_DIR)/4_cts_clock_$(mode).rpt)
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) flow/lib.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+# Stamps of the stages' scripts and constraints
+# Each stage follows the stage before it by date and its own scripts and constraints
+# by their content (content_stamp, in the synthesis include).
+$(PNR_STAMPS)/1_floorplan: $(PNR_SDC) flow/lib.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/2_scan: flow/scan.tcl flow/lib.tcl $(PNR_SDC) FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/3_1_gplace: flow/place.tcl flow/lib.tcl $(PNR_SDC) FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/3_2_stitch: flow/stitch.tcl flow/lib.tcl $(PNR_SDC) FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/3_place: flow/legalize.tcl flow/lib.tcl $(PNR_SDC) FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/4_1_tree: flow/cts.tcl flow/lib.tcl constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/4_cts: flow/cts_repair.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/5_1_grt: flow/global_route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/5_route: flow/route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/final: flow/final.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/final_gds: scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(foreach mode,full reduced shift,$(PNR_STAMPS)/report_$(mode)): $(PNR_STAMPS)/report_%: flow/report.tcl flow/lib.tcl constraints/%.sdc FORCE
+	$(content_stamp)
+
+$(foreach mode,full reduced shift,$(PNR_STAMPS)/checks_$(mode)): $(PNR_STAMPS)/checks_%: flow/checks.tcl flow/lib.tcl constraints/%.sdc FORCE
+	$(content_stamp)
+
+$(foreach mode,full reduced shift,$(PNR_STAMPS)/clock_$(mode)): $(PNR_STAMPS)/clock_%: scripts/clock_report.tcl flow/lib.tcl constraints/%.sdc FORCE
+	$(content_stamp)
+
+$(PNR_STAMPS)/final_timing: flow/final_report.tcl flow/lib.tcl constraints/full.sdc constraints/reduced.sdc constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_STAMPS)/1_floorplan
 	$(call pnr_stage,1_floorplan,flow/floorplan.tcl)
 
-$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb flow/scan.tcl
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_STAMPS)/2_scan
 	$(call pnr_stage,2_scan,flow/scan.tcl)
 
-$(PNR_DIR)/3_1_gplace.odb: $(PNR_DIR)/2_scan.odb flow/place.tcl
+$(PNR_DIR)/3_1_gplace.odb: $(PNR_DIR)/2_scan.odb $(PNR_STAMPS)/3_1_gplace
 	$(call pnr_stage,3_1_gplace,flow/place.tcl)
 
-$(PNR_DIR)/3_2_stitch.odb: $(PNR_DIR)/3_1_gplace.odb flow/stitch.tcl
+$(PNR_DIR)/3_2_stitch.odb: $(PNR_DIR)/3_1_gplace.odb $(PNR_STAMPS)/3_2_stitch
 	$(call pnr_stage,3_2_stitch,flow/stitch.tcl)
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_2_stitch.odb flow/legalize.tcl
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_2_stitch.odb $(PNR_STAMPS)/3_place
 	$(call pnr_stage,3_place,flow/legalize.tcl)
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 
 # Time the placed design in each mode at the slow corner
-$(PNR_DIR)/3_place_%.rpt: $(PNR_DIR)/3_place.odb flow/report.tcl constraints/%.sdc
+$(PNR_DIR)/3_place_%.rpt: $(PNR_DIR)/3_place.odb $(PNR_STAMPS)/report_%
 	@echo "pnr: placed timing, $* mode"
 	@$(PNR_ENV) PNR_STAGE=3_place PNR_MODE=$* PNR_REPORT=$@ laypnr -threads $(THREADS) -no_splash -exit flow/report.tcl \
 	    > $(PNR_DIR)/3_place_$*.log 2>&1 || { tail -30 $(PNR_DIR)/3_place_$*.log; exit 1; }
@@ -50,7 +99,7 @@ $(PNR_DIR)/3_place_%.rpt: $(PNR_DIR)/3_place.odb flow/report.tcl constraints/%.s
 
 # Gate the placed design in each mode: unconstrained endpoints, constraints that match
 # nothing, illegal macros and unconnected supplies
-$(PNR_DIR)/3_place_checks_%.log: $(PNR_DIR)/3_place.odb flow/checks.tcl constraints/%.sdc
+$(PNR_DIR)/3_place_checks_%.log: $(PNR_DIR)/3_place.odb $(PNR_STAMPS)/checks_%
 	@echo "pnr: placed-design checks, $* mode"
 	@$(PNR_ENV) PNR_STAGE=3_place PNR_MODE=$* laypnr -threads $(THREADS) -no_splash -exit flow/checks.tcl \
 	    > $@.tmp 2>&1 || { grep "^flow: FAIL" $@.tmp; tail -5 $@.tmp; exit 1; }
@@ -58,17 +107,17 @@ $(PNR_DIR)/3_place_checks_%.log: $(PNR_DIR)/3_place.odb flow/checks.tcl constrai
 	    echo "pnr: $* mode constraints name objects that do not exist"; exit 1; fi
 	@grep "^flow:" $@.tmp; mv $@.tmp $@
 
-$(PNR_DIR)/4_1_tree.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl constraints/shift.sdc
+$(PNR_DIR)/4_1_tree.odb: $(PNR_DIR)/3_place.odb $(PNR_STAMPS)/4_1_tree
 	$(call pnr_stage,4_1_tree,flow/cts.tcl)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/corners.tcl $(PNR_SDC) constraints/shift.sdc
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_1_tree.odb $(PNR_STAMPS)/4_cts
 	$(call pnr_stage,4_cts,flow/cts_repair.tcl)
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.odb ;
 
 # Insertion delay and skew of the tree at both corners, full mode first so that
 # the reduced run compares the two
-$(PNR_DIR)/4_cts_clock_%.rpt: $(PNR_DIR)/4_cts.odb scripts/clock_report.tcl constraints/%.sdc
+$(PNR_DIR)/4_cts_clock_%.rpt: $(PNR_DIR)/4_cts.odb $(PNR_STAMPS)/clock_%
 	@echo "pnr: clock report, $* mode, log in $(PNR_DIR)/4_cts_clock_$*.log"
 	@$(PNR_ENV) PNR_STAGE=4_cts PNR_MODE=$* PNR_REPORT=$@ laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
 	    > $(PNR_DIR)/4_cts_clock_$*.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts_clock_$*.log; exit 1; }
@@ -79,13 +128,13 @@ $(PNR_DIR)/4_cts_clock_reduced.rpt: $(PNR_DIR)/4_cts_clock_full.rpt
 # Global route, judged before detailed routing starts
 route: $(PNR_DIR)/5_route.odb
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(PNR_STAMPS)/5_1_grt
 	$(call pnr_stage,5_1_grt,flow/global_route.tcl)
 
 $(PNR_DIR)/5_1_grt.rpt: $(PNR_DIR)/5_1_grt.odb ;
 
 # Detailed route, refused by its script after overflow or a setup miss at global route
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(PNR_STAMPS)/5_route
 	$(call pnr_stage,5_route,flow/route.tcl)
 	@grep -E "DRT-9910|Number of violations" $(PNR_DIR)/5_route.log | tail -1
 
@@ -97,13 +146,13 @@ final: $(PNR_DIR)/final.gds \
     $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(PNR_DIR)/final_timing_$(mode)_$(corner).rpt)) \
     $(foreach mode,$(PNR_MODES),$(PNR_DIR)/final_clock_$(mode).rpt)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb flow/final.tcl flow/corners.tcl
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb $(PNR_STAMPS)/final
 	$(call pnr_stage,final,flow/final.tcl)
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final_drc.rpt: $(PNR_DIR)/final.odb ;
 
 # Merge the cells' layouts into the routed DEF; the macro ships no layout and stays empty
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_STAMPS)/final_gds
 	@echo "pnr: GDS merge, log in $(PNR_DIR)/final_gds.log"
 	@$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top umeara_nx \
 	    --tech $(PNR_PLATFORM)/KLayout/asap7.lyt --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -114,7 +163,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 	@tail -2 $(PNR_DIR)/final_gds.log
 
 # Time the routed design in each mode and corner on its extracted parasitics
-$(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/final_report.tcl
+$(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/final_timing
 	@echo "pnr: routed timing, $*"
 	@$(PNR_ENV) PNR_MODE=$(word 1,$(subst _, ,$*)) PNR_CORNER=$(word 2,$(subst _, ,$*)) PNR_REPORT=$@ \
 	    laypnr -threads $(THREADS) -no_splash -exit flow/final_report.tcl > $(PNR_DIR)/final_timing_$*.log 2>&1 \
@@ -122,7 +171,7 @@ $(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/f
 	@grep "^flow:" $(PNR_DIR)/final_timing_$*.log
 
 # Clock tree of the routed design, on its extracted parasitics
-$(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/clock_report.tcl constraints/%.sdc
+$(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/clock_%
 	@echo "pnr: routed clock report, $* mode, log in $(PNR_DIR)/final_clock_$*.log"
 	@$(PNR_ENV) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ PNR_SPEF=$(PNR_DIR)/final.spef \
 	    laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl > $(PNR_DIR)/final_clock_$*.log 2>&1 \

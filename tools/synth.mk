@@ -8,16 +8,33 @@ SYNTH_DIR ?= build/synth
 SYNTH_SOURCES := rtl/files.f $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 SYNTH_NETLIST := $(SYNTH_DIR)/umeara_nx.v
 
-.PHONY: synth synth-size synth-window
+.PHONY: synth synth-size synth-window FORCE
 
 synth: $(SYNTH_NETLIST)
+
+# Content stamps
+# A stage depends on a stamp that holds the hashes of its input files and of the
+# settings in STAMP_SETTINGS. The stamp is rewritten only when that text changes,
+# so touched files or a fresh checkout over a kept build folder rebuild nothing.
+# The layout and hand-off includes use the same recipe.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^) && echo "settings: $(STAMP_SETTINGS)"; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+FORCE:
 
 # Rebuild when the window changes
 $(SYNTH_DIR)/window: synth-window
 	@mkdir -p $(SYNTH_DIR)
 	@echo $(REPL_WINDOW) | cmp -s - $@ || echo $(REPL_WINDOW) > $@
 
-$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/window tools/synth.tcl constraints/full.sdc
+$(SYNTH_DIR)/stamps/synth: STAMP_SETTINGS = SYNTH_SLVT=$(SYNTH_SLVT)
+$(SYNTH_DIR)/stamps/synth: $(SYNTH_SOURCES) $(SYNTH_DIR)/window tools/synth.tcl constraints/full.sdc FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/stamps/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: REPL_WINDOW=$(REPL_WINDOW), log in $(SYNTH_DIR)/synth.log"
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(REPL_WINDOW) $(SYNTH_THREADS) $(SYNTH_SLVT) \
