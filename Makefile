@@ -23,6 +23,7 @@ help:
 	@echo "make synth | place | cts         synthesis and layout stages"
 	@echo "make equivalence                 equivalence of the placed netlist with the RTL"
 	@echo "make bench | mutants | early     sign-off checks on the sources and the placed design"
+	@echo "make handoff | pin-order         hand-off views with their checks, and the pin order table"
 	@echo "make ci                          what CI runs"
 	@echo "make signoff                     every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -71,6 +72,65 @@ own-checks: ratemux fourstate scan-sim check-floorplan slvt-share clock-check
 signoff: final
 	signoff run $(SIGNOFF_CFG) -j $(THREADS)
 	$(MAKE) own-checks
+
+# Hand-off views, checked against the routed layout
+.PHONY: handoff pin-order
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/umeara_nx.gds $(HANDOFF_DIR)/umeara_nx.lef $(HANDOFF_DIR)/umeara_nx.v \
+    $(HANDOFF_DIR)/umeara_nx_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/umeara_nx_$(corner).spef) \
+    $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_DIR)/checks.log
+
+# Copy the merged GDS, the netlist without physical-only cells and the parasitics
+# The platform's extraction rules hold one model, so both corners get the same file.
+$(HANDOFF_DIR)/umeara_nx.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/umeara_nx.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/umeara_nx_%.spef: $(PNR_DIR)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Drop the driving cells from a run-time copy of each mode's constraints
+$(HANDOFF_DIR)/run/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@test $$(diff $< $@ | grep -c '^<') -ge 1 || { echo "handoff: $< has no set_driving_cell line"; exit 1; }
+	@! grep -q set_driving_cell $@
+
+# Comparison constraints and the wrapper of the timing model
+$(HANDOFF_DIR)/check/compare_block_%.sdc $(HANDOFF_DIR)/check/compare_model_%.sdc: $(HANDOFF_DIR)/run/%.sdc scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_handoff.py sdc --sdc $< --block-out $(HANDOFF_DIR)/check/compare_block_$*.sdc \
+	    --model-out $(HANDOFF_DIR)/check/compare_model_$*.sdc
+
+$(HANDOFF_DIR)/check/umeara_nx_model.v: $(PNR_DIR)/final.v scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_handoff.py wrapper --netlist $< --out $@
+
+# Check the abstract and every timing model, then fail on any miss
+$(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(PNR_DIR)/final.def scripts/check_handoff.py
+	@failed=0; \
+	{ $(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_DIR)/umeara_nx.lef --def $(PNR_DIR)/final.def \
+	    --netlist $(HANDOFF_DIR)/umeara_nx.v || failed=$$((failed + 1)); \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON) scripts/check_handoff.py timing --mode $$mode --corner $$corner \
+	      --block $(HANDOFF_DIR)/check/block_$${mode}_$${corner}.txt \
+	      --model $(HANDOFF_DIR)/check/model_$${mode}_$${corner}.txt --sdc $(HANDOFF_DIR)/check/compare_model_$${mode}.sdc || failed=$$((failed + 1)); \
+	  done; done; \
+	  echo "handoff: $$failed checks failed"; } > $@.tmp 2>&1; \
+	grep -v ": MISS " $@.tmp; \
+	if [ $$failed != 0 ]; then echo "handoff: FAIL, misses listed in $@.tmp"; exit 1; fi; \
+	mv $@.tmp $@; echo "handoff: PASS, views in $(HANDOFF_DIR)"
+
+# Pin order table of the routed layout
+pin-order: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out doc/pin_order.rst $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
 clean:
 	rm -rf $(BUILD)/*
