@@ -95,3 +95,26 @@ set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ck_fast] -to [get_cl
 set_false_path -hold -from [get_clocks ck_fast] -to [get_clocks ck_slow]
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ck_slow] -to [get_clocks ck_fast]
 set_false_path -hold -from [get_clocks ck_slow] -to [get_clocks ck_fast]
+
+# Capture handshake crossing
+# The slow arm's capture flag passes a two-flop synchronizer into pclk. It is
+# timed here only because ck_slow runs beside the fast root; one ck_fast period
+# bounds its wire as for the other crossings.
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ck_slow] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks ck_slow] -to [get_clocks pclk]
+
+# Scan enable
+# The rate multiplexer starts a capture only fifteen edges of the capture arm
+# after it has seen scan_en low, so the scan enable tree must settle within
+# 8 ns: the layout bounds it here, where scan_en is free.
+set_max_delay -ignore_clock_latency 8000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# Output gate
+# land_we and seq_busy pass a gate that the rate multiplexer's out_fast and
+# out_slow flops open once a root has run after reset. The flops change only
+# while the port registers already read 0 and 1 (a bench assertion, the output
+# gate check, backs this), so the gate never moves a port and its paths from
+# those flops are false.
+set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}] \
+    -to [get_ports {land_we[*] seq_busy}]

@@ -17,16 +17,23 @@ set_clock_uncertainty -hold 8 [get_clocks {ck_fast ck_slow}]
 # multiplexer's own flops.
 set_case_analysis 0 [get_pins {u_clock_control.u_fast_gate.u_cell/ENA u_clock_control.u_slow_gate.u_cell/ENA}]
 
+# APB clock
+# pclk clocks only the rate multiplexer's capture flops in this mode. Its arm
+# gate is shut while scan_en is 1 in test mode, so case analysis holds that
+# enable at 0 and the APB root carries scan_clk alone.
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+set_case_analysis 0 [get_pins {u_clock_control.u_pclk_gate.u_cell/ENA}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
 # Test controls
-# Scan shift holds test_mode and scan_en at 1. The APB clock's arm is shut by
-# test_mode, and pclk is idle on the tester.
+# Scan shift holds test_mode and scan_en at 1.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 0 [get_ports pclk]
 
 # Derates
 # The macro has only a typical view, so it gets 10% where the cells get 5%.
@@ -85,3 +92,18 @@ set_false_path -hold -from [get_clocks ck_slow] -to [get_clocks ck_fast]
 # assertion checks that, so the macros never write in scan test and wd_in,
 # which shifts with the staging register, has no hold to keep.
 set_false_path -hold -to [get_pins {*.u_macro/wd_in[*]}]
+
+# Capture handshake crossing
+# The PLL arms' capture flags pass two-flop synchronizers into pclk. One
+# ck_fast period bounds their wires as for the other crossings.
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks {ck_fast ck_slow}] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks {ck_fast ck_slow}] -to [get_clocks pclk]
+
+# Output gate
+# land_we and seq_busy pass a gate that the rate multiplexer's out_fast and
+# out_slow flops open once a root has run after reset. The flops change only
+# while the port registers already read 0 and 1 (a bench assertion, the output
+# gate check, backs this), so the gate never moves a port and its paths from
+# those flops are false.
+set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}] \
+    -to [get_ports {land_we[*] seq_busy}]

@@ -11,9 +11,7 @@ module umeara_clock_control (
   input  logic presetn,
   input  logic rate_sel,
   input  logic test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic core_idle,
   output logic core_clk,
   output logic apb_clk,
@@ -22,7 +20,8 @@ module umeara_clock_control (
   output logic rate_current,
   output logic rate_running,
   output logic rate_busy,
-  output logic rate_deferred
+  output logic rate_deferred,
+  output logic out_enable
 );
 
   logic fast_released;
@@ -31,6 +30,7 @@ module umeara_clock_control (
   logic current;
   logic core_held;
   logic fast_scan_mode;
+  logic fast_scan_enable;
   logic target;
   logic settled;
   localparam logic [3:0] CHOICE_HOLD = 4'd10;
@@ -39,20 +39,40 @@ module umeara_clock_control (
   logic choice_update;
   logic [3:0] choice_age;
   logic choice_steady;
-  logic fast_want;
+  logic [3:0] fast_hold;
+  logic fast_hold_done;
+  logic fast_start;
+  logic fast_capture;
+  logic fast_last;
+  logic fast_done;
   logic slow_released;
   logic fast_seen;
   logic slow_choice;
   logic slow_scan_mode;
-  logic slow_want;
+  logic slow_scan_enable;
+  logic [3:0] slow_hold;
+  logic slow_hold_done;
+  logic slow_capture;
+  logic slow_last;
+  logic slow_done;
   logic [1:0] arm_enable;
   logic [1:0] fast_start_delay;
   logic [1:0] slow_start_delay;
   logic fast_started;
   logic slow_started;
+  logic out_fast;
+  logic out_slow;
   logic core_reset_n;
   logic [1:0] arm_clock;
+  logic scan_arm;
   logic scan_core_clock;
+  logic apb_scan_mode;
+  logic apb_scan_enable;
+  logic [1:0] core_done_seen;
+  logic pclk_enable;
+  logic pclk_capture;
+  logic pclk_last;
+  logic pclk_done;
   logic pclk_arm;
   logic scan_apb_clock;
   logic rate_requested;
@@ -61,8 +81,8 @@ module umeara_clock_control (
 
   // rate choice
   // The choice is made once, on ck_fast, and changes only after the arm it
-  // names has started (or while the fast arm is held in reset), so the two
-  // arms never both see a request to start, even if rate_sel moves in reset.
+  // names has started, or while the fast arm is held in reset. In test mode it
+  // changes only in reset, so the capture arm is the one requested at release.
   umeara_sync #(.STAGES(5)) u_fast_reset_delay (
     .clk      (ck_fast),
     .rst      (1'b0),
@@ -70,17 +90,17 @@ module umeara_clock_control (
     .sync_out (fast_released)
   );
 
-  umeara_sync #(.WIDTH(5)) u_fast_sync (
+  umeara_sync #(.WIDTH(6)) u_fast_sync (
     .clk      (ck_fast),
     .rst      (1'b0),
-    .async_in ({arm_enable[1], rate_sel, rate_current, core_rst, test_mode}),
-    .sync_out ({slow_seen, requested, current, core_held, fast_scan_mode})
+    .async_in ({arm_enable[1], rate_sel, rate_current, core_rst, test_mode, scan_en}),
+    .sync_out ({slow_seen, requested, current, core_held, fast_scan_mode, fast_scan_enable})
   );
 
-  assign target = core_held ? requested : current;
+  assign target = (~fast_released | core_held) ? requested : current;
   assign settled = choice ? slow_seen : arm_enable[0];
 
-  assign choice_update = ~fast_released | settled;
+  assign choice_update = ~fast_released | (settled & ~fast_scan_mode);
 
   always_ff @(posedge ck_fast) begin
     if (choice_update) begin
@@ -107,10 +127,28 @@ module umeara_clock_control (
   // Each arm sees rst_n five edges late, so its enable clears at the sixth
   // edge. By then the core registers have sampled their timed reset on at
   // least two edges, so land_we and seq_busy reach their reset values.
-  assign fast_want = ~fast_scan_mode & fast_released & ~choice;
+  // In test mode the arm gives two capture pulses once scan_en has been seen
+  // low for fifteen edges, which leaves the scan enable tree time to settle,
+  // under the same start rule, and then waits for scan_en to rise again.
+  always_ff @(posedge ck_fast) begin
+    if (~fast_released | ~fast_scan_mode | fast_scan_enable) begin
+      fast_hold <= 4'd0;
+    end else if (~fast_hold_done) begin
+      fast_hold <= fast_hold + 4'd1;
+    end
+  end
+
+  assign fast_hold_done = &fast_hold;
+  assign fast_start = ~slow_seen & choice_steady;
+  assign fast_capture = ~fast_scan_enable & fast_hold_done &
+                        ((~arm_enable[0] & ~fast_done & fast_start) | (arm_enable[0] & ~fast_last));
 
   always_ff @(posedge ck_fast) begin
-    arm_enable[0] <= fast_want & (arm_enable[0] | (~slow_seen & choice_steady));
+    arm_enable[0] <= fast_released & ~choice &
+                     (fast_scan_mode ? fast_capture : (arm_enable[0] | fast_start));
+    fast_last <= fast_released & fast_scan_mode & arm_enable[0] & ~fast_last;
+    fast_done <= fast_released & fast_scan_mode & ~fast_scan_enable &
+                 (fast_done | (arm_enable[0] & fast_last));
   end
 
   umeara_clock_gate u_fast_gate (
@@ -128,17 +166,31 @@ module umeara_clock_control (
     .sync_out (slow_released)
   );
 
-  umeara_sync #(.WIDTH(3)) u_slow_sync (
+  umeara_sync #(.WIDTH(4)) u_slow_sync (
     .clk      (ck_slow),
     .rst      (1'b0),
-    .async_in ({arm_enable[0], choice, test_mode}),
-    .sync_out ({fast_seen, slow_choice, slow_scan_mode})
+    .async_in ({arm_enable[0], choice, test_mode, scan_en}),
+    .sync_out ({fast_seen, slow_choice, slow_scan_mode, slow_scan_enable})
   );
 
-  assign slow_want = ~slow_scan_mode & slow_released & slow_choice;
+  always_ff @(posedge ck_slow) begin
+    if (~slow_released | ~slow_scan_mode | slow_scan_enable) begin
+      slow_hold <= 4'd0;
+    end else if (~slow_hold_done) begin
+      slow_hold <= slow_hold + 4'd1;
+    end
+  end
+
+  assign slow_hold_done = &slow_hold;
+  assign slow_capture = ~slow_scan_enable & slow_hold_done &
+                        ((~arm_enable[1] & ~slow_done & ~fast_seen) | (arm_enable[1] & ~slow_last));
 
   always_ff @(posedge ck_slow) begin
-    arm_enable[1] <= slow_want & (arm_enable[1] | ~fast_seen);
+    arm_enable[1] <= slow_released & slow_choice &
+                     (slow_scan_mode ? slow_capture : (arm_enable[1] | ~fast_seen));
+    slow_last <= slow_released & slow_scan_mode & arm_enable[1] & ~slow_last;
+    slow_done <= slow_released & slow_scan_mode & ~slow_scan_enable &
+                 (slow_done | (arm_enable[1] & slow_last));
   end
 
   umeara_clock_gate u_slow_gate (
@@ -149,9 +201,13 @@ module umeara_clock_control (
   );
 
   // core root
+  // The scan arm is shut while scan_en is low, so scan_clk cannot reach a root
+  // during capture.
+  assign scan_arm = test_mode & scan_en;
+
   umeara_clock_gate u_scan_core_gate (
     .clk         (scan_clk),
-    .enable      (test_mode),
+    .enable      (scan_arm),
     .test_enable (1'b0),
     .gated_clk   (scan_core_clock)
   );
@@ -164,16 +220,34 @@ module umeara_clock_control (
   );
 
   // APB root
+  // In test mode pclk gives two capture pulses once the core root has given
+  // its own, so the two roots capture one after the other.
+  umeara_sync #(.WIDTH(4)) u_pclk_sync (
+    .clk      (pclk),
+    .rst      (1'b0),
+    .async_in ({test_mode, scan_en, fast_done, slow_done}),
+    .sync_out ({apb_scan_mode, apb_scan_enable, core_done_seen})
+  );
+
+  assign pclk_capture = ~apb_scan_enable &
+                        ((~pclk_enable & ~pclk_done & (|core_done_seen)) | (pclk_enable & ~pclk_last));
+
+  always_ff @(posedge pclk) begin
+    pclk_enable <= ~apb_scan_mode | pclk_capture;
+    pclk_last <= apb_scan_mode & pclk_enable & ~pclk_last;
+    pclk_done <= apb_scan_mode & ~apb_scan_enable & (pclk_done | (pclk_enable & pclk_last));
+  end
+
   umeara_clock_gate u_pclk_gate (
     .clk         (pclk),
-    .enable      (~test_mode),
+    .enable      (pclk_enable),
     .test_enable (1'b0),
     .gated_clk   (pclk_arm)
   );
 
   umeara_clock_gate u_scan_apb_gate (
     .clk         (scan_clk),
-    .enable      (test_mode),
+    .enable      (scan_arm),
     .test_enable (1'b0),
     .gated_clk   (scan_apb_clock)
   );
@@ -188,17 +262,33 @@ module umeara_clock_control (
   // The core reset input stays low until the root has given a few edges after
   // reset, because the root is stopped while rst_n is low: the synchronizer
   // then sets on those edges even if it never saw rst_n fall (power-up).
+  // Capture pulses do not count, so the flags stay low in test mode.
   always_ff @(posedge ck_fast) begin
     fast_start_delay <= {fast_start_delay[0], arm_enable[0]};
-    fast_started <= fast_released & (fast_started | fast_start_delay[1]);
+    fast_started <= fast_released & ~fast_scan_mode & (fast_started | fast_start_delay[1]);
   end
 
   always_ff @(posedge ck_slow) begin
     slow_start_delay <= {slow_start_delay[0], arm_enable[1]};
-    slow_started <= slow_released & (slow_started | slow_start_delay[1]);
+    slow_started <= slow_released & ~slow_scan_mode & (slow_started | slow_start_delay[1]);
   end
 
   assign core_reset_n = rst_n & (fast_started | slow_started | test_mode);
+
+  // output enable
+  // Each arm clears its flag one edge after its start flag, within seven of its
+  // edges after rst_n falls, power-up included, and sets it one edge after the
+  // root has restarted, when the port registers already hold their reset values.
+  // Both flags stay low in test mode.
+  always_ff @(posedge ck_fast) begin
+    out_fast <= fast_started;
+  end
+
+  always_ff @(posedge ck_slow) begin
+    out_slow <= slow_started;
+  end
+
+  assign out_enable = out_fast | out_slow;
 
   // reset synchronizers
   umeara_reset_sync u_core_reset (

@@ -46,6 +46,9 @@ module umeara_nx #(
   logic              rate_running;
   logic              rate_busy;
   logic              rate_deferred;
+  logic              out_enable;
+  logic              seq_busy_reg;
+  logic [15:0]       land_we_reg;
   logic              running;
   logic              draining;
   logic              start_detect;
@@ -95,7 +98,8 @@ module umeara_nx #(
     .rate_current  (),
     .rate_running,
     .rate_busy,
-    .rate_deferred
+    .rate_deferred,
+    .out_enable
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -103,7 +107,7 @@ module umeara_nx #(
   umeara_sequencer u_sequencer (
     .clk (core_clk), .rst (core_rst), .scan_en,
     .seq_run, .sched_len, .rate_busy,
-    .seq_busy, .running, .draining, .start_detect, .start_refused, .core_idle,
+    .seq_busy (seq_busy_reg), .running, .draining, .start_detect, .start_refused, .core_idle,
     .step_valid, .step_index, .stage_read_next, .stage_addr_next
   );
 
@@ -237,8 +241,21 @@ module umeara_nx #(
     .step_strobe (landing_strobe),
     .cluster_en,
     .data_in     (replication_out),
-    .land_data, .land_we, .land_step
+    .land_data, .land_step,
+    .land_we     (land_we_reg)
   );
+
+  // Output gate
+  // Until a root has run after rst_n fell, the port registers may hold their
+  // power-up values, so land_we reads 0 and seq_busy 1 from the gate instead.
+  // Once the registers are known the gate changes nothing at the ports.
+  assign land_we = land_we_reg & {16{out_enable}};
+  assign seq_busy = seq_busy_reg | ~out_enable;
+
+  // Check that the gate moves only while the registers read 0 and 1
+  // This backs the false paths from the gate's flops to the two ports.
+  output_gate_quiet: assert property (@(posedge ck_fast)
+    $changed(out_enable) && !test_mode |-> land_we_reg == '0 && seq_busy_reg);
 
   assign scan_out = '0;
 
