@@ -3,7 +3,10 @@ Umeara-NX design review
 ==========================
 
 The design review of the plan found eighteen problems, DR-01 to DR-18. A second review of the revised
-plan found five more cases, SR-1 to SR-5. The table below gives, for each, the case that failed, its
+plan found five more cases, SR-1 to SR-5. After the RTL freeze, the plan of the scan capture clocking
+and the power-up output gate went to one reviewer who had only the requirements, the specification and
+the plan; that review found CR-1 to CR-8, and the plan was changed for each before its RTL was written.
+The table below gives, for each, the case that failed, its
 severity, the fix and the test or run that covers it. The Umeara-NX specification and the Umeara-NX
 interface already describe the design with every fix applied.
 
@@ -205,8 +208,10 @@ Findings
      - ``seq_busy`` resets to 1 and stays high in reset. It clears only after the core reset has ended
        and ``seq_run`` has been captured. The interface states that a block in reset reads busy.
      - ``+test=core_reset`` checks ``seq_busy`` high throughout the reset and that a ``seq_run`` held
-       high lands nothing.
-     - now
+       high lands nothing. At power-up the output gate holds both ports (see the further observation
+       below, now fixed): ``make fourstate`` starts from unknown with ``rst_n`` low and checks both
+       outputs during the first reset.
+     - planned for the power-up part
    * - SR-2
      - serious
      - A rate change close to a start could split the 16 blocks, one refusing the start and switching,
@@ -231,10 +236,13 @@ Findings
      - serious
      - Full scan has no usable capture cycle. The PLL arms are off in test mode, ``scan_clk`` is
        reserved for shift, and ``test_mode`` may change only in reset.
-     - Open. The rule to be built is that with ``test_mode`` at 1 and ``scan_en`` at 0, a functional arm
-       gives a counted capture pulse, to one root at a time and without a reset.
-     - A load, capture and unload simulation, which does not exist yet.
-     - planned (open item)
+     - With ``test_mode`` at 1 and ``scan_en`` at 0 the capture arm gives two pulses to the core root and
+       then ``pclk`` two to the APB root, without a reset (specification, Scan capture). The plan of
+       it was reviewed first; its findings are CR-1 to CR-8 below.
+     - ``make scan-capture``: load, capture and unload of the routed netlist through all 16 chains,
+       with both capture arms, compared bit by bit with values predicted from the RTL. ``make
+       ratemux`` with the capture sequence.
+     - planned
    * - SR-5
      - serious
      - The per-cell insertion budget added up to 337 ps, not the 320 ps stated, and with 5% late derate
@@ -243,6 +251,77 @@ Findings
        The trial tree is held to 333 ps with derate, which keeps 17 ps for routing.
      - ``scripts/clock_report.tcl`` on the trial tree (``make cts``), later on the routed layout.
      - missed on the first trial tree (357.9 ps against 333 ps). Routed layout planned.
+
+   * - CR-1
+     - serious
+     - The first capture pulse came three arm edges (2.7 ns) after ``scan_en`` fell at the port, before
+       the fall could reach the ``SE`` pins of 12,000 scan flops and the ``TE`` pins of the leaf gates,
+       and no mode timed that net.
+     - Each arm waits until it has seen ``scan_en`` low for fifteen edges; the layout constraints bound
+       ``scan_en`` at 8 ns to every pin; the capture wait is 120 ns.
+     - ``make scan-capture`` and ``make ratemux`` (pulses only after the hold-off); the layout's
+       timing reports of the ``scan_en`` bound.
+     - planned
+   * - CR-2
+     - serious
+     - Capture pulses set the start flags, so the core reset released in mid-test and ``out_enable``
+       opened on scan-loaded port registers, which the output gate's assertion rejects; the exit from
+       test mode then closed the gate on a register that could read 1.
+     - The start flags stay 0 in test mode. The core reset synchronizer is released by ``rst_n`` alone
+       in test mode, so the capture sees it released, and the ports read 0 and 1 all through test mode.
+     - ``make scan-capture`` (the reset synchronizer state is part of the prediction);
+       ``+test=core_reset`` with its test-mode session.
+     - planned
+   * - CR-3
+     - serious
+     - The ``pclk`` arm now closes through a synchronizer, up to 45 ns after ``test_mode`` rises, while
+       the scan arm opens at once, so early ``scan_clk`` edges could meet ``pclk`` pulses at the APB root;
+       the PLL arms likewise run six edges after ``rst_n`` falls.
+     - Interface rules: ``test_mode`` rises at least 9.3 ns after ``rst_n`` falls, and the first
+       ``scan_clk`` edge comes at least 50 ns after it (interface, Scan test).
+     - ``make ratemux`` keeps to the rules and checks that no root sees two sources at once.
+     - planned
+   * - CR-4
+     - minor
+     - The capture flags had no reset, so a four-state run with ``scan_en`` low in reset put an unknown
+       on the core root, and in silicon a capture could fire at release.
+     - The flags clear while the arm's reset delay shows reset; ``scan_en`` is 1 at the release in test
+       mode (interface rule); the APB root starts three ``pclk`` edges later at power-up, which the
+       ``presetn`` low time covers.
+     - ``make fourstate``.
+     - planned
+   * - CR-5
+     - minor
+     - A re-arm wait of four ``pclk`` periods was one edge short, and a short ``scan_en`` pulse could let
+       the core capture again while the APB root did not.
+     - At least 50 ns from the rise of ``scan_en`` to the first ``scan_clk`` edge and to the next
+       capture (interface rule).
+     - ``make scan-capture`` keeps the rule.
+     - planned
+   * - CR-6
+     - minor
+     - With the ``pclk`` arm enable a flop, case analysis no longer stopped ``pclk`` at the APB root in
+       shift mode.
+     - The shift constraints make ``pclk`` a clock with its arm enable held at 0 by case analysis, so the
+       APB root carries ``scan_clk`` alone and the new ``pclk`` flops are timed.
+     - The placed-design checks in shift mode (no unconstrained endpoint) and the sign-off timing.
+     - planned
+   * - CR-7
+     - minor
+     - The power-up gate needs ``ck_slow`` to run: if it starts late, ``out_slow`` keeps its power-up
+       value. The assertion would fire at power-up.
+     - Interface rule: ``rst_n`` low for at least seven ``ck_slow`` periods after both PLL clocks run;
+       the outputs are ignored before that. The assertion skips unknown values.
+     - ``make fourstate`` with unknown arm enables.
+     - planned
+   * - CR-8
+     - minor
+     - The checks missed cases: one capture arm only, unknown macro read data compared as equal, no
+       negative run, and an incomplete list of plain flops.
+     - ``make scan-capture`` runs both arms, masks and counts the registers that take macro read data,
+       and has negative runs; the specification lists the plain flops by clock.
+     - ``make scan-capture-inject``.
+     - planned
 
 
 Further observations
@@ -268,7 +347,8 @@ interface were written. None has a test of its own yet.
 * The shift-mode false hold path to the macros' ``wd_in`` pins (DR-12) rests on the SRAM wrapper's
   assertion. It is active in the test-mode part of ``+test=core_reset``. A copy of the wrapper without
   the test-mode gating fired it in the simulator; that copy was not run in Verilator.
-* The fix of SR-1 holds for a reset applied while the root runs, but not for the power-up reset. The
+* Fixed after the RTL freeze by the output gate (specification, Resets). The fix of SR-1 held for a
+  reset applied while the root runs, but not for the power-up reset. The
   PLL arm enables can come up off, and ``rst_n`` low keeps them off, so the root does not run and
   ``seq_busy`` and ``land_we`` keep their power-up values until ``rst_n`` is first released. A
   probe simulation of the RTL from an all-zero start state, which is not one of the committed bench

@@ -115,11 +115,11 @@ there, and an output *shows* a value from the edge that loads its port register.
    * - ``test_mode``
      - in
      - 1
-     - 1 for scan test, changed only while ``rst_n`` and ``scan_clk`` are low
+     - 1 for scan test, changed only while ``rst_n`` and ``scan_clk`` are low (section 9)
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable
+     - scan shift enable; in test mode, 0 asks for one capture (section 9)
    * - ``scan_in``
      - in
      - 16
@@ -361,6 +361,9 @@ so its registers see the reset on at least two edges before the root clock stops
      - 1 from the third edge after ``rst_n`` falls until the reset has ended
    * - ``land_we``
      - 0 from the third edge
+   * - Output gate
+     - closes at the seventh edge of each PLL clock after ``rst_n`` falls, and opens one edge after
+       the root has restarted, while the registers already read 0 and 1
    * - ``land_data``, ``land_step``
      - may load the step that lands at the third edge, then hold
    * - ``SCHED_LEN``, ``CLUSTER_EN``, ``ERRORS``
@@ -389,13 +392,21 @@ core applied it just before its reset.
 Power-up reset
 --------------
 
-The core registers take their reset values only on root edges. At power-up the arm enables of the rate
-multiplexer may come up off, and ``rst_n`` low then keeps them off, so the root may not run at all
-during the first reset. ``seq_busy`` and ``land_we`` are then undefined until the first release of
-``rst_n``. From the third root edge after the release they show 1 and 0, and the core reset then ends
-as after any other reset. The arms may also come up on the clock that ``rate_sel`` does not
-select. The block then leaves its first reset with a rate switch pending, and ``seq_busy`` falls once
-the switch is complete (section 6).
+The core registers take their reset values only on root edges, and at power-up the root may not run
+before the first release of ``rst_n``. ``seq_busy`` and ``land_we`` therefore pass a gate after their
+port registers. The gate is closed while ``rst_n`` is low, from the seventh edge of each PLL clock after
+both clocks run, and it opens only one edge after a root has run three edges after the release. While
+it is closed, ``land_we`` reads 0 and ``seq_busy`` reads 1 whatever the registers hold.
+
+* Keep ``rst_n`` low for at least seven ``ck_slow`` periods (9.3 ns) after both PLL clocks run. From
+  then on ``land_we`` is 0 and ``seq_busy`` is 1 until the core reset has ended.
+* Before that time both outputs are undefined, so the clusters and the schedule controller ignore them
+  until ``rst_n`` has been low for that long.
+* At every later reset the registers clear at the third root edge and the gate closes at the seventh,
+  so the gate changes nothing at the ports.
+
+The arms may come up on the clock that ``rate_sel`` does not select. The block then leaves its first
+reset with a rate switch pending, and ``seq_busy`` falls once the switch is complete (section 6).
 
 APB reset alone
 ---------------
@@ -500,3 +511,78 @@ order in which two asynchronous requests are seen is not.
      - The stopped root restarts on the clock that ``rate_sel`` selects when the reset ends.
    * - ``CTRL`` clear and a new error event in the same cycle
      - The event's bit is set after the clear.
+
+9. Scan test
+============
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. In test mode ``scan_clk``
+clocks both roots while ``scan_en`` is 1 (shift), and the functional clocks give the capture pulses
+while ``scan_en`` is 0. ``scan_clk`` never reaches a root while ``scan_en`` is 0.
+
+A capture is two pulses of the capture arm at the core root, then two pulses of ``pclk`` at the APB
+root. The first pulse of each root launches from the loaded state and the second captures one
+functional period later, so paths inside each root's domain are tested at speed. The capture arm is
+``ck_fast`` if ``rate_sel`` was 0 when ``rst_n`` was last released in test mode, and ``ck_slow`` if it
+was 1; ``rate_sel`` has no effect in test mode after that. The capture is not a reset: ``rst_n`` and
+``presetn`` stay high throughout, and the core and APB resets read released once four shift edges have
+passed after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 26 24
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_clk``
+     - Roots
+     - Wait
+   * - Enter
+     - 0 to 1
+     - 1
+     - low
+     - PLL arms stopped under ``rst_n``
+     - ``rst_n`` low for 9.3 ns before ``test_mode`` rises; 50 ns after it before the first
+       ``scan_clk`` edge
+   * - Release
+     - 1
+     - 1
+     - low
+     - none
+     - ``rst_n`` and ``presetn`` rise with ``scan_en`` at 1, then at least four ``scan_clk`` edges
+       before the first capture
+   * - Load and unload
+     - 1
+     - 1
+     - pulses, up to 100 MHz
+     - ``scan_clk`` at both roots
+     - none
+   * - Capture
+     - 1
+     - 1 to 0
+     - low
+     - two pulses of the capture arm, then two of ``pclk``
+     - ``scan_en`` changes with ``scan_clk`` low, and stays 0 for at least 120 ns
+   * - Back to shift
+     - 1
+     - 0 to 1
+     - low, then pulses
+     - ``scan_clk`` at both roots
+     - at least 50 ns from the rise of ``scan_en`` to the first ``scan_clk`` edge and to the next
+       capture
+   * - Leave
+     - 1 to 0
+     - 1 or 0
+     - low
+     - PLL arms restart after the release
+     - ``rst_n`` and ``presetn`` low; ``presetn`` stays low for 80 ns after ``test_mode`` falls
+
+``ck_fast``, ``ck_slow`` and ``pclk`` run throughout test mode. The capture takes at most about 90 ns
+with ``ck_slow`` as the capture arm: the arm waits until it has seen ``scan_en`` low for fifteen of its
+edges, which leaves the scan enable tree of the layout time to settle, gives its two pulses, and the
+``pclk`` side starts once it has seen that the core root is done.
+
+In test mode the macros are held idle, so they are neither read nor written, and the registers that
+take the macros' read data capture their last read word. ``land_we`` reads 0 and ``seq_busy`` 1 for the
+whole of test mode.
+

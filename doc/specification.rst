@@ -279,10 +279,11 @@ Rate multiplexer
 ----------------
 
 The core root clock comes from a rate multiplexer built in RTL from wrapped ICG and OR cells. Three gated
-arms (``ck_fast``, ``ck_slow`` and ``scan_clk``) feed one OR3. The scan arm's enable is ``test_mode``,
-and both PLL arms are off while ``test_mode`` is 1. The APB root has two arms into an OR2, ``pclk``
-enabled by the inverse of ``test_mode`` and ``scan_clk`` enabled by ``test_mode``. The test enables of
-all these arm ICGs are tied low, so ``scan_en`` cannot open an arm.
+arms (``ck_fast``, ``ck_slow`` and ``scan_clk``) feed one OR3. The scan arm's enable is ``test_mode``
+and ``scan_en`` together, and in test mode the PLL arms give only the capture pulses (see Scan below).
+The APB root has two arms into an OR2: ``pclk``, enabled by a flop on ``pclk`` that is 1 outside test
+mode and gives the APB capture pulses in it, and ``scan_clk``, enabled like the core's scan arm. The
+test enables of all these arm ICGs are tied low.
 
 The PLL arm enables are set by non-scan flops on the ungated PLL clocks. An arm's enable may rise only
 when the other PLL arm's enable, synchronized into this arm's clock, is low. The ICG then passes whole
@@ -330,8 +331,19 @@ until that arm has given three edges, and it then holds the core reset for four 
 each core register also samples its reset on two edges after the root has restarted.
 
 The power-up reset is the exception. The arm enables may come up off, and ``rst_n`` low keeps them
-off, so the root may not run before the first release. Until then the core registers, ``seq_busy`` and
-``land_we`` among them, keep their power-up values. This is an open item (section 11).
+off, so the root may not run before the first release, and the core registers keep their power-up
+values until then. ``land_we`` and ``seq_busy`` therefore pass an output gate after their port
+registers: ``land_we`` is ANDed and ``seq_busy`` ORed with the inverse of ``out_enable``. Two non-scan
+flops drive it, ``out_fast`` on ``ck_fast`` and ``out_slow`` on ``ck_slow``, each a copy of its arm's
+start flag one edge later, and ``out_enable`` is their OR. Both flags are 0 from the sixth edge of their
+clock after ``rst_n`` falls, so the gate is closed from the seventh edge of each PLL clock (9.3 ns at
+most) without any root edge, power-up included. On release, a flag rises one edge after its arm's start
+flag, when the root has given three edges and the port registers already hold their reset values, and
+it stays 1 through rate switches. Since the registers clear at the third root edge and the gate closes
+at the seventh, the gate never changes a port after power-up. An assertion in the RTL checks that
+``out_enable`` changes only while ``land_we``'s register is 0 and ``seq_busy``'s is 1, and this backs
+the false paths from the two flops to the two ports. Both flags stay 0 in test mode, so the ports read
+0 and 1 there too.
 
 Modes
 -----
@@ -364,21 +376,79 @@ Hold uncertainty is 8 ps in all modes.
 Scan
 ----
 
-All registers are scan flops except the rate multiplexer's flops and the reset synchronizers. The layout
-flow stitches them by location into 16 chains between ``scan_in`` and ``scan_out``, and the RTL drives
-``scan_out`` to 0 until then. Registers are clock gated in groups with ICG cells whose test enable is
-``scan_en``.
+All registers are scan flops except the rate multiplexer's flops and the reset synchronizers, which
+have no shift clock or must not take one. The layout flow decides by the flop's clock net: flops on the
+ungated ``ck_fast``, ``ck_slow`` or ``pclk`` stay plain, and so do the core and APB reset
+synchronizers; every flop on the core or APB root is a scan flop, the core's rate select register and
+its synchronizer included. It stitches them by location into 16 chains between ``scan_in`` and
+``scan_out``, and the RTL drives ``scan_out`` to 0 until then. Each chain ends on a flop of the core
+root, the clock that times ``scan_out`` in the functional modes, and never on a synchronizer's first
+stage. Registers are clock gated in groups with ICG cells whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Plain flops
+     - Clock
+     - Reason
+   * - Reset delays, arm synchronizers, ``choice``, ``choice_age``, arm enables, start flags,
+       capture hold counters and flags, ``out_fast``
+     - ``ck_fast``
+     - rate multiplexer: they make the root clock and would need the root they make to shift
+   * - The same for the slow arm, ``out_slow``
+     - ``ck_slow``
+     - as above
+   * - ``pclk`` synchronizer, arm enable and capture flags
+     - ``pclk``
+     - rate multiplexer of the APB root
+   * - Core and APB reset synchronizers (asynchronous set and the two timed stages)
+     - core and APB roots
+     - the ASAP7 scan flop has no asynchronous set, and the timed stages must follow it
 
 The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1, and an assertion in the
 wrapper checks that they are low whenever ``test_mode`` is 1. This backs the shift-mode hold exception on
 the macros' ``wd_in`` pins, which would otherwise be same-clock hold checks from the staging register.
 
-Scan capture is not yet possible. In test mode both PLL arms are off, ``scan_clk`` is reserved for
-shift, and ``test_mode`` may change only in reset, so no capture cycle exists. The rule to be built is
-that with ``test_mode`` at 1 and ``scan_en`` at 0, a functional arm gives a counted capture pulse, to
-one root at a time and without a reset. It will be tested by a load, capture and unload simulation. This
-is an open item (section 11).
+Scan capture
+~~~~~~~~~~~~
 
+Full scan captures with the functional clocks; ``scan_clk`` is for shift only. With ``test_mode`` at 1
+and ``scan_en`` at 0 the rate multiplexer gives two pulses of the capture arm to the core root, then two
+pulses of ``pclk`` to the APB root, then nothing until ``scan_en`` has been 1 again. Two pulses are used
+because the first launches from the loaded state and the second captures one functional period later,
+so the paths inside each root's domain get an at-speed transition test at the period of the capture
+arm; stuck-at faults are covered by the same pulses. One pulse would give only a slow stuck-at capture.
+
+* The capture arm is named by the choice register. In test mode the choice changes only while ``rst_n``
+  is low, so it is the arm that ``rate_sel`` requested when ``rst_n`` was last released.
+* On each PLL arm, ``scan_en`` passes a two-flop synchronizer. A four-bit hold counter then waits until
+  ``scan_en`` has been seen low for fifteen edges (13.3 ns fast, 20 ns slow), so that the layout's scan
+  enable tree, bounded at 8 ns, has settled at every ``SE`` and ``TE`` pin before the first pulse.
+* The arm enable then rises under the functional start rule (the choice held for ten edges and the
+  other arm's enable not seen, or the fast enable not seen for the slow arm), stays up for two edges
+  (``fast_last``) and falls; ``fast_done`` then holds until ``scan_en`` is seen 1 (``slow_last`` and
+  ``slow_done`` alike). Each pulse is a whole phase of its source, at least 444.4 ps.
+* ``fast_done`` and ``slow_done`` pass a two-flop synchronizer each into ``pclk``, and are ORed after it.
+  Once it shows the core root done, the ``pclk`` arm enable gives two pulses the same way. The roots thus
+  capture one after the other, and every crossing between them captures a settled value.
+* The root start flags stay 0 in test mode, so the core reset synchronizer, which test mode releases with
+  ``rst_n`` alone, reads released during the capture, and the capture applies no reset.
+
+The new paths are timed as follows. The fast arm's capture flops into its enable and ICG: ``full`` mode
+(``ck_fast``), since the synchronized ``test_mode`` is a flop and no case analysis holds them. The slow
+arm's: ``reduced`` mode (``ck_slow``). The ``pclk`` arm flops into their ICG: ``full`` and ``reduced``
+(``pclk``); in ``shift`` mode ``pclk`` is a clock too, with its arm enable held at 0 by case analysis,
+so the APB root carries ``scan_clk`` alone. The capture flags into ``pclk``: crossings bounded by one
+``ck_fast`` period (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). ``scan_en``
+into the three synchronizers: a constant in every sign-off mode; the layout's constraints bound it at 8
+ns to every pin, ahead of the fifteen-edge hold-off. The at-speed capture paths are the functional core
+paths, timed in ``full`` (fast arm) and ``reduced`` (slow arm), and the APB capture paths are ``pclk``
+paths in both.
+
+A load, capture and unload simulation of the routed netlist through all 16 chains, with the captured
+values predicted from the RTL, and the rate multiplexer's unit bench with the capture sequence, test
+this rule.
 
 8. Floorplan
 ============
@@ -802,9 +872,6 @@ like the landing bus.
 
 The following items are open:
 
-* Scan capture (section 7) has no capture cycle yet.
-* ``seq_busy`` and ``land_we`` are undefined during the power-up reset (section 7). The integration
-  notes ask for the schedule controller and the clusters to be held in reset with the block.
 * The planned trunks and H-trees of the clock tree (section 9) were not built. The tree builder's own
   tree meets the limits on the routed layout.
 * The multiplexer and wire figures of the hop budget are estimates. The routed timing of run
@@ -819,3 +886,22 @@ RTL freeze
 The RTL is frozen as it stands at commit b3c1c7b, tagged ``rtl-freeze``. After it, an RTL change needs a reason from a report,
 a review finding or a failing test, and that reason goes into the change's commit message and the run
 record that follows it. The coverage check runs in CI from the freeze on.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reason
+     - Change
+     - Units
+   * - Review case SR-4, with the capture review CR-1 to CR-8
+     - Scan capture from the functional clocks: two pulses of the capture arm, then two of ``pclk``,
+       after a fifteen-edge hold-off; scan arms enabled by ``test_mode`` and ``scan_en``; start flags
+       held low in test mode
+     - ``umeara_clock_control``
+   * - Review case SR-1 at power-up (design review, further observations)
+     - Output gate on ``land_we`` and ``seq_busy`` from ``out_fast`` and ``out_slow``; the choice follows
+       the request while the fast arm's reset delay shows reset, so no unknown reaches it at power-up
+     - ``umeara_clock_control``, ``umeara_nx``
