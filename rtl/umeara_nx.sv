@@ -253,9 +253,11 @@ module umeara_nx #(
   assign seq_busy = seq_busy_reg | ~out_enable;
 
   // Check that the gate moves only while the registers read 0 and 1
-  // This backs the false paths from the gate's flops to the two ports.
+  // This backs the false paths from the gate's flops to the two ports. Power-up
+  // values are unknown in simulation and skipped.
   output_gate_quiet: assert property (@(posedge ck_fast)
-    $changed(out_enable) && !test_mode |-> land_we_reg == '0 && seq_busy_reg);
+    $changed(out_enable) && !$isunknown({$past(out_enable), land_we_reg, seq_busy_reg}) && !test_mode
+    |-> land_we_reg == '0 && seq_busy_reg);
 
   assign scan_out = '0;
 
