@@ -12,6 +12,10 @@ SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 co
             rate_switch/9 slow_random/10 registers/11
 RATEMUX_SEEDS ?= 1 2 3 4
 
+# Rate multiplexer runs with nominal synchronizers and with the settling model holding 50% of changes
+RATEMUX_SETTLE ?= 0 50
+RATEMUX_FILES  := tb/umeara_sync_settle.sv tb/rate_mux_tb.sv
+
 # The kit's gate and clock-gate models carry timing checks meant for netlists, so RTL runs drop them
 POPPY_SIM := poppy sim --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/poppy_cache \
              $(addprefix -v ,$(SIM_CELLS))
@@ -48,21 +52,42 @@ ratemux:
 	@mkdir -p $(SIM_DIR)/poppy
 	@failed=0; \
 	for seed in $(RATEMUX_SEEDS); do \
-	  log=$(SIM_DIR)/poppy/ratemux.$$seed.log; \
-	  $(POPPY_SIM) --top rate_mux_tb $(RTL_FILES) tb/rate_mux_tb.sv +seed=$$seed > $$log 2>&1; status=$$?; \
-	  grep -h "shortest root pulses\|duty-cycle" $$log | sed "s/^/ratemux: seed $$seed: /"; \
-	  $(call judge_log,$$log,seed $$seed,ratemux); \
+	  for settle in $(RATEMUX_SETTLE); do \
+	    log=$(SIM_DIR)/poppy/ratemux.$$seed.settle$$settle.log; \
+	    echo "ratemux: running seed $$seed, synchronizer hold $$settle%"; \
+	    $(POPPY_SIM) --seed $$seed --top rate_mux_tb $(RTL_FILES) $(RATEMUX_FILES) +seed=$$seed +settle=$$settle \
+	      > $$log 2>&1; status=$$?; \
+	    grep -h "^captures\|shortest\|synchronizer model\|late change\|duty-cycle" $$log \
+	      | sed "s/^/ratemux: seed $$seed hold $$settle%: /"; \
+	    $(call judge_log,$$log,seed $$seed hold $$settle%,ratemux); \
+	  done; \
 	done; \
 	[ $$failed = 0 ] || { echo "ratemux: $$failed runs failed"; exit 1; }
 
-# Four-state run from unknown: every register and the macros start X
+# Four-state runs from unknown: every register and the macros start X. In the arms-off runs the clock
+# control alone starts from zeros, so the arms are off at power-up and the root never runs in the first
+# reset. An unknown arm enable would clock the core with X edges and clear the port registers early.
+FOURSTATE_SEEDS  ?= 1 2 3
+FOURSTATE_STARTS ?= unknown arms-off
+
 fourstate:
 	@mkdir -p $(SIM_DIR)/poppy
-	@failed=0; log=$(SIM_DIR)/poppy/fourstate.log; \
-	$(POPPY_SIM) --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
-	  +test=fourstate +seed=1 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
-	$(call judge_log,$$log,four-state run,fourstate); \
-	[ $$failed = 0 ]
+	@failed=0; \
+	for start in $(FOURSTATE_STARTS); do \
+	  for seed in $(FOURSTATE_SEEDS); do \
+	    log=$(SIM_DIR)/poppy/fourstate.$$start.$$seed.log; \
+	    case $$start in \
+	      arms-off) options="--two-state=0 --two-state-module umeara_clock_control"; plusargs=+arms_off ;; \
+	      *) options=""; plusargs="" ;; \
+	    esac; \
+	    echo "fourstate: running from $$start, seed $$seed"; \
+	    $(POPPY_SIM) $$options --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
+	      +test=fourstate +seed=$$seed +period_ns=$(SIM_PERIOD_NS) $$plusargs > $$log 2>&1; status=$$?; \
+	    grep -h "power-up\|edge 7\|held\|ERROR\|assertion" $$log | sed "s/^/fourstate: $$start seed $$seed: /"; \
+	    $(call judge_log,$$log,four-state run from $$start seed $$seed,fourstate); \
+	  done; \
+	done; \
+	[ $$failed = 0 ] || { echo "fourstate: $$failed runs failed"; exit 1; }
 
 $(VERILATOR_DIR)/Vumeara_nx_tb: $(SIM_BENCH) $(SIM_MACRO) $(RTL_FILES)
 	@mkdir -p $(VERILATOR_DIR)
