@@ -38,10 +38,17 @@ CI's run: 30 of 30 caught over all modules, 19 of 20 in control logic (bars 85% 
     in 'target != choice', in the logic of u_clock_control.choice_age
 
 It removes part of the ten-edge hold of the rate choice, which guards against the slow
-arm acting on a choice that is still settling through its synchronizer. In a
-zero-delay simulation the choice never settles late, so neither the top-level bench nor
-``make ratemux`` (six seeds) tells the mutant from the design. It stays a known gap of
-the benches.
+arm acting on a choice that is still settling through its synchronizer. The window in
+which that matters is a fraction of a ``ck_fast`` period wide in a zero-delay
+simulation, and the top-level bench did not catch the mutant. The sign-off check runs
+only that bench, so the mutant is expected to stay a survivor there. ``make ratemux``
+now catches it with a round of releases in which ``rate_sel`` changes late and an
+``rst_n`` pulse reaches only the ``ck_slow`` synchronizer, run with nominal
+synchronizers and with a model in which a synchronizer settles one edge late at random.
+Applied by hand to a copy of the RTL, the mutant failed 6 of the 8 runs of ``make
+ratemux``, with both arms at the core root and low pulses down to 1 ps (run record "Rate
+multiplexer bench and four-state runs", section "The hold on the rate choice"). The
+sign-off check was not rerun after this change.
 
 Earlier draws (``--seed 2``) left survivors on the byte strobes of the staging register,
 on ``seq_run_prev`` at the last reset edge and on the reset delay of the fast arm; the

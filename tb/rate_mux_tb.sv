@@ -6,6 +6,14 @@ module rate_mux_tb;
 
   localparam real PULSE_LIMIT = 0.440;
 
+  // Test mode sequence: capture wait after scan_en falls, and the gap from a rise of test_mode or scan_en
+  // to the next scan_clk edge
+  localparam real CAPTURE_WAIT = 120.0;
+  localparam real SCAN_GAP = 50.0;
+  localparam int  CAPTURE_PULSES = 2;
+  localparam int  CAPTURES_PER_SESSION = 3;
+  localparam int  LATE_CHANGE_ROUNDS = 24;
+
   logic ck_fast = 1'b0;
   logic ck_slow = 1'b0;
   logic scan_clk = 1'b0;
@@ -125,24 +133,69 @@ module rate_mux_tb;
   always @(posedge scan_clk) scan_rise = $realtime;
   always @(posedge pclk) pclk_rise = $realtime;
 
-  // Pulse widths at the core root
-  realtime last_change = -1.0;
+  // Name the sources that rose at a time
+  function automatic string sources_at(realtime at);
+    string names;
+    names = "";
+    if (near(fast_rise, at)) names = {names, " ck_fast"};
+    if (near(slow_rise, at)) names = {names, " ck_slow"};
+    if (near(scan_rise, at)) names = {names, " scan_clk"};
+    if (near(pclk_rise, at)) names = {names, " pclk"};
+    return (names == "") ? " no source" : names;
+  endfunction
+
+  // Capture state
+  bit      capture_open = 1'b0;
+  bit      capture_slow = 1'b0;
+  int      capture_core = 0;
+  int      capture_apb = 0;
+  realtime capture_core_rise [CAPTURE_PULSES];
+  realtime capture_apb_rise [CAPTURE_PULSES];
+  realtime capture_core_end = -1.0;
+
+  // Pulse widths at both roots
+  realtime core_change = -1.0;
+  realtime apb_change = -1.0;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  realtime apb_shortest_high = 1.0e9;
+  realtime apb_shortest_low = 1.0e9;
+  realtime capture_shortest_high = 1.0e9;
+  realtime capture_shortest_low = 1.0e9;
   int root_edges = 0;
   bit measuring = 1'b0;
 
+  // The count of capture edges rises 10 ps after each edge, so a capture pulse falls with a count of 1 or 2
+  // and the second one rises with a count of 1.
   always @(core_clk) begin
-    if (measuring && last_change >= 0.0 && !$isunknown(core_clk)) begin
+    if (measuring && core_change >= 0.0 && !$isunknown(core_clk)) begin
       realtime width;
-      width = $realtime - last_change;
+      width = $realtime - core_change;
       if (core_clk === 1'b0 && width < shortest_high) shortest_high = width;
       if (core_clk === 1'b1 && width < shortest_low) shortest_low = width;
       if (width < PULSE_LIMIT)
         fail($sformatf("%s pulse of %0.3f ns at the core root", pick(core_clk, "low", "high"), width));
+      if (capture_open && scan_en === 1'b0) begin
+        if (core_clk === 1'b0 && capture_core >= 1 && capture_core <= CAPTURE_PULSES && width < capture_shortest_high)
+          capture_shortest_high = width;
+        if (core_clk === 1'b1 && capture_core == 1 && width < capture_shortest_low) capture_shortest_low = width;
+      end
     end
     if (measuring && $isunknown(core_clk)) fail("core root unknown");
-    last_change = $realtime;
+    core_change = $realtime;
+  end
+
+  always @(apb_clk) begin
+    if (measuring && apb_change >= 0.0 && !$isunknown(apb_clk)) begin
+      realtime width;
+      width = $realtime - apb_change;
+      if (apb_clk === 1'b0 && width < apb_shortest_high) apb_shortest_high = width;
+      if (apb_clk === 1'b1 && width < apb_shortest_low) apb_shortest_low = width;
+      if (width < PULSE_LIMIT)
+        fail($sformatf("%s pulse of %0.3f ns at the APB root", pick(apb_clk, "low", "high"), width));
+    end
+    if (measuring && $isunknown(apb_clk)) fail("APB root unknown");
+    apb_change = $realtime;
   end
 
   always @(posedge core_clk) root_edges++;
@@ -157,6 +210,109 @@ module rate_mux_tb;
     root_rise = $realtime;
     #0.01;
     if (checking_source && !near(expect_slow ? slow_rise : fast_rise, $realtime - 0.01)) other_edges++;
+  end
+
+  // One PLL arm at a time
+  // An arm starts only after its synchronizer has seen the other arm's enable low, so its first root edge
+  // comes at least three of its own periods after the other arm's last one. A root edge within one period
+  // of the other arm's last root edge means that both arms were open.
+  realtime fast_root_rise = -1.0e9;
+  realtime slow_root_rise = -1.0e9;
+  int both_arms = 0;
+
+  always @(posedge core_clk) begin
+    realtime at;
+    bit      functional;
+    at = $realtime;
+    functional = measuring && test_mode === 1'b0;
+    #0.01;
+    if (functional && near(fast_rise, at) && !near(slow_rise, at)) begin
+      if (at - slow_root_rise < (slow_high_ps + slow_low_ps) / 1000.0) begin
+        both_arms++;
+        fail($sformatf("ck_fast edge at the core root %0.3f ns after a ck_slow edge there", at - slow_root_rise));
+      end
+      fast_root_rise = at;
+    end else if (functional && near(slow_rise, at) && !near(fast_rise, at)) begin
+      if (at - fast_root_rise < (fast_high_ps + fast_low_ps) / 1000.0) begin
+        both_arms++;
+        fail($sformatf("ck_slow edge at the core root %0.3f ns after a ck_fast edge there", at - fast_root_rise));
+      end
+      slow_root_rise = at;
+    end
+  end
+
+  // Root edges in test mode
+  // From 50 ns after test_mode rises, when the pclk arm has closed, only scan_clk may reach either root
+  // while scan_en is high. With scan_en low the core root takes the capture arm and the APB root takes
+  // pclk, and each is counted. scan_clk must never pass while scan_en or test_mode is low.
+  realtime mode_rise = 0.0;
+  always @(posedge test_mode) mode_rise = $realtime;
+  int      shift_core = 0;
+  int      shift_apb = 0;
+  int      scan_leaks = 0;
+
+  always @(posedge core_clk) begin
+    realtime at;
+    bit      scan_off;
+    bit      shifting;
+    bit      capturing;
+    at = $realtime;
+    scan_off = test_mode !== 1'b1 || scan_en !== 1'b1;
+    shifting = !scan_off && at - mode_rise >= SCAN_GAP;
+    capturing = capture_open && scan_en === 1'b0;
+    #0.01;
+    if (near(scan_rise, at) && scan_off) begin
+      scan_leaks++;
+      fail($sformatf("scan_clk edge at the core root with scan_en %b and test_mode %b", scan_en, test_mode));
+    end
+    if (shifting) begin
+      if (near(scan_rise, at)) shift_core++;
+      else fail($sformatf("core root edge from%s while shifting", sources_at(at)));
+    end
+    if (capturing) begin
+      if (near(capture_slow ? slow_rise : fast_rise, at)) begin
+        if (capture_core < CAPTURE_PULSES) capture_core_rise[capture_core] = at;
+        capture_core++;
+      end else begin
+        fail($sformatf("core root edge from%s in a capture on %s", sources_at(at),
+                       pick(capture_slow, "ck_slow", "ck_fast")));
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (capture_open && capture_core == CAPTURE_PULSES && capture_core_end < 0.0) capture_core_end = $realtime;
+  end
+
+  always @(posedge apb_clk) begin
+    realtime at;
+    bit      scan_off;
+    bit      shifting;
+    bit      capturing;
+    at = $realtime;
+    scan_off = test_mode !== 1'b1 || scan_en !== 1'b1;
+    shifting = !scan_off && at - mode_rise >= SCAN_GAP;
+    capturing = capture_open && scan_en === 1'b0;
+    #0.01;
+    if (near(scan_rise, at) && scan_off) begin
+      scan_leaks++;
+      fail($sformatf("scan_clk edge at the APB root with scan_en %b and test_mode %b", scan_en, test_mode));
+    end
+    if (shifting) begin
+      if (near(scan_rise, at)) shift_apb++;
+      else fail($sformatf("APB root edge from%s while shifting", sources_at(at)));
+    end
+    if (capturing) begin
+      if (near(pclk_rise, at)) begin
+        if (capture_core_end < 0.0)
+          fail($sformatf("APB root edge before the core's second capture pulse ended (%0d core pulses)",
+                         capture_core));
+        if (capture_apb < CAPTURE_PULSES) capture_apb_rise[capture_apb] = at;
+        capture_apb++;
+      end else begin
+        fail($sformatf("APB root edge from%s in a capture", sources_at(at)));
+      end
+    end
   end
 
   task automatic check_source(bit slow, int edges, string what);
@@ -199,9 +355,7 @@ module rate_mux_tb;
 
   // Power-up and reset release
   task automatic reset_release(string what);
-    bit reset_seen;
     real waited;
-    reset_seen = 1'b0;
     waited = 0.0;
     rst_n = 1'b1;
     while (core_rst !== 1'b1 && waited < 200.0) begin
@@ -210,6 +364,197 @@ module rate_mux_tb;
     end
     if (core_rst !== 1'b1) fail($sformatf("%s: core reset never acted after rst_n rose", what));
     settle(rate_sel, what);
+  endtask
+
+  // Pulse scan_clk with scan_en high and count both roots
+  task automatic shift(int cycles, string what);
+    int core_before;
+    int apb_before;
+    core_before = shift_core;
+    apb_before = shift_apb;
+    repeat (cycles) begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+    #0.1;
+    if (shift_core - core_before != cycles || shift_apb - apb_before != cycles)
+      fail($sformatf("%s: %0d scan_clk pulses gave %0d core and %0d APB root edges", what, cycles,
+                     shift_core - core_before, shift_apb - apb_before));
+  endtask
+
+  // One capture: scan_en low for the stated wait, then the re-arm wait with scan_en high
+  int captures = 0;
+  int capture_core_total = 0;
+  int capture_apb_total = 0;
+  realtime capture_done_latest [2] = '{0.0, 0.0};
+
+  task automatic capture(bit slow, string what);
+    realtime start;
+    realtime period;
+    realtime done;
+    capture_slow = slow;
+    capture_core = 0;
+    capture_apb = 0;
+    capture_core_end = -1.0;
+    capture_open = 1'b1;
+    #(rand_ns(0.0, 10.0));
+    scan_en = 1'b0;
+    start = $realtime;
+    #(CAPTURE_WAIT);
+
+    // Counts at the end of the stated wait
+    if (capture_core != CAPTURE_PULSES)
+      fail($sformatf("%s: %0d core root pulses from %s within %0.0f ns, expected %0d", what, capture_core,
+                     pick(slow, "ck_slow", "ck_fast"), CAPTURE_WAIT, CAPTURE_PULSES));
+    if (capture_apb != CAPTURE_PULSES)
+      fail($sformatf("%s: %0d APB root pulses from pclk within %0.0f ns, expected %0d", what, capture_apb,
+                     CAPTURE_WAIT, CAPTURE_PULSES));
+
+    // Pulses on consecutive edges of their source, so the second captures at the real period
+    period = slow ? (slow_high_ps + slow_low_ps) / 1000.0 : (fast_high_ps + fast_low_ps) / 1000.0;
+    if (capture_core >= 2 && !near(capture_core_rise[1] - capture_core_rise[0], period))
+      fail($sformatf("%s: core capture pulses %0.3f ns apart, the period is %0.3f ns", what,
+                     capture_core_rise[1] - capture_core_rise[0], period));
+    if (capture_apb >= 2 && !near(capture_apb_rise[1] - capture_apb_rise[0], 10.0))
+      fail($sformatf("%s: APB capture pulses %0.3f ns apart, the period is 10 ns", what,
+                     capture_apb_rise[1] - capture_apb_rise[0]));
+    if (capture_apb >= 1) begin
+      done = capture_apb_rise[capture_apb - 1] + 5.0 - start;
+      if (done > capture_done_latest[slow]) capture_done_latest[slow] = done;
+    end
+
+    // scan_clk pulses that must not reach either root
+    repeat (3) begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+    #(rand_ns(0.5, 4.5));
+    scan_en = 1'b1;
+    #(SCAN_GAP - 5.0 + rand_ns(0.0, 10.0));
+    capture_open = 1'b0;
+    if (capture_core != CAPTURE_PULSES || capture_apb != CAPTURE_PULSES)
+      fail($sformatf("%s: %0d core and %0d APB root pulses by the end of the re-arm wait", what, capture_core,
+                     capture_apb));
+    $display("%s", $sformatf({"[%0t] %s on %s: %0d core pulses %0.3f ns apart, %0d APB pulses %0.3f ns after ",
+             "the core's, done %0.1f ns after scan_en fell"}, $time, what, pick(slow, "ck_slow", "ck_fast"),
+             capture_core,
+             (capture_core >= 2) ? capture_core_rise[1] - capture_core_rise[0] : 0.0, capture_apb,
+             (capture_apb >= 1 && capture_core_end >= 0.0) ? capture_apb_rise[0] - capture_core_end : 0.0,
+             (capture_apb >= 1) ? capture_apb_rise[capture_apb - 1] + 5.0 - start : 0.0));
+    captures++;
+    capture_core_total += capture_core;
+    capture_apb_total += capture_apb;
+  endtask
+
+  // Leave test mode under both resets, presetn low for 80 ns after test_mode falls
+  task automatic leave_test_mode();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(rand_ns(20.0, 30.0));
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(80.0 + rand_ns(0.0, 10.0));
+    if (apb_rst !== 1'b1) fail("APB reset not asserted 80 ns after test_mode fell");
+    presetn = 1'b1;
+    #(rand_ns(5.0, 10.0));
+  endtask
+
+  // Test mode entered in reset, load, captures and unloads, test mode left in reset
+  // rate_sel turns to the other arm during the load. The capture arm stays the one chosen at the release,
+  // and the root restarts on the other arm after test mode.
+  task automatic capture_session(bit slow);
+    string   arm;
+    realtime entered;
+    arm = pick(slow, "ck_slow", "ck_fast");
+    #(rand_ns(0.0, 5.0));
+    rst_n = 1'b0;
+    #(rand_ns(2.0, 20.0));
+    rate_sel = slow;
+    #(rand_ns(20.0, 30.0));
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    entered = $realtime;
+    #(rand_ns(1.0, 5.0));
+    rst_n = 1'b1;
+    #(entered + SCAN_GAP - 5.0 + rand_ns(0.0, 10.0) - $realtime);
+    fork
+      shift(20 + rand32() % 20, $sformatf("load before the captures on %s", arm));
+      begin
+        #(rand_ns(20.0, 150.0));
+        rate_sel = ~slow;
+      end
+    join
+    for (int pattern = 0; pattern < CAPTURES_PER_SESSION; pattern++) begin
+      capture(slow, $sformatf("capture %0d", captures));
+      shift(20 + rand32() % 20, $sformatf("unload after capture %0d", captures - 1));
+    end
+    leave_test_mode();
+    reset_release($sformatf("after the captures on %s", arm));
+  endtask
+
+  // Rising edge of a source, the first after a time and then further periods on
+  function automatic realtime rise_after(bit slow, realtime at, int periods);
+    longint phase;
+    longint period;
+    longint count;
+    phase = slow ? slow_phase_ps : fast_phase_ps;
+    period = slow ? slow_high_ps + slow_low_ps : fast_high_ps + fast_low_ps;
+    count = (longint'(at * 1000.0) - phase) / period + 1;
+    if (count < 0) count = 0;
+    return (phase + (count + periods) * period) / 1000.0;
+  endfunction
+
+  // rst_n low across one ck_slow edge and between two ck_fast edges
+  int late_change_placed = 0;
+
+  task automatic slow_only_pulse(realtime slow_edge, output bit placed);
+    realtime fast_next;
+    realtime low;
+    realtime high;
+    realtime fall;
+    realtime rise;
+    fast_next = rise_after(1'b0, slow_edge, 0);
+    low = fast_next - (fast_high_ps + fast_low_ps) / 1000.0 + 0.02;
+    high = fast_next - 0.02;
+    if (low < slow_edge - 0.3) low = slow_edge - 0.3;
+    if (high > slow_edge + 0.3) high = slow_edge + 0.3;
+    placed = low < slow_edge - 0.01 && high > slow_edge + 0.01;
+    if (!placed) return;
+    fall = rand_ns(low, slow_edge - 0.01);
+    rise = rand_ns(slow_edge + 0.01, high);
+    #(fall - $realtime);
+    rst_n = 1'b0;
+    #(rise - fall);
+    rst_n = 1'b1;
+  endtask
+
+  // Release on ck_slow with rate_sel back at ck_fast before the slow arm is seen
+  // rate_sel falls after the choice has been taken in reset and before the slow arm starts, so the choice
+  // flips as soon as the slow arm is seen. An rst_n pulse that only the ck_slow synchronizer samples then
+  // stops the slow arm for one edge, and it starts again on the old choice, which it still sees for two or
+  // three of its edges. The fast arm must still be waiting out the hold on its choice at that point.
+  task automatic late_change(int round);
+    realtime release_time;
+    realtime slow_start;
+    realtime change;
+    bit      placed;
+    #(rand_ns(0.0, 5.0));
+    rst_n = 1'b0;
+    rate_sel = 1'b1;
+    #(rand_ns(15.0, 25.0));
+    rst_n = 1'b1;
+    release_time = $realtime;
+    slow_start = rise_after(1'b1, release_time, 5);
+    change = rand_ns(rise_after(1'b0, release_time, 3), slow_start - 0.2);
+    fork
+      begin
+        #(change - $realtime);
+        rate_sel = 1'b0;
+      end
+      slow_only_pulse(rise_after(1'b1, release_time, 2 + rand32() % 2), placed);
+    join
+    if (placed) late_change_placed++;
+    settle(1'b0, $sformatf("late change round %0d", round));
   endtask
 
   // Main sequence
@@ -277,6 +622,11 @@ module rate_mux_tb;
     end
     $display("[%0t] core resets done", $time);
 
+    // Late choice changes at the release
+    for (int round = 0; round < LATE_CHANGE_ROUNDS; round++) late_change(round);
+    $display("[%0t] late change: %0d rounds, %0d with the reset pulse placed, both arms at the root %0d times",
+             $time, LATE_CHANGE_ROUNDS, late_change_placed, both_arms);
+
     // APB root and its reset
     repeat (3) begin
       #(rand_ns(0.0, 10.0));
@@ -299,32 +649,35 @@ module rate_mux_tb;
     // Test mode entered and left under reset
     rst_n = 1'b0;
     #30.0;
+    scan_en = 1'b1;
     test_mode = 1'b1;
+    #(SCAN_GAP - 5.0);
+    shift(6, "shift in reset");
     #2.0;
-    fork
-      repeat (6) begin
-        #5.0 scan_clk = 1'b1;
-        #5.0 scan_clk = 1'b0;
-      end
-      repeat (6) begin
-        @(posedge core_clk);
-        #0.01;
-        if (!near(scan_rise, $realtime - 0.01)) fail("core root edge not on scan_clk in test mode");
-      end
-      repeat (6) begin
-        @(posedge apb_clk);
-        #0.01;
-        if (!near(scan_rise, $realtime - 0.01)) fail("APB root edge not on scan_clk in test mode");
-      end
-    join
-    #2.0;
-    test_mode = 1'b0;
-    #10.0;
+    leave_test_mode();
     reset_release("after test mode");
     $display("[%0t] test mode entered and left under reset", $time);
 
-    $display("shortest root pulses: high %0.3f ns, low %0.3f ns (limit %0.3f ns)", shortest_high, shortest_low,
-             PULSE_LIMIT);
+    // Captures on both arms, in random order
+    begin
+      bit first;
+      first = rand32() % 2;
+      capture_session(first);
+      capture_session(~first);
+    end
+    $display("[%0t] %0d captures done", $time, captures);
+
+    $display("captures: %0d, core root pulses %0d, APB root pulses %0d, %s: %0d", captures, capture_core_total,
+             capture_apb_total, "scan_clk edges at a root with scan_en 0", scan_leaks);
+    $display("captures: last APB pulse ended at most %0.1f ns (ck_fast) and %0.1f ns (ck_slow) after %s, wait %0.0f ns",
+             capture_done_latest[0], capture_done_latest[1], "scan_en fell", CAPTURE_WAIT);
+    $display("%s", $sformatf({"shortest root pulses: core high %0.3f ns, low %0.3f ns; APB high %0.3f ns, ",
+             "low %0.3f ns (limit %0.3f ns)"}, shortest_high, shortest_low, apb_shortest_high, apb_shortest_low,
+             PULSE_LIMIT));
+    $display("shortest capture pulses at the core root: high %0.3f ns, low between them %0.3f ns",
+             capture_shortest_high, capture_shortest_low);
+    $display("synchronizer model: hold %0d%%, %0d first-stage changes held for one more edge",
+             umeara_sync_settle_pkg::hold_percent, umeara_sync_settle_pkg::holds);
     $display("duty-cycle assumption: ck_fast %0d/%0d ps and ck_slow %0d/%0d ps high/low, 50%% duty sources",
              fast_high_ps, fast_low_ps, slow_high_ps, slow_low_ps);
     if (failures == 0) $display("BENCH PASS");

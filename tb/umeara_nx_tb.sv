@@ -1766,6 +1766,153 @@ module umeara_nx_tb;
     restart_pulse();
   endtask
 
+  // Ports held in a reset, four-state run
+  // At power-up land_we shows 0 and seq_busy 1 from the seventh edge of each PLL clock, with no root edge
+  // needed. In a later reset they show them from the third root edge after rst_n falls, or the fourth when
+  // rst_n falls close to an edge. The hold ends when seq_busy falls after the release, and seq_busy then
+  // stays low while nothing runs. With +arms_off the clock control starts from zeros, so the root stays
+  // stopped in the first reset and the port registers stay unknown behind the gate.
+  localparam int POWER_UP_EDGES = 7;
+  localparam int RESET_EDGES = 4;
+  localparam int QUIET_EDGES = 20;
+
+  bit      hold_watch = 1'b0;
+  bit      quiet_watch = 1'b0;
+  string   hold_what = "";
+  realtime hold_start = 0.0;
+  realtime hold_end = 0.0;
+  int      hold_changes = 0;
+
+  task automatic check_held();
+    if (land_we !== 16'h0)
+      fail($sformatf("%s: land_we %h, expected 0", hold_what, land_we));
+    if (seq_busy === 1'b0 && rst_n === 1'b1 && land_we === 16'h0) begin
+      hold_watch = 1'b0;
+      hold_end = $realtime;
+      quiet_watch = 1'b1;
+      fork
+        begin
+          repeat (QUIET_EDGES) @(posedge ck_fast or posedge ck_slow);
+          quiet_watch = 1'b0;
+        end
+      join_none
+    end else if (seq_busy !== 1'b1) begin
+      fail($sformatf("%s: seq_busy %b, expected 1 (rst_n %b)", hold_what, seq_busy, rst_n));
+    end
+  endtask
+
+  always @(land_we or seq_busy) begin
+    if (hold_watch) begin
+      hold_changes++;
+      check_held();
+    end else if (quiet_watch && (seq_busy !== 1'b0 || land_we !== 16'h0)) begin
+      fail($sformatf("%s: seq_busy %b and land_we %h after the reset ended", hold_what, seq_busy, land_we));
+    end
+  end
+
+  task automatic hold_ports(string what);
+    hold_what = what;
+    hold_start = $realtime;
+    hold_changes = 0;
+    hold_watch = 1'b1;
+    check_held();
+  endtask
+
+  // APB access in the first pclk cycle after the core reset ends, then read back
+  task automatic access_after_reset(string what);
+    logic [15:0] written;
+    bit          error;
+    wait (hold_watch == 1'b0);
+    written = 16'(rand32()) | 16'h0001;
+    apb_write(CLUSTER_EN_ADDR, {16'h0, written}, 4'hF, EITHER, -1, {"CLUSTER_EN right after ", what}, error);
+    $display("[%0t] %s: held %0.1f ns to %0.1f ns, %0d port changes, access after it completed with %s", $time,
+             what, hold_start, hold_end, hold_changes, pick(error, "PSLVERR", "OKAY"));
+    wait_busy_settled(200.0, what);
+    repeat (4) apb_slot();
+    read_control(CLUSTER_EN_ADDR, error ? 32'hFFFF : {16'h0, written}, {"CLUSTER_EN after ", what});
+    write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
+  endtask
+
+  // Power-up from unknown with rst_n low
+  task automatic fourstate_prologue();
+    realtime fast_seventh;
+    realtime slow_seventh;
+    rate_sel = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    release_checked = 1'b1;
+    #0.001;
+    $display("[%0t] power-up: seq_busy %b, land_we %h", $time, seq_busy, land_we);
+    if (!$test$plusargs("arms_off") && (!$isunknown(seq_busy) || !$isunknown(land_we)))
+      fail("seq_busy and land_we known at power-up, so the run did not start from an unknown state");
+    fork
+      begin
+        repeat (POWER_UP_EDGES) @(posedge ck_fast);
+        fast_seventh = $realtime;
+      end
+      begin
+        repeat (POWER_UP_EDGES) @(posedge ck_slow);
+        slow_seventh = $realtime;
+      end
+    join
+    #0.01;
+    $display("[%0t] edge %0d of ck_fast at %0.3f ns and of ck_slow at %0.3f ns", $time, POWER_UP_EDGES,
+             fast_seventh, slow_seventh);
+    hold_ports("power-up reset");
+    #(rand_ns(45.0, 60.0) - $realtime);
+    presetn = 1'b1;
+    #(rand_ns(0.0, 12.0));
+    rst_n = 1'b1;
+    access_after_reset("the power-up reset");
+    core_outputs_checked = 1'b1;
+    set_view(1'b0);
+    resync(1'b1);
+    errors_may = 4'h0;
+    repeat (6) apb_slot();
+    $display("[%0t] reset done, rate full", $time);
+    read_control(ID_ADDR, ID_VALUE, "ID");
+    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN after reset");
+    check_errors("reset");
+    check_status(1'b0, 1'b0);
+  endtask
+
+  // Core reset in mid run, with the rate for the restart chosen in the reset
+  task automatic fourstate_reset(bit new_rate, string what);
+    traffic = TRAFFIC_RANDOM;
+    strobe_valid_only = 1'b1;
+    start_run(100000, 1'b1);
+    stop_after = 0;
+    wait_ticks(rand_range(12, 40));
+    #(rand_ns(0.0, view_slow ? 1.33 : 0.88));
+    enter_core_reset();
+    fork
+      begin
+        repeat (RESET_EDGES) begin
+          if (view_slow) @(posedge ck_slow);
+          else @(posedge ck_fast);
+        end
+        #0.01;
+        hold_ports(what);
+      end
+      begin
+        #(rand_ns(0.5, 3.0));
+        rate_sel = new_rate;
+      end
+    join
+    #(rand_ns(20.0, 40.0));
+    rst_n = 1'b1;
+    reset_settled = 1'b0;
+    traffic = TRAFFIC_NONE;
+    access_after_reset(what);
+    stop_run();
+    set_view(new_rate);
+    resync(1'b1);
+    wait_ticks(4);
+    write_control(SCHED_LEN_ADDR, 2, OKAY, "SCHED_LEN");
+    check_errors(what);
+    clear_errors();
+  endtask
+
   // Short schedule for the four-state run
   task automatic test_fourstate();
     load_random_schedule(2);
@@ -1773,6 +1920,14 @@ module umeara_nx_tb;
     traffic = TRAFFIC_RANDOM;
     strobe_valid_only = 1'b1;
     strobe_percent = 100;
+    run_steps(9);
+    fourstate_reset(1'b1, "a core reset at full rate");
+    restart_pulse();
+    traffic = TRAFFIC_RANDOM;
+    run_steps(9);
+    fourstate_reset(1'b0, "a core reset at reduced rate");
+    restart_pulse();
+    traffic = TRAFFIC_RANDOM;
     run_steps(9);
     traffic = TRAFFIC_NONE;
     check_errors("four-state run");
@@ -1839,7 +1994,7 @@ module umeara_nx_tb;
       "rate_switch":  begin prologue(1'b0); test_rate_switch(); end
       "slow_random":  begin prologue(1'b1); test_random(); end
       "registers":    begin prologue(1'b0); test_registers(); end
-      "fourstate":    begin prologue(1'b0); test_fourstate(); end
+      "fourstate":    begin fourstate_prologue(); test_fourstate(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ticks(4);
