@@ -461,31 +461,29 @@ Core area
 ---------
 
 The starting utilization is 53% over the L core. The L has 3/4 of the area of its 2:1 box, so for a box
-of height *H* and width 2\ *H* the core area is 1.5 *H*\ :sup:`2`::
+of height *H* and width 2\ *H* the core area is 1.5 *H*\ :sup:`2`. *H* is then taken down to a whole
+number of row pairs (0.54 um), so that the notch falls on a row edge. The die adds a ring of 1.08 um on
+every side::
 
-    macros      18 x 33.25 um x 84 um                               = 50,274 um2
-    std cells   12,000 scan flops x 0.3645 um2     =  4,374 um2
-                35,000 other cells x 0.0945 um2    =  3,307 um2     =  7,700 um2  (planning figure)
-    core area   (50,274 + 7,700) / 0.53                              = 109,385 um2
-    H           sqrt(109,385 / 1.5)                                  = 270 um
-    box         540 um x 270 um, L core 109,350 um2
+    macros      18 x 33.25 um x 84 um                                = 50,274 um2
+    std cells   synthesized netlist (36,981 cells)                   =  5,763.9 um2
+    core area   (50,274 + 5,763.9) / 0.53                            = 105,732 um2
+    H           sqrt(105,732 / 1.5)                                  = 265.50 um
+    H           taken down to 491 row pairs of 0.54 um               = 265.14 um
+    box         530.28 um x 265.14 um, L core 105,448.8 um2, starting utilization 53.1%
+    die         532.44 um x 267.30 um                                = 142,321 um2
 
-**The standard-cell area of 7,700 um2 is a planning figure, to be replaced by the first synthesis.**
-It assumes about 47,000 placed cells, of which about 12,000 are flops at the area of the kit's SDFHx1
-scan flop. The method stays the same. Take the synthesized cell area, add the allowance for hold and
-repair buffers, the clock tree and taps that the synthesis size runs state, and solve the three lines
-above for *H*.
+The die must stay within the outline goal of the locked limits, 142,900 um2. Taken up to 492 row pairs,
+the height would be 265.68 um and the die 533.52 um by 267.84 um, past the goal's bounding box of
+533.5 um by 267.8 um. The height is therefore taken down, and the starting utilization is 53.1% rather
+than 53%. The width and the notch's vertical edge then fall on the 0.054 um site grid. The floorplan step
+repeats this sum from the cell area of whatever netlist it reads. A netlist of more than about
+5,842 um2 of standard cells would take it to 492 row pairs and the die past the goal's bounding box.
 
-The first synthesis gave 36,943 cells with 5,759.3 um2 of standard-cell area and 12,007 registers, as
-recorded in the run record "First placement and trial clock tree" (``make synth`` and ``make place``)::
-
-    core area   (50,274 + 5,759.3) / 0.53                          = 105,723 um2
-    H           sqrt(105,723 / 1.5)                                = 265.5 um
-
-Row N sets a floor on the height, because half the width must hold the 28 um ingress column, three
-macro pairs and three pin channels of at least 14 um (28 + 199.5 + 42 = 269.5 um). The core therefore
-stays at 540 um by 270 um, with a starting utilization of 51.2%. After the scan flop swap and placement
-the same run reached 52.7%, which puts the placed standard-cell area at about 7,350 um2.
+Row N no longer sets a floor on the height. Its half width of 265.14 um holds the 20 um ingress column,
+three macro pairs (199.5 um) and three pin channels of 15.21 um. After the scan flop swap and placement,
+run fp_a (run record "Floorplan fp_a for the outline goal") had 42,550 cells of 7,070.6 um2 and 10,430
+taps, a placed utilization of 54.7%.
 
 The flop count comes from the registers of the data path. Each switch stage has 1024 macro-edge, 1024
 select and 256 output flops, which is 6,912 for three stages. The replication stage has 1536 + 1536 + 512
@@ -503,44 +501,70 @@ Regions
      - Place (planning core)
      - Contents
    * - Ingress column
-     - x 0 to 28, full height
+     - x 0 to 20, full height
      - net port registers, ingress switches 0 to 15 from south to north
    * - Row N
-     - y 186 to 270, x 28 to 270
+     - y 181.1 to 265.1, x 20 to 265.1
      - I2 I3, M0 M1, M2 M3 as back-to-back pairs
    * - Middle band
-     - y 114 to 186, west half
+     - y 113.5 to 181.1, west half
      - middle switches, placed towards the inner corner
    * - Row S
-     - y 30 to 114, x 28 to 510
+     - y 29.5 to 113.5, x 20 to 511.7
      - I0 I1, E0 R0, R1 E1, R2 E2, R3 R4, E3 R5 as back-to-back pairs
    * - Control band
-     - y 114 to 135, under the notch edge
+     - y 113.5 to 132.6, under the notch edge
      - rate multiplexer, reset synchronizers, APB loader, staging register, sequencer
    * - Output band
-     - y 0 to 30, full width
-     - egress switches, replication, landing registers, cluster *c* under x = 33.75\ *c*
+     - y 0 to 29.5, full width
+     - egress switches, replication, landing registers, cluster *c* under x = 33.14\ *c*
+
+Row N stands 12 nm below the core's top edge, and row S at 29.5 um, because the macros snap to the
+48 nm grid.
 
 .. figure:: layout.png
    :width: 100%
 
-   The first placement, with the macro pairs in blue and the standard cells coloured by stage, drawn
-   by ``make picture`` from the run of the run record "First placement and trial clock tree".
+   The placement of run fp_a, with the macro pairs in blue and the standard cells coloured by stage,
+   drawn by ``scripts/layout_picture.py`` from its placed DEF (run record "Floorplan fp_a for the
+   outline goal").
 
-The fakeram7_256x256 is 33.25 um wide and 84 um high, with all pins on one edge on M4. The macros stand
-upright, and each pair puts its pin edges outward. Each pin edge faces a channel of at least 14 um that
-holds the select and address registers. Both macro rows are exactly one macro high (84 um).
+The fakeram7_256x256 is 33.25 um wide and 84 um high, with all 523 signal pins on one edge on M4. The
+macros stand upright, and each pair puts its pin edges outward. Each pin edge faces a channel that
+holds the macro-edge, address, enable and write registers of its macro. Both macro rows are exactly one
+macro high (84 um).
 
-Channel widths follow from the row lengths::
+Channel widths follow from the row lengths once the ingress column is set::
 
-    Row S   482 um - 6 pairs x 66.5 um = 83 um    -> 5 channels of 16.6 um
-    Row N   242 um - 3 pairs x 66.5 um = 42.5 um  -> 3 channels of 14.2 um
+    Row N   265.14 um - 20 um - 3 pairs x 66.5 um = 45.64 um    -> 3 channels of 15.21 um
+    Row S   530.28 um - 20 um - 6 pairs x 66.5 um = 111.28 um   -> 6 channels of 18.55 um
 
-In Row S, the outer pin edges face the ingress column and the strip east of x = 510, so only the five
-channels between pairs are needed. In Row N, the east pair's outer pin edge faces the notch's vertical
-edge and needs a channel inside it. The Row N channels are only 0.2 um over the 14 um below which
-a row beside a macro gets no taps. This is the floor on the core height that the first synthesis ran
-into (see Core area above).
+In Row S, the pin edge of I0 faces the ingress column, five channels lie between pairs, and the sixth
+lies between the pin edge of R5 and the core's east edge. In Row N, the pin edge of I2 faces the column,
+two channels lie between pairs, and the third lies between the pin edge of M3 and the notch's vertical
+edge.
+
+The column is sized for the ingress stage and the net port, about 1,450 um2 after the scan swap
+(2,606 registers at the 0.3645 um2 of SDFHx1, and 500 um2 of multiplexers). Beside the macros its rows
+are 18 um wide, which gives 4,770 um2 over the core height, so the column is filled to 30%.
+
+A channel is sized for the registers and pins of the edges it faces::
+
+    registers per pin edge   256 macro-edge + 8 address + enable + write = 266 x 0.3645 um2 = 97 um2
+    channel rows             (15.21 um - 2 x 2 um halo) x 84 um                          = 942 um2
+    two pin edges            2 x 97 um2 / 942 um2                                         = 21% filled
+    M4 tracks along an edge  84 um / 0.048 um = 1,750, of which the 523 pins take 30%
+
+The pins of two facing edges lie at the same heights, so each of their tracks carries one stub from
+either side, and each stub must end within half the channel. The tap step puts a tap at both ends of
+every row piece, down to a piece of 4.9 um (run tap_probe in the same run record). No cell in a channel
+is then further from a tap than the channel's row width, well within the 30 um of the tap rule, so the
+taps set no floor on the channel width.
+
+In run fp_a the column held 638 um2 of cells (12% of its area) and each of Row N's channels 199 to
+224 um2. At global route the router's guides took 22 to 27% of M3 in those channels, against 24 to 30%
+on the 540 um plan, with no overflow. The floorplan check holds the column at 20 um and every channel at
+15 um or more.
 
 Each macro lies near the switches it serves. I0 to I3 face the ingress column, M0 to M3 lie above the
 middle band, and E\ *r* and the replication macros lie above the clusters whose switches and outputs
@@ -566,28 +590,34 @@ the kit's technology LEF.
      - Pins
      - Spacing per pin
    * - West
-     - 270 um
+     - 265.14 um
      - M4
-     - 5,625
+     - 5,523
      - 257
-     - 1.05 um (22 tracks)
+     - 1.03 um (21 or 22 tracks)
    * - South
-     - 540 um
+     - 530.28 um
      - M5
-     - 11,250
+     - 11,047
      - 536
-     - 1.01 um (21 tracks)
+     - 0.768 um (16 tracks) in each cluster's 33.14 um slot
    * - Notch, horizontal
-     - 270 um
+     - 265.14 um
      - M5
-     - 5,625
+     - 5,523
      - 137
-     - 1.97 um (41 tracks)
+     - 1.536 um (32 tracks)
 
 The west edge carries ``net_data`` and ``net_strobe`` (257). The south edge carries ``land_data``,
 ``land_we`` and ``land_step`` (512 + 16 + 8 = 536). The notch edge carries the rest (137). Each cluster
-has 33 pins (32 data bits and its write enable) in its 33.75 um slot, and each ingress switch has its
-16 net bits in a 16.9 um slot. All edges use under 10% of their tracks.
+has 33 pins (32 data bits and its write enable) in its 33.14 um slot, and each ingress switch has its
+16 net bits in a 16.6 um slot. All edges use under 10% of their tracks.
+
+Each pin is a shape 24 nm wide and 84 nm long that lies inside the die with its outer end on its edge.
+The floorplan draws it there, and no later step moves it, so the abstract shows it where it is. Note
+that the router counts the notch as an obstruction, so each of the 137 pins on the notch edge leaves an
+end-of-line and a short marker against it in the router's check (run record "Floorplan fp_a for the
+outline goal").
 
 Power
 -----

@@ -5,69 +5,6 @@ set ::clock_tree_built 1
 read_stage_modes 4_cts
 set report $pnr_dir/5_1_grt.rpt
 
-# Pull the pins inside the die and off the supply straps
-# Pins are centred on the die edge, so half of each shape lies outside. Each moves
-# inward along its own length and keeps its track. The router takes the notch for a
-# wide obstruction, so pins on the notch edge keep 96 nm from it (72 nm spacing). A pin
-# on an M5 strap moves along the edge to the next free track, 48 nm at a time.
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x0 die_y0 die_x1 die_y1
-set notch_x [expr {($die_x0 + $die_x1) / 2}]
-set straps {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-      lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
-    }
-  }
-}
-set clearance [expr {round(0.024 * $unit)}]
-set step [expr {round(0.048 * $unit)}]
-proc on_strap {x0 x1 y0 y1} {
-  foreach strap $::straps {
-    lassign $strap sx0 sx1 sy0 sy1
-    if {$x0 < $sx1 + $::clearance && $sx0 - $::clearance < $x1 && $y0 < $sy1 && $sy0 < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-set moves {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      set dx 0
-      set dy 0
-      if {$y0 < $die_y0} {
-        set dy [expr {$die_y0 - $y0}]
-      } elseif {$x0 < $die_x0} {
-        set dx [expr {$die_x0 - $x0}]
-      } elseif {$x0 >= $notch_x && $y0 > $die_y0} {
-        set dy [expr {($y0 - $y1) / 2 - 2 * $step}]
-      }
-      set shift 0
-      if {$layer eq "M5"} {
-        while {[on_strap [expr {$x0 + $dx + $shift}] [expr {$x1 + $dx + $shift}] [expr {$y0 + $dy}] [expr {$y1 + $dy}]]} {
-          set shift [expr {$shift > 0 ? -$shift : $step - $shift}]
-        }
-      }
-      if {$dx == 0 && $dy == 0 && $shift == 0} continue
-      lappend moves [list [$bterm getName] $layer [expr {($x0 + $x1) / 2 + $dx + $shift}] [expr {($y0 + $y1) / 2 + $dy}]]
-    }
-  }
-}
-foreach move $moves {
-  lassign $move name layer x y
-  place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
-}
-puts "flow: [llength $moves] pins pulled inside the die or off the straps"
-
 # Keep signals on M2 to M7 and the clock trunks on M6 and M7
 # Over the macros M6 carries every wire that crosses a row from east to west, so it
 # keeps more of its tracks.

@@ -84,18 +84,24 @@ proc core_frame {} {
        [expr {[$core dx] / double($unit)}] [expr {[$core dy] / double($unit)}]
 }
 
-# Place ports in a row from (x, y), one step apart, on the layer's tracks
-proc place_pin_row {ports layer x y step_x step_y} {
+# Place ports in a row along a die edge from (x, y), one step apart, on the layer's tracks
+# Each pin lies inside the die with its outer end on the edge. Inward is 1 where the die
+# lies above or east of the edge and -1 where it lies below or west.
+proc place_pin_row {ports layer x y step_x step_y inward} {
   set pitch [dict get {M4 0.048 M5 0.048} $layer]
+  set width 0.024
+  set length 0.084
   foreach port $ports {
     if {$step_x != 0} {
       set at_x [expr {0.012 + $pitch * round(($x - 0.012) / $pitch)}]
-      set at_y $y
+      set at_y [expr {$y + $inward * $length / 2}]
+      set size [list $width $length]
     } else {
-      set at_x $x
+      set at_x [expr {$x + $inward * $length / 2}]
       set at_y [expr {0.012 + $pitch * round(($y - 0.012) / $pitch)}]
+      set size [list $length $width]
     }
-    place_pin -pin_name $port -layer $layer -location [list $at_x $at_y]
+    place_pin -pin_name $port -layer $layer -location [list $at_x $at_y] -pin_size $size
     set x [expr {$x + $step_x}]
     set y [expr {$y + $step_y}]
   }

@@ -2,8 +2,12 @@
 
 set macro_width 33.25
 set macro_height 84.0
-set column [expr {28.0 * $scale}]
 set slots [macro_slots]
+
+# Keep the ingress column to what the ingress stage and the net port need
+# Their 1,450 um2 fill 30% of the rows of a 20 um strip over the core height. The
+# width that the column gives up goes to the pin channels of row N.
+set column 20.0
 
 # Place one row of back-to-back pairs, pin edges facing the channels
 # The first macro of a pair keeps its pins on the west edge (R0), the second is mirrored (MY).

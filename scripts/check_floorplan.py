@@ -6,14 +6,16 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 UTILIZATION = 0.53
-CORE_FLOOR = (540.0, 270.0)
 ROW_HEIGHT = 0.27
 HALO = 2.0
-MIN_CHANNEL = 14.0
+COLUMN = 20.0
+MIN_CHANNEL = 15.0
+LIMITS = "signoff/umeara_nx.limits.toml"
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
 ROW_N = ["I2", "I3", "M0", "M1", "M2", "M3"]
@@ -102,11 +104,17 @@ def read_def(path):
         if "+ SPECIAL" in statement:
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-        placed = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        at = (float(placed.group(2)) / scale, float(placed.group(3)) / scale) if placed else None
+        box = None
+        if at and layer and placed.group(4) == "N":
+            x0, y0, x1, y1 = (float(layer.group(i)) / scale for i in range(2, 6))
+            box = (at[0] + x0, at[1] + y0, at[0] + x1, at[1] + y1)
         design["pins"][words[1]] = {
             "net": re.search(r"\+ NET (\S+)", statement).group(1),
             "layer": layer.group(1) if layer else None,
-            "at": (float(placed.group(2)) / scale, float(placed.group(3)) / scale) if placed else None,
+            "at": at,
+            "box": box,
         }
     for statement in section("NETS"):
         words = statement.split()
@@ -135,8 +143,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", default="build/synth/umeara_nx.v")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--limits", default=LIMITS)
     parser.add_argument("--inject", action="store_true",
-                        help="break the design on purpose (a macro turned, a pin moved, a chain cut short) to see the check fail")
+                        help="break the design on purpose (a macro turned, pins moved, a chain cut short) to see the check fail")
     args = parser.parse_args()
     failures = Failures()
 
@@ -144,7 +153,7 @@ def main():
     lefs = [os.path.join(PLATFORM, "lef", name) for name in
             ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
-    for path in lefs + [args.def_file, args.netlist]:
+    for path in lefs + [args.def_file, args.netlist, args.limits]:
         if not os.path.exists(path):
             print(f"check_floorplan: FAIL missing {path}")
             return 1
@@ -176,7 +185,14 @@ def main():
             components[first]["orient"] = "S"
         if "net_data[0]" in pins:
             west_top = max(pin["at"][1] for pin in pins.values() if pin["at"])
-            pins["net_data[0]"]["at"] = (pins["net_data[0]"]["at"][0], west_top + 1.0)
+            x, y = pins["net_data[0]"]["at"]
+            pins["net_data[0]"]["at"] = (x, west_top + 1.0)
+            if pins["net_data[0]"]["box"]:
+                x0, y0, x1, y1 = pins["net_data[0]"]["box"]
+                pins["net_data[0]"]["box"] = (x0, y0 + west_top + 1.0 - y, x1, y1 + west_top + 1.0 - y)
+        if pins.get("land_data[0]", {}).get("box"):
+            x0, y0, x1, y1 = pins["land_data[0]"]["box"]
+            pins["land_data[0]"]["box"] = (x0, y0 - 0.042, x1, y1 - 0.042)
         victim = min(name for name, component in components.items() if component["master"].startswith("SDFH"))
         for net in nets.values():
             net["terms"] = [term for term in net["terms"] if term != (victim, "SI")]
@@ -205,15 +221,25 @@ def main():
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um L, {l_area:.1f} um2")
 
     # Check the core size against 53% of the synthesized cells and the macros
+    # The height is the 53% height taken down to a whole number of row pairs.
     macro_area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
                      for name in slots.values())
     cell_area = netlist_cell_area(args.netlist, masters)
-    ideal = max(CORE_FLOOR[1], math.sqrt((cell_area + macro_area) / UTILIZATION / 1.5))
+    ideal = math.sqrt((cell_area + macro_area) / UTILIZATION / 1.5)
+    pairs = height / (2 * ROW_HEIGHT)
     starting = 100 * (cell_area + macro_area) / l_area
     print(f"check_floorplan: synthesized cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {starting:.1f}%")
-    failures.check(abs(height - ideal) <= 2 * ROW_HEIGHT + 1e-6,
-                   f"core height {height:.2f} um, 53% utilization (or the 270 um floor) gives {ideal:.2f} um")
-    failures.check(starting <= 100 * UTILIZATION + 0.1, f"starting utilization {starting:.1f}% is over 53%")
+    failures.check(abs(pairs - round(pairs)) < 1e-3, f"core height {height:.2f} um is not a whole number of row pairs")
+    failures.check(ideal - 2 * ROW_HEIGHT - 1e-3 < height <= ideal + 1e-3,
+                   f"core height {height:.2f} um, 53% utilization gives {ideal:.2f} um taken down to a row pair")
+
+    # Check the die against the outline goal of the locked limits
+    with open(args.limits, "rb") as limits:
+        goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+    print(f"check_floorplan: die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, {die_area:.1f} um2")
+    if failures.check(len(goals) == 1 and "max" in goals[0], f"{args.limits} has no die_area_um2 goal with a max"):
+        failures.check(die_area <= goals[0]["max"], f"die area {die_area:.1f} um2 is over the goal of {goals[0]['max']} um2")
 
     # Check the placed utilization over the L core
     placed_area = 0.0
@@ -278,7 +304,9 @@ def main():
             channel = edge - max(limit for limit in limits if limit <= edge + 1e-6)
         else:
             channel = min(limit for limit in limits if limit >= edge - 1e-6) - edge
-        failures.check(channel >= MIN_CHANNEL - 1e-6, f"macro {slot} pin channel {channel:.2f} um, under 14 um")
+        failures.check(channel >= MIN_CHANNEL - 1e-6, f"macro {slot} pin channel {channel:.2f} um, under {MIN_CHANNEL} um")
+        if slot in ("I0", "I2"):
+            failures.check(abs(channel - COLUMN) < 0.05, f"ingress column beside {slot} is {channel:.2f} um, not {COLUMN} um")
     print("check_floorplan: macros checked: " + ", ".join(
         f"{slot} {components[slots[slot]]['orient']}" for slot in sorted(slots)))
 
@@ -295,14 +323,18 @@ def main():
     failures.check(not intruders, f"{len(intruders)} cells inside a macro halo, first {intruders[:3]}")
 
     # Check pin sides and order
+    # Each pin shape lies inside the die with its outer end on the edge.
     def on_edge(pin, edge):
-        x, y = pin["at"]
+        if not pin["box"]:
+            return False
+        x0, y0, x1, y1 = pin["box"]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
         if edge == "west":
-            return abs(x - die_x0) < 1.0 and core_y0 <= y <= core_y0 + height
+            return abs(x0 - die_x0) < 1e-3 and x1 > x0 and core_y0 <= y <= core_y0 + height
         if edge == "south":
-            return abs(y - die_y0) < 1.0 and core_x0 <= x <= core_x0 + width
+            return abs(y0 - die_y0) < 1e-3 and y1 > y0 and core_x0 <= x <= core_x0 + width
         if edge == "notch":
-            return abs(y - die_ym) < 1.0 and die_xm < x <= die_x1
+            return abs(y1 - die_ym) < 1e-3 and y0 < y1 and die_xm < x0 and x1 <= die_x1
         return False
 
     unplaced_pins = [name for name, pin in pins.items() if pin["at"] is None]
@@ -313,10 +345,10 @@ def main():
         if failures.check(name in pins and pins[name]["at"] and on_edge(pins[name], "west"), f"{name} is not on the west edge"):
             positions.append(pins[name]["at"][1])
     failures.check(positions == sorted(positions), "net bits do not rise in order from the south end")
-    scale = width / CORE_FLOOR[0]
+    cluster_width = width / 16
     for cluster in range(16):
-        low = core_x0 + scale * 33.75 * cluster
-        high = low + scale * 33.75
+        low = core_x0 + cluster_width * cluster
+        high = low + cluster_width
         names = [f"land_data[{32 * cluster + i}]" for i in range(32)] + [f"land_we[{cluster}]"]
         xs_cluster = []
         for name in names:
