@@ -14,3 +14,10 @@ route_ports_kept,2026-12-20,routed,59.2,0,273.4,2.1,0,0,7559.5,port buffers kept
 route_pad15,2026-12-20,routed,59.1,0,273.2,2.0,0,0,7577.5,port buffers kept from repairs; global route hold pad 15 ps; FF hold 2.0 ps on a macro address pin (1.2 ps at sign-off)
 route_final,2026-12-20,routed,59.1,0,273.2,14.0,0,0,7590.8,hold repair on extracted wires after detailed route (227 cells) and incremental route; layout given to sign-off
 signoff_full,2026-12-20,sign-off,52.0,0,297.7,13.5,0,0,7590.8,whole run: 24 checks passed; structure crossings power ir failed on the configuration and passed in signoff_fix1 (IR 0.80/0.84%)
+fp_base,2026-12-20,placement,56.6,0,245.0,-8.9,not run,not run,7077.1,committed 540x270 plan on the frozen netlist; worst scan_out[5]
+fp_base,2026-12-20,global route,29.2,0,242.3,15.0,0,not run,7577.5,equals route_final at global route; worst scan_in[11] to chain head
+fp_a,2026-12-20,placement,16.1,0,204.5,-7.0,not run,not run,7070.6,core 530.28x265.14 die 532.44x267.30 (142321 um2); column 20 um; row N channels 15.21 um; worst scan_out[5]; reg-to-reg +138.3
+fp_a,2026-12-20,global route,10.8,0,253.6,15.0,0,not run,7518.5,worst scan_in[11] to chain head; reg-to-reg +132.8; pins drawn inside the die
+fp_a,2026-12-20,routed,,,,14.0,0,274,not read,flow scenarios setup +39.2 ps; 274 router markers all at notch pins against the notch outline
+tap_probe,2026-12-20,floorplan,,,,,not run,not run,not read,tap command on a test outline: every row piece from 4.9 um got a tap at each end
+handoff_first,2026-12-20,hand-off views,,,,,,,,views of route_final as rebuilt; six timing models within 1.3 ps of the routed layout; abstract misses on the 137 notch pins that the old pin step left 96 nm inside the edge
