@@ -36,8 +36,16 @@ foreach row [lsort -integer [dict keys $stripes]] {
 }
 
 # Cut the order into balanced chains
-# A chain that would end on the first stage of a synchronizer ends one flop earlier,
-# the synchronizer flop taking the place before it.
+# The scan outputs are timed against the core clock in the functional modes (ck_fast
+# under these constraints and in full mode, ck_slow in reduced mode). A chain whose
+# last flop is on another clock, or is the first stage of a synchronizer, would put a
+# crossing on its scan output, so the nearest fitting flop before it moves to the end.
+set end_clock ck_fast
+proc fits_chain_end {inst} {
+  global end_clock
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+  expr {$clocks eq [list $end_clock] && ![is_sync_first_stage $inst]}
+}
 set chains {}
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
@@ -47,18 +55,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lmap flop [lrange $order $start [expr {$start + $length - 1}]] { lindex $flop 0 }]
   incr start $length
   set last [expr {$length - 1}]
-  set swap $last
-  while {$swap > 0 && [is_sync_first_stage [lindex $members $swap]]} {
-    incr swap -1
+  set move $last
+  while {$move >= 0 && ![fits_chain_end [lindex $members $move]]} {
+    incr move -1
   }
-  if {$swap != $last} {
-    set tail [lindex $members $swap]
-    set members [lreplace $members $swap $swap]
+  if {$move < 0} {
+    error "flow: chain $chain has no flop on $end_clock that may end it"
+  }
+  if {$move != $last} {
+    set tail [lindex $members $move]
+    set members [lreplace $members $move $move]
     lappend members $tail
-    puts "flow: chain $chain moved [$tail getName] to its end, away from a synchronizer"
-  }
-  if {[is_sync_first_stage [lindex $members end]]} {
-    error "flow: chain $chain can only end on a synchronizer"
+    lassign [[lindex $members end-1] getLocation] x0 y0
+    lassign [$tail getLocation] x1 y1
+    puts [format "flow: chain %d ends on %s, moved from %d places before the end (%.1f um)" \
+      $chain [$tail getName] [expr {$last - $move}] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit)}]]
   }
   lappend chains $members
 }
@@ -127,5 +138,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 global_connect
 puts "flow: stitched $chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}] flops"
+
+# Check each scan output against its chain end in the timer
+# The path into scan_out must start at the chain's last flop and launch on the clock
+# that the output delay names, so a change of either side shows here.
+proc clock_name {clock} {
+  expr {$clock in {"" NULL} ? "none" : [get_name $clock]}
+}
+set bad 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [[lindex $chains $chain end] getName]
+  set ends [sta::find_timing_paths -path_delay max -to [get_ports "scan_out\[$chain\]"]]
+  if {[llength $ends] != 1} {
+    puts "flow: FAIL scan_out\[$chain\] has [llength $ends] timed paths"
+    incr bad
+    continue
+  }
+  set end [lindex $ends 0]
+  set launcher [[sta::sta_to_db_inst [[get_property $end startpoint] instance]] getName]
+  set launch [clock_name [get_property $end startpoint_clock]]
+  set capture [clock_name [$end target_clk]]
+  set verdict [expr {$launcher eq $last && $launch eq $capture && $capture eq $end_clock ? "ok" : "FAIL"}]
+  puts "flow: chain $chain end $last, launch $launch, scan_out captured by $capture, $verdict"
+  if {$verdict ne "ok"} {
+    incr bad
+  }
+}
+if {$bad} {
+  error "flow: $bad chain ends do not launch on the clock of their scan output"
+}
 
 write_stage 3_2_stitch

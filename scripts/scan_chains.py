@@ -4,9 +4,15 @@ import argparse
 import re
 import sys
 
-from scan_netlist import INVERTER, PLAIN_FLOP, SCAN_FLOP, Netlist
+from scan_netlist import BUFFER, INVERTER, PLAIN_FLOP, SCAN_FLOP, Netlist, net_name
 
 CHAIN_COUNT = 16
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_MERGE = re.compile(r"^OR[2-5]x")
+ASYNC_FLOP = re.compile(r"^DFFASR")
+UNGATED_CLOCKS = ("ck_fast", "ck_slow", "pclk")
+ASYNC_PORTS = ("rst_n", "presetn", "rate_sel")
+MACRO_OUTPUTS = ("rd_out",)
 
 
 def read_record(path):
@@ -20,6 +26,98 @@ def read_record(path):
             unescape = lambda name: re.sub(r"\\(.)", r"\1", name)
             chains[int(chain)] = (int(length), unescape(first), unescape(last))
     return chains
+
+
+def add_macro_drivers(netlist):
+    """Enter the macros' read data bits as drivers; the reader keeps a bus connection as one text"""
+    for name, (master, pins) in netlist.instances.items():
+        for pin in MACRO_OUTPUTS:
+            if pin in pins:
+                for bit in pins[pin].strip("{} \n").split(","):
+                    netlist.drivers[net_name(bit)] = (name, pin)
+
+
+def source(netlist, net):
+    """Port or (instance, pin) that drives a net, past buffers and inverters"""
+    for _ in range(256):
+        if net in netlist.inputs:
+            return net
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        name, pin = driver
+        master, pins = netlist.instances[name]
+        if not (BUFFER.match(master) or INVERTER.match(master)) or "A" not in pins:
+            return driver
+        net = pins["A"]
+    return None
+
+
+def clock_ports(netlist, instance):
+    """Input ports that reach a flop's clock pin through repeaters, clock gates and OR cells
+
+    A clock gate is followed through CLK only, so the enable of a scan arm is not taken
+    for a clock. Any other cell on the clock path is returned as a problem.
+    """
+    ports, problems = set(), []
+    pending, seen = [netlist.instances[instance][1].get("CLK", "")], set()
+    while pending:
+        start = source(netlist, pending.pop())
+        if start is None or start in seen:
+            if start is None:
+                problems.append("a clock net without a driver")
+            continue
+        seen.add(start)
+        if isinstance(start, str):
+            ports.add(start)
+            continue
+        name, pin = start
+        master, pins = netlist.instances[name]
+        if CLOCK_GATE.match(master) and pin == "GCLK":
+            pending.append(pins["CLK"])
+        elif CLOCK_MERGE.match(master) and pin == "Y":
+            pending.extend(net for input_pin, net in pins.items() if input_pin != "Y")
+        else:
+            problems.append(f"{master} {name} on the clock path")
+    return ports, problems
+
+
+def first_stage(netlist, instance, clocks):
+    """True for a flop whose D comes from a port that no clock times or from a flop of other clocks
+
+    None where D has no driver, which the caller reports.
+    """
+    start = source(netlist, netlist.instances[instance][1].get("D", ""))
+    if isinstance(start, str):
+        return start in ASYNC_PORTS
+    if start is None:
+        return None
+    master = netlist.instances[start[0]][0]
+    if not (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)):
+        return False
+    return clocks[start[0]] != clocks[instance]
+
+
+def plain_class(netlist, instance, clocks):
+    """Reason for a non-scan flop, or None if nothing allows it"""
+    master, pins = netlist.instances[instance]
+    start = source(netlist, pins.get("CLK", ""))
+    if isinstance(start, str) and start in UNGATED_CLOCKS:
+        return f"ungated {start}"
+    if ASYNC_FLOP.match(master):
+        return "asynchronous set or clear"
+    # Reset synchronizer timed stages follow the asynchronous stage on the same clocks
+    chain = instance
+    for stage in (1, 2):
+        start = source(netlist, netlist.instances[chain][1].get("D", ""))
+        if not isinstance(start, tuple) or clocks.get(start[0]) != clocks[instance]:
+            return None
+        if ASYNC_FLOP.match(netlist.instances[start[0]][0]):
+            return f"reset synchronizer, timed stage {stage}"
+        if not PLAIN_FLOP.match(netlist.instances[start[0]][0]):
+            return None
+        chain = start[0]
+    return None
 
 
 def trace(netlist, chain):
@@ -62,12 +160,15 @@ def main():
     parser.add_argument("--non-scan", type=int, required=True, help="expected count of non-scan flops")
     parser.add_argument("--plain-scope", default="u_clock_control.",
                         help="instance prefix that every non-scan flop must carry")
+    parser.add_argument("--end-clocks", default="ck_fast,ck_slow",
+                        help="clocks that time scan_out in the functional modes; every chain end must take all of them")
     parser.add_argument("--lengths", help="write the recorded chain lengths here for the testbench")
     args = parser.parse_args()
 
     failures = 0
     print(f"scan_chains: reading {args.netlist}")
     netlist = Netlist(args.netlist)
+    add_macro_drivers(netlist)
     record = read_record(args.record)
     if sorted(record) != list(range(CHAIN_COUNT)):
         print(f"scan_chains: FAIL record lists chains {sorted(record)}")
@@ -86,7 +187,31 @@ def main():
         print(f"scan_chains: FAIL non-scan flop outside {args.plain_scope.rstrip('.')}: {name}")
     failures += len(outside)
 
+    # Find the clock ports of every flop
+    clocks = {}
+    for name, (master, _) in netlist.instances.items():
+        if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master):
+            ports, problems = clock_ports(netlist, name)
+            clocks[name] = frozenset(ports)
+            for problem in problems:
+                print(f"scan_chains: FAIL {name}: {problem}")
+            failures += len(problems)
+
+    # Allow a non-scan flop only on an ungated clock or in a reset synchronizer
+    classes = {}
+    for name, _ in plain:
+        kind = plain_class(netlist, name, clocks)
+        if kind is None:
+            print(f"scan_chains: FAIL non-scan flop {name} on {', '.join(sorted(clocks[name]))}, "
+                  "neither on an ungated clock nor in a reset synchronizer")
+            failures += 1
+        else:
+            classes[kind] = classes.get(kind, 0) + 1
+    for kind, count in sorted(classes.items()):
+        print(f"scan_chains: {count:>5} non-scan flops, {kind}")
+
     # Trace every chain and compare it with the record
+    end_clocks = set(args.end_clocks.split(","))
     chained = set()
     print(f"scan_chains: {'chain':>5} {'length':>7} {'record':>7} {'inverters':>9}  first / last")
     for chain in range(CHAIN_COUNT):
@@ -100,6 +225,14 @@ def main():
             problems.append(f"ends are {flops[0]} / {flops[-1]}, the record says {first} / {last}")
         if inversions % 2:
             problems.append(f"{inversions} inverters off the flops flip the chain's parity")
+        if flops and not end_clocks <= clocks[flops[-1]]:
+            problems.append(f"ends on {flops[-1]}, clocked from {', '.join(sorted(clocks[flops[-1]]))}, "
+                            f"while {', '.join(sorted(end_clocks))} time scan_out")
+        synchronizer = first_stage(netlist, flops[-1], clocks) if flops else False
+        if synchronizer is None:
+            problems.append(f"ends on {flops[-1]}, whose D has no driver")
+        elif synchronizer:
+            problems.append(f"ends on {flops[-1]}, the first stage of a synchronizer")
         overlap = chained.intersection(flops)
         if overlap:
             problems.append(f"{len(overlap)} flops also sit on an earlier chain")
