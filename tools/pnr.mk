@@ -183,3 +183,26 @@ $(PNR_DIR)/final_clock_reduced.rpt: $(PNR_DIR)/final_clock_full.rpt
 # Draw the placed design
 picture: $(PNR_DIR)/3_place.def scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/3_place.def --png doc/layout.png
+
+# Endpoints that each timing exception takes in each mode, and their table
+EXCEPTION_STAGE ?= 4_cts
+EXCEPTION_RUN ?= $(EXCEPTION_STAGE)
+
+.PHONY: exceptions
+.SECONDARY: $(foreach mode,full reduced shift,$(PNR_STAMPS)/exceptions_$(mode))
+
+exceptions: $(PNR_DIR)/exceptions.rst
+
+$(PNR_STAMPS)/exceptions_%: scripts/exception_table.tcl flow/lib.tcl constraints/%.sdc FORCE
+	$(content_stamp)
+
+# The census reads the stage with its clock tree built, as the sign-off timing does
+$(PNR_DIR)/exceptions_%.tsv: $(PNR_DIR)/$(EXCEPTION_STAGE).odb $(PNR_STAMPS)/exceptions_%
+	@echo "pnr: exception census, $* mode, log in $(PNR_DIR)/exceptions_$*.log"
+	@$(PNR_ENV) PNR_STAGE=$(EXCEPTION_STAGE) PNR_MODE=$* CLOCK_TREE_BUILT=1 EXCEPTION_COUNTS=$@ \
+	    laypnr -threads $(THREADS) -no_splash -exit scripts/exception_table.tcl > $(PNR_DIR)/exceptions_$*.log 2>&1 \
+	    || { grep "^exception_table\|Error" $(PNR_DIR)/exceptions_$*.log | tail -5; exit 1; }
+	@grep "^exception_table: $* mode" $(PNR_DIR)/exceptions_$*.log
+
+$(PNR_DIR)/exceptions.rst: $(foreach mode,full reduced shift,$(PNR_DIR)/exceptions_$(mode).tsv) scripts/exception_rst.tcl
+	tclsh scripts/exception_rst.tcl $@ $(EXCEPTION_RUN) $(filter %.tsv,$^)

@@ -113,7 +113,7 @@ sim-verilator: $(VERILATOR_DIR)/Vumeara_nx_tb
 SCAN_DIR        := $(BUILD)/scan
 SCAN_NETLIST    ?= $(BUILD)/pnr/3_place.v
 SCAN_RECORD     ?= $(BUILD)/pnr/scan_chains.txt
-SCAN_NON_SCAN   ?= 52
+SCAN_NON_SCAN   ?= 76
 SCAN_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_BREAKS     ?= swap=swap:2:100,5:400 cut=cut:9:300 invert=invert:12:500 \
                    enable=tie:u_middle.u_sram_2.u_macro:ce_in busy=tie:u_sequencer.seq_busy:D \
