@@ -116,13 +116,6 @@ scheme = "reset"
 from = ["u_clock_control.fast_started", "u_clock_control.slow_started"]
 reason = "each PLL arm's start flag joins rst_n at the core reset synchronizer's asynchronous clear, so the core reset is released only once the root runs"
 
-# Scan chain ends in the functional modes
-[[crossing]]
-scheme = "other"
-from = ["u_apb_loader.g_lane*"]
-to = ["scan_out*"]
-reason = "a chain that ends on a staging register flop drives its scan output from pclk; scan outputs carry data only in shift, where scan_clk clocks both roots"
-
 # Core and APB handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -139,6 +132,19 @@ reason = "request fields, staging word and answer, held stable while the synchro
 scheme = "synchroniser"
 from = ["u_clock_control.arm_enable", "u_clock_control.choice", "u_clock_control.rate_current", "u_clock_control.u_core_reset.timed_stage"]
 reason = "arm enables, rate choice and its echo, rate select and core reset state passed between the arms and the core"
+
+# Capture handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.fast_done", "u_clock_control.slow_done"]
+reason = "each PLL arm's capture-done flag passes a two-flop synchronizer into pclk, where the two are ORed"
+
+# Output gate
+[[crossing]]
+scheme = "static"
+from = ["u_clock_control.out_fast", "u_clock_control.out_slow"]
+to = ["land_we", "seq_busy"]
+reason = "the output gate's flags change only while the port registers of land_we and seq_busy read 0 and 1 (RTL assertion output_gate_quiet), so they never move a port after power-up"
 
 # Power
 [power]
