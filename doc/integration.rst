@@ -2,11 +2,17 @@
 Umeara-NX integration notes
 =============================
 
-Umeara-NX is placed as one hard block with an L-shaped outline, 540 um by 270 um, whose northeast
-quarter is left free for the trace-capture block. Sixteen copies of the block are driven
-by one schedule controller, which starts and stops them together. This note tells you how to clock,
-reset, drive and program the block, how to run scan on it, and which views you receive. Port timing and
-register details are in the Umeara-NX interface.
+Umeara-NX is placed as one hard block on an L-shaped outline of 532.44 um by 267.30 um, whose
+northeast quarter is left free for the trace-capture block. Sixteen copies of the block are driven by
+one schedule controller, which starts and stops them together. Port timing and register details are in
+the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification.
+
+The block is not signed off. The latest whole sign-off run, signoff_full, ended in SIGNOFF FAIL on four
+checks whose configuration has since been mended (run record "Whole sign-off of the first routed
+layout"). That run, the power and IR figures and the hand-off figures in these notes all come from the
+layout of run route_final, which still has the earlier outline of 542.16 um by 272.16 um. The new
+outline has been placed and routed in run fp_a, but it has not been through fill, extraction, GDS or
+sign-off (run record "Floorplan fp_a for the outline goal").
 
 
 1. Clocks
@@ -23,25 +29,69 @@ The block needs four clocks.
      - Requirements
    * - ``ck_fast``
      - 1.125 GHz
-     - from PLL A, 50% duty cycle, running whenever ``test_mode`` is 0
+     - from PLL A, 50% duty cycle, running whenever the block is powered
    * - ``ck_slow``
      - 750 MHz
-     - from PLL B, asynchronous to ``ck_fast``, 50% duty cycle, running whenever ``test_mode`` is 0
+     - from PLL B, asynchronous to ``ck_fast``, 50% duty cycle, running whenever the block is powered
    * - ``pclk``
      - 100 MHz
-     - APB clock, asynchronous to both PLL clocks
+     - APB clock, asynchronous to both PLL clocks, running whenever the block is powered
    * - ``scan_clk``
-     - 100 MHz
-     - scan shift clock, held low outside scan test
+     - up to 100 MHz
+     - scan shift clock, low outside scan shift
+
+The table below shows which clocks must run in each phase of operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Phase
+     - ``ck_fast``
+     - ``ck_slow``
+     - ``pclk``
+     - ``scan_clk``
+   * - Operation at either rate
+     - running
+     - running
+     - running
+     - low
+   * - Core reset, at power-up and later
+     - running
+     - running
+     - running
+     - low
+   * - Rate change
+     - running
+     - running
+     - running
+     - low
+   * - Scan shift
+     - running
+     - running
+     - running
+     - pulses
+   * - Scan capture
+     - running
+     - running
+     - running
+     - low
+
+``ck_fast`` must run whenever the block is powered, because the choice between the two PLL arms is made
+on it. Each arm is stopped and started on its own clock, so both PLL clocks must also run through each
+reset and rate change. An arm whose clock has stopped cannot be stopped or restarted cleanly. At
+power-up the output gate on ``land_we`` and ``seq_busy`` closes on the seventh edge of each PLL clock,
+so both must have run for seven ``ck_slow`` periods before ``rst_n`` rises (section 2). In test mode
+the three functional clocks give the capture pulses and watch ``scan_en`` through synchronizers, so
+they keep running there too (section 5). Keep ``scan_en`` at 0 outside test mode. It is the test
+enable of the clock gates, and a 1 would open the gated register groups, ``land_data`` among them.
 
 The core root clock is one PLL clock at a time, chosen by ``rate_sel``. The block switches between them
-without a short pulse, and the shortest pulse it passes is a half period of ``ck_fast`` (444.4 ps). The
-limit is 440 ps, so the ``ck_fast`` duty cycle must stay within 49.5% to 50.5%, less the rise and fall
-imbalance of your clock route to the pin.
-
-Keep both PLL clocks running whenever ``test_mode`` is 0, at either rate and in reset. The block
-chooses between the arms on ``ck_fast`` and stops and starts each arm on its own clock, so an arm whose
-clock has stopped cannot be stopped or restarted cleanly.
+without a short pulse, and each pulse at the root is a whole phase of one source. The shortest is
+therefore a half period of ``ck_fast``, 444.4 ps against the limit of 440 ps (Umeara-NX specification,
+section 7, Rate multiplexer). Keep the ``ck_fast`` duty cycle within 49.5% to 50.5%, less the rise and
+fall imbalance of your clock route to the pin. The capture pulses of scan test are whole phases as
+well, so the same rule holds in test mode.
 
 Switching the rate
 ------------------
@@ -50,8 +100,9 @@ Change ``rate_sel`` only while the block is idle.
 
 #. Wait until ``seq_run`` is low and ``seq_busy`` is low in all 16 blocks.
 #. Change ``rate_sel`` for all blocks.
-#. Wait until ``seq_busy`` has risen and fallen again in every block. It rises three or four core
-   cycles after the change and falls at most about 22 ns after it.
+#. Wait until ``seq_busy`` has risen and fallen again in all blocks. It rises three or four core
+   cycles after the change. It falls at most about 17 ns after a change to reduced rate and 22 ns
+   after a change to full rate (Umeara-NX interface, section 6).
 #. Raise ``seq_run`` for the next run.
 
 Do not change ``rate_sel`` again before step 3 has completed. While the root changes source,
@@ -65,38 +116,78 @@ synchronizer until it has fallen.
 ``rst_n`` resets the core and ``presetn`` resets the APB side. They are independent, and either can be
 applied alone in operation.
 
-At power-up:
+Power-up
+--------
 
 #. Hold ``rst_n`` and ``presetn`` low, ``test_mode`` and ``scan_en`` low and ``scan_clk`` low.
 #. Start ``ck_fast``, ``ck_slow`` and ``pclk``, and set ``rate_sel`` to the rate you want.
-#. Keep both resets low for at least 10 ``pclk`` cycles (100 ns). The core needs six edges of each PLL
-   clock to stop its root, and the APB side needs four ``pclk`` edges.
+#. Keep ``rst_n`` low for at least seven ``ck_slow`` periods (9.3 ns) after both PLL clocks run.
+#. Keep ``presetn`` low for at least 10 ``pclk`` cycles (100 ns) after ``pclk`` runs.
 #. Release ``rst_n`` and ``presetn`` in either order.
 #. Read ``STATUS`` until it completes without ``apb_pslverr``. The core is then out of reset.
 #. Wait until ``seq_busy`` is low before the first run.
 
-During the power-up reset the block's root clock may not run, so ``seq_busy`` and ``land_we`` are
-undefined until the first release of ``rst_n``. Hold the schedule controller and the clusters' operand
-memory writes in reset with the block, or have them ignore ``seq_busy`` and ``land_we`` until
-``rst_n`` has been released for 30 cycles of the selected PLL clock. After that, and in every later
-reset, a block in reset reads busy and ``land_we`` is 0. The first release can also take one rate switch
-longer than later ones, because the rate multiplexer may come up on the other clock.
+The core registers take their reset values only on root edges, and the root may not run before the
+first release of ``rst_n``. ``land_we`` and ``seq_busy`` therefore pass an output gate, which closes
+from the seventh edge of each PLL clock after both clocks run. From then on ``land_we`` reads 0 and
+``seq_busy`` reads 1 until the core reset has ended. Before that time both outputs are undefined, so
+the clusters and the schedule controller must ignore them until ``rst_n`` has been low for the 9.3 ns
+of step 3 (Umeara-NX interface, section 5, Power-up reset). At later resets the registers clear
+before the gate closes, so the gate changes nothing at the ports.
 
-If you reset the core alone, keep ``rst_n`` low for at least 10 cycles of ``ck_slow`` (13.3 ns).
+The APB root needs longer at power-up. Its ``pclk`` arm enable is a flop behind a two-flop synchronizer
+of ``test_mode``, so the APB root gives no edge until three ``pclk`` edges have passed. The APB reset
+then needs four edges of the root. The 100 ns of step 4 covers both.
+
+When ``rst_n`` rises, the clock that ``rate_sel`` selects starts at the root, and ``seq_busy`` falls
+within 22 ns at full rate and 20 ns at reduced rate (Umeara-NX interface, section 5). The PLL arms may
+come up on the clock that ``rate_sel`` does not select. The first release then ends with a rate switch
+pending, and ``seq_busy`` falls only once the switch is complete.
+
+Note that six simulations from a random start of the clock control, which are not among the committed
+bench runs, saw ``seq_busy`` fall and rise again after the first release, and a release that took 30 to
+38 ``ck_fast`` edges (run record "Rate multiplexer bench and four-state runs", Not covered). The cause
+has not been traced. A start refused by the block shows in ``ERRORS.START_REFUSED``, so read ``ERRORS``
+after the first run of a power-up.
+
+Core reset alone
+----------------
+
+Keep ``rst_n`` low for at least 10 ``ck_slow`` periods (13.3 ns), which covers the six edges that each
+PLL arm needs to stop and the seventh at which the output gate closes. From the third root edge after
+``rst_n`` falls, ``seq_busy`` reads 1 and ``land_we`` reads 0. Steps keep landing on the first two
+edges, and a step still in the pipeline after that is lost.
+
 A ``seq_run`` held high through a core reset does not restart the block. Drop ``seq_run`` and raise it
 again once ``seq_busy`` is low. The schedule in the macros survives a core reset, but ``SCHED_LEN``,
-``CLUSTER_EN`` and ``ERRORS`` return to their reset values, so write them again.
+``CLUSTER_EN`` and ``ERRORS`` return to their reset values, so write them again. APB accesses that need
+the core complete with ``apb_pslverr`` while it is in reset.
 
-If you reset the APB side alone, the running schedule continues. A core access that was in flight is
-abandoned, and you should repeat it.
+APB reset alone
+---------------
+
+Keep ``presetn`` low for at least four ``pclk`` edges. The running schedule continues, and the core
+registers keep their values. ``apb_pready`` is 0 from the third ``pclk`` edge after ``presetn`` falls
+until the fifth or sixth edge after it rises. A core access that was in flight is abandoned, and you
+should repeat it, because whether it took effect is not reported.
+
+Leaving test mode
+-----------------
+
+Hold ``rst_n`` and ``presetn`` low and ``scan_clk`` low, and lower ``test_mode``. Keep ``presetn`` low
+for at least 80 ns after ``test_mode`` falls, because the APB root returns to ``pclk`` through the same
+synchronizer as at power-up and the APB reset then needs four edges of that root. Then release both
+resets and continue from step 5 of the power-up sequence. ``land_we`` reads 0 and ``seq_busy`` reads 1
+through the whole of test mode and until the core reset has ended.
 
 
 3. Schedule controller rules
 ============================
 
-The schedule controller must keep to these rules for every block.
+The schedule controller must keep to these rules for each block.
 
-#. Raise ``seq_run`` only when ``seq_busy`` is low in all blocks. A block in reset reads busy.
+#. Raise ``seq_run`` only when ``seq_busy`` is low in all blocks. A block in reset reads busy, at
+   power-up from the time given in section 2.
 #. Present step *k* so that the block captures it 4 core cycles after it captures the rise of
    ``seq_run``, and present the following steps one per cycle.
 #. Hold ``seq_run`` high for exactly as many cycles as the run has steps. A run with ``seq_run`` high
@@ -107,11 +198,13 @@ The schedule controller must keep to these rules for every block.
    all ``seq_busy`` have risen and fallen again, and keep ``seq_run`` low until then.
 
 Rule 5 keeps the 16 blocks together. If a rate change met a start, one block could refuse the start and
-switch while another started at the old rate. A single block cannot show that case, so it must be
-covered in the verification of the controller itself.
+switch while another started at the old rate (Umeara-NX interface, section 8). A single block cannot
+show that case, so it must be covered in the verification of the controller itself.
 
-``seq_run`` is timed like the net bits (400 ps input delay at full rate, 600 ps at reduced rate).
-``seq_busy`` is timed like the landing bus (490 ps and 733 ps output delay).
+Step *k* shows at the landing ports 9 + *k* core cycles after ``seq_run`` is captured high. After
+``seq_run`` is first captured low, the last valid step lands 8 cycles later and ``seq_busy`` shows 0
+one cycle after that (Umeara-NX interface, section 3). The port budgets of ``seq_run`` and
+``seq_busy`` are given in section 6.
 
 
 4. Programming over APB
@@ -140,28 +233,160 @@ previous word in place.
 =======
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location in the
-layout. In the first placement they hold 747 or 748 flops each (run record "First placement and trial
-clock tree"). ASAP7's scan flop has an inverting output only, so data are inverted from flop to flop
-along a chain. Take the chain order from the stitched layout. The rate multiplexer's flops and the reset
-synchronizers are not on the chains.
+layout. In test mode ``scan_clk`` clocks the core and APB roots while ``scan_en`` is 1, and the
+functional clocks give the capture pulses while ``scan_en`` is 0. The macros are held idle in test
+mode, so they are neither read nor written.
 
-Change ``test_mode`` only while ``rst_n`` is low and ``scan_clk`` is low.
+Test sequence
+-------------
 
-#. Hold ``rst_n`` low and ``scan_clk`` low.
-#. Set ``test_mode`` to 1. Both PLL arms turn off and ``scan_clk`` drives the core and APB roots.
-#. Shift with ``scan_en`` at 1, clocking ``scan_clk`` at up to 100 MHz.
-#. To leave, hold ``rst_n`` low and ``scan_clk`` low, set ``test_mode`` to 0 and go through the reset
-   sequence.
+The tester or the chip's test controller drives the block through these steps (Umeara-NX interface,
+section 9). ``test_mode`` changes only while ``rst_n`` and ``scan_clk`` are low.
 
-In test mode the macros are held idle, so they are neither read nor written.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 14 14 38
 
-Scan capture is not available yet. The block has no capture cycle, because the PLL arms are off in
-test mode and ``scan_clk`` is reserved for shift. The planned rule is that with ``test_mode`` at 1 and
-``scan_en`` at 0 a functional arm gives a counted capture pulse. Until then only shift can be tested.
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_clk``
+     - ``rst_n``, ``presetn``
+     - Wait
+   * - Enter
+     - 0 to 1
+     - 1
+     - low
+     - low
+     - ``rst_n`` low for at least 9.3 ns before ``test_mode`` rises, and at least 50 ns from the rise
+       of ``test_mode`` to the first ``scan_clk`` edge
+   * - Release
+     - 1
+     - 1
+     - low
+     - low to high
+     - at least four ``scan_clk`` edges after the release before the first capture
+   * - Load and unload
+     - 1
+     - 1
+     - pulses, up to 100 MHz
+     - high
+     - none
+   * - Capture
+     - 1
+     - 1 to 0
+     - low
+     - high
+     - ``scan_en`` falls while ``scan_clk`` is low and stays 0 for at least 120 ns
+   * - Back to shift
+     - 1
+     - 0 to 1
+     - low, then pulses
+     - high
+     - at least 50 ns from the rise of ``scan_en`` to the first ``scan_clk`` edge and to the next
+       capture
+   * - Leave
+     - 1 to 0
+     - 0 or 1
+     - low
+     - low
+     - ``presetn`` low for at least 80 ns after ``test_mode`` falls (section 2)
+
+The waits on entry let the PLL arms stop under ``rst_n`` and the ``pclk`` arm close through its
+synchronizer before ``scan_clk`` reaches the roots. The four shift edges after the release clock the
+core and APB reset synchronizers, so that they read released before the first capture. A capture is not
+a reset, and ``rst_n`` and ``presetn`` stay high through it. The 50 ns after ``scan_en`` rises lets
+the capture logic of each arm see the shift state again before the next capture.
+
+Capture
+-------
+
+A capture is two pulses of the capture arm at the core root, then two pulses of ``pclk`` at the APB
+root. The first pulse of each root launches from the loaded state and the second captures one
+functional period later. Paths inside each root's domain thus get an at-speed transition test at the
+period of the capture arm, and stuck-at faults are covered by the same pulses. One pulse would give only
+a slow stuck-at capture. Because the APB root starts only once it has seen the core root done, the
+crossings between the two roots capture settled values (Umeara-NX specification, section 7, Scan
+capture).
+
+The capture arm is ``ck_fast`` if ``rate_sel`` was 0 when ``rst_n`` was last released in test mode, and
+``ck_slow`` if it was 1. A later change of ``rate_sel`` has no effect in test mode. To capture on the
+other arm, leave test mode and enter it again with the other ``rate_sel``, as the rate multiplexer
+bench does.
+
+The block gives no sign that a capture has ended, so your controller waits the full 120 ns with
+``scan_clk`` low. The capture arm waits until it has seen ``scan_en`` low for fifteen of its edges,
+which leaves the scan enable tree of the layout its 8 ns to settle, then gives its two pulses. The
+``pclk`` side follows once it has seen the core root done. With ``ck_slow`` as the capture arm this
+takes at most about 90 ns (Umeara-NX interface, section 9). Over seeds 1 to 8 the rate multiplexer
+bench saw the latest capture end at 80.4 ns on ``ck_slow`` and 71.4 ns on ``ck_fast`` with nominal
+synchronizers, and at 90.7 ns and 82.0 ns with a model in which a synchronizer settles one edge late
+(run record "Rate multiplexer bench and four-state runs"). The bench ran the capture sequence at the
+rate multiplexer only. A load, capture and unload simulation of the routed netlist through all 16
+chains is planned (design review case SR-4) and has no run record yet.
+
+What a capture does not observe
+-------------------------------
+
+* The macro-edge registers take the macros' read data, and the macros are idle in test mode. They
+  capture the word each macro read last, which is unknown after power-up unless a schedule has run.
+  There are 4,608 of them, 1,024 in each switch stage and 1,536 in the replication stage (Umeara-NX
+  specification, section 8). A select register that loads at the second pulse takes that word in turn.
+  Mask these captures or treat them as unknown in the pattern generator.
+* The macros themselves and the paths into their pins are not tested by scan, because chip enable and
+  write enable are held low in test mode.
+* ``land_we`` reads 0 and ``seq_busy`` reads 1 at the ports for the whole of test mode. Their port
+  registers are on the chains and are observed through ``scan_out``.
+* The 76 plain flops listed below are neither loaded nor observed.
+
+Chains
+------
+
+All registers are scan flops except the flops of the rate multiplexer and the reset synchronizers.
+Each chain ends on a flop of the core root. On the current RTL the layout's scan step swaps 11,968
+flops and keeps 76 plain, and the stitch step makes 16 chains of 748 flops each (layout flow of commit
+59e484b). No run record holds these counts yet, and the chain lengths of run record "Scan shift on the
+placed netlist" (747 or 748) belong to the RTL before scan capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Plain flops
+     - Clock
+     - Count
+   * - Rate multiplexer of the fast arm, with ``out_fast``
+     - ``ck_fast``
+     - 33
+   * - Rate multiplexer of the slow arm, with ``out_slow``
+     - ``ck_slow``
+     - 24
+   * - ``pclk`` synchronizer, arm enable and capture flags
+     - ``pclk``
+     - 11
+   * - Asynchronous stages of the core and APB reset synchronizers
+     - core and APB roots
+     - 4
+   * - Timed stages of the core and APB reset synchronizers
+     - core and APB roots
+     - 4
+
+The specification lists the members of each group (Umeara-NX specification, section 7, Scan).
+
+ASAP7's scan flop has an inverting output only, so data are inverted from flop to flop along a chain.
+A bit loaded into a chain is inverted at odd positions and true at even ones. With 748 flops a chain
+passes its data to ``scan_out`` uninverted, provided that no link adds an inversion. In the shift
+simulation of the second placement every link held an even number of inverters, but the stitching of
+the current layout has not been simulated. Take the chain order from the stitched netlist. The layout's
+stitching record gives each chain's length and its first and last flop, and no scan description is
+among the hand-off views yet.
 
 
 6. Physical integration
 =======================
+
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -169,64 +394,222 @@ test mode and ``scan_clk`` is reserved for shift. The planned rule is that with 
 
    * - Item
      - Value
-   * - Outline
-     - L, 2:1 bounding box with the northeast quarter notched out, 540 um by 270 um
+   * - Die
+     - L, 532.44 um by 267.30 um bounding box, 142,321 um2, with the northeast quarter notched out
+   * - Die corners
+     - (0, 0), (0, 267.30), (267.30, 267.30), (267.30, 134.73), (532.44, 134.73), (532.44, 0)
+   * - Core
+     - 530.28 um by 265.14 um bounding box inside a ring of 1.08 um on every side
    * - Net bits
-     - west edge, ``net_data[0]`` at the south end, pins on M4
+     - west edge, ``net_data[0]`` at the south end, 257 pins on M4
    * - Landing bus
-     - south edge, cluster 0 at the west end, cluster *c* under x = 33.75\ *c*, pins on M5
+     - south edge, cluster 0 at the west end, each cluster's 33 pins in a 33.14 um slot, 536 pins on M5
    * - APB, control, clocks and test ports
-     - horizontal inner edge of the notch, clocks at its west end, pins on M5
+     - horizontal inner edge of the notch, clocks at its west end near the inner corner, 137 pins on M5
    * - Notch vertical edge
      - no signal pins
+   * - Pin shapes
+     - 24 nm by 84 nm, inside the die with the outer end on the edge
    * - Signal layers inside the block
      - M1 to M7
    * - Supply pins
-     - M9 straps
+     - ``VDD`` and ``VSS`` straps on M9
 
-The first synthesis kept the planned size, because the macro row in the northwest quarter sets a
-floor of 270 um on the height (Umeara-NX specification, section 8). The final outline comes with the
-LEF view.
+The outline and the pins are derived in the Umeara-NX specification, section 8, and were built in run
+fp_a. The height is the core height at 53% starting utilization, taken down to whole row pairs, so
+that the die stays within the outline goal of 142,900 um2. Corners are in micrometres from the
+southwest corner of the die. The top-level router reaches the notch pins from inside the notch, so
+the trace-capture block must leave room along that edge for their wires.
+
+The pin order table (Umeara-NX pin order) lists the signal pins by edge with their layer and position.
+It is written by ``make pin-order`` from the routed layout, and the table in the repository was written
+from route_final. Its coordinates therefore belong to the earlier outline, where the notch pins stood
+96 nm inside their edge. It will be written again from the first routed layout of the new outline.
+
+Detailed routing of fp_a ended with 274 markers, an end-of-line spacing marker and a short for each of
+the 137 pins on the notch's horizontal edge. The router counts the notch as an obstruction, so a pin
+that touches the notch edge touches the obstruction. No routing setting that was tried cleared them,
+and the west and south pins gave none (run record "Floorplan fp_a for the outline goal", Pins). These
+markers are open.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's port registers, which lie within 30 ps of
+that mean (Umeara-NX specification, section 11). On the routed layout of route_final the spread was
+9.4 ps at SS and 6.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Full rate
+     - Reduced rate
+     - Shift
+   * - ``net_data``, ``net_strobe``, ``seq_run``, ``scan_in``, input delay
+     - 400 ps
+     - 600 ps
+     - 4 ns
+   * - ``land_data``, ``land_we``, ``land_step``, ``seq_busy``, ``scan_out``, output delay
+     - 490 ps
+     - 733 ps
+     - 4 ns
+   * - APB inputs and outputs
+     - 4 ns
+     - 4 ns
+     - 4 ns
+   * - Reference clock
+     - ``ck_fast``, and ``pclk`` for APB
+     - ``ck_slow``, and ``pclk`` for APB
+     - ``scan_clk``
+
+The functional budgets are the specification's limits (Umeara-NX specification, section 11). The scan
+ports share the budgets of the net bits and the landing bus in the functional modes, and in shift the
+block's constraints time every clocked port at 4 ns each way against ``scan_clk``. The budgets assume
+that a BUFx4 of the kit drives each input and that each output carries 5 fF. ``rst_n``, ``presetn`` and
+``rate_sel`` are asynchronous. The constraints bound their wires to the first synchronizer stages by one
+``ck_fast`` period (888.9 ps), and ``test_mode`` and ``scan_en`` are static in each mode.
+
+A step captured at the net port on edge t0 shows at the landing ports on edge t0 + 5, a port-to-port
+latency of five core cycles against the bound of six (Umeara-NX specification, section 3, and
+Umeara-NX interface, section 3).
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at full rate, workload run
+     - 123.7 mW
+     - signoff_fix1
+   * - Power at reduced rate
+     - not measured in any recorded run
+     - none
+   * - Static IR drop, ``VDD``
+     - 5.60 mV (0.80%), limit 3%
+     - signoff_fix1
+   * - Static IR drop, ``VSS``
+     - 5.88 mV (0.84%), limit 3%
+     - signoff_fix1
+
+The whole run signoff_full stopped with an error on power and IR drop, because its configuration named
+the workload run without its seed. The figures above therefore come from the partial run signoff_fix1,
+which ran the power and IR checks with the mended configuration on the same route_final layout (run
+record "Whole sign-off of the first routed layout"). They will be replaced by the figures of the next
+whole run. The power is that of the bench's workload run at full rate (256 net bits in and 512 bits
+landed per cycle).
+
+The IR figure is the block's own share. It was computed with ideal supplies at the block's 25 ``VDD``
+and 25 ``VSS`` pin shapes on M9, so the drop of the chip's grid up to those pins adds to it.
+
+The macro has a typical timing view only, with no slow or fast corner. Its timing carries a 10% derate
+where the cells carry 5%, and its power is counted as the 3.5 mW per macro that the specification
+states (Umeara-NX specification, section 8, Power). Macro timing, power and IR drop therefore rest on
+this model and are estimates.
 
 
 7. Hand-off views
 =================
 
-The layout has reached placement and a trial clock tree, so none of the layout views exists yet. Each
-will be listed here with the run that made it.
+``make handoff`` writes the hand-off views from the routed layout into ``handoff`` in the build folder,
+then checks them and fails on a miss. None of these files is committed. The RTL
+(``rtl/files.f``, top module ``umeara_nx``), the project's simulation model of fakeram7_256x256 and the
+constraints of the three modes are in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 50 15
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-     - Status
-   * - RTL
-     - ``rtl/files.f`` and the files it lists, top module ``umeara_nx``
-     - in the repository
-   * - Macro simulation model
-     - the project's model of fakeram7_256x256 with replacing writes
-     - in the repository
-   * - Block constraints
-     - one SDC per mode (full, reduced, shift)
-     - in the repository, not yet checked on a routed layout
-   * - Gate netlist
-     - Verilog of the routed block, scan chains stitched
-     - planned
-   * - LEF abstract
-     - outline, pins, blockages
-     - planned
-   * - Timing views
-     - Liberty at the slow and fast corners, each written in a separate session from constraints
-       without driving cells
-     - planned
-   * - GDS
-     - merged layout
-     - planned
-   * - Parasitics
-     - SPEF at the slow and fast corners
-     - planned
-   * - Scan description
-     - chain order and inversion of the 16 chains
-     - planned
+   * - ``umeara_nx.gds``
+     - merged GDS of the layout
+   * - ``umeara_nx.lef``
+     - abstract with the signal pins, the M9 supply pins and obstructions over the L
+   * - ``umeara_nx_MODE_CORNER.lib``
+     - timing model of mode full, reduced or shift at SS or FF, six in all, each written in a separate
+       layout session with one corner loaded
+   * - ``umeara_nx.v``
+     - netlist without fill, decap and tap cells
+   * - ``umeara_nx_physical.v``
+     - netlist with every instance and the supply connections
+   * - ``umeara_nx_SS.spef``, ``umeara_nx_FF.spef``
+     - extracted parasitics of each corner
+   * - ``umeara_nx_MODE.sdc``
+     - each mode's constraints as the layout tool resolves them at SS, with the mean-arrival reference
+       of each port budget replaced by the pin it chose
+
+The only hand-off run so far, handoff_first, wrote these views from the route_final layout on the
+earlier outline (run record "Hand-off views"). Its netlists held 48,220 instances with the 18 macros
+and 251,182 with the physical cells. The kit's extraction rules hold one model, so the SS and FF
+parasitics are the same file.
+
+The abstract
+------------
+
+SIZE in the abstract is the bounding box of the L, 542.16 um by 272.16 um in run handoff_first and
+532.44 um by 267.30 um for the new outline. The L cannot be given on an OVERLAP layer, because the kit's
+technology LEF has that layer commented out, and a test macro with an OVERLAP shape lost it on reading.
+A placer that reads only SIZE therefore takes the notch as part of the block, and the trace-capture
+block has to be placed into the notch as a fixed instance. M1 to M7 are obstructed over the L as two
+rectangles, so the notch itself stays free. M8 carries the block's 26 supply straps as they are drawn,
+so the top can route M8 between them.
+
+Timing models
+-------------
+
+Each model is written from a run-time copy of the mode's constraints without the driving cell. The
+models give their delay arcs and clock tree paths without the derates of the block's constraints, and
+their setup and hold arcs with them. A top that times the block by these models must apply its own
+derates to the output delays and clock paths. The models keep the macro's typical view inside, for the
+macro paths that do not reach a port.
+
+Two kinds of exception cannot be carried by a model.
+
+* The ``set_max_delay -ignore_clock_latency`` bounds from ``rst_n``, ``presetn`` and ``rate_sel``, and
+  in run handoff_first those on ``scan_in[11]`` and ``scan_out[10]`` in full and reduced mode. The
+  model's setup arcs already hold the capture clock's insertion, so it cannot give such a bound. On the
+  model ``rst_n`` read 960.0 ps of slack against 709.5 ps on the block. Take these bounds from the
+  block's timing reports.
+* Exceptions given with ``-to`` or ``-through``, which the model writer leaves out. The false path from
+  the output gate's flops to ``land_we`` and ``seq_busy`` is one of them, so once the views are rebuilt
+  on the current RTL the models may time those two ports tighter than the block.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - What it compares
+     - Tolerance
+   * - Abstract
+     - pins against the ports of the netlist, SIZE against the outline, each pin's edge and layer against
+       the specification's pin rules, the order of ``net_data`` and ``land_data`` along their edges, the
+       supply pins, and the obstructions against the L
+     - exact
+   * - Timing models
+     - setup and hold slack of every signal port, capacitance of every input, and insertion of the
+       clocks that the mode's port budgets name, each timed on the routed layout with its parasitics and
+       on the model under a wrapper
+     - 5 ps on slack and insertion, 0.02 fF on capacitance
+
+In run handoff_first all six models passed, with the largest differences 1.3 ps in setup, 0.7 ps in
+hold and 0.1 ps in insertion, and input capacitance within 0.0001 fF. No port path or insertion extreme
+passed a macro pin. The abstract failed on the 137 notch pins, which the pin step of that layout left
+96 nm inside the edge. The floorplan now draws them on their edge (section 6), but the views have not
+been rebuilt since. Each check was seen to fail on planted faults in the abstract and the models.
+
+The check does not compare the setup of the ports under the bounds above, the insertion of the PLL clock
+that is idle in the mode, or ports under case analysis or with no timed path (``test_mode``,
+``scan_en``, ``apb_paddr[1:0]`` and ``apb_pprot``). DRC and LVS of the hand-off GDS, a top-level route
+to the abstract, and an equivalence or LVS check of the physical netlist have not been run, and the
+resolved constraints have not been timed against the committed ones.

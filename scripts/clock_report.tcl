@@ -62,8 +62,11 @@ foreach data [get_fanout -from [get_ports {net_data[*] net_strobe seq_run}] -end
     lappend port_pins $clock_pin
   }
 }
+# The output gate's flags in the rate multiplexer also reach land_we and seq_busy, on
+# false paths, and are no port registers
 foreach start [get_fanin -to [get_ports {land_data[*] land_we[*] land_step[*] seq_busy}] -startpoints_only -flat] {
   if {[catch {$start instance} cell] || $cell eq "NULL"} continue
+  if {[regexp {^u_clock_control[./]} [get_full_name $cell]]} continue
   if {[get_property $start is_clock]} {
     lappend port_pins $start
   }
