@@ -101,8 +101,8 @@ Change ``rate_sel`` only while the block is idle.
 #. Wait until ``seq_run`` is low and ``seq_busy`` is low in all 16 blocks.
 #. Change ``rate_sel`` for all blocks.
 #. Wait until ``seq_busy`` has risen and fallen again in all blocks. It rises three or four core
-   cycles after the change. It falls at most about 17 ns after a change to reduced rate and 22 ns
-   after a change to full rate (Umeara-NX interface, section 6).
+   cycles after the change. It falls at most 19 ns after a change to reduced rate and 23 ns after a
+   change to full rate (Umeara-NX interface, section 6).
 #. Raise ``seq_run`` for the next run.
 
 Do not change ``rate_sel`` again before step 3 has completed. While the root changes source,
@@ -140,7 +140,7 @@ of ``test_mode``, so the APB root gives no edge until three ``pclk`` edges have 
 then needs four edges of the root. The 100 ns of step 4 covers both.
 
 When ``rst_n`` rises, the clock that ``rate_sel`` selects starts at the root, and ``seq_busy`` falls
-within 22 ns at full rate and 20 ns at reduced rate (Umeara-NX interface, section 5). The PLL arms may
+within 22.3 ns at full rate and 20 ns at reduced rate (Umeara-NX interface, section 5). The PLL arms may
 come up on the clock that ``rate_sel`` does not select. The first release then ends with a rate switch
 pending, and ``seq_busy`` falls only once the switch is complete.
 

@@ -377,7 +377,7 @@ Steps keep landing normally on the first two edges after ``rst_n`` falls. A step
 after that is lost. When ``rst_n`` falls close to an edge, each of these counts can be one edge later.
 
 When ``rst_n`` rises, the clock that ``rate_sel`` selects at that time starts at the root. The core
-samples its reset released at most 25 edges of ``ck_fast`` (22 ns) after ``rst_n`` rises at full rate,
+samples its reset released at most 25 edges of ``ck_fast`` (22.3 ns) after ``rst_n`` rises at full rate,
 and at most 15 edges of ``ck_slow`` (20 ns) at reduced rate. These bounds are derived from the
 synchronizer depths of the RTL. At that edge ``seq_busy`` falls. A ``seq_run`` held high
 through the reset starts nothing, and the first run needs ``seq_run`` to fall and rise again.
@@ -430,8 +430,10 @@ A change while the block runs or drains is deferred until the run has drained, a
 ``ERRORS.RATE_DEFERRED``.
 
 ``seq_busy`` is 1 while a change is requested, pending or in progress. It rises three or four edges after
-``rate_sel`` changes, and it falls again at most about 17 ns after a change to reduced rate and 22 ns
-after a change to full rate. These bounds are derived from the synchronizer depths of the RTL. Raise
+``rate_sel`` changes, and it falls again at most 19 ns after a change to reduced rate and 23 ns after a
+change to full rate. These bounds are derived from the synchronizer depths of the RTL with one late
+edge at each synchronizer, and the rate multiplexer's bench measures them (run record "Rate switch-over
+and reset release"). Raise
 ``seq_run`` only after ``seq_busy`` has risen and fallen again. While the root changes source,
 ``seq_busy`` changes on the edges of the old and then of the new clock.
 

@@ -162,6 +162,8 @@ module rate_mux_tb;
   realtime apb_shortest_low = 1.0e9;
   realtime capture_shortest_high = 1.0e9;
   realtime capture_shortest_low = 1.0e9;
+  realtime capture_apb_shortest_high = 1.0e9;
+  realtime capture_apb_shortest_low = 1.0e9;
   int root_edges = 0;
   bit measuring = 1'b0;
 
@@ -193,6 +195,12 @@ module rate_mux_tb;
       if (apb_clk === 1'b1 && width < apb_shortest_low) apb_shortest_low = width;
       if (width < PULSE_LIMIT)
         fail($sformatf("%s pulse of %0.3f ns at the APB root", pick(apb_clk, "low", "high"), width));
+      if (capture_open && scan_en === 1'b0) begin
+        if (apb_clk === 1'b0 && capture_apb >= 1 && capture_apb <= CAPTURE_PULSES &&
+            width < capture_apb_shortest_high)
+          capture_apb_shortest_high = width;
+        if (apb_clk === 1'b1 && capture_apb == 1 && width < capture_apb_shortest_low) capture_apb_shortest_low = width;
+      end
     end
     if (measuring && $isunknown(apb_clk)) fail("APB root unknown");
     apb_change = $realtime;
@@ -211,6 +219,210 @@ module rate_mux_tb;
     #0.01;
     if (checking_source && !near(expect_slow ? slow_rise : fast_rise, $realtime - 0.01)) other_edges++;
   end
+
+  // Switch-over and release times
+  // Each figure is kept by the rate that the root ends on (0 ck_fast, 1 ck_slow). A switch is timed from
+  // the rate_sel change, a release from the rise of rst_n.
+  localparam int SWITCH_EDGE = 0;
+  localparam int SWITCH_STATUS = 1;
+  localparam int SWITCH_BUSY = 2;
+  localparam int RELEASE_EDGE = 3;
+  localparam int RELEASE_SAMPLED = 4;
+  localparam int FIGURES = 5;
+  localparam real RESET_LOW_MIN = 13.3;
+  localparam real ROOT_GAP = 2.0;
+
+  int      figure_count [FIGURES][2] = '{default: 0};
+  realtime figure_low [FIGURES][2] = '{default: 0.0};
+  realtime figure_high [FIGURES][2] = '{default: 0.0};
+  realtime figure_sum [FIGURES][2] = '{default: 0.0};
+  int      rise_edge_low [2] = '{99, 99};
+  int      rise_edge_high [2] = '{0, 0};
+  int      release_edges_low [2] = '{99, 99};
+  int      release_edges_high [2] = '{0, 0};
+  int      releases_untimed = 0;
+
+  function automatic void note(int figure, bit slow, realtime value);
+    if (figure_count[figure][slow] == 0 || value < figure_low[figure][slow]) figure_low[figure][slow] = value;
+    if (figure_count[figure][slow] == 0 || value > figure_high[figure][slow]) figure_high[figure][slow] = value;
+    figure_sum[figure][slow] += value;
+    figure_count[figure][slow]++;
+  endfunction
+
+  function automatic realtime figure_mean(int figure, bit slow);
+    return (figure_count[figure][slow] == 0) ? 0.0 : figure_sum[figure][slow] / figure_count[figure][slow];
+  endfunction
+
+  // Bounds from the Umeara-NX interface, sections 5 and 6
+  function automatic realtime switch_bound(bit slow);
+    return slow ? 19.0 : 23.0;
+  endfunction
+
+  function automatic realtime release_bound(bit slow);
+    return slow ? 20.0 : 22.3;
+  endfunction
+
+  function automatic int release_edge_bound(bit slow);
+    return slow ? 15 : 25;
+  endfunction
+
+  // seq_busy port register of an idle sequencer
+  // With no run the sequencer loads core_rst | rate_busy at every root edge. Both come from core root flops,
+  // so at the root edge they still hold the values that the port register samples.
+  logic busy_port = 1'b1;
+  always @(posedge core_clk) busy_port <= core_rst | rate_busy;
+
+  int      fast_edges = 0;
+  int      slow_edges = 0;
+  realtime rst_fall = 0.0;
+  always @(posedge ck_fast) fast_edges++;
+  always @(posedge ck_slow) slow_edges++;
+  always @(negedge rst_n) rst_fall = $realtime;
+
+  bit      timing_open = 1'b0;
+  bit      timing_release = 1'b0;
+  bit      timing_slow = 1'b0;
+  realtime timing_start = 0.0;
+  int      timing_root_edges = 0;
+  int      timing_source_start = 0;
+  bit      timing_reset_seen = 1'b0;
+  realtime new_edge_at = -1.0;
+  bit      new_edge_source = 1'b0;
+  string   new_edge_from = "";
+  realtime root_previous = -1.0e9;
+  realtime status_at = -1.0;
+  realtime busy_low_at = -1.0;
+  realtime released_at = -1.0;
+  int      released_edges = 0;
+  int      busy_rise_edge = 0;
+
+  // Root edges of a timed switch or release
+  // The new arm's first edge is the first one after a root gap of more than 1.5 ck_slow periods. Its source
+  // is checked afterwards, because the two sources can rise within a picosecond of each other for a few
+  // periods. After power-up and after test mode core_rst is still low when rst_n rises, and it sets only at
+  // the second root edge, so an edge samples the release only if core_rst was high before it.
+  always @(posedge core_clk) begin
+    realtime at;
+    realtime gap;
+    logic    reset_sampled;
+    bit      reset_seen;
+    bit      open;
+    at = $realtime;
+    gap = at - root_previous;
+    root_previous = at;
+    reset_sampled = core_rst;
+    reset_seen = timing_reset_seen;
+    open = timing_open;
+    #0.01;
+    if (open && timing_open) begin
+      timing_root_edges++;
+      if (new_edge_at < 0.0 && gap > ROOT_GAP) begin
+        new_edge_at = at;
+        new_edge_source = near(timing_slow ? slow_rise : fast_rise, at);
+        new_edge_from = sources_at(at);
+      end
+      if (busy_rise_edge == 0 && busy_port === 1'b1) busy_rise_edge = timing_root_edges;
+      if (timing_release && reset_seen && released_at < 0.0 && reset_sampled === 1'b0) begin
+        released_at = at;
+        released_edges = (timing_slow ? slow_edges : fast_edges) - timing_source_start;
+      end
+      if (busy_low_at < 0.0 && busy_port === 1'b0 && (timing_release ? reset_seen : busy_rise_edge != 0))
+        busy_low_at = at;
+    end
+  end
+
+  always @(core_rst) if (timing_open && core_rst === 1'b1) timing_reset_seen = 1'b1;
+
+  // STATUS shows the new rate once rate_running has turned and rate_busy is low
+  always @(rate_running or rate_busy) begin
+    if (timing_open && !timing_release && status_at < 0.0 && rate_running === timing_slow && rate_busy === 1'b0)
+      status_at = $realtime;
+  end
+
+  function automatic void open_timing(bit is_release, bit slow);
+    timing_release = is_release;
+    timing_slow = slow;
+    timing_start = $realtime;
+    timing_root_edges = 0;
+    timing_source_start = slow ? slow_edges : fast_edges;
+    timing_reset_seen = core_rst === 1'b1;
+    new_edge_at = -1.0;
+    new_edge_source = 1'b0;
+    status_at = -1.0;
+    busy_low_at = -1.0;
+    released_at = -1.0;
+    released_edges = 0;
+    busy_rise_edge = 0;
+    timing_open = 1'b1;
+  endfunction
+
+  // Check a switch and keep its times
+  function automatic void close_switch(string what);
+    string   arm;
+    realtime busy_low;
+    timing_open = 1'b0;
+    arm = pick(timing_slow, "ck_slow", "ck_fast");
+    if (new_edge_at < 0.0 || status_at < 0.0 || busy_low_at < 0.0) begin
+      fail($sformatf("%s to %s: switch not seen (%s root edge %0b, status %0b, seq_busy low %0b)", what, arm, arm,
+                     new_edge_at >= 0.0, status_at >= 0.0, busy_low_at >= 0.0));
+      return;
+    end
+    busy_low = busy_low_at - timing_start;
+    note(SWITCH_EDGE, timing_slow, new_edge_at - timing_start);
+    note(SWITCH_STATUS, timing_slow, status_at - timing_start);
+    note(SWITCH_BUSY, timing_slow, busy_low);
+    if (busy_rise_edge < rise_edge_low[timing_slow]) rise_edge_low[timing_slow] = busy_rise_edge;
+    if (busy_rise_edge > rise_edge_high[timing_slow]) rise_edge_high[timing_slow] = busy_rise_edge;
+    $display("%s", $sformatf({"[%0t] %s to %s: first %s root edge %0.3f ns, status %0.3f ns, ",
+             "seq_busy high at root edge %0d, low %0.3f ns"}, $time, what, arm, arm, new_edge_at - timing_start,
+             status_at - timing_start, busy_rise_edge, busy_low));
+    if (!new_edge_source)
+      fail($sformatf("%s to %s: first root edge after the gap came from%s", what, arm, new_edge_from));
+    if (busy_rise_edge < 3 || busy_rise_edge > 4)
+      fail($sformatf("%s to %s: seq_busy rose at root edge %0d after rate_sel changed, expected the third or fourth",
+                     what, arm, busy_rise_edge));
+    if (busy_low > switch_bound(timing_slow))
+      fail($sformatf("%s to %s: seq_busy low %0.3f ns after rate_sel changed, bound %0.1f ns", what, arm, busy_low,
+                     switch_bound(timing_slow)));
+  endfunction
+
+  // Check a release and keep its times
+  // Only a reset held for the stated 13.3 ns is timed, because a shorter one need not stop the root.
+  function automatic void close_release(string what, realtime low);
+    string   arm;
+    realtime released;
+    timing_open = 1'b0;
+    arm = pick(timing_slow, "ck_slow", "ck_fast");
+    if (low < RESET_LOW_MIN) begin
+      releases_untimed++;
+      $display("[%0t] %s: rst_n low %0.3f ns, under %0.1f ns, release not timed", $time, what, low, RESET_LOW_MIN);
+      return;
+    end
+    if (new_edge_at < 0.0 || released_at < 0.0 || busy_low_at < 0.0) begin
+      fail($sformatf("%s on %s: release not seen (%s root edge %0b, reset sampled released %0b, seq_busy low %0b)",
+                     what, arm, arm, new_edge_at >= 0.0, released_at >= 0.0, busy_low_at >= 0.0));
+      return;
+    end
+    released = released_at - timing_start;
+    note(RELEASE_EDGE, timing_slow, new_edge_at - timing_start);
+    note(RELEASE_SAMPLED, timing_slow, released);
+    if (released_edges < release_edges_low[timing_slow]) release_edges_low[timing_slow] = released_edges;
+    if (released_edges > release_edges_high[timing_slow]) release_edges_high[timing_slow] = released_edges;
+    $display("%s", $sformatf({"[%0t] %s on %s: rst_n low %0.1f ns, first root edge %0.3f ns, reset sampled ",
+             "released %0.3f ns (%s edge %0d), seq_busy low %0.3f ns"}, $time, what, arm, low,
+             new_edge_at - timing_start, released, arm, released_edges, busy_low_at - timing_start));
+    if (!new_edge_source)
+      fail($sformatf("%s on %s: first root edge after the release came from%s", what, arm, new_edge_from));
+    if (released_edges > release_edge_bound(timing_slow))
+      fail($sformatf("%s on %s: reset sampled released at %s edge %0d after rst_n rose, bound %0d", what, arm, arm,
+                     released_edges, release_edge_bound(timing_slow)));
+    if (released > release_bound(timing_slow))
+      fail($sformatf("%s on %s: reset sampled released %0.3f ns after rst_n rose, bound %0.1f ns", what, arm,
+                     released, release_bound(timing_slow)));
+    if (!near(busy_low_at, released_at))
+      fail($sformatf("%s on %s: seq_busy low %0.3f ns after rst_n rose, not at the edge that samples the release",
+                     what, arm, busy_low_at - timing_start));
+  endfunction
 
   // One PLL arm at a time
   // An arm starts only after its synchronizer has seen the other arm's enable low, so its first root edge
@@ -355,15 +567,19 @@ module rate_mux_tb;
 
   // Power-up and reset release
   task automatic reset_release(string what);
-    real waited;
+    real     waited;
+    realtime low;
     waited = 0.0;
+    low = $realtime - rst_fall;
     rst_n = 1'b1;
+    open_timing(1'b1, rate_sel);
     while (core_rst !== 1'b1 && waited < 200.0) begin
       #0.05;
       waited += 0.05;
     end
     if (core_rst !== 1'b1) fail($sformatf("%s: core reset never acted after rst_n rose", what));
     settle(rate_sel, what);
+    close_release(what, low);
   endtask
 
   // Pulse scan_clk with scan_en high and count both roots
@@ -582,7 +798,9 @@ module rate_mux_tb;
     for (switches = 0; switches < 16; switches++) begin
       #(rand_ns(0.0, 20.0));
       rate_sel = ~rate_sel;
+      open_timing(1'b0, rate_sel);
       settle(rate_sel, $sformatf("switch %0d", switches));
+      close_switch($sformatf("switch %0d", switches));
     end
     $display("[%0t] %0d switches done", $time, switches);
 
@@ -676,6 +894,35 @@ module rate_mux_tb;
              PULSE_LIMIT));
     $display("shortest capture pulses at the core root: high %0.3f ns, low between them %0.3f ns",
              capture_shortest_high, capture_shortest_low);
+    $display("shortest capture pulses at the APB root: high %0.3f ns, low between them %0.3f ns",
+             capture_apb_shortest_high, capture_apb_shortest_low);
+
+    // Switch-over and release summary
+    $display("switches: %0d to ck_slow and %0d to ck_fast, seq_busy high at root edge %0d to %0d and %0d to %0d",
+             figure_count[SWITCH_BUSY][1], figure_count[SWITCH_BUSY][0], rise_edge_low[1], rise_edge_high[1],
+             rise_edge_low[0], rise_edge_high[0]);
+    for (int slow = 1; slow >= 0; slow--) begin
+      string arm;
+      arm = pick(slow, "ck_slow", "ck_fast");
+      if (figure_count[SWITCH_BUSY][slow] == 0) fail($sformatf("no switch to %s timed", arm));
+      $display("%s", $sformatf({"switch to %s (min/mean/max): first %s root edge %0.3f/%0.3f/%0.3f ns, ",
+               "status %0.3f/%0.3f/%0.3f ns, seq_busy low %0.3f/%0.3f/%0.3f ns (bound %0.1f ns)"}, arm, arm,
+               figure_low[SWITCH_EDGE][slow], figure_mean(SWITCH_EDGE, slow), figure_high[SWITCH_EDGE][slow],
+               figure_low[SWITCH_STATUS][slow], figure_mean(SWITCH_STATUS, slow), figure_high[SWITCH_STATUS][slow],
+               figure_low[SWITCH_BUSY][slow], figure_mean(SWITCH_BUSY, slow), figure_high[SWITCH_BUSY][slow],
+               switch_bound(slow)));
+    end
+    for (int slow = 0; slow <= 1; slow++) begin
+      string arm;
+      arm = pick(slow, "ck_slow", "ck_fast");
+      if (figure_count[RELEASE_SAMPLED][slow] == 0) fail($sformatf("no release on %s timed", arm));
+      $display("%s", $sformatf({"release on %s (min/max of %0d): first root edge %0.3f/%0.3f ns, reset sampled ",
+               "released %0.3f/%0.3f ns at %s edge %0d/%0d (bound %0.1f ns, edge %0d)"}, arm,
+               figure_count[RELEASE_SAMPLED][slow], figure_low[RELEASE_EDGE][slow], figure_high[RELEASE_EDGE][slow],
+               figure_low[RELEASE_SAMPLED][slow], figure_high[RELEASE_SAMPLED][slow], arm, release_edges_low[slow],
+               release_edges_high[slow], release_bound(slow), release_edge_bound(slow)));
+    end
+    $display("releases not timed, rst_n low under %0.1f ns: %0d", RESET_LOW_MIN, releases_untimed);
     $display("synchronizer model: hold %0d%%, %0d first-stage changes held for one more edge",
              umeara_sync_settle_pkg::hold_percent, umeara_sync_settle_pkg::holds);
     $display("duty-cycle assumption: ck_fast %0d/%0d ps and ck_slow %0d/%0d ps high/low, 50%% duty sources",
