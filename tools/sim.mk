@@ -57,7 +57,7 @@ ratemux:
 	    echo "ratemux: running seed $$seed, synchronizer hold $$settle%"; \
 	    $(POPPY_SIM) --seed $$seed --top rate_mux_tb $(RTL_FILES) $(RATEMUX_FILES) +seed=$$seed +settle=$$settle \
 	      > $$log 2>&1; status=$$?; \
-	    grep -h "^captures\|shortest\|synchronizer model\|late change\|duty-cycle" $$log \
+	    grep -h "^captures\|shortest\|synchronizer model\|late change\|duty-cycle\|^switch\|^release\|BENCH FAIL" $$log \
 	      | sed "s/^/ratemux: seed $$seed hold $$settle%: /"; \
 	    $(call judge_log,$$log,seed $$seed hold $$settle%,ratemux); \
 	  done; \
