@@ -613,3 +613,57 @@ that is idle in the mode, or ports under case analysis or with no timed path (``
 ``scan_en``, ``apb_paddr[1:0]`` and ``apb_pprot``). DRC and LVS of the hand-off GDS, a top-level route
 to the abstract, and an equivalence or LVS check of the physical netlist have not been run, and the
 resolved constraints have not been timed against the committed ones.
+
+
+8. Switch-over result
+=====================
+
+The rate multiplexer bench measures how long a rate change and a core reset release take, and checks
+the times against the bounds of the Umeara-NX interface, sections 5 and 6. The figures below come from run ``switch_over``,
+and the bounds from run ``switch_over_bounds`` (run record "Switch-over and reset release in the rate
+multiplexer bench"). The bench drives the clock
+control alone from sources with a 50% duty cycle, with zero cell delays. It times 32 changes in each
+direction and 48 releases, each once with synchronizers that resolve at once and once with a model in
+which the first stage of a synchronizer can resolve one edge late.
+
+A change is timed from the change of ``rate_sel`` to the root edge at which ``seq_busy`` falls. A release
+is timed from the rise of ``rst_n`` to the root edge at which the core samples its reset released, which
+is also the edge at which ``seq_busy`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Time (run ``switch_over``)
+     - Synchronizers resolve at once
+     - One late edge allowed
+     - Bound
+   * - ``seq_busy`` low after a change to reduced rate
+     - 12.3 to 13.9 ns
+     - 12.7 to 17.4 ns
+     - 19 ns
+   * - ``seq_busy`` low after a change to full rate
+     - 17.0 to 18.6 ns
+     - 17.2 to 21.9 ns
+     - 23 ns
+   * - Release at full rate
+     - 20.5 to 21.2 ns, 24th ``ck_fast`` edge
+     - 20.5 to 22.1 ns, 24th or 25th edge
+     - 25 edges (22.3 ns)
+   * - Release at reduced rate
+     - 17.4 to 18.7 ns, 14th ``ck_slow`` edge
+     - 17.4 to 19.9 ns, 14th or 15th edge
+     - 15 edges (20 ns)
+
+``seq_busy`` rose at the third root edge after the change, or at the fourth when a synchronizer resolved
+late, as the Umeara-NX interface, section 6, states.
+
+Every time is within its bound. The bounds allow one late edge at each synchronizer, counted from the
+RTL; before run ``switch_over_bounds`` they allowed none, and the runs with the settling model missed
+them by up to 1.5 ns. Over 32 seeds the longest times were 18.5 ns for a change to reduced rate,
+22.0 ns for a change to full rate, and 22.2 ns (25 ``ck_fast`` edges) and 20.0 ns (15 ``ck_slow``
+edges) for the releases.
+
+Wait for ``seq_busy`` to rise and fall, through your own synchronizer, as section 1 asks, and read
+``STATUS`` after a reset as section 2 asks. Do not replace these waits with a fixed time taken from the
+bounds.
