@@ -337,11 +337,14 @@ interface were written. None has a test of its own yet.
 * The hop budget counts the derate of the clock paths inside the 80 ps skew figure. If the routed skew
   comes close to 80 ps, the derate on the non-common clock paths (about 10 to 20 ps) comes on top. The
   slack of the longest hop (186 ps) covers it.
-* The reset release time (at most 22 ns at full rate and 20 ns at reduced rate) and the rate
-  switch-over time (at most about 22 ns) are derived from the synchronizer depths of the RTL. No
-  committed bench reports them. A probe simulation of the RTL outside the committed benches gave
-  20.5 ns and 17.6 ns for the release and 12.3 ns and 17.9 ns for the two switch directions, within the
-  bounds. The interface tells you to wait for ``STATUS`` and ``seq_busy`` rather than for a time.
+* The reset release time and the rate switch-over time were derived from the synchronizer depths of
+  the RTL, and first seen only in a probe simulation outside the committed benches. The rate
+  multiplexer's bench now times them (run record "Switch-over and reset release in the rate
+  multiplexer bench"). With a model in which a synchronizer can resolve one edge late, they missed the
+  bounds as first derived (17 and 22 ns for the switches, 22 ns for the release at full rate) by up to
+  1.5 ns, and the interface now states bounds that allow one late edge at each synchronizer (19 and
+  23 ns, 25 ``ck_fast`` edges or 22.3 ns, 15 ``ck_slow`` edges). The interface still tells you to wait
+  for ``STATUS`` and ``seq_busy`` rather than for a time.
 * A commit or register write abandoned by ``presetn`` may or may not have taken effect, and nothing
   reports which. Software must repeat it after an APB reset.
 * The shift-mode false hold path to the macros' ``wd_in`` pins (DR-12) rests on the SRAM wrapper's
