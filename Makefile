@@ -20,6 +20,7 @@ include $(wildcard tools/*.mk)
 
 help:
 	@echo "make sim | ratemux | fourstate   simulation runs"
+	@echo "make scan-sim | scan-capture    scan shift, and load, capture and unload, on the layout's netlist"
 	@echo "make synth | place | cts         synthesis and layout stages"
 	@echo "make equivalence                 equivalence of the placed netlist with the RTL"
 	@echo "make bench | mutants | early     sign-off checks on the sources and the placed design"
@@ -65,7 +66,7 @@ clock-check: final
 	@echo "clock-check: PASS"
 
 # Targets that the sign-off command does not measure
-own-checks: ratemux fourstate scan-sim check-floorplan slvt-share clock-check
+own-checks: ratemux fourstate scan-sim scan-capture check-floorplan slvt-share clock-check
 	@echo "own-checks: PASS"
 
 # Every level from the sources to GDS, then the whole sign-off and the own checks
