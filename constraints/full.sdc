@@ -105,8 +105,8 @@ set_false_path -hold -from [get_clocks ck_slow] -to [get_clocks pclk]
 # Output gate
 # land_we and seq_busy pass a gate that the rate multiplexer's out_fast and
 # out_slow flops open once a root has run after reset. The flops change only
-# while the port registers already read 0 and 1 (a bench assertion, the output
-# gate check, backs this), so the gate never moves a port and its paths from
-# those flops are false.
-set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}] \
-    -to [get_ports {land_we[*] seq_busy}]
+# while the port registers already read 0 and 1 (the RTL assertion
+# output_gate_quiet backs this), so the gate never moves a port and the paths
+# from those flops, which drive nothing but the gate, are false. The exception
+# names no endpoint, so the block's timing models keep it.
+set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}]
