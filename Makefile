@@ -16,6 +16,9 @@ RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 # Tool recipes: simulation, synthesis, layout, equivalence
 include $(wildcard tools/*.mk)
 
+# Pictures
+.PHONY: routed-picture
+
 .PHONY: help cases cases-check model-test bench mutants early check-floorplan ci signoff own-checks slvt-share clock-check clean
 
 help:
@@ -132,6 +135,10 @@ $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(PNR_DIR)/f
 # Pin order table of the routed layout
 pin-order: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out doc/pin_order.rst $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
+
+# Picture of the routed layout for the README, drawn from the merged GDS
+routed-picture: $(BUILD)/pnr/final.gds scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(BUILD)/pnr/final.gds --top umeara_nx --png doc/layout_routed.png
 
 clean:
 	rm -rf $(BUILD)/*
