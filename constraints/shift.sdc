@@ -24,6 +24,7 @@ set_case_analysis 0 [get_pins {u_clock_control.u_fast_gate.u_cell/ENA u_clock_co
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
+# The pclk arm stays shut while scan_en is 1, so the APB root carries scan_clk alone.
 set_case_analysis 0 [get_pins {u_clock_control.u_pclk_gate.u_cell/ENA}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
