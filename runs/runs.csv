@@ -21,3 +21,6 @@ fp_a,2026-12-20,global route,10.8,0,253.6,15.0,0,not run,7518.5,worst scan_in[11
 fp_a,2026-12-20,routed,,,,14.0,0,274,not read,flow scenarios setup +39.2 ps; 274 router markers all at notch pins against the notch outline
 tap_probe,2026-12-20,floorplan,,,,,not run,not run,not read,tap command on a test outline: every row piece from 4.9 um got a tap at each end
 handoff_first,2026-12-20,hand-off views,,,,,,,,views of route_final as rebuilt; six timing models within 1.3 ps of the routed layout; abstract misses on the 137 notch pins that the old pin step left 96 nm inside the edge
+route_int1,2026-12-20,routed,40.1,0,276.8,13.9,0,274,7634.5,capture RTL on the fp_a outline; 274 router markers at the notch pins only (sign-off routing check passes); clock report took the output gate flags for port registers
+route_int2,2026-12-20,routed,33.4,0,274.7,13.9,0,274,7558.8,output gate false paths named by their start flops alone; clock SS 300.5 ps insertion 29.2 ps skew 9.5 ps spread; handoff and scan-capture pass
+p1,2026-12-20,sign-off partial,29.8,0,,13.0,0,0,7634.5,11 of 12 checks on route_int1; exceptions failed on a reason that stood above the wrong line
