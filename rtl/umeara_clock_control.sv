@@ -63,6 +63,7 @@ module umeara_clock_control (
   logic out_fast;
   logic out_slow;
   logic core_reset_n;
+  logic core_reset_held;
   logic [1:0] arm_clock;
   logic scan_arm;
   logic scan_core_clock;
@@ -93,7 +94,7 @@ module umeara_clock_control (
   umeara_sync #(.WIDTH(6)) u_fast_sync (
     .clk      (ck_fast),
     .rst      (1'b0),
-    .async_in ({arm_enable[1], rate_sel, rate_current, core_rst, test_mode, scan_en}),
+    .async_in ({arm_enable[1], rate_sel, rate_current, core_reset_held, test_mode, scan_en}),
     .sync_out ({slow_seen, requested, current, core_held, fast_scan_mode, fast_scan_enable})
   );
 
@@ -291,17 +292,24 @@ module umeara_clock_control (
   assign out_enable = out_fast | out_slow;
 
   // reset synchronizers
+  // The choice follows the request while the core reset synchronizer holds,
+  // which it does from rst_n falling even when no root edge comes (power-up, or
+  // leaving test mode), until the root has run after the release.
   umeara_reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_reset_n),
+    .held        (core_reset_held),
     .rst         (core_rst)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   umeara_reset_sync u_apb_reset (
     .clk         (apb_clk),
     .async_rst_n (presetn),
+    .held        (),
     .rst         (apb_rst)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // core rate select
   umeara_sync #(.WIDTH(2)) u_core_sync (

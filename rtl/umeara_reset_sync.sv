@@ -3,6 +3,7 @@
 module umeara_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  output logic held,
   output logic rst
 );
 
@@ -25,5 +26,9 @@ module umeara_reset_sync (
   end
 
   assign rst = timed_stage[1];
+
+  // Held from the asynchronous assertion, before any clock edge, until the
+  // timed release has passed
+  assign held = release_stage[1] | timed_stage[1];
 
 endmodule
