@@ -1344,13 +1344,51 @@ module umeara_nx_tb;
     if (last_edge_hits == 0) fail("no rise of seq_run was captured on the last reset edge");
   endtask
 
-  // Scan shift in test mode
-  int scan_cycles = 0;
-  bit scan_ports_active = 1'b0;
-  bit scan_apb_active = 1'b0;
-  int scan_transfers = 0;
-  int scan_completed = 0;
-  int scan_commits = 0;
+  // Scan test session
+  localparam int SETTLE_CAPTURES = 6;
+
+  int      scan_cycles = 0;
+  int      scan_shifts = 0;
+  int      scan_captures = 0;
+  int      scan_transfers = 0;
+  int      scan_completed = 0;
+  int      scan_commits = 0;
+
+  // Watch the output gate from test mode to the end of the core reset that follows it
+  // The hold ends when seq_busy falls after the last release, and seq_busy must then stay low until the
+  // next run starts.
+  localparam int GATE_OFF   = 0;
+  localparam int GATE_HOLD  = 1;
+  localparam int GATE_QUIET = 2;
+
+  int      gate_watch = GATE_OFF;
+  bit      gate_released = 1'b0;
+  int      gate_faults = 0;
+  realtime gate_end = 0.0;
+
+  always @(land_we or seq_busy or test_mode or rst_n) begin
+    if (gate_watch == GATE_HOLD) begin
+      if (land_we !== 16'h0) begin
+        gate_faults++;
+        fail($sformatf("land_we %h %s, expected 0", land_we, pick(test_mode !== 1'b0, "in test mode",
+                                                                   "in the reset after test mode")));
+      end
+      if (seq_busy !== 1'b1) begin
+        if (gate_released && test_mode === 1'b0 && rst_n === 1'b1 && seq_busy === 1'b0) begin
+          gate_watch = GATE_QUIET;
+          gate_end = $realtime;
+        end else begin
+          gate_faults++;
+          fail($sformatf("seq_busy %b %s, expected 1", seq_busy, pick(test_mode !== 1'b0, "in test mode",
+                                                                      "in the reset after test mode")));
+        end
+      end
+    end else if (gate_watch == GATE_QUIET && (seq_busy !== 1'b0 || land_we !== 16'h0)) begin
+      gate_faults++;
+      fail($sformatf("seq_busy %b and land_we %h after seq_busy fell at the end of the reset that left test mode",
+                     seq_busy, land_we));
+    end
+  end
 
   // Transfer on the scan_clk root, abandoned when no PREADY comes
   task automatic scan_apb_transfer(input bit write, input logic [17:0] address, input logic [31:0] data,
@@ -1379,7 +1417,7 @@ module umeara_nx_tb;
     apb_penable = 1'b0;
   endtask
 
-  task automatic scan_apb_random(bit commits, int length);
+  task automatic scan_apb_random(int length);
     logic [17:0] address;
     logic [17:0] registers [5] = '{STATUS_ADDR, SCHED_LEN_ADDR, CLUSTER_EN_ADDR, ERRORS_ADDR, ID_ADDR};
     bit write;
@@ -1391,7 +1429,7 @@ module umeara_nx_tb;
     commit = 1'b0;
     write = 1'b1;
     address = 18'(32'h2000 * rand_range(0, MACROS - 1) + 32'h20 * rand_range(0, length - 1));
-    if (kind <= 3 || (kind <= 6 && !commits)) begin
+    if (kind <= 3) begin
       address += 18'(4 * rand_range(0, 6));
     end else if (kind <= 6) begin
       address += 18'd28;
@@ -1412,101 +1450,204 @@ module umeara_nx_tb;
     repeat (rand_range(0, 3)) @(negedge scan_clk);
   endtask
 
-  // Pulse scan_clk with random ports and APB traffic
-  task automatic scan_phase(int cycles, bit shift, bit toggle_run, bit commits, int length);
+  // Shift at 100 MHz with random scan data, ports and APB traffic
+  // The APB thread finishes the transfer it has started, so the clock can run a few cycles past the count.
+  task automatic scan_shift(int cycles, int length);
     int target;
+    bit ports_done;
+    bit apb_done;
     target = scan_cycles + cycles;
-    scan_ports_active = 1'b1;
-    scan_apb_active = 1'b1;
+    ports_done = 1'b0;
+    apb_done = 1'b0;
     fork
       begin
-        while (scan_ports_active || scan_apb_active) begin
+        while (!ports_done || !apb_done) begin
           #5.0 scan_clk = 1'b1;
           #5.0 scan_clk = 1'b0;
           scan_cycles++;
         end
       end
       begin
-        int dwell;
-        dwell = 0;
         while (scan_cycles < target) begin
           @(negedge scan_clk);
-          if (dwell == 0) begin
-            scan_en = shift ? ~scan_en : 1'b0;
-            dwell = rand_range(8, 40);
-          end
-          dwell--;
           scan_in = 16'(rand32());
           net_data = rand256();
           net_strobe = rand32() % 2;
-          if (toggle_run && rand32() % 12 == 0) seq_run = ~seq_run;
-          if (!toggle_run) seq_run = 1'b0;
+          if (rand32() % 12 == 0) seq_run = ~seq_run;
         end
-        scan_ports_active = 1'b0;
+        ports_done = 1'b1;
       end
       begin
-        while (scan_cycles < target) scan_apb_random(commits, length);
-        scan_apb_active = 1'b0;
+        while (scan_cycles < target) scan_apb_random(length);
+        apb_done = 1'b1;
       end
     join
+    scan_shifts++;
   endtask
 
-  // Test mode entered and left under reset, then a normal run
-  // The SRAM wrapper holds every macro idle in test mode, so the schedule loaded before it must still land
-  // afterwards, although commits reach the core during the session.
-  task automatic test_mode_session(int length, logic [15:0] enables);
+  // Capture with scan_clk low, then back to shift
+  task automatic scan_capture();
+    scan_en = 1'b0;
+    #(rand_ns(120.0, 150.0));
+    scan_en = 1'b1;
+    scan_captures++;
+    #(rand_ns(50.0, 60.0));
+  endtask
+
+  // Hold an ID read across the release of presetn
+  // The APB reset ends at the fifth pclk edge after presetn rises, or the sixth when presetn rises close to
+  // an edge, and the held read must then complete as a new access. The read starts late in the reset,
+  // because the APB root only takes pclk again a few edges after test_mode falls.
+  task automatic read_id_across_apb_release(realtime release_at);
+    int edges;
+    #(release_at - 25.0 - $realtime);
+    apb_slot();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ID_ADDR;
+    apb_pwdata = rand32();
+    apb_pstrb = 4'h0;
+    apb_slot();
+    apb_penable = 1'b1;
+    #(release_at - $realtime);
+    presetn = 1'b1;
+    edges = 0;
+    while (apb_pready !== 1'b1 && edges < 12) begin
+      @(posedge pclk);
+      #1;
+      edges++;
+    end
+    apb_slot_time = $realtime;
+    if (apb_pready !== 1'b1)
+      fail("ID read held across the APB release did not complete");
+    else if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)
+      fail($sformatf("ID read held across the APB release gave %h with PSLVERR %b", apb_prdata, apb_pslverr));
+    if (edges < 5 || edges > 6)
+      fail($sformatf("PREADY rose %0d pclk edges after presetn rose, expected the fifth or sixth", edges));
+    $display("[%0t] ID read held across the APB release: PREADY %0d pclk edges after presetn rose", $time,
+             edges);
+    apb_slot();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Poll STATUS until the core answers after its reset
+  // The APB side learns of the release two to three pclk cycles after seq_busy falls, so the first OKAY
+  // also means that seq_busy is low.
+  task automatic wait_core_answer(realtime released);
+    logic [31:0] data;
+    bit          error;
+    int          refused;
+    refused = 0;
+    error = 1'b1;
+    while (error && refused < 40) begin
+      apb_read(STATUS_ADDR, 32'h0, 32'h0, EITHER, -1, "STATUS after the core reset", data, error);
+      if (error) refused++;
+    end
+    if (error) begin
+      fail("the core did not answer STATUS after its reset");
+      return;
+    end
+    if (seq_busy !== 1'b0) fail("STATUS answered OKAY while seq_busy was still high");
+    if (data[7:0] !== 8'h0 || data[31:16] !== 16'h0)
+      fail($sformatf("first STATUS after the core reset is %h, expected idle at full rate", data));
+    $display("[%0t] core answered STATUS %0.1f ns after rst_n rose, after %0d refused reads", $time,
+             $realtime - released, refused);
+  endtask
+
+  // Pass through test mode once, entered and left under reset, then run
+  // Only the ports are judged in test mode, because the flops of a netlist shift while scan_en is 1 where
+  // the RTL runs its functional logic. The macros are held idle, so the schedule loaded before test mode
+  // must still land afterwards, although commits reach the core in the shifts.
+  task automatic test_mode_pass(bit capture_slow, int length, logic [15:0] enables);
+    realtime entry_time;
+    realtime leave_time;
+    realtime release_time;
     traffic = TRAFFIC_NONE;
     seq_run_request = 1'b0;
     wait_ticks(2);
-    $display("[%0t] entering test mode under rst_n", $time);
-    enter_core_reset();
-    #(rand_ns(25.0, 40.0));
-    mode = MODE_OFF;
-    test_mode = 1'b1;
-    #(rand_ns(1.0, 5.0));
+    scan_cycles = 0;
+    scan_shifts = 0;
+    scan_captures = 0;
     scan_transfers = 0;
     scan_completed = 0;
     scan_commits = 0;
-    scan_phase(rand_range(100, 150), 1'b1, 1'b1, 1'b0, length);
-    $display("[%0t] %0d scan_clk cycles with rst_n low", $time, scan_cycles);
+    gate_faults = 0;
 
-    // Release the core on the scan root
+    // Enter under rst_n
+    $display("[%0t] entering test mode under rst_n, capture arm %s", $time, pick(capture_slow, "ck_slow", "ck_fast"));
+    enter_core_reset();
+    #(rand_ns(10.0, 20.0));
+    mode = MODE_OFF;
+    gate_released = 1'b0;
+    gate_watch = GATE_HOLD;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    entry_time = $realtime;
+
+    // Release with scan_en at 1, rate_sel naming the capture arm
+    // presetn stays low for less than five pclk periods, because the APB root takes no clock here and the
+    // bench's APB reset check counts pclk edges.
+    #(rand_ns(40.0, 45.0));
+    rate_sel = capture_slow;
+    presetn = 1'b0;
+    #(rand_ns(10.0, 30.0));
     rst_n = 1'b1;
-    scan_phase(rand_range(180, 240), 1'b1, 1'b1, 1'b1, length);
-    scan_phase(rand_range(60, 90), 1'b0, 1'b0, 1'b1, length);
-    $display("[%0t] %0d scan_clk cycles in test mode, %0d APB transfers, %0d completed, %0d commits accepted",
-             $time, scan_cycles, scan_transfers, scan_completed, scan_commits);
+    presetn = 1'b1;
+    #(rand_ns(5.0, 10.0));
 
-    // Leave test mode under both resets
-    scan_en = 1'b0;
+    // Shift and capture
+    repeat (rand_range(2, 3)) begin
+      scan_shift(rand_range(40, 80), length);
+      scan_capture();
+    end
+    scan_shift(rand_range(40, 80), length);
+    $display("[%0t] %0d scan_clk cycles in %0d shifts, %0d captures, %0d APB transfers, %0d completed, %0d commits",
+             $time, scan_cycles, scan_shifts, scan_captures, scan_transfers, scan_completed, scan_commits);
+
+    // Settle with captures alone
+    // Each capture gives both roots two functional edges. With the ports quiet and no shift between them,
+    // the block runs down to idle from whatever the last load left, so that no SRAM wrapper holds a request
+    // when test mode ends and PREADY is low when presetn falls.
     seq_run = 1'b0;
     net_strobe = 1'b0;
+    scan_in = '0;
+    repeat (SETTLE_CAPTURES) scan_capture();
+
+    // Leave under both resets, back to full rate
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (8) begin
-      #5.0 scan_clk = 1'b1;
-      #5.0 scan_clk = 1'b0;
-    end
-    #(rand_ns(1.0, 5.0));
+    rate_sel = 1'b0;
+    #(rand_ns(2.0, 6.0));
+    scan_en = 1'b0;
     test_mode = 1'b0;
-    #(rand_ns(20.0, 40.0));
-    presetn = 1'b1;
+    leave_time = $realtime;
+    $display("[%0t] left test mode after %0.1f ns and %0d captures", $time, leave_time - entry_time,
+             scan_captures);
+
+    // Release presetn 80 ns or more after test mode ends, then rst_n
+    read_id_across_apb_release(leave_time + rand_ns(85.0, 95.0));
     #(rand_ns(0.0, 12.0));
+    gate_released = 1'b1;
     rst_n = 1'b1;
+    release_time = $realtime;
+    wait_core_answer(release_time);
+    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN right after the core answered");
     wait_busy_level(1'b0, 3000.0, "release after test mode");
     set_view(1'b0);
     resync(1'b1);
     errors_may = 4'h0;
     staging_model = 'x;
-    repeat (6) apb_slot();
-    $display("[%0t] test mode left", $time);
-    read_control(ID_ADDR, ID_VALUE, "ID after test mode");
-    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN after test mode");
     read_control(CLUSTER_EN_ADDR, 32'hFFFF, "CLUSTER_EN after test mode");
     check_errors("test mode");
     check_status(1'b0, 1'b0);
+    gate_watch = GATE_OFF;
+    if (gate_faults == 0)
+      $display("[%0t] land_we 0 and seq_busy 1 from test mode until %0.1f ns after rst_n rose, then 0 until the run",
+               $time, gate_end - release_time);
 
-    // Run the schedule from before test mode, then rewrite some words and run again
+    // Run the schedule from before test mode
     write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
     write_control(CLUSTER_EN_ADDR, enables, OKAY, "CLUSTER_EN");
     traffic = TRAFFIC_RANDOM;
@@ -1515,16 +1656,26 @@ module umeara_nx_tb;
     steps_landed = 0;
     run_steps(rand_range(2 * length, 4 * length));
     traffic = TRAFFIC_NONE;
+    if (steps_landed == 0) fail("nothing landed after test mode");
+    $display("[%0t] %0d steps landed after test mode", $time, steps_landed);
+    check_errors("run after test mode");
+  endtask
+
+  // Enter test mode with each capture arm, leave it to full rate each time, then commit new words
+  task automatic test_mode_session(int length, logic [15:0] enables);
+    test_mode_pass(1'b0, length, enables);
+    test_mode_pass(1'b1, length, enables);
     repeat (6) begin
       bit refused;
       write_word(rand_range(0, MACROS - 1), rand_range(0, length - 1), rand256(), 32'hFFFF_FFFF, OKAY, refused);
     end
     traffic = TRAFFIC_RANDOM;
+    steps_landed = 0;
     run_steps(rand_range(2 * length, 4 * length));
     traffic = TRAFFIC_NONE;
-    if (steps_landed == 0) fail("nothing landed after test mode");
-    $display("[%0t] %0d steps landed after test mode", $time, steps_landed);
-    check_errors("runs after test mode");
+    if (steps_landed == 0) fail("nothing landed after the words written after test mode");
+    $display("[%0t] %0d steps landed with words written after test mode", $time, steps_landed);
+    check_errors("commits after test mode");
   endtask
 
   task automatic test_core_reset();
