@@ -831,6 +831,9 @@ module rate_mux_tb;
         #(hold);
       end
       if (hold > 12.0) begin
+        // Each arm stops six of its own edges after rst_n falls, 8 ns for ck_slow; a
+        // change of rate_sel in the reset may start the other arm until then
+        if ($realtime - rst_fall < 9.0) #(9.0 - ($realtime - rst_fall));
         edges_before = root_edges;
         #3.0;
         if (root_edges != edges_before) fail($sformatf("reset round %0d: root still running in reset", round));
