@@ -311,7 +311,9 @@ and no change is pending. A change is pending until the running arm's status, sy
 core domain, equals the select. The select therefore cannot move again before a switch has completed. A
 ``rate_sel`` change while the sequencer runs is deferred until the run has drained, and it sets
 ``ERRORS.RATE_DEFERRED``. While the core domain is in reset, the arms follow the synchronized
-``rate_sel`` directly, so the root restarts on the requested source.
+``rate_sel`` directly, so the root restarts on the requested source. "In reset" here is read from the
+core reset synchronizer, from its asynchronous assertion until its timed release has passed, so it also
+holds through a reset in which the root gives no edge, at power-up or when test mode is left.
 
 Resets
 ------
@@ -1288,3 +1290,9 @@ Changes after the freeze:
      - Output gate on ``land_we`` and ``seq_busy`` from ``out_fast`` and ``out_slow``; the choice follows
        the request while the fast arm's reset delay shows reset, so no unknown reaches it at power-up
      - ``umeara_clock_control``, ``umeara_nx``
+   * - Bench run ``core_reset``, leaving test mode at another rate than the one test mode was
+       released with
+     - The choice follows the request while the core reset synchronizer holds, from its asynchronous
+       assertion until its timed release has passed, so a reset with the root stopped (leaving test
+       mode, power-up) no longer lets the stale rate select steer the restart
+     - ``umeara_reset_sync``, ``umeara_clock_control``
