@@ -73,8 +73,9 @@ own-checks: ratemux fourstate scan-sim scan-capture check-floorplan slvt-share c
 	@echo "own-checks: PASS"
 
 # Every level from the sources to GDS, then the whole sign-off and the own checks
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff: final
-	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 # Hand-off views, checked against the routed layout
