@@ -46,6 +46,11 @@ proc fits_chain_end {inst} {
   set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
   expr {$clocks eq [list $end_clock] && ![is_sync_first_stage $inst]}
 }
+proc fits_chain_start {inst} {
+  global end_clock
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+  expr {$clocks eq [list $end_clock]}
+}
 set chains {}
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
@@ -70,6 +75,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [$tail getLocation] x1 y1
     puts [format "flow: chain %d ends on %s, moved from %d places before the end (%.1f um)" \
       $chain [$tail getName] [expr {$last - $move}] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit)}]]
+  }
+  # The scan inputs are timed against the same clock, so a chain also starts on a flop
+  # of it: the nearest fitting flop after the head moves to the front
+  set head 0
+  while {$head < $last && ![fits_chain_start [lindex $members $head]]} {
+    incr head
+  }
+  if {$head == $last} {
+    error "flow: chain $chain has no flop on $end_clock that may start it"
+  }
+  if {$head != 0} {
+    set lead [lindex $members $head]
+    set members [linsert [lreplace $members $head $head] 0 $lead]
+    lassign [[lindex $members 1] getLocation] x0 y0
+    lassign [$lead getLocation] x1 y1
+    puts [format "flow: chain %d starts on %s, moved from %d places after the head (%.1f um)" \
+      $chain [$lead getName] $head [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit)}]]
   }
   lappend chains $members
 }
@@ -164,8 +186,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr bad
   }
 }
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [[lindex $chains $chain 0] getName]
+  set starts [sta::find_timing_paths -path_delay max -from [get_ports "scan_in\[$chain\]"]]
+  if {[llength $starts] != 1} {
+    puts "flow: FAIL scan_in\[$chain\] has [llength $starts] timed paths"
+    incr bad
+    continue
+  }
+  set start [lindex $starts 0]
+  set capturer [[sta::sta_to_db_inst [[get_property $start endpoint] instance]] getName]
+  set capture [clock_name [$start target_clk]]
+  set verdict [expr {$capturer eq $first && $capture eq $end_clock ? "ok" : "FAIL"}]
+  puts "flow: chain $chain head $first, scan_in captured by $capture, $verdict"
+  if {$verdict ne "ok"} {
+    incr bad
+  }
+}
 if {$bad} {
-  error "flow: $bad chain ends do not launch on the clock of their scan output"
+  error "flow: $bad chain ends or heads are not on the clock of their scan port"
 }
 
 write_stage 3_2_stitch
