@@ -18,8 +18,10 @@ Tests are named by bench run (``+test=NAME`` of the top-level testbench), by mak
 by a check of the sign-off command. The last column says whether the test has been run and passed on the
 current design (*now*), whether it has been run and missed its limit (*missed*), or whether it waits
 for a run that does not exist yet (*planned*). The runs marked *now* passed in ``make sim`` (eleven bench
-runs), ``make ratemux`` (four seeds, shortest root pulse 444 ps high and 445 ps low) and ``make
-fourstate`` in the simulator, on the RTL and benches of this work tree. The trial tree figures come from
+runs), ``make ratemux`` (four seeds with and without the settling model, shortest root pulse 444 ps
+high and 445 ps low, capture pulses included), ``make fourstate`` (six runs from two unknown starts) and
+``make scan-capture`` (both capture arms on the routed netlist) in the simulator, on the RTL and benches
+of this work tree. The trial tree figures come from
 the run record "First placement and trial clock tree".
 
 
@@ -211,7 +213,7 @@ Findings
        high lands nothing. At power-up the output gate holds both ports (see the further observation
        below, now fixed): ``make fourstate`` starts from unknown with ``rst_n`` low and checks both
        outputs during the first reset.
-     - planned for the power-up part
+     - now
    * - SR-2
      - serious
      - A rate change close to a start could split the 16 blocks, one refusing the start and switching,
@@ -242,7 +244,7 @@ Findings
      - ``make scan-capture``: load, capture and unload of the routed netlist through all 16 chains,
        with both capture arms, compared bit by bit with values predicted from the RTL. ``make
        ratemux`` with the capture sequence.
-     - planned
+     - now
    * - SR-5
      - serious
      - The per-cell insertion budget added up to 337 ps, not the 320 ps stated, and with 5% late derate
@@ -261,7 +263,7 @@ Findings
        ``scan_en`` at 8 ns to every pin; the capture wait is 120 ns.
      - ``make scan-capture`` and ``make ratemux`` (pulses only after the hold-off); the layout's
        timing reports of the ``scan_en`` bound.
-     - planned
+     - now
    * - CR-2
      - serious
      - Capture pulses set the start flags, so the core reset released in mid-test and ``out_enable``
@@ -271,7 +273,7 @@ Findings
        in test mode, so the capture sees it released, and the ports read 0 and 1 all through test mode.
      - ``make scan-capture`` (the reset synchronizer state is part of the prediction);
        ``+test=core_reset`` with its test-mode session.
-     - planned
+     - now
    * - CR-3
      - serious
      - The ``pclk`` arm now closes through a synchronizer, up to 45 ns after ``test_mode`` rises, while
@@ -280,7 +282,7 @@ Findings
      - Interface rules: ``test_mode`` rises at least 9.3 ns after ``rst_n`` falls, and the first
        ``scan_clk`` edge comes at least 50 ns after it (interface, Scan test).
      - ``make ratemux`` keeps to the rules and checks that no root sees two sources at once.
-     - planned
+     - now
    * - CR-4
      - minor
      - The capture flags had no reset, so a four-state run with ``scan_en`` low in reset put an unknown
@@ -289,7 +291,7 @@ Findings
        mode (interface rule); the APB root starts three ``pclk`` edges later at power-up, which the
        ``presetn`` low time covers.
      - ``make fourstate``.
-     - planned
+     - now
    * - CR-5
      - minor
      - A re-arm wait of four ``pclk`` periods was one edge short, and a short ``scan_en`` pulse could let
@@ -297,7 +299,7 @@ Findings
      - At least 50 ns from the rise of ``scan_en`` to the first ``scan_clk`` edge and to the next
        capture (interface rule).
      - ``make scan-capture`` keeps the rule.
-     - planned
+     - now
    * - CR-6
      - minor
      - With the ``pclk`` arm enable a flop, case analysis no longer stopped ``pclk`` at the APB root in
@@ -305,7 +307,7 @@ Findings
      - The shift constraints make ``pclk`` a clock with its arm enable held at 0 by case analysis, so the
        APB root carries ``scan_clk`` alone and the new ``pclk`` flops are timed.
      - The placed-design checks in shift mode (no unconstrained endpoint) and the sign-off timing.
-     - planned
+     - now
    * - CR-7
      - minor
      - The power-up gate needs ``ck_slow`` to run: if it starts late, ``out_slow`` keeps its power-up
@@ -313,7 +315,7 @@ Findings
      - Interface rule: ``rst_n`` low for at least seven ``ck_slow`` periods after both PLL clocks run;
        the outputs are ignored before that. The assertion skips unknown values.
      - ``make fourstate`` with unknown arm enables.
-     - planned
+     - now
    * - CR-8
      - minor
      - The checks missed cases: one capture arm only, unknown macro read data compared as equal, no
@@ -321,7 +323,7 @@ Findings
      - ``make scan-capture`` runs both arms, masks and counts the registers that take macro read data,
        and has negative runs; the specification lists the plain flops by clock.
      - ``make scan-capture-inject``.
-     - planned
+     - now
 
 
 Further observations
