@@ -110,3 +110,14 @@ set_false_path -hold -from [get_clocks ck_fast] -to [get_clocks pclk]
 # from those flops, which drive nothing but the gate, are false. The exception
 # names no endpoint, so the block's timing models keep it.
 set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}]
+
+# Root start flags into the core reset synchronizer
+# In this mode the slow arm's start flag and the core reset synchronizer share
+# ck_slow, so the release of the synchronizer's asynchronous set is checked for
+# removal. Its second stage holds 1 at its D pin when the set releases, so it
+# cannot change on that edge; its first stage may resolve late by one edge,
+# which the second stage and the two timed stages absorb. The removal check is
+# therefore false; the recovery (setup) side keeps its bound. The layout repairs
+# this path only against ck_fast, where full mode keeps the check and meets it.
+set_false_path -hold -from [get_cells {u_clock_control.fast_started* u_clock_control.slow_started*}] \
+    -to [get_pins {u_clock_control.u_core_reset.release_stage*/SETN}]
