@@ -71,3 +71,42 @@ at 142,320 um2 and 24,855 excepted of 88,828 timed endpoints. It failed ``except
 
 The reason of the shift mode's ``pclk`` arm constant stood above the clock definition it follows. It
 now stands right above the constant (route_int3, which reran the layout from the clock tree on).
+
+route_int4 and route_int5
+-------------------------
+
+route_int4 took the release fix of the clock control (the choice reads the core as in reset from the
+reset synchronizer's asynchronous stage until its timed release) through the flow. At global route it
+missed setup by 58.2 ps on one path, from ``scan_in[11]`` to the head of chain 11, a ``pclk`` flop of
+the staging register::
+
+    400.0  800.5 v input external delay
+    ...
+           933.7   data arrival time
+    888.9  888.9   max_delay
+           875.5   data required time
+           -58.2   slack (VIOLATED)
+
+The scan inputs are budgeted against the core clock, so a chain whose head is on ``pclk`` makes its scan
+input a crossing into ``pclk``, with 88 ps left after the input delay for a wire of about 200 um. The run
+was stopped before detailed routing. The stitch step now starts every chain on a ``ck_fast`` flop, as it
+already ended them, and checks each scan input's path in the timer; in route_int5 only chain 11 moved a
+flop to its head (``u_clock_control.u_core_sync.stage[0]``, 54.5 um away, near the notch pins).
+
+route_int5::
+
+    flow: global route with 0 overflowing edges, setup WNS 49.2 ps TNS 0.0 ps, hold WNS 15.0 ps
+    flow: full mode, SS, setup WNS 82.6 ps TNS 0.0 ps, hold WNS 37.6 ps TNS 0.0 ps
+    flow: full mode, FF, setup WNS 191.4 ps TNS 0.0 ps, hold WNS 14.1 ps TNS 0.0 ps
+    flow: reduced mode, SS, setup WNS 265.2 ps TNS 0.0 ps, hold WNS 27.7 ps TNS 0.0 ps
+    flow: reduced mode, FF, setup WNS 374.6 ps TNS 0.0 ps, hold WNS -4.2 ps TNS -8.5 ps
+    flow: shift mode, SS, setup WNS 171.7 ps TNS 0.0 ps, hold WNS 37.6 ps TNS 0.0 ps
+    flow: 48394 cells, 7586.7 um2, SLVT 4.5%, utilization 55.2%, 274 router markers
+
+The reduced-mode hold miss was the removal check from ``slow_started`` to the set pin of the core reset
+synchronizer's second stage, which shares ``ck_slow`` in that mode (arrival 233.1 ps against 237.4 ps
+required). The layout repairs hold in its own scenes against ``ck_fast`` only. The stage's D pin holds 1
+when the set releases, so the check is false, and the reduced constraints now cut it with that reason;
+the reports then gave +14.1 ps at FF in reduced mode with the layout unchanged. Clock tree at SS: 305.7
+ps insertion in full mode and 307.7 ps in reduced mode, 29.9 ps skew, 10.4 ps port spread. ``make
+scan-sim scan-capture check-floorplan slvt-share clock-check`` passed on this layout.

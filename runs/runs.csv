@@ -24,3 +24,5 @@ handoff_first,2026-12-20,hand-off views,,,,,,,,views of route_final as rebuilt; 
 route_int1,2026-12-20,routed,40.1,0,276.8,13.9,0,274,7634.5,capture RTL on the fp_a outline; 274 router markers at the notch pins only (sign-off routing check passes); clock report took the output gate flags for port registers
 route_int2,2026-12-20,routed,33.4,0,274.7,13.9,0,274,7558.8,output gate false paths named by their start flops alone; clock SS 300.5 ps insertion 29.2 ps skew 9.5 ps spread; handoff and scan-capture pass
 p1,2026-12-20,sign-off partial,29.8,0,,13.0,0,0,7634.5,11 of 12 checks on route_int1; exceptions failed on a reason that stood above the wrong line
+route_int4,2026-12-20,global route,-58.2,-58.2,,15.0,0,not run,not read,release fix of the clock control; scan_in[11] to a pclk chain head missed; stopped before detailed routing
+route_int5,2026-12-20,routed,82.6,0,265.2,14.1,0,274,7586.7,every chain starts and ends on a ck_fast flop; reduced FF removal to the core reset synchronizer cut as false (was -4.2 ps)
