@@ -65,9 +65,26 @@ synchronizers. The rate multiplexer's flops sit on the ungated PLL clocks and se
 arm enables, so shifting through them would gate the roots while they shift; the
 reset synchronizers need an asynchronous clear, which no ASAP7 scan flop has. The
 core's rate select register and its four synchronizer flops also stay plain, because
-the flow keeps every flop of the clock control off the chains. The specification
-exempts only the first two groups, so these five flops are a known gap in scan
-coverage.
+the flow kept every flop of the clock control off the chains. The specification
+exempts only the first two groups, so these five flops were a gap in scan coverage.
+
+Rerun on the capture RTL (route_int5)
+-------------------------------------
+
+The scan step now keeps a flop plain by its clock net, and the stitch step starts
+and ends every chain on a ``ck_fast`` flop. ``make scan-sim THREADS=4`` on
+``build/pnr/3_place.v`` of run route_int5 (the capture RTL) passed::
+
+    scan_chains: PASS 16 chains, 11968 flops, 76 non-scan flops under u_clock_control
+    scan: chains of 748 to 748 flops, 2828 shift cycles
+    scan-sim: PASS scan shift
+
+The 76 plain flops are 33 on the ungated ``ck_fast``, 24 on ``ck_slow`` and 11 on
+``pclk`` (the rate multiplexer with its capture flags and the output gate's flags),
+4 release stages with an asynchronous set and 4 timed stages of the two reset
+synchronizers, as the specification's scan section lists them by clock. The core's
+rate select register and its synchronizer are on the chains, so the gap above is
+closed. All 16 chains hold 748 flops and pass data uninverted at their outputs.
 
 Broken netlists
 ---------------
