@@ -116,6 +116,12 @@ scheme = "reset"
 from = ["u_clock_control.fast_started", "u_clock_control.slow_started"]
 reason = "each PLL arm's start flag joins rst_n at the core reset synchronizer's asynchronous clear, so the core reset is released only once the root runs"
 
+# Core reset state into the fast arm
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.u_core_reset.release_stage"]
+reason = "the core reset synchronizer's asynchronously set stage, ORed with its timed stage, reaches the fast arm's synchronizer, so the rate choice follows the request from rst_n falling until the core reset has been released, even when no root edge comes"
+
 # Core and APB handshake
 [[crossing]]
 scheme = "synchroniser"
