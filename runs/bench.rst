@@ -56,3 +56,30 @@ bench gained a byte-strobe round, release trials aimed at the last reset edge, a
 on the reset release time, and catches them now. One survivor of that draw stays: the
 read data of a completed write (``req_write`` stuck at 0 in the answer's read data),
 which the interface does not define and the config core already forces to 0.
+
+Capture RTL (run signoff_clean)
+-------------------------------
+
+The whole sign-off run signoff_clean (``make signoff`` from a clean checkout, on the RTL with scan capture,
+the output gate and the release fix, and the bench with its two-pass test-mode session) passed bench
+(17 of 17 items), coverage (3 of 3), gatesim (22 of 22: every run on the synthesized and the final
+netlist from three random starts and from all ones) and mutants (2 of 2). Mutants: 29 of 30 caught over
+all modules and 16 of 20 in control logic, against bars of 85% and 70%; 4 and 5 were set aside by the
+check's rule for a RAM's idle pins or scan mode. The survivors, all in the rate multiplexer::
+
+    survivor 27 (all): rtl/umeara_clock_control.sv:149: 'arm_enable[0] | fast_start' stuck at 1
+    survivor 94 (control): rtl/umeara_clock_control.sv:118: u_clock_control.choice stuck at 0 in 'target != choice'
+    survivor 95 (control): rtl/umeara_clock_control.sv:144: u_clock_control.fast_hold_done stuck at 0
+    survivor 103 (control): rtl/umeara_clock_control.sv:236: u_clock_control.pclk_last inverted
+    survivor 111 (control): rtl/umeara_clock_control.sv:237: u_clock_control.apb_scan_mode stuck at 0 in '~apb_scan_mode'
+
+Survivors 95, 103 and 111 act only in test mode, on the capture pulses, which the top-level bench cannot
+see at the ports: in test mode the output gate holds ``land_we`` and ``seq_busy``, and in the RTL no scan
+mux loads anything that a capture could reveal. Survivor 27 lets the fast arm start without the hold on
+the choice and without waiting for the slow arm's enable to be seen low, which in zero-delay simulation
+of the whole block overlaps no pulse. The better test for all five is the rate multiplexer's unit bench,
+which the sign-off check does not run (it accepts extra benches only of the same top). Each was applied
+by hand to a scratch copy of ``rtl/umeara_clock_control.sv`` outside the repository (103 as the
+inverted ``pclk_last`` in the pulse-count term) and run with ``make ratemux``: 27, 95, 103 and 111
+each failed 8 of the 8 runs, and 94 failed 6 of 8 (section above). They stay survivors of the
+sign-off draw.
