@@ -1,5 +1,74 @@
-Whole sign-off of the first routed layout
-=========================================
+Whole sign-off runs
+===================
+
+signoff_clean: ``make signoff`` from a clean checkout
+-----------------------------------------------------
+
+``git clone`` of commit 04e007c into a fresh folder, with its build folder empty, then ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record``. Make built every level (synthesis, layout to the routed and filled
+database, GDS merge, routed reports; the layout equals run route_int5) and ran ``signoff run
+signoff/umeara_nx.toml -j 8 --record``, which took 53 minutes and wrote ``runs/signoff.csv``. Its verdict
+was SIGNOFF FAIL, with 27 checks passed and one failed on the configuration::
+
+    FAIL  crossings    11 of 12 items passed, 324 s
+            fail unlisted/reduced: 1 crossings with no [[crossing]] entry:
+                 u_clock_control.u_core_reset.release_stage[1] (ck_slow) to
+                 u_clock_control.u_fast_sync.stage[2] (ck_fast)
+    PASS  slack        66 of 66 items passed, 521 s
+            note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+    PASS  clocks       33 of 33 items passed, 1541 s
+    PASS  power        5 of 5 items passed, 1606 s
+            note: the power of fakeram7_256x256 is only what Liberty and power.macro_mw state, if
+                  anything, so power and IR drop are estimates
+    PASS  gatesim      22 of 22 items passed, 1927 s
+    PASS  ir           2 of 2 items passed, 1990 s
+            note: static, with ideal supplies: VDD over its 25 pin shapes on M9; VSS over its 25 pin
+                  shapes on M9
+    PASS  mutants      2 of 2 items passed, 2543 s
+    PASS  drc          3 of 3 items passed, 3147 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 111183 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF FAIL umeara_nx (not signed off): 27 passed; failed: crossings; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+The other passes were lock, size, placement, structure, design, grid, equiv, lvs, parasitics,
+macros, electrical, corners, coverage, bench, rtl, routing, constrained, exceptions, sdc and goals.
+Because the sign-off run failed, make stopped before its own checks; ``make own-checks`` then passed on
+the same build folder without rebuilding any stage (rate multiplexer bench 8 of 8, four-state runs 6 of
+6, scan shift, scan capture on both arms, floorplan, SLVT 4.49%, clock tree).
+
+The release fix of the clock control feeds the core reset synchronizer's asynchronous stage, ORed with
+its timed stage, into the fast arm's synchronizer. In full mode both sides run on ``ck_fast``; in reduced
+mode the core root is ``ck_slow`` and the path is a crossing, which the configuration did not list. It
+is now listed as a reset crossing (commit a0fadcd and its partial run cx: crossings 13 of 13).
+
+Figures of signoff_clean
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==================================================
+Setup slack, SS, full / reduced / shift     +104.6 / +294.4 / +189.8 ps
+Setup slack, FF, full / reduced / shift     +208.0 / +395.7 / +391.1 ps
+Hold slack, worst (reduced, FF)             +13.2 ps; full FF +13.3 ps; every SS +38.2 ps
+Clock latency, worst                        297.0 ps (scan_clk, shift, SS); ck_fast full SS 292.6 ps
+Clock skew                                  37.7 ps
+Port skew                                   20.9 ps
+Clock slew at registers, TT                 31.8 ps
+Die / core                                  532.44 x 267.30 um (142,321 um2) / 140,598 um2
+Cells                                       48,394 placed (36,998 synthesized), 7,586.7 um2
+Power, workload at full rate                123.8 mW, of which the macros 119.8 mW (estimate)
+Static IR drop                              0.82% (5.7 mV) from the M9 pins
+DRC                                         0 violations, 111,183 markers in stock-block rules
+Router violations                           0
+Coverage                                    98.5% lines, 97.8% branches
+Mutants                                     29 of 30 all, 16 of 20 control
+Endpoints                                   24,585 excepted of 88,828 timed, 53 exceptions
+==========================================  ==================================================
+
+Earlier runs
+------------
+
+The first whole run on the routed layout of the frozen RTL, and the partial run that mended its
+configuration, are recorded below as they stood.
 
 ``signoff run signoff/umeara_nx.toml -j 8 --record`` ran on the routed layout of run
 route_final (``build/pnr/final.def`` and ``final.gds``, synthesized netlist
