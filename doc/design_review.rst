@@ -74,7 +74,7 @@ Findings
        ``apb_pslverr`` while the sequencer runs.
      - ``+test=settings`` writes both while running and checks the error response and an unchanged
        schedule. The crossings check of the sign-off command.
-     - bench run now, crossings check planned
+     - now (crossings check of run signoff_clean)
    * - DR-05
      - minor
      - Lane 7 could reach the staging register after its own commit.
@@ -148,7 +148,7 @@ Findings
        cycles in test mode with random APB commits, and the bench then reruns the schedule loaded
        before test mode to show that no macro was written. ``make scan-sim`` checks ``ce_in`` and
        ``we_in`` of every macro on each of 2,828 shift edges.
-     - assertion and shift simulation now, routed slack planned
+     - now (slack check of run signoff_clean)
    * - DR-13
      - minor
      - Entering test mode could cut a root pulse, and ``scan_en`` could open both PLL arms.
@@ -164,8 +164,8 @@ Findings
      - The shift-mode crossings between ``scan_clk`` and the PLL clocks were not listed.
      - They are crossings with ``set_max_delay`` and a false hold path.
      - The crossings, constrained and exceptions checks of the sign-off command in shift mode.
-     - partly now. The early sign-off run on the synthesized netlist passed constrained, exceptions and
-       sdc in all three modes. Crossings planned.
+     - now (crossings, constrained and exceptions checks of run signoff_clean; the crossings check
+       does not search shift mode, which only shifts scan chains)
    * - DR-15
      - minor
      - The 440 ps pulse limit has only 4.4 ps of margin against the half period of ``ck_fast``.
@@ -233,7 +233,7 @@ Findings
        after ``rst_n`` falls.
      - The crossings check of the sign-off command (reset scheme) and its timing checks.
        ``+test=core_reset`` at random phase.
-     - bench run now, sign-off checks planned
+     - now (crossings and slack checks of run signoff_clean)
    * - SR-4
      - serious
      - Full scan has no usable capture cycle. The PLL arms are off in test mode, ``scan_clk`` is
@@ -252,7 +252,8 @@ Findings
      - The specification's budget takes 30 ps out of the trunk and H-tree (307 ps, 322 ps with derate).
        The trial tree is held to 333 ps with derate, which keeps 17 ps for routing.
      - ``scripts/clock_report.tcl`` on the trial tree (``make cts``), later on the routed layout.
-     - missed on the first trial tree (357.9 ps against 333 ps). Routed layout planned.
+     - missed on the first trial tree (357.9 ps against 333 ps); met on the routed layout (305.7 ps at
+       SS in run route_int5, 297.0 ps worst in the clocks check of run signoff_clean)
 
    * - CR-1
      - serious

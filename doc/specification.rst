@@ -1260,7 +1260,15 @@ The following items are open:
 * The planned trunks and H-trees of the clock tree (section 9) were not built. The tree builder's own
   tree meets the limits on the routed layout.
 * The multiplexer and wire figures of the hop budget are estimates. The routed timing of run
-  route_final replaces them where it exists.
+  route_int5 and of the sign-off run signoff_clean replaces them where it exists.
+* The capture simulation masks the registers that take the idle macros' read data, and the select
+  registers one stage later: 57% of the core root's bits on the fast capture arm and 69% on the slow
+  one go unchecked (run record "Scan load, capture and unload").
+* Five mutants of the rate multiplexer survive the sign-off command's draw, because the top-level
+  bench cannot see them; the rate multiplexer's unit bench catches each (run record "Testbench,
+  coverage and mutants").
+* The layout tool's own router check reports 274 markers where the 137 notch pins touch the outside of
+  the L; the sign-off command's routing check, which reruns that checker, finds none.
 
 The block is hardened flat as one level, so its sign-off timing is flat timing, and the whole IR-drop
 limit of 3% belongs to this level.
