@@ -7,12 +7,9 @@ northeast quarter is left free for the trace-capture block. Sixteen copies of th
 one schedule controller, which starts and stops them together. Port timing and register details are in
 the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification.
 
-The block is not signed off. The latest whole sign-off run, signoff_full, ended in SIGNOFF FAIL on four
-checks whose configuration has since been mended (run record "Whole sign-off of the first routed
-layout"). That run, the power and IR figures and the hand-off figures in these notes all come from the
-layout of run route_final, which still has the earlier outline of 542.16 um by 272.16 um. The new
-outline has been placed and routed in run fp_a, but it has not been through fill, extraction, GDS or
-sign-off (run record "Floorplan fp_a for the outline goal").
+The figures in these notes come from the routed layout of the new outline, run route_int5, which a
+clean checkout rebuilds unchanged with ``make signoff``, and from the whole sign-off runs on it (run
+record "Whole sign-off runs"). The README gives the sign-off verdict.
 
 
 1. Clocks
@@ -422,22 +419,22 @@ southwest corner of the die. The top-level router reaches the notch pins from in
 the trace-capture block must leave room along that edge for their wires.
 
 The pin order table (Umeara-NX pin order) lists the signal pins by edge with their layer and position.
-It is written by ``make pin-order`` from the routed layout, and the table in the repository was written
-from route_final. Its coordinates therefore belong to the earlier outline, where the notch pins stood
-96 nm inside their edge. It will be written again from the first routed layout of the new outline.
+It is written by ``make pin-order`` from the routed layout of run route_int5, in which every pin shape
+touches its edge.
 
-Detailed routing of fp_a ended with 274 markers, an end-of-line spacing marker and a short for each of
-the 137 pins on the notch's horizontal edge. The router counts the notch as an obstruction, so a pin
-that touches the notch edge touches the obstruction. No routing setting that was tried cleared them,
-and the west and south pins gave none (run record "Floorplan fp_a for the outline goal", Pins). These
-markers are open.
+The layout tool's own router check leaves 274 markers, an end-of-line spacing marker and a short for
+each of the 137 pins on the notch's horizontal edge: the router counts the outside of the L as an
+obstruction, so a pin that touches the notch edge touches it. The sign-off command's routing check,
+which reruns the router's checker over the layout, finds no violation (run signoff_clean), and the DRC
+deck none at the pins (run record "Floorplan fp_a for the outline goal", Pins).
 
 Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's port registers, which lie within 30 ps of
-that mean (Umeara-NX specification, section 11). On the routed layout of route_final the spread was
-9.4 ps at SS and 6.5 ps at FF.
+that mean (Umeara-NX specification, section 11). On the routed layout of route_int5 the spread was
+10.4 ps at SS and 8.0 ps at FF (``scripts/clock_report.tcl``), and the sign-off command's port skew
+20.9 ps (run signoff_clean).
 
 .. list-table::
    :header-rows: 1
@@ -486,32 +483,31 @@ Power and IR drop
      - Value
      - Run
    * - Power at full rate, workload run
-     - 123.7 mW
-     - signoff_fix1
+     - 123.8 mW, of which the 18 macros 119.8 mW (estimate)
+     - signoff_clean
    * - Power at reduced rate
-     - not measured in any recorded run
+     - not measured by a run; scaled from the full-rate run by 750/1125 for every part but leakage
+       (2.4 mW), about 83 mW, an estimate
      - none
    * - Static IR drop, ``VDD``
-     - 5.60 mV (0.80%), limit 3%
-     - signoff_fix1
+     - 5.72 mV (0.82%), limit 3%
+     - signoff_clean
    * - Static IR drop, ``VSS``
-     - 5.88 mV (0.84%), limit 3%
-     - signoff_fix1
+     - 4.46 mV (0.64%), limit 3%
+     - signoff_clean
 
-The whole run signoff_full stopped with an error on power and IR drop, because its configuration named
-the workload run without its seed. The figures above therefore come from the partial run signoff_fix1,
-which ran the power and IR checks with the mended configuration on the same route_final layout (run
-record "Whole sign-off of the first routed layout"). They will be replaced by the figures of the next
-whole run. The power is that of the bench's workload run at full rate (256 net bits in and 512 bits
-landed per cycle).
+The power is that of the bench's workload run at full rate (256 net bits in and 512 bits landed per
+cycle), on the final netlist with extracted parasitics. The sign-off command times the workload at the
+full-rate period only, so the reduced-rate figure is a scaling of it, not a measurement.
 
 The IR figure is the block's own share. It was computed with ideal supplies at the block's 25 ``VDD``
 and 25 ``VSS`` pin shapes on M9, so the drop of the chip's grid up to those pins adds to it.
 
 The macro has a typical timing view only, with no slow or fast corner. Its timing carries a 10% derate
-where the cells carry 5%, and its power is counted as the 3.5 mW per macro that the specification
-states (Umeara-NX specification, section 8, Power). Macro timing, power and IR drop therefore rest on
-this model and are estimates.
+where the cells carry 5%, and its power comes from the internal power of that typical view with the
+workload's activity: 119.8 mW for the 18 macros in run signoff_clean, about 6.7 mW each, against the
+3.5 mW per macro that the specification's IR budget assumed (Umeara-NX specification, section 8,
+Power). Macro timing, power and IR drop therefore rest on this model and are estimates.
 
 
 7. Hand-off views
@@ -545,16 +541,15 @@ constraints of the three modes are in the repository.
      - each mode's constraints as the layout tool resolves them at SS, with the mean-arrival reference
        of each port budget replaced by the pin it chose
 
-The only hand-off run so far, handoff_first, wrote these views from the route_final layout on the
-earlier outline (run record "Hand-off views"). Its netlists held 48,220 instances with the 18 macros
-and 251,182 with the physical cells. The kit's extraction rules hold one model, so the SS and FF
+The first hand-off run, handoff_first, wrote these views from the route_final layout on the earlier
+outline; run handoff_int5 wrote them from the routed layout of the new outline, run route_int5 (run
+record "Hand-off views"). The kit's extraction rules hold one model, so the SS and FF
 parasitics are the same file.
 
 The abstract
 ------------
 
-SIZE in the abstract is the bounding box of the L, 542.16 um by 272.16 um in run handoff_first and
-532.44 um by 267.30 um for the new outline. The L cannot be given on an OVERLAP layer, because the kit's
+SIZE in the abstract is the bounding box of the L, 532.44 um by 267.30 um. The L cannot be given on an OVERLAP layer, because the kit's
 technology LEF has that layer commented out, and a test macro with an OVERLAP shape lost it on reading.
 A placer that reads only SIZE therefore takes the notch as part of the block, and the trace-capture
 block has to be placed into the notch as a fixed instance. M1 to M7 are obstructed over the L as two
@@ -572,14 +567,14 @@ macro paths that do not reach a port.
 
 Two kinds of exception cannot be carried by a model.
 
-* The ``set_max_delay -ignore_clock_latency`` bounds from ``rst_n``, ``presetn`` and ``rate_sel``, and
-  in run handoff_first those on ``scan_in[11]`` and ``scan_out[10]`` in full and reduced mode. The
+* The ``set_max_delay -ignore_clock_latency`` bounds from ``rst_n``, ``presetn`` and ``rate_sel``. The
   model's setup arcs already hold the capture clock's insertion, so it cannot give such a bound. On the
   model ``rst_n`` read 960.0 ps of slack against 709.5 ps on the block. Take these bounds from the
   block's timing reports.
-* Exceptions given with ``-to`` or ``-through``, which the model writer leaves out. The false path from
-  the output gate's flops to ``land_we`` and ``seq_busy`` is one of them, so once the views are rebuilt
-  on the current RTL the models may time those two ports tighter than the block.
+* Exceptions given with ``-to`` or ``-through``, which the model writer leaves out. The block's
+  constraints therefore name the output gate's false paths by their start flops alone, which the
+  models keep; with ``-to`` the ports ``land_we`` missed by 150 to 700 ps in the models of run
+  route_int1 (run record "Layout of the capture RTL on the new outline").
 
 Checks
 ------
@@ -602,11 +597,11 @@ Checks
        on the model under a wrapper
      - 5 ps on slack and insertion, 0.02 fF on capacitance
 
-In run handoff_first all six models passed, with the largest differences 1.3 ps in setup, 0.7 ps in
-hold and 0.1 ps in insertion, and input capacitance within 0.0001 fF. No port path or insertion extreme
-passed a macro pin. The abstract failed on the 137 notch pins, which the pin step of that layout left
-96 nm inside the edge. The floorplan now draws them on their edge (section 6), but the views have not
-been rebuilt since. Each check was seen to fail on planted faults in the abstract and the models.
+In run handoff_int5 all seven checks passed: the abstract's 930 signal pins on their edges and layers,
+and the six models with the largest differences 1.4 ps in setup, 0.7 ps in hold and 0.0 ps in
+insertion. No port path or insertion extreme passed a macro pin. In the earlier run handoff_first the
+abstract failed on the 137 notch pins, which that layout's pin step had left 96 nm inside the edge.
+Each check was seen to fail on planted faults in the abstract and the models.
 
 The check does not compare the setup of the ports under the bounds above, the insertion of the PLL clock
 that is idle in the mode, or ports under case analysis or with no timed path (``test_mode``,

@@ -195,3 +195,20 @@ layout. Once the rebuild brings the new output gate exception
 (``set_false_path -from`` the rate multiplexer's flops ``-to land_we`` and ``seq_busy``),
 the models will leave it out (LPN-0006), and the timing check may then find those ports
 tighter on the model than on the block.
+
+Run handoff_int5
+----------------
+
+``make handoff THREADS=2`` on the routed layout of run route_int5 (the capture RTL on the new outline,
+with the output gate's false paths named by their start flops) passed all seven checks::
+
+    check_handoff lef: PASS (930 signal pins (notch horizontal 137, south 536, west 257), obstructions on M1, M2, M3, M4, M5, M6, M7, M8)
+    check_handoff timing full SS: PASS (930 signal ports, 3 setup paths bound by exceptions, insertion of ck_fast, pclk)
+    ...
+    check_handoff timing shift FF: PASS (930 signal ports, 3 setup paths bound by exceptions, insertion of scan_clk)
+    handoff: PASS, views in build/handoff
+
+The largest model differences over the six models were 1.4 ps in setup (APB inputs, full SS), 0.7 ps
+in hold (scan chain ports) and 0.0 ps in insertion. The same target on the layout of run route_int1 had
+failed the models on ``land_we`` and ``seq_busy`` by 150 to 700 ps, because the layout tool drops
+exceptions with ``-to`` from a model; the constraints now name those false paths by their start flops.
