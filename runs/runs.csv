@@ -28,3 +28,4 @@ route_int4,2026-12-20,global route,-58.2,-58.2,,15.0,0,not run,not read,release 
 route_int5,2026-12-20,routed,82.6,0,265.2,14.1,0,274,7586.7,every chain starts and ends on a ck_fast flop; reduced FF removal to the core reset synchronizer cut as false (was -4.2 ps)
 handoff_int5,2026-12-20,hand-off views,,,,,,,,views of route_int5; abstract 930 pins on their edges and six models within 1.4 ps of the routed layout
 signoff_clean,2026-12-20,sign-off,104.6,0,294.4,13.2,0,0,7586.7,make signoff from a clean checkout of 04e007c: 27 checks passed; crossings failed on an unlisted reset crossing (listed in a0fadcd); 123.8 mW; IR 0.82%
+signoff_release,2026-12-20,sign-off,104.6,0,294.4,13.2,0,0,7586.7,signoff run --release on the clean checkout of ef5e351: SIGNOFF PASS, 29 checks passed, figures equal to signoff_clean

@@ -64,6 +64,37 @@ Mutants                                     29 of 30 all, 16 of 20 control
 Endpoints                                   24,585 excepted of 88,828 timed, 53 exceptions
 ==========================================  ==================================================
 
+signoff_release: the release run
+--------------------------------
+
+In the same clean checkout, brought forward to commit ef5e351 (the reset crossing listed, and
+``runs/signoff.csv`` from signoff_clean committed; no input of any layout stage changed, so make rebuilt
+nothing and ``make own-checks`` passed again on the same build folder), ``signoff run
+signoff/umeara_nx.toml --release -j 8 --out build/signoff/release`` took 55 minutes and ended::
+
+    PASS  crossings    13 of 13 items passed, 377 s
+    PASS  slack        66 of 66 items passed, 616 s
+    PASS  bench        17 of 17 items passed, 1166 s
+    PASS  power        5 of 5 items passed, 1380 s
+    PASS  coverage     3 of 3 items passed, 1563 s
+    PASS  routing      5 of 5 items passed, 1664 s
+    PASS  clocks       33 of 33 items passed, 1744 s
+    PASS  ir           2 of 2 items passed, 1905 s
+    PASS  gatesim      22 of 22 items passed, 1959 s
+    PASS  mutants      2 of 2 items passed, 2770 s
+    PASS  drc          3 of 3 items passed, 3186 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 111183 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of signoff_clean (the table above); the record check found all 18 recorded
+figures within 2%. The other passes were lock, size, placement, structure, design, equiv, rtl, lvs,
+macros, parasitics, electrical, corners, grid, exceptions, constrained and sdc. The release bars add
+nothing here, since the pending list is empty. The DRC deck runs on a sample of the die's windows, as
+its note says; another draw needs ``--seed``, which was not run.
+
 Earlier runs
 ------------
 
