@@ -588,3 +588,8 @@ In test mode the macros are held idle, so they are neither read nor written, and
 take the macros' read data capture their last read word. ``land_we`` reads 0 and ``seq_busy`` 1 for the
 whole of test mode.
 
+The schedule in the macros is not promised to survive a scan test. The macro control registers are scan
+flops, and what the last load left in them reaches the macros at the first root edges after test mode is
+left, before the core reset has been sampled. Load the schedule again after a scan test, or end the test
+with a few captures with the ports quiet, which load those registers from idle logic, as the bench does.
+
