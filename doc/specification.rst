@@ -1263,7 +1263,7 @@ The following items are open:
   route_int5 and of the sign-off run signoff_clean replaces them where it exists.
 * The capture simulation masks the registers that take the idle macros' read data, and the select
   registers one stage later: 57% of the core root's bits on the fast capture arm and 69% on the slow
-  one go unchecked (run record "Scan load, capture and unload").
+  one go unchecked (run record "Scan capture on the routed netlist").
 * Five mutants of the rate multiplexer survive the sign-off command's draw, because the top-level
   bench cannot see them; the rate multiplexer's unit bench catches each (run record "Testbench,
   coverage and mutants").
