@@ -138,8 +138,9 @@ pin-order: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out doc/pin_order.rst $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
 # Picture of the routed layout for the README, drawn from the merged GDS
-routed-picture: $(BUILD)/pnr/final.gds scripts/routed_picture.py
-	$(PYTHON_EXE) scripts/routed_picture.py --gds $(BUILD)/pnr/final.gds --top umeara_nx --png doc/layout_routed.png
+routed-picture: $(BUILD)/pnr/final.gds $(BUILD)/pnr/final.def scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(BUILD)/pnr/final.gds --top umeara_nx \
+	    --spares-def $(BUILD)/pnr/final.def --png doc/layout_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

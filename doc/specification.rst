@@ -621,6 +621,97 @@ that the router counts the notch as an obstruction, so each of the 137 pins on t
 end-of-line and a short marker against it in the router's check (run record "Floorplan fp_a for the
 outline goal").
 
+Spare cells
+-----------
+
+The base layers hold spare-cell modules, so that a fix after tape-out can be made in metal alone (see
+section 12). Each module holds 15 cells of the RVT library, the flavour of nearly all the block's
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 62
+
+   * - Role
+     - Cell
+     - Count
+     - Reason
+   * - ``dff0``, ``dff1``
+     - SDFHx1
+     - 2
+     - a register in the sequencer, config loader or clock control; the same scan flop as its
+       neighbours, with ``SE`` and ``SI`` tied low
+   * - ``nand0``, ``nand1``
+     - NAND2xp5
+     - 2
+     - enables and decodes; with the inverters, any two-input function
+   * - ``nor0``, ``nor1``
+     - NOR2xp33
+     - 2
+     - active-low enables and the OR terms of a state decode
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 2
+     - polarity fixes, and a pair as a delay or a repeater
+   * - ``buf0``, ``buf1``
+     - BUFx2, BUFx4
+     - 2
+     - a repeater or a hold delay; BUFx4 is the port buffer of the block
+   * - ``ao0``
+     - AO21x1
+     - 1
+     - a set or hold term added to a register's next state, the shape of the sequencer's logic
+   * - ``oa0``
+     - OA21x2
+     - 1
+     - a gated enable, such as a landing write enable qualified by one more condition
+   * - ``xor0``
+     - XOR2xp5
+     - 1
+     - a parity, compare or counter bit
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 2
+     - the tie-low cell holds every input of the module, and the tie-high cell is free for a change
+
+Every input of a module is tied to its own ``tielo`` cell, and every output is left open. The two flops
+have their clock tied low as well. A change that takes a spare flop connects its ``CLK`` to the nearest
+leaf net of its clock, so the tree carries no spare sink until then, and insertion, skew and the rate
+modes' difference are those of the logic alone. Such a change adds one pin's load to a leaf net, and
+its sign-off run shows the tree's figures afterwards. The spare flops are not on the scan chains,
+because a chain through them would put 170 sinks on the tree and wire each ``SI`` in the base layers. A
+spare flop that a change takes into use is therefore not tested by scan.
+
+Every spare instance is named ``spare_<k>_<role>``, with its tie nets ``spare_<k>_lo`` and
+``spare_<k>_hi``. The spare step places the modules after global placement and scan stitching, and
+before legalization. It puts them on a grid of 40 um over the L and of 20 um in the output band (the
+landing registers and enables) and in the control band under the notch edge (sequencer, config
+loader and clock control). It then adds a module wherever a row point is still more than 36 um from a
+module's place, which leaves 4 um for the legalizer. Gates and tie cells are kept from repair. The
+flops are left free, because the tree builder stops on a kept flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Spare cells, run spares_int (placed)
+     - Figure
+   * - Modules
+     - 85 (76 on the grids, 9 added for reach)
+   * - Cells
+     - 1,275 (170 flops)
+   * - Area
+     - 141.3 um2, 0.13% of the L core
+   * - Farthest row point from a module's centre
+     - 36.2 um, in x plus y (limit 40 um)
+   * - Starting utilization without spares, and the spares' share
+     - 53.1%, and 0.13 points
+
+The floorplan check (``make check-floorplan``) holds every module to this mix, its inputs to its
+``tielo`` cell and its outputs open, and every row point within 40 um of a module. The scan check
+holds every spare flop's ``CLK``, ``D``, ``SI`` and ``SE`` to a tie-low cell and keeps the spare flops
+off the chain count.
+
 Power
 -----
 

@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source [file join [file dirname [info script]] lib.tcl]
-read_stage 3_2_stitch
+read_stage 3_3_spares
 
 # Buffer long and high-fanout nets, scan_en among them
 estimate_parasitics -placement

@@ -25,6 +25,11 @@ CLOCK_PORTS = ["ck_fast", "ck_slow", "pclk", "scan_clk"]
 ASYNC_PORTS = {"rst_n", "presetn", "rate_sel"}
 REPEATER = re.compile(r"^(BUF|INV|HB[0-9]|CKINV)")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARE_ROLES = {"dff0": "SDFHx1", "dff1": "SDFHx1", "nand0": "NAND2xp5", "nand1": "NAND2xp5", "nor0": "NOR2xp33",
+               "nor1": "NOR2xp33", "inv0": "INVx2", "inv1": "INVx2", "buf0": "BUFx2", "buf1": "BUFx4",
+               "ao0": "AO21x1", "oa0": "OA21x2", "xor0": "XOR2xp5", "tielo": "TIELOx1", "tiehi": "TIEHIx1"}
+SPARE_REACH = 40.0
 
 
 class Failures:
@@ -193,9 +198,15 @@ def main():
         if pins.get("land_data[0]", {}).get("box"):
             x0, y0, x1, y1 = pins["land_data[0]"]["box"]
             pins["land_data[0]"]["box"] = (x0, y0 - 0.042, x1, y1 - 0.042)
-        victim = min(name for name, component in components.items() if component["master"].startswith("SDFH"))
+        victim = min(name for name, component in components.items()
+                     if component["master"].startswith("SDFH") and not SPARE.match(name))
         for net in nets.values():
             net["terms"] = [term for term in net["terms"] if term != (victim, "SI")]
+        for name in [name for name, component in components.items()
+                     if SPARE.match(name) and component["at"] and component["at"][0] < 100.0]:
+            del components[name]
+        for net in nets.values():
+            net["terms"] = [term for term in net["terms"] if term != ("spare_1_nand0", "A")]
 
     # Check the L outline
     die = design["die"]
@@ -460,7 +471,8 @@ def main():
                         frontier.append(following)
         return (None, None)
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and not SPARE.match(name)}
     chained = set()
     lengths = []
     for chain in range(CHAIN_COUNT):
@@ -486,6 +498,56 @@ def main():
     failures.check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
     sync_count = sum(1 for name in scan_flops if sync_first_stage(name))
     print(f"check_floorplan: {len(scan_flops)} scan flops, {sync_count} synchronizer first stages among them")
+
+    # Check the spare modules: complete, inputs on their own tie-low cell, outputs open
+    modules = defaultdict(dict)
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            modules[int(match.group(1))][match.group(2)] = name
+    spare_area = 0.0
+    for index, members in sorted(modules.items()):
+        roles = {role: components[name]["master"].rsplit("_ASAP7", 1)[0] for role, name in members.items()}
+        failures.check(roles == SPARE_ROLES, f"spare module {index} holds {sorted(roles.items())}")
+        low_net = terms_of.get(members.get("tielo"), {}).get("L")
+        for role, name in members.items():
+            master = masters[components[name]["master"]]
+            spare_area += master["size"][0] * master["size"][1]
+            for pin, direction in master["pins"].items():
+                net_name = terms_of[name].get(pin)
+                if pin in ("VDD", "VSS") or role in ("tielo", "tiehi"):
+                    continue
+                if direction == "OUTPUT":
+                    failures.check(net_name is None or not loads.get(net_name), f"spare {name} pin {pin} drives {net_name}")
+                else:
+                    failures.check(net_name is not None and net_name == low_net, f"spare {name} pin {pin} is on {net_name}, not tied low")
+    print(f"check_floorplan: {len(modules)} spare modules, {sum(len(m) for m in modules.values())} cells of "
+          f"{spare_area:.1f} um2, {100 * spare_area / l_area:.2f}% of the L core")
+
+    # Check that every row point lies within reach of a module's centre
+    # Row points are taken every 2 um along every second row, distances in x plus y.
+    places = []
+    for members in modules.values():
+        points = [components[name]["at"] for name in members.values() if components[name]["at"]]
+        if points:
+            places.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    worst = (0.0, None)
+    if failures.check(bool(places), "no spare modules"):
+        row_lines = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", open(args.def_file).read(), re.M)
+        scale = design["unit"]
+        for number, (x, y, count, step) in enumerate(sorted(row_lines, key=lambda row: (int(row[1]), int(row[0])))):
+            x0, y0 = int(x) / scale, int(y) / scale
+            if round((y0 - core_y0) / ROW_HEIGHT) % 2:
+                continue
+            x1 = x0 + int(count) * int(step) / scale
+            point_x = x0
+            while point_x <= x1:
+                near = min(abs(px - point_x) + abs(py - y0) for px, py in places)
+                if near > worst[0]:
+                    worst = (near, (point_x, y0))
+                point_x += 2.0
+        print(f"check_floorplan: farthest row point from a spare module {worst[0]:.1f} um at {worst[1]}")
+        failures.check(worst[0] <= SPARE_REACH, f"a row point is {worst[0]:.1f} um from the nearest spare module, over {SPARE_REACH} um")
 
     if failures.items:
         print(f"check_floorplan: FAILED, {len(failures.items)} findings")

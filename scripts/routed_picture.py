@@ -1,7 +1,9 @@
 """Picture of the routed layout from its merged GDS"""
 import argparse
 import os
+import re
 import sys
+from collections import defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
@@ -16,6 +18,23 @@ METALS = [
     ("M9", 90, 0x404040),
 ]
 
+SPARE = re.compile(r"^\s*-\s+spare_(\d+)_\w+\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+SPARE_LAYER = (999, 0)
+SPARE_MARK_UM = 8.0
+
+
+def spare_centres(path):
+    """Centre of each spare module in a DEF, in microns"""
+    text = open(path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    points = defaultdict(list)
+    for line in text.splitlines():
+        match = SPARE.match(line)
+        if match:
+            points[int(match.group(1))].append((int(match.group(2)) / unit, int(match.group(3)) / unit))
+    return {index: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+            for index, cells in points.items()}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Draw the routed GDS as a PNG")
@@ -23,6 +42,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--spares-def", help="mark the spare modules of this DEF")
     args = parser.parse_args()
 
     print(f"routed_picture: reading {args.gds}")
@@ -40,6 +60,19 @@ def main():
             return 1
         shown.append((name, number, colour))
 
+    # Mark the spare modules with a square each
+    if args.spares_def:
+        centres = spare_centres(args.spares_def)
+        if not centres:
+            print(f"routed_picture: FAIL no spare modules in {args.spares_def}")
+            return 1
+        marks = top.shapes(layout.layer(*SPARE_LAYER))
+        half = SPARE_MARK_UM / 2
+        for x, y in centres.values():
+            marks.insert(db.DBox(x - half, y - half, x + half, y + half))
+        shown.append(("spares", SPARE_LAYER[0], 0xff0000))
+        print(f"routed_picture: {len(centres)} spare modules marked")
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -54,7 +87,7 @@ def main():
         node.source = f"{number}/0@1"
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = 1
+        node.dither_pattern = 0 if (number, 0) == SPARE_LAYER else 1
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()

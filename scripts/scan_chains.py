@@ -10,6 +10,7 @@ CHAIN_COUNT = 16
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_MERGE = re.compile(r"^OR[2-5]x")
 ASYNC_FLOP = re.compile(r"^DFFASR")
+SPARE_PREFIX = "spare_"
 UNGATED_CLOCKS = ("ck_fast", "ck_slow", "pclk")
 ASYNC_PORTS = ("rst_n", "presetn", "rate_sel")
 MACRO_OUTPUTS = ("rd_out",)
@@ -174,8 +175,21 @@ def main():
         print(f"scan_chains: FAIL record lists chains {sorted(record)}")
         return 1
 
+    # Set the spare flops aside: they sit on no chain, with every input on a tie-low cell
+    spares = [name for name, (master, _) in netlist.instances.items()
+              if name.startswith(SPARE_PREFIX) and SCAN_FLOP.match(master)]
+    for name in spares:
+        pins = netlist.instances[name][1]
+        for pin in ("CLK", "D", "SI", "SE"):
+            driver = netlist.drivers.get(pins.get(pin))
+            if driver is None or not netlist.instances[driver[0]][0].startswith("TIELO"):
+                print(f"scan_chains: FAIL spare flop {name} pin {pin} is not tied low")
+                failures += 1
+    print(f"scan_chains: {len(spares)} spare flops set aside")
+
     # Count the flops of both kinds
-    scan = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    scan = [name for name, (master, _) in netlist.instances.items()
+            if SCAN_FLOP.match(master) and name not in spares]
     plain = sorted((name, master) for name, (master, _) in netlist.instances.items()
                    if PLAIN_FLOP.match(master))
     print(f"scan_chains: {len(scan)} scan flops, {len(plain)} non-scan flops")
@@ -190,7 +204,7 @@ def main():
     # Find the clock ports of every flop
     clocks = {}
     for name, (master, _) in netlist.instances.items():
-        if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master):
+        if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)) and name not in spares:
             ports, problems = clock_ports(netlist, name)
             clocks[name] = frozenset(ports)
             for problem in problems:
