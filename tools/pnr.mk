@@ -40,22 +40,25 @@ $(PNR_STAMPS)/3_1_gplace: flow/place.tcl flow/lib.tcl $(PNR_SDC) FORCE
 $(PNR_STAMPS)/3_2_stitch: flow/stitch.tcl flow/lib.tcl $(PNR_SDC) FORCE
 	$(content_stamp)
 
+$(PNR_STAMPS)/3_3_spares: flow/spares.tcl flow/lib.tcl $(PNR_SDC) FORCE
+	$(content_stamp)
+
 $(PNR_STAMPS)/3_place: flow/legalize.tcl flow/lib.tcl $(PNR_SDC) FORCE
 	$(content_stamp)
 
 $(PNR_STAMPS)/4_1_tree: flow/cts.tcl flow/lib.tcl constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/4_cts: flow/cts_repair.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+$(PNR_STAMPS)/4_cts: flow/cts_repair.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/5_1_grt: flow/global_route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+$(PNR_STAMPS)/5_1_grt: flow/global_route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/5_route: flow/route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+$(PNR_STAMPS)/5_route: flow/route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/final: flow/final.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/shift.sdc FORCE
+$(PNR_STAMPS)/final: flow/final.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(PNR_STAMPS)/final_gds: scripts/merge_gds.py FORCE
@@ -85,7 +88,10 @@ $(PNR_DIR)/3_1_gplace.odb: $(PNR_DIR)/2_scan.odb $(PNR_STAMPS)/3_1_gplace
 $(PNR_DIR)/3_2_stitch.odb: $(PNR_DIR)/3_1_gplace.odb $(PNR_STAMPS)/3_2_stitch
 	$(call pnr_stage,3_2_stitch,flow/stitch.tcl)
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_2_stitch.odb $(PNR_STAMPS)/3_place
+$(PNR_DIR)/3_3_spares.odb: $(PNR_DIR)/3_2_stitch.odb $(PNR_STAMPS)/3_3_spares
+	$(call pnr_stage,3_3_spares,flow/spares.tcl)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_3_spares.odb $(PNR_STAMPS)/3_place
 	$(call pnr_stage,3_place,flow/legalize.tcl)
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
