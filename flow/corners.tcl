@@ -16,7 +16,7 @@ proc kit_liberty_files {corner} {
   return $files
 }
 
-# Read the flow and shift constraints, as ::clock_tree_built stands
+# Read the flow, reduced and shift constraints, as ::clock_tree_built stands
 proc read_mode_sdc {} {
   global flow_dir
   set flow_sdc $::env(PNR_SDC)
@@ -24,14 +24,16 @@ proc read_mode_sdc {} {
     error "flow: constraints $flow_sdc not found"
   }
   read_sdc -mode flow $flow_sdc
+  read_sdc -mode reduced [file join $flow_dir .. constraints reduced.sdc]
   read_sdc -mode shift [file join $flow_dir .. constraints shift.sdc]
 }
 
-# Open a saved stage in two modes at the slow and the fast corner
+# Open a saved stage in three modes at the slow and the fast corner
 # Scan shift runs both roots on scan_clk, so chain links and crossings from the APB tree
-# into the core tree have hold checks there that the flow constraints never make. Repairs
-# see all four scenes at once. The macro has only its one view, read into both corners;
-# the constraints derate it.
+# into the core tree have hold checks there that the flow constraints never make. The
+# reduced mode runs the core root from the ck_slow arm, whose latency differs from the
+# ck_fast arm's that the flow constraints time. Repairs see all six scenes at once. The
+# macro has only its one view, read into both corners; the constraints derate it.
 proc read_stage_modes {name} {
   global pnr_dir platform_dir
   set_thread_count $::env(THREADS)
@@ -42,7 +44,7 @@ proc read_stage_modes {name} {
   }
   read_db $pnr_dir/$name.odb
   read_mode_sdc
-  foreach mode {flow shift} {
+  foreach mode {flow reduced shift} {
     define_scene ${mode}_slow -mode $mode -liberty $slow
     define_scene ${mode}_fast -mode $mode -liberty [concat $fast [lindex $slow end]]
   }
@@ -51,7 +53,7 @@ proc read_stage_modes {name} {
 
 # Print the worst setup and hold slack of each scene
 proc report_scene_slacks {label} {
-  foreach scene {flow_slow flow_fast shift_slow shift_fast} {
+  foreach scene {flow_slow flow_fast reduced_slow reduced_fast shift_slow shift_fast} {
     foreach {kind delay} {setup max hold min} {
       with_output_to_variable text {report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1}
       set values [lmap {match value} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] { set value }]
