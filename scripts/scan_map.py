@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-from scan_chains import CHAIN_COUNT, read_record, trace
+from scan_chains import CHAIN_COUNT, SPARE_PREFIX, read_record, trace
 from scan_netlist import BUFFER, INVERTER, OUTPUT_PINS, SCAN_FLOP, Netlist
 
 MAX_LENGTH = 1024
@@ -199,7 +199,8 @@ def main():
         failures += len(problems)
         chains.append(flops)
     chained = {flop for flops in chains for flop in flops}
-    scan = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    scan = {name for name, (master, _) in netlist.instances.items()
+            if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
     if scan - chained:
         print(f"scan_map: FAIL {len(scan - chained)} scan flops on no chain")
         failures += 1
