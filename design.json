@@ -74,7 +74,8 @@
       "+test=apb_reset +seed=8",
       "+test=rate_switch +seed=9",
       "+test=slow_random +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=capture +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

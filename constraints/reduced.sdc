@@ -117,7 +117,9 @@ set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_s
 # removal. Its second stage holds 1 at its D pin when the set releases, so it
 # cannot change on that edge; its first stage may resolve late by one edge,
 # which the second stage and the two timed stages absorb. The removal check is
-# therefore false; the recovery (setup) side keeps its bound. The layout repairs
-# this path only against ck_fast, where full mode keeps the check and meets it.
+# therefore false; the recovery (setup) side keeps its bound. Full mode keeps the
+# removal check, and the layout repairs and meets it there.
+# The rate multiplexer bench asserts this at every release of the set on
+# ck_slow in reduced mode (assertion core_reset_set_removal).
 set_false_path -hold -from [get_cells {u_clock_control.fast_started* u_clock_control.slow_started*}] \
     -to [get_pins {u_clock_control.u_core_reset.release_stage*/SETN}]

@@ -83,3 +83,75 @@ by hand to a scratch copy of ``rtl/umeara_clock_control.sv`` outside the reposit
 inverted ``pclk_last`` in the pulse-count term) and run with ``make ratemux``: 27, 95, 103 and 111
 each failed 8 of the 8 runs, and 94 failed 6 of 8 (section above). They stay survivors of the
 sign-off draw.
+
+Capture run
+-----------
+
+The five survivors of run signoff_clean act in the rate multiplexer, and four of them only in test
+mode, where the output gate holds ``land_we`` and ``seq_busy``. The bench therefore gained a twelfth
+run, ``+test=capture +seed=12``, which counts the capture pulses of both roots at the block's ports.
+It enters test mode under ``rst_n`` once with each capture arm, in random order, and follows the scan
+test sequence of the Umeara-NX interface, section 9.
+
+In RTL the core runs its own logic on ``scan_clk``, so a run started with ``seq_run`` during the load
+keeps landing, and ``land_step`` moves by one at every core root edge. An ID read held in its access
+phase through the capture makes ``apb_pready`` rise at the first APB root edge and fall at the second.
+The run does three captures in each pass and checks these points:
+
+- Exactly two core root edges come between the fall of ``scan_en`` and the first ``scan_clk`` edge after
+  it rises, on consecutive edges of the capture arm, not before the sixteenth edge of that arm after
+  ``scan_en`` fell, and ``land_step`` advances by one at each.
+- Exactly two APB root edges come in the same window, on consecutive ``pclk`` edges, after the core's
+  second pulse has ended and before ``scan_en`` rises, and the read returns the ``ID`` value.
+- ``land_step`` and ``land_data`` move only on an edge of the capture arm, and the APB outputs only on a
+  ``pclk`` edge. ``land_we`` stays 0 and ``seq_busy`` 1 throughout test mode.
+- In shift, ``land_step`` moves once for every ``scan_clk`` pulse and only on those edges.
+- ``rate_sel`` turns to the other arm after the release and does not change the capture arm.
+
+The release check of the bench also gained a lower bound at full rate. The fast arm lets the rate choice
+hold for ten edges after it has seen the release, so ``seq_busy`` cannot fall before the eighteenth
+``ck_fast`` edge after ``rst_n`` rises. The bound applies to the releases of the ``core_reset`` and
+``capture`` runs, which took 24 edges at full rate.
+
+A netlist with stitched chains shifts its state during the load, so a capture there starts from the
+loaded values. The run looks for this with a first load of 800 ``scan_clk`` pulses, longer than any chain
+of the layout (748 flops). If ``scan_out`` moves, the run prints that the pulse counts are not judged and
+keeps only the timing checks of the port changes. ``scan_out`` stayed 0 in the RTL runs.
+
+The sign-off command's bench check (``--only design,bench``) passed all 18 items. The twelve runs took
+23.9 s together in Verilator, by the simulator's own wall-time lines, and the capture run 0.29 s of it.
+The capture run also passed in the simulator of ``tools/`` (``make sim SIM_RUNS=capture/12``)::
+
+    capture on ck_slow: core pulses at edges 19 and 20 (26.0 ns), APB pulses at pclk edges 6 and 7 (67.0 ns)
+    capture on ck_fast: core pulses at edges 19 and 20 (17.6 ns), APB pulses at pclk edges 5 and 6 (58.2 ns)
+    6 captures, pulse counts judged at the ports
+
+Before the sign-off run, each survivor was applied by hand to a scratch copy of
+``rtl/umeara_clock_control.sv`` and run with ``make sim SIM_RUNS=capture/12``:
+
+======== ============================================================================================
+Mutant   First failure
+======== ============================================================================================
+27       seq_busy fell 14 ck_fast edges after rst_n rose, before the rate choice had held for ten
+95       0 core root edges from scan_en falling to the next shift, expected 2 of ck_fast
+103      1 APB root edges from scan_en falling to the next shift, expected 2
+111      18 APB root edges from scan_en falling to the next shift, expected 2
+======== ============================================================================================
+
+With the twelve runs, coverage (``--only coverage``) reached 99.2% of lines (264 of 266) and 98.9% of
+branches (92 of 93). The misses are the answer to a request held high through a core reset in the
+config core, as before.
+
+The mutants check (``--only mutants -j 3``, same draw) caught 30 of 30 over all modules and 19 of 20 in
+control logic, against bars of 85% and 70%. The capture run caught 27, 95, 103 and 111. Survivor 94
+remains::
+
+    survivor 94 (control): rtl/umeara_clock_control.sv:118: u_clock_control.choice stuck at 0 in 'target != choice'
+
+It acts only when the choice flips back while the slow arm may still act on the old one. In zero-delay
+simulation of the whole block that window is a fraction of a ``ck_fast`` period, the top-level bench
+cannot reach it from the ports, and only ``make ratemux`` catches it, with its settling model.
+
+Not covered here: the gatesim check was not run, so the capture run has not yet been seen on the
+synthesized or the final netlist. ``make sim`` ran the capture and ``core_reset`` runs only, and its run
+list in ``tools/`` does not yet name the capture run.

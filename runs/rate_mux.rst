@@ -193,6 +193,34 @@ RTL before the gate (commit 5dabaf7)             pass                       fail
 A fast-arm flag one edge late is not seen, because the check opens at the later of the two seventh
 edges, which is the ``ck_slow`` one in every seed.
 
+Removal of the core reset set on ck_slow
+----------------------------------------
+
+In reduced mode the slow arm's start flag and the core reset synchronizer are both clocked by
+``ck_slow``, and the reduced-mode constraints declare the removal check from the start flags to the
+synchronizer's set pins false. The assertion ``core_reset_set_removal`` in the rate multiplexer bench
+backs that exception. At every rise of the synchronizer's set input while the slow arm's start flag is
+1 and a ``ck_slow`` edge has just passed, it records ``release_stage``, which must be 11, so the second
+stage holds 1 with 1 at its D pin. After the next root edge the second stage must still be 1. Only the
+first stage can then take the release one edge early or late.
+
+``make ratemux THREADS=1`` (seeds 1 to 4, nominal and 50% settling) passed all eight runs with the
+assertion in place. Each run saw 31 to 35 such releases, as in this line of seed 1 with nominal
+synchronizers::
+
+    release of the core reset set at a ck_slow edge: 33, checked by core_reset_set_removal
+
+A broken copy of ``rtl/umeara_reset_sync.sv`` was placed in a scratch build folder outside the
+repository. In that copy the release clears both stages on the first edge (``release_stage <= 2'b00``
+in place of the shift), so the second stage falls on the first root edge after the set is removed. It
+was run once::
+
+    make ratemux BUILD=<scratch> RTL_FILES="<the copy's files>" RATEMUX_SEEDS=1 RATEMUX_SETTLE=0
+
+The run failed at each of its 32 releases on ``ck_slow``. The first failure was::
+
+    BENCH FAIL [68000] core_reset_set_removal: second stage of the core reset synchronizer moved at a release on ck_slow
+
 Not covered
 -----------
 

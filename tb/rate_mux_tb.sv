@@ -208,6 +208,28 @@ module rate_mux_tb;
 
   always @(posedge core_clk) root_edges++;
 
+  // Removal false path into the core reset synchronizer
+  // In reduced mode the slow arm's start flag releases the set of release_stage at a ck_slow edge that also
+  // clocks it. The second stage must then hold 1 with 1 at its D pin and keep it through the next root
+  // edge, so that only the first stage can take the release on either edge.
+  int slow_set_releases = 0;
+
+  always @(posedge u_clock_control.core_reset_n) begin
+    logic [1:0] stages;
+    if (rst_n === 1'b1 && u_clock_control.slow_started === 1'b1 && near(slow_rise, $realtime)) begin
+      stages = u_clock_control.u_core_reset.release_stage;
+      @(posedge core_clk);
+      @(negedge core_clk);
+      slow_set_releases++;
+      core_reset_set_removal: assert (stages === 2'b11 && u_clock_control.u_core_reset.release_stage[1] === 1'b1)
+        else begin
+          $error("release_stage %b at the release of its set on ck_slow, second stage %b after the next root edge",
+                 stages, u_clock_control.u_core_reset.release_stage[1]);
+          fail("core_reset_set_removal: second stage of the core reset synchronizer moved at a release on ck_slow");
+        end
+    end
+  end
+
   // Check that the root runs the chosen source
   realtime root_rise = -1.0;
   int other_edges = 0;
@@ -926,6 +948,9 @@ module rate_mux_tb;
                release_edges_high[slow], release_bound(slow), release_edge_bound(slow)));
     end
     $display("releases not timed, rst_n low under %0.1f ns: %0d", RESET_LOW_MIN, releases_untimed);
+    if (slow_set_releases == 0) fail("no release of the core reset set at a ck_slow edge");
+    $display("release of the core reset set at a ck_slow edge: %0d, checked by core_reset_set_removal",
+             slow_set_releases);
     $display("synchronizer model: hold %0d%%, %0d first-stage changes held for one more edge",
              umeara_sync_settle_pkg::hold_percent, umeara_sync_settle_pkg::holds);
     $display("duty-cycle assumption: ck_fast %0d/%0d ps and ck_slow %0d/%0d ps high/low, 50%% duty sources",

@@ -527,7 +527,9 @@ module umeara_nx_tb;
   // Release of the core reset
   // After a reset long enough to stop the root, the arm gives three edges before the core reset synchronizer
   // lets go, and the core reset then holds for four more root edges, so seq_busy cannot fall before the
-  // eighth edge. The upper bounds are the interface's, for a rate_sel that was steady through the reset.
+  // eighth edge. At full rate the fast arm also lets the rate choice, taken afresh while it saw the reset,
+  // hold for ten edges before it starts, so seq_busy cannot fall before the eighteenth ck_fast edge. The
+  // upper bounds are the interface's, for a rate_sel that was steady through the reset.
   bit      release_checked = 1'b0;
   realtime reset_fall_time = 0.0;
   realtime rate_sel_time = 0.0;
@@ -563,6 +565,9 @@ module umeara_nx_tb;
         if (edges < 8)
           fail($sformatf("seq_busy fell %0d %s edges after rst_n rose, before the root could restart", edges,
                          pick(slow, "ck_slow", "ck_fast")));
+        if (!slow && steady && edges < 18)
+          fail($sformatf("seq_busy fell %0d ck_fast edges after rst_n rose, before the rate choice had held for ten",
+                         edges));
         if (steady && rate_sel_time < rise_time && edges > limit)
           fail($sformatf("seq_busy still high %0d %s edges after rst_n rose, the limit is %0d", edges,
                          pick(slow, "ck_slow", "ck_fast"), limit));
@@ -2103,6 +2108,286 @@ module umeara_nx_tb;
     finish_run();
   end
 
+  // Scan capture at the ports
+  // In RTL the core runs its own logic on scan_clk, so a schedule started in shift keeps landing and
+  // land_step moves by one at every core root edge. An ID read held in its access phase makes PREADY
+  // toggle at every APB root edge. The two ports therefore count the capture pulses of both roots. A
+  // netlist with stitched chains shifts its state instead, and only the timing of port changes is judged.
+  localparam int CAPTURE_HOLD_EDGES = 15;
+  localparam int CHAIN_LOAD_CYCLES  = 800;
+
+  bit          capture_watch = 1'b0;
+  bit          capture_slow = 1'b0;
+  bit          chains_seen = 1'b0;
+  int          captures_checked = 0;
+  realtime     scan_rise = 0.0;
+  realtime     pclk_rise = 0.0;
+  int          fast_count = 0;
+  int          slow_count = 0;
+  int          pclk_count = 0;
+  realtime     core_moves[$];
+  int          core_edges[$];
+  logic [7:0]  core_steps[$];
+  realtime     apb_moves[$];
+  int          apb_edges[$];
+  logic        apb_levels[$];
+
+  always @(posedge scan_clk) scan_rise = $realtime;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+    if (capture_watch) pclk_count++;
+  end
+
+  always @(posedge ck_fast) if (capture_watch) fast_count++;
+  always @(posedge ck_slow) if (capture_watch) slow_count++;
+
+  // Stitched chains show at scan_out, which the RTL ties to 0
+  always @(scan_out) if (test_mode === 1'b1 && rst_n === 1'b1) chains_seen = 1'b1;
+
+  // Core ports move only on an edge of the capture arm, and only at scan_clk edges in shift
+  always @(land_step) begin
+    if (test_mode === 1'b1 && rst_n === 1'b1) begin
+      if (capture_watch) begin
+        if ($realtime - (capture_slow ? slow_rise : fast_rise) > 0.001)
+          fail($sformatf("land_step moved in a capture %0.3f ns after the last %s edge",
+                         $realtime - (capture_slow ? slow_rise : fast_rise), pick(capture_slow, "ck_slow", "ck_fast")));
+        core_moves.push_back($realtime);
+        core_edges.push_back(capture_slow ? slow_count : fast_count);
+        core_steps.push_back(land_step);
+      end else if (scan_en === 1'b1 && $realtime - scan_rise > 0.001) begin
+        fail($sformatf("land_step moved in shift %0.3f ns after the last scan_clk edge", $realtime - scan_rise));
+      end
+    end
+  end
+
+  always @(land_data) begin
+    if (capture_watch && $realtime - (capture_slow ? slow_rise : fast_rise) > 0.001)
+      fail($sformatf("land_data moved in a capture %0.3f ns after the last %s edge",
+                     $realtime - (capture_slow ? slow_rise : fast_rise), pick(capture_slow, "ck_slow", "ck_fast")));
+  end
+
+  // APB ports move only on a pclk edge in a capture
+  always @(apb_pready) begin
+    if (capture_watch) begin
+      if ($realtime - pclk_rise > 0.001)
+        fail($sformatf("PREADY moved in a capture %0.3f ns after the last pclk edge", $realtime - pclk_rise));
+      apb_moves.push_back($realtime);
+      apb_edges.push_back(pclk_count);
+      apb_levels.push_back(apb_pready);
+    end
+  end
+
+  always @(apb_prdata or apb_pslverr) begin
+    if (capture_watch && $realtime - pclk_rise > 0.001)
+      fail($sformatf("PRDATA or PSLVERR moved in a capture %0.3f ns after the last pclk edge", $realtime - pclk_rise));
+  end
+
+  // Shift with random scan data and net bits
+  task automatic capture_shift(int cycles);
+    repeat (cycles) begin
+      scan_in = 16'(rand32());
+      net_data = rand256();
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+  endtask
+
+  // Shift while the schedule runs, then check that land_step moved once per scan_clk pulse
+  task automatic counted_shift(int cycles, string what);
+    logic [7:0] step_before;
+    step_before = land_step;
+    capture_shift(cycles);
+    if (!chains_seen && land_step !== 8'(step_before + cycles))
+      fail($sformatf("land_step went from %h to %h in %0d scan_clk pulses (%s)", step_before, land_step, cycles, what));
+  endtask
+
+  // One capture with an ID read held through it
+  task automatic checked_capture();
+    string      arm;
+    realtime    fall_time;
+    realtime    rise_time;
+    realtime    arm_high;
+    logic [7:0] step_before;
+    bit         counts_good;
+    arm = pick(capture_slow, "ck_slow", "ck_fast");
+    arm_high = capture_slow ? slow_high_ps / 1000.0 : fast_high_ps / 1000.0;
+    core_moves.delete();
+    core_edges.delete();
+    core_steps.delete();
+    apb_moves.delete();
+    apb_edges.delete();
+    apb_levels.delete();
+    fast_count = 0;
+    slow_count = 0;
+    pclk_count = 0;
+    step_before = land_step;
+    if (!chains_seen && apb_pready !== 1'b0) fail("PREADY high before a capture with the bus idle");
+
+    // Present the read, then drop scan_en with scan_clk low
+    apb_psel = 1'b1;
+    apb_penable = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = ID_ADDR;
+    apb_pwdata = rand32();
+    apb_pstrb = 4'h0;
+    #(rand_ns(1.0, 4.0));
+    capture_watch = 1'b1;
+    scan_en = 1'b0;
+    fall_time = $realtime;
+    #(rand_ns(120.0, 130.0));
+    scan_en = 1'b1;
+    rise_time = $realtime;
+    #(rand_ns(50.0, 55.0));
+    capture_watch = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #1.0;
+    captures_checked++;
+    if (chains_seen) return;
+
+    // Judge the core root
+    counts_good = 1'b1;
+    if (core_moves.size() != 2) begin
+      fail($sformatf("%0d core root edges from scan_en falling to the next shift, expected 2 of %s",
+                     core_moves.size(), arm));
+      counts_good = 1'b0;
+    end else begin
+      if (core_steps[0] !== 8'(step_before + 1) || core_steps[1] !== 8'(step_before + 2))
+        fail($sformatf("land_step went %h, %h, %h in a capture, expected one step per pulse", step_before,
+                       core_steps[0], core_steps[1]));
+      if (core_edges[1] != core_edges[0] + 1)
+        fail($sformatf("capture pulses on %s edges %0d and %0d, not consecutive", arm, core_edges[0], core_edges[1]));
+      if (core_edges[0] <= CAPTURE_HOLD_EDGES)
+        fail($sformatf("first capture pulse on %s edge %0d after scan_en fell, within the hold of %0d edges", arm,
+                       core_edges[0], CAPTURE_HOLD_EDGES));
+    end
+
+    // Judge the APB root
+    if (apb_moves.size() != 2 || apb_levels[0] !== 1'b1 || apb_levels[1] !== 1'b0) begin
+      fail($sformatf("%0d APB root edges from scan_en falling to the next shift, expected 2", apb_moves.size()));
+      counts_good = 1'b0;
+    end else begin
+      if (apb_edges[1] != apb_edges[0] + 1)
+        fail($sformatf("APB capture pulses on pclk edges %0d and %0d, not consecutive", apb_edges[0], apb_edges[1]));
+      if (apb_moves[1] >= rise_time)
+        fail("APB capture pulses not done while scan_en was low");
+      if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)
+        fail($sformatf("ID read through a capture gave %h with PSLVERR %b", apb_prdata, apb_pslverr));
+    end
+
+    // Core first, then APB
+    if (counts_good) begin
+      if (apb_moves[0] <= core_moves[1] + arm_high)
+        fail($sformatf("first APB capture pulse at %0.3f ns, before the second core pulse ended at %0.3f ns",
+                       apb_moves[0] - fall_time, core_moves[1] + arm_high - fall_time));
+      $display("[%0t] capture on %s: core pulses at edges %0d and %0d (%0.1f ns), APB pulses at pclk edges %0d and %0d (%0.1f ns)",
+               $time, arm, core_edges[0], core_edges[1], core_moves[1] - fall_time, apb_edges[0], apb_edges[1],
+               apb_moves[1] - fall_time);
+    end
+  endtask
+
+  // Test mode pass that counts capture pulses at the ports
+  // rate_sel turns away from the capture arm after the release: for ck_slow before the core reset ends, so
+  // the core takes full rate and can start a run, and for ck_fast once the run has started.
+  task automatic capture_pass(bit slow, bit chain_check);
+    realtime entry_time;
+    realtime leave_time;
+    realtime release_time;
+    traffic = TRAFFIC_NONE;
+    seq_run_request = 1'b0;
+    wait_ticks(2);
+    gate_faults = 0;
+
+    // Enter under rst_n
+    $display("[%0t] entering test mode under rst_n, capture arm %s", $time, pick(slow, "ck_slow", "ck_fast"));
+    enter_core_reset();
+    #(rand_ns(10.0, 20.0));
+    mode = MODE_OFF;
+    gate_released = 1'b0;
+    gate_watch = GATE_HOLD;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    entry_time = $realtime;
+    capture_slow = slow;
+
+    // Release with rate_sel naming the capture arm
+    #(rand_ns(40.0, 45.0));
+    rate_sel = slow;
+    presetn = 1'b0;
+    #(rand_ns(10.0, 30.0));
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(rand_ns(9.0, 12.0));
+    if (slow) rate_sel = 1'b0;
+
+    // Look for stitched chains with a load longer than any chain
+    if (chain_check) begin
+      capture_shift(CHAIN_LOAD_CYCLES);
+      $display("[%0t] %s after a load of %0d scan_clk pulses", $time,
+               pick(chains_seen, "scan_out moved, so the chains are stitched", "scan_out stayed 0"), CHAIN_LOAD_CYCLES);
+    end
+
+    // Start a run in shift and let it reach the landing register
+    capture_shift(6);
+    seq_run = 1'b1;
+    capture_shift(2);
+    if (!slow) rate_sel = 1'b1;
+    capture_shift(12);
+    counted_shift(4, "before the captures");
+
+    repeat (3) begin
+      checked_capture();
+      counted_shift(rand_range(4, 8), "after a capture");
+    end
+
+    // Stop the run and settle with captures alone
+    seq_run = 1'b0;
+    net_strobe = 1'b0;
+    capture_shift(12);
+    scan_in = '0;
+    repeat (SETTLE_CAPTURES) scan_capture();
+
+    // Leave under both resets, back to full rate
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    rate_sel = 1'b0;
+    #(rand_ns(2.0, 6.0));
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    leave_time = $realtime;
+    $display("[%0t] left test mode after %0.1f ns", $time, leave_time - entry_time);
+
+    // Release presetn 80 ns or more after test mode ends, then rst_n
+    read_id_across_apb_release(leave_time + rand_ns(85.0, 95.0));
+    #(rand_ns(0.0, 12.0));
+    gate_released = 1'b1;
+    rst_n = 1'b1;
+    release_time = $realtime;
+    wait_core_answer(release_time);
+    wait_busy_level(1'b0, 3000.0, "release after test mode");
+    set_view(1'b0);
+    resync(1'b1);
+    errors_may = 4'h0;
+    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN after test mode");
+    read_control(CLUSTER_EN_ADDR, 32'hFFFF, "CLUSTER_EN after test mode");
+    check_errors("test mode");
+    check_status(1'b0, 1'b0);
+    gate_watch = GATE_OFF;
+  endtask
+
+  task automatic test_capture();
+    bit slow_first;
+    release_checked = 1'b1;
+    slow_first = rand32() % 2;
+    capture_pass(slow_first, 1'b1);
+    capture_pass(!slow_first, 1'b0);
+    $display("[%0t] %0d captures, %s", $time, captures_checked,
+             pick(chains_seen, "pulse counts not judged on stitched chains", "pulse counts judged at the ports"));
+    $display("[%0t] %0d releases of the core reset took %0d to %0d edges", $time, releases_checked,
+             release_edges_low, release_edges_high);
+  endtask
+
   // Test sequence
   initial begin
     string name;
@@ -2145,6 +2430,7 @@ module umeara_nx_tb;
       "rate_switch":  begin prologue(1'b0); test_rate_switch(); end
       "slow_random":  begin prologue(1'b1); test_random(); end
       "registers":    begin prologue(1'b0); test_registers(); end
+      "capture":      begin prologue(1'b0); test_capture(); end
       "fourstate":    begin fourstate_prologue(); test_fourstate(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
