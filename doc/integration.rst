@@ -8,8 +8,9 @@ one schedule controller, which starts and stops them together. Port timing and r
 the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification.
 
 The figures in these notes come from the routed layout of the new outline, run route_int5, which a
-clean checkout rebuilds unchanged with ``make signoff``, and from the whole sign-off runs on it (run
-record "Whole sign-off runs"). The README gives the sign-off verdict.
+clean checkout rebuilds unchanged with ``make signoff``, and from the sign-off runs on it, signoff_clean
+and the release run signoff_release (run record "Whole sign-off runs"). The README gives the sign-off
+verdict.
 
 
 1. Clocks
@@ -319,8 +320,11 @@ takes at most about 90 ns (Umeara-NX interface, section 9). Over seeds 1 to 8 th
 bench saw the latest capture end at 80.4 ns on ``ck_slow`` and 71.4 ns on ``ck_fast`` with nominal
 synchronizers, and at 90.7 ns and 82.0 ns with a model in which a synchronizer settles one edge late
 (run record "Rate multiplexer bench and four-state runs"). The bench ran the capture sequence at the
-rate multiplexer only. A load, capture and unload simulation of the routed netlist through all 16
-chains is planned (design review case SR-4) and has no run record yet.
+rate multiplexer only. Run scan_capture_int then loaded, captured and unloaded three patterns through
+all 16 chains of the routed netlist on each capture arm (design review case SR-4), and every compared
+bit matched the RTL's prediction. Each capture gave two core root pulses of the capture arm and then two
+``pclk`` pulses, the last ending 65.0 to 68.4 ns after ``scan_en`` fell with ``ck_fast`` and 74.6 to
+77.2 ns with ``ck_slow``, with zero cell delays (run record "Scan capture on the routed netlist").
 
 What a capture does not observe
 -------------------------------
@@ -340,10 +344,10 @@ Chains
 ------
 
 All registers are scan flops except the flops of the rate multiplexer and the reset synchronizers.
-Each chain ends on a flop of the core root. On the current RTL the layout's scan step swaps 11,968
-flops and keeps 76 plain, and the stitch step makes 16 chains of 748 flops each (layout flow of commit
-59e484b). No run record holds these counts yet, and the chain lengths of run record "Scan shift on the
-placed netlist" (747 or 748) belong to the RTL before scan capture.
+Each chain ends on a flop of the core root. The layout's scan step swaps 11,968 flops and keeps 76
+plain (run route_int1, run record "Layout of the capture RTL on the new outline"), and the 16 chains of
+the routed netlist hold all 11,968 scan flops, 748 to a chain (run scan_capture_int). The chain lengths
+of run record "Scan shift on the placed netlist" (747 or 748) belong to the RTL before scan capture.
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +374,13 @@ placed netlist" (747 or 748) belong to the RTL before scan capture.
 
 The specification lists the members of each group (Umeara-NX specification, section 7, Scan).
 
-ASAP7's scan flop has an inverting output only, so data are inverted from flop to flop along a chain.
-A bit loaded into a chain is inverted at odd positions and true at even ones. With 748 flops a chain
-passes its data to ``scan_out`` uninverted, provided that no link adds an inversion. In the shift
-simulation of the second placement every link held an even number of inverters, but the stitching of
-the current layout has not been simulated. Take the chain order from the stitched netlist. The layout's
-stitching record gives each chain's length and its first and last flop, and no scan description is
-among the hand-off views yet.
+ASAP7's scan flop has an inverting output only, so data are inverted from flop to flop along a chain. A
+bit loaded into a chain is inverted at odd positions and true at even ones. With 748 flops a chain
+passes its data to ``scan_out`` uninverted, provided that no link adds an inversion. Run
+scan_capture_int predicted every unloaded bit with one inversion per flop and found no mismatch on the
+routed netlist, so no link of the current stitching adds one. Take the chain order from the stitched
+netlist. The layout's stitching record gives each chain's length and its first and last flop, and no
+scan description is among the hand-off views yet.
 
 
 6. Physical integration
@@ -422,11 +426,14 @@ The pin order table (Umeara-NX pin order) lists the signal pins by edge with the
 It is written by ``make pin-order`` from the routed layout of run route_int5, in which every pin shape
 touches its edge.
 
-The layout tool's own router check leaves 274 markers, an end-of-line spacing marker and a short for
-each of the 137 pins on the notch's horizontal edge: the router counts the outside of the L as an
-obstruction, so a pin that touches the notch edge touches it. The sign-off command's routing check,
-which reruns the router's checker over the layout, finds no violation (run signoff_clean), and the DRC
-deck none at the pins (run record "Floorplan fp_a for the outline goal", Pins).
+The layout tool's own router check leaves 274 markers (run route_int5), an end-of-line spacing marker
+and a short for each of the 137 pins on the notch's horizontal edge: the router counts the outside of
+the L as an obstruction, so a pin that touches the notch edge touches it. The sign-off command's routing
+check, which reruns the router's checker over the layout, finds no violation (run signoff_release). No
+pin shape of that layout lies outside the L. The DRC deck of run signoff_release judged no marker, but
+it ran on a draw of 292 of the die's 1,458 windows, which took 9 of the 27 windows along the west edge,
+12 of the 53 along the south edge, 7 of the 27 along the notch's horizontal edge and none of the 13
+along its vertical edge (run record "DRC window draws on the release layout").
 
 Port timing
 -----------
@@ -434,7 +441,7 @@ Port timing
 Port delays count from the mean clock arrival at the block's port registers, which lie within 30 ps of
 that mean (Umeara-NX specification, section 11). On the routed layout of route_int5 the spread was
 10.4 ps at SS and 8.0 ps at FF (``scripts/clock_report.tcl``), and the sign-off command's port skew
-20.9 ps (run signoff_clean).
+20.9 ps (run signoff_release).
 
 .. list-table::
    :header-rows: 1
@@ -484,17 +491,17 @@ Power and IR drop
      - Run
    * - Power at full rate, workload run
      - 123.8 mW, of which the 18 macros 119.8 mW (estimate)
-     - signoff_clean
+     - signoff_release
    * - Power at reduced rate
      - not measured by a run; scaled from the full-rate run by 750/1125 for every part but leakage
        (2.4 mW), about 83 mW, an estimate
      - none
    * - Static IR drop, ``VDD``
      - 5.72 mV (0.82%), limit 3%
-     - signoff_clean
+     - signoff_release
    * - Static IR drop, ``VSS``
      - 4.46 mV (0.64%), limit 3%
-     - signoff_clean
+     - signoff_release
 
 The power is that of the bench's workload run at full rate (256 net bits in and 512 bits landed per
 cycle), on the final netlist with extracted parasitics. The sign-off command times the workload at the
@@ -505,7 +512,7 @@ and 25 ``VSS`` pin shapes on M9, so the drop of the chip's grid up to those pins
 
 The macro has a typical timing view only, with no slow or fast corner. Its timing carries a 10% derate
 where the cells carry 5%, and its power comes from the internal power of that typical view with the
-workload's activity: 119.8 mW for the 18 macros in run signoff_clean, about 6.7 mW each, against the
+workload's activity: 119.8 mW for the 18 macros in run signoff_release, about 6.7 mW each, against the
 3.5 mW per macro that the specification's IR budget assumed (Umeara-NX specification, section 8,
 Power). Macro timing, power and IR drop therefore rest on this model and are estimates.
 
@@ -605,9 +612,10 @@ Each check was seen to fail on planted faults in the abstract and the models.
 
 The check does not compare the setup of the ports under the bounds above, the insertion of the PLL clock
 that is idle in the mode, or ports under case analysis or with no timed path (``test_mode``,
-``scan_en``, ``apb_paddr[1:0]`` and ``apb_pprot``). DRC and LVS of the hand-off GDS, a top-level route
-to the abstract, and an equivalence or LVS check of the physical netlist have not been run, and the
-resolved constraints have not been timed against the committed ones.
+``scan_en``, ``apb_paddr[1:0]`` and ``apb_pprot``). DRC and LVS ran only in the sign-off, on the
+routed GDS that ``make handoff`` copies (run signoff_release, DRC on a draw of 292 of the die's 1,458
+windows). A top-level route to the abstract, and an equivalence or LVS check of the physical netlist
+have not been run, and the resolved constraints have not been timed against the committed ones.
 
 
 8. Switch-over result

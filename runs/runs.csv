@@ -33,3 +33,4 @@ rate_mux,2026-12-20,unit bench,,,,,,,,rate multiplexer bench with the capture se
 switch_over,2026-12-20,unit bench,,,,,,,,switch-over and release timed; 3 of 8 runs with the settling model missed the first-derived bounds by up to 1.5 ns
 switch_over_bounds,2026-12-20,unit bench,,,,,,,,interface bounds restated for one late synchronizer edge; 8 of 8 runs; 63 of 64 over 32 seeds (seed 31 bench weakness)
 scan_capture_int,2026-12-20,gate simulation,,,,,,,,load capture unload on the routed netlist of route_int1 and route_int5; both arms 0 mismatches; 57% and 69% of core-root bits masked
+drc_seed2,2026-12-20,sign-off partial,,,,,,not read,,drc draw with --seed 2 on the release layout of ef5e351 at -j 3; stopped unfinished twice to free the cores; its windows take 8 west 12 south and 7 notch-edge windows of 120
