@@ -111,7 +111,7 @@ set_false_path -hold -from [get_clocks ck_fast] -to [get_clocks pclk]
 # names no endpoint, so the block's timing models keep it.
 set_false_path -from [get_cells {u_clock_control.out_fast* u_clock_control.out_slow*}]
 
-# Root start flags into the core reset synchronizer
+# Start flags into the core reset synchronizer
 # In this mode the slow arm's start flag and the core reset synchronizer share
 # ck_slow, so the release of the synchronizer's asynchronous set is checked for
 # removal. Its second stage holds 1 at its D pin when the set releases, so it
