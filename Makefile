@@ -30,6 +30,8 @@ help:
 	@echo "make handoff | pin-order         hand-off views with their checks, and the pin order table"
 	@echo "make ci                          what CI runs"
 	@echo "make signoff                     every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make eco ECO=NAME                the change eco/NAME.tcl on the routed layout, into build/eco/NAME"
+	@echo "make eco-rehearsal               the spare-cell rehearsal, then the whole sign-off of its layout"
 
 # Reference model and committed cases
 cases:

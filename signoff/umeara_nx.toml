@@ -2,10 +2,14 @@
 include = "signoff/umeara_nx.limits.toml"
 design = "design.json"
 
+# Routed layout, the release unless -D layout names another folder
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/umeara_nx.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Timing modes, the full rate first
 [[mode]]
