@@ -34,3 +34,5 @@ switch_over,2026-12-20,unit bench,,,,,,,,switch-over and release timed; 3 of 8 r
 switch_over_bounds,2026-12-20,unit bench,,,,,,,,interface bounds restated for one late synchronizer edge; 8 of 8 runs; 63 of 64 over 32 seeds (seed 31 bench weakness)
 scan_capture_int,2026-12-20,gate simulation,,,,,,,,load capture unload on the routed netlist of route_int1 and route_int5; both arms 0 mismatches; 57% and 69% of core-root bits masked
 drc_seed2,2026-12-20,sign-off partial,,,,,,not read,,drc draw with --seed 2 on the release layout of ef5e351 at -j 3; stopped unfinished twice to free the cores; its windows take 8 west 12 south and 7 notch-edge windows of 120
+spares_int,2026-12-20,routed,91.2,0,265.4,14.2,0,not run,7662.9,release 1.0 netlist with 85 spare modules (1275 cells) and reduced-mode repair scenes; flow reports on extracted parasitics
+spares_int_check,2026-12-20,sign-off partial,106.6,0,295.0,13.3,,,,slack clocks electrical and routing checks passed on the layout of spares_int
