@@ -1365,9 +1365,11 @@ The following items are open:
 * The capture simulation masks the registers that take the idle macros' read data, and the select
   registers one stage later: 57% of the core root's bits on the fast capture arm and 69% on the slow
   one go unchecked (run record "Scan capture on the routed netlist").
-* Five mutants of the rate multiplexer survive the sign-off command's draw, because the top-level
-  bench cannot see them; the rate multiplexer's unit bench catches each (run record "Testbench,
-  coverage and mutants").
+* Mutant 94 of the rate multiplexer survives the sign-off command's draw. It shows only when the rate
+  choice flips back while the slow arm may still act on the old one, a window that a zero-delay run of
+  the block cannot reach from the ports. The rate multiplexer's unit bench catches it with its settling
+  model. The bench run ``capture`` now catches the other four of release 1.0's five survivors (27, 95,
+  103 and 111), which the top-level bench missed (run record "Testbench, coverage and mutants").
 * The layout tool's own router check reports 274 markers where the 137 notch pins touch the outside of
   the L (run route_int5). The sign-off command's routing check, which reruns that checker, finds none
   (run signoff_release), and no pin shape lies outside the L (run record "DRC window draws on the
@@ -1407,3 +1409,36 @@ Changes after the freeze:
        assertion until its timed release has passed, so a reset with the root stopped (leaving test
        mode, power-up) no longer lets the stale rate select steer the restart
      - ``umeara_reset_sync``, ``umeara_clock_control``
+
+
+12. Changes after release
+=========================
+
+A fix after tape-out is made on the released routed database, not by running the flow again. The ECO
+stage (``flow/eco.tcl``) reads the final database of the release, applies one change file from
+``eco/``, reroutes the touched nets incrementally, checks the router's markers, extracts again and
+writes DEF, netlist, SPEF and, through ``make``, the merged GDS into ``build/eco/<name>``::
+
+    make eco ECO=<name>
+
+A change file first declares its kind. A metal-only change reconnects spare cells (section 8) and
+nothing else: no cell is added, removed or moved, and the fill stays, so the base layers of the
+release stand. The stage compares every cell and fill cell with the start and refuses to write a
+metal-only change that alters one. An all-layer change may also add cells in sites that hold only
+fill, and moves nothing that exists. The change file edits through the stage's procedures: find the
+nearest free spare cells of given roles, connect and disconnect pins, create nets, insert an inverter
+pair, add a cell. The run record "ECO stage and its spare-cell rehearsal" lists them.
+
+A metal-only change is signed off with ``signoff/umeara_nx_eco.toml``, which takes every check and
+setting of the main configuration and adds a frozen table. Its start is the release's DEF, and it keeps
+the ports, pin shapes, pin order, outline and base layers. Give it the change's layout by ``-D
+layout=build/eco/<name>``. An all-layer change keeps placement instead of the base layers, and lists
+the fill it took out under ``except``.
+
+To take a spare flop into use, move its ``CLK`` from the tie-low net to the nearest leaf net of its
+clock and its ``D`` to the new logic. Leave ``SE`` and ``SI`` on the tie-low net, so the flop stays off
+the chains and the tester's chain order stands.
+
+``make eco-rehearsal`` proves the stage on a change that alters no function: the APB loader's net
+``_17381_`` passes through the two spare inverters of the nearest module, ``spare_28_inv0`` and
+``spare_28_inv1``, metal only. It then runs the whole sign-off of that layout.
