@@ -617,6 +617,16 @@ routed GDS that ``make handoff`` copies (run signoff_release, DRC on a draw of 2
 windows). A top-level route to the abstract, and an equivalence or LVS check of the physical netlist
 have not been run, and the resolved constraints have not been timed against the committed ones.
 
+Changes after release
+---------------------
+
+From release 1.1 the base layers hold 85 spare-cell modules, so a fix after tape-out can often be made
+in metal alone (Umeara-NX specification, sections 8 and 12). The sign-off run of such a change holds
+its ports, pin shapes, pin order, outline and base layers to the release. The LEF abstract and the
+pin order table of the release therefore stand for it. Its GDS, netlist and SPEF come from the change's
+own folder, and its timing models must be written again from its layout. Only a change that passes
+its own whole sign-off run may replace the release.
+
 
 8. Switch-over result
 =====================
