@@ -152,6 +152,14 @@ It acts only when the choice flips back while the slow arm may still act on the 
 simulation of the whole block that window is a fraction of a ``ck_fast`` period, the top-level bench
 cannot reach it from the ports, and only ``make ratemux`` catches it, with its settling model.
 
-Not covered here: the gatesim check was not run, so the capture run has not yet been seen on the
-synthesized or the final netlist. ``make sim`` ran the capture and ``core_reset`` runs only, and its run
-list in ``tools/`` does not yet name the capture run.
+The gatesim check (partial run on the layout of run spares_int, ``--only gatesim -j 4``) passed 24 of
+24 items, every run on the synthesized and the final netlist from three random starts and from all
+ones. On the synthesized netlist the capture run judged its pulse counts, as in the RTL. On the final
+netlist ``scan_out`` moved after the first load, so the run judged only the timing of the port
+changes::
+
+    [8499000] scan_out moved, so the chains are stitched after a load of 800 scan_clk pulses
+    [13990000] 6 captures, pulse counts not judged on stitched chains
+
+The pulse counts on the routed netlist are checked by the capture simulation (``make scan-capture``).
+``make sim`` ran the capture and ``core_reset`` runs only; its run list now names the capture run.
