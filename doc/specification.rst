@@ -818,37 +818,37 @@ trees, which took the macros off the clock and hung them on the nearest register
 the insertion limit by up to 48 ps because one leaf drove four far macros (run record "Clock tree of the
 second placement").
 
-The routed figures, with extracted parasitics, come from the layout of release 1.0, run route_int5,
-which the release build rebuilt unchanged (``scripts/clock_report.tcl`` on ``build/pnr/final.odb``, the
-report of ``make clock-check`` in run signoff_clean). Skew, minimum and maximum include the macros'
-clock pins.
+The routed figures, with extracted parasitics, come from the layout of release 1.1, built from a clean
+checkout in run signoff_clean_1_1 (``scripts/clock_report.tcl`` on ``build/pnr/final.odb``, the report
+of ``make clock-check``). Skew, minimum and maximum include the macros' clock pins. Release 1.0's
+figures (run route_int5) stand beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 12 10 20 20 18 20
 
    * - Mode
      - Corner
-     - Insertion
-     - Skew
-     - Port spread
-     - Latest macro
+     - Insertion, 1.1 (1.0)
+     - Skew, 1.1 (1.0)
+     - Port spread, 1.1 (1.0)
+     - Latest macro, 1.1 (1.0)
    * - full
      - SS
-     - 305.7 ps
-     - 29.9 ps
-     - 10.4 ps
-     - 302.1 ps
+     - 311.2 ps (305.7)
+     - 21.7 ps (29.9)
+     - 10.2 ps (10.4)
+     - 305.6 ps (302.1)
    * - full
      - FF
-     - 201.2 ps
-     - 25.3 ps
-     - 8.0 ps
-     - 195.5 ps
+     - 202.1 ps (201.2)
+     - 22.7 ps (25.3)
+     - 9.6 ps (8.0)
+     - 195.8 ps (195.5)
 
-The reduced mode differs from the full mode by 2.0 ps of insertion at the slow corner. The insertion of
-305.7 ps leaves 44 ps against 350 ps, more than the 28 ps of the per-cell budget, because the builder's
-tree has fewer levels than the planned H-trees below trunks.
+The reduced mode differs from the full mode by 1.5 ps of insertion at the slow corner (2.0 ps in release
+1.0). The insertion of 311.2 ps leaves 39 ps against 350 ps, more than the 28 ps of the per-cell budget,
+because the builder's tree has fewer levels than the planned H-trees below trunks.
 
 Skew
 ----
