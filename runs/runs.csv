@@ -36,3 +36,8 @@ scan_capture_int,2026-12-20,gate simulation,,,,,,,,load capture unload on the ro
 drc_seed2,2026-12-20,sign-off partial,,,,,,not read,,drc draw with --seed 2 on the release layout of ef5e351 at -j 3; stopped unfinished twice to free the cores; its windows take 8 west 12 south and 7 notch-edge windows of 120
 spares_int,2026-12-20,routed,91.2,0,265.4,14.2,0,not run,7662.9,release 1.0 netlist with 85 spare modules (1275 cells) and reduced-mode repair scenes; flow reports on extracted parasitics
 spares_int_check,2026-12-20,sign-off partial,106.6,0,295.0,13.3,,,,slack clocks electrical and routing checks passed on the layout of spares_int
+eco_added1,2026-12-20,eco,,,,,,,,all-layer change on the release 1.0 layout: two inverters added in free sites; 3 fill cells out and in; 274 router markers as the start
+eco_rehearsal1,2026-12-20,eco,,,,,,,,metal-only rehearsal on the layout of spares_int: spare_28_inv0 and inv1 into net _17381_; 0 cells added removed or moved; 2 nets rerouted
+eco_rehearsal1_part,2026-12-20,sign-off partial,106.6,0,,13.3,,,,frozen routing and slack checks passed on the rehearsal layout with the frozen table
+signoff_clean_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,make signoff from a clean checkout of f443878: SIGNOFF PASS with 28 checks; own checks passed; figures recorded
+drc11_seed2,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 2 on the release 1.1 layout at -j 6: PASS in 2594 s

@@ -1,8 +1,92 @@
 Whole sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+signoff_clean_1_1: ``make signoff`` from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git clone`` of commit f443878 into a fresh folder, with its build folder empty, then ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record``. Make built every level, with the spare step and the reduced-mode
+repair scenes, in about 8 minutes; the routed DEF is byte for byte that of run spares_int. It then
+ran ``signoff run signoff/umeara_nx.toml -j 8 --record``, which took 57 minutes, wrote
+``runs/signoff.csv`` and ended::
+
+    PASS  bench        18 of 18 items passed, 778 s
+    PASS  slack        66 of 66 items passed, 1152 s
+            note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+    PASS  ir           2 of 2 items passed, 1458 s
+    PASS  gatesim      24 of 24 items passed, 1932 s
+    PASS  clocks       33 of 33 items passed, 2069 s
+    PASS  routing      5 of 5 items passed, 2140 s
+    PASS  mutants      2 of 2 items passed, 2802 s
+            note: survivor 94 (control): rtl/umeara_clock_control.sv:118: u_clock_control.choice
+                  stuck at 0 in 'target != choice', in the logic of u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 3413 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 112624 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS umeara_nx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other passes were lock, size, placement, structure, design, equiv, grid, rtl, lvs, macros,
+crossings, power, coverage, parasitics, electrical, corners, exceptions, constrained, sdc and goals.
+``make own-checks`` then passed on the same build: the rate multiplexer bench 8 of 8 (each run checked
+31 to 35 releases of the core reset set with ``core_reset_set_removal``), four-state runs 6 of 6, scan
+shift, scan capture on both arms (0 mismatches; 14,336 and 19,968 core-root bits masked, as in release
+1.0), floorplan with the spare modules, SLVT 4.23% and the clock tree.
+
+The run's folder was emptied by the release run that followed in the same build folder, so its
+figures below are those that the run printed and recorded.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==========================  ==========================
+Figure                                      signoff_release (1.0)       signoff_clean_1_1 (1.1)
+==========================================  ==========================  ==========================
+Setup, SS, full / reduced / shift           +104.6 / +294.4 / +189.8    +106.6 / +295.0 / +208.6
+Setup, TT, full / reduced / shift           +172.3 / +361.4 / +319.0    +179.1 / +367.4 / +335.7
+Setup, FF, full / reduced / shift           +208.0 / +395.7 / +391.1    +211.5 / +399.9 / +406.8
+Hold, SS, every mode                        +38.2                       +41.5
+Hold, TT, every mode                        +26.3                       +25.1
+Hold, FF, full / reduced / shift            +13.3 / +13.2 / +13.3       +13.3 / +13.3 / +13.3
+Clock latency, worst                        297.0 (scan_clk, shift)     329.1 (ck_fast, reduced)
+ck_fast at its registers, full, SS          292.6                       301.7
+Clock skew                                  37.7                        39.7
+Port skew                                   20.9                        27.7 (limit 44.4)
+Clock slew at registers, TT                 31.8                        31.3
+Own clock report, full, SS                  305.7 insertion, 29.9 skew  311.2 insertion, 21.7 skew
+Rate modes' insertion, SS (own report)      2.0 apart                   1.5 apart
+Placed cells / cell area                    48,394 / 7,586.7 um2        48,665 / 7,662.9 um2
+Utilization (sign-off, of the core box)     41.37%                      41.42%
+Power, workload at full rate                123.8 mW                    123.8 mW
+Leakage / clock power                       2.38 / 3.16 mW              2.38 / 3.12 mW
+Static IR drop                              0.82% (5.72 mV)             0.80% (5.63 mV)
+Wire length                                 764,302 um                  756,108 um
+DRC                                         0 violations                0 violations
+Coverage, lines / branches                  98.5% / 97.8%               99.2% / 98.9%
+Mutants, all / control                      29 of 30 / 16 of 20         30 of 30 / 19 of 20
+Endpoints                                   24,585 excepted of 88,828   24,585 excepted of 88,828
+==========================================  ==========================  ==========================
+
+Times are in picoseconds. The spare cells add 1,275 cells and 141 um2, and the repair in the reduced
+mode needed 919 fewer hold buffers (run record "Spare cells and reduced-mode repair"). Hold at FF is
+the same to 0.2 ps in every mode, now that the reduced mode is among the repair scenes.
+
+The worst clock latency grew by 32 ps, on the plain flops of the idle PLL arm (``out_fast``,
+``fast_started`` and the arm's synchronizer in the reduced and shift modes, and their ``ck_slow``
+twins in full mode). These flops hang on a small ungated tree from their PLL clock port, which the tree
+builder pads with delay buffers to the latency of the gated tree. It now has 13 levels before the leaf
+where release 1.0 had 11 (``report_checks -format full_clock_expanded`` on both layouts). Their port
+skew of 27.7 ps is the spread between ``out_fast`` and the mean of the full-mode port registers,
+within the limit of 44.4 ps. The clock limits of the specification, taken by the own clock report on
+the registers of the gated tree, are met with 39 ps of insertion margin and 21.7 ps of skew.
+
+Release 1.0
+-----------
+
 signoff_clean: ``make signoff`` from a clean checkout
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``git clone`` of commit 04e007c into a fresh folder, with its build folder empty, then ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record``. Make built every level (synthesis, layout to the routed and filled
@@ -43,7 +127,7 @@ mode the core root is ``ck_slow`` and the path is a crossing, which the configur
 is now listed as a reset crossing (commit a0fadcd and its partial run cx: crossings 13 of 13).
 
 Figures of signoff_clean
-~~~~~~~~~~~~~~~~~~~~~~~~
+""""""""""""""""""""""""
 
 ==========================================  ==================================================
 Setup slack, SS, full / reduced / shift     +104.6 / +294.4 / +189.8 ps
@@ -65,7 +149,7 @@ Endpoints                                   24,585 excepted of 88,828 timed, 53 
 ==========================================  ==================================================
 
 signoff_release: the release run
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same clean checkout, brought forward to commit ef5e351 (the reset crossing listed, and
 ``runs/signoff.csv`` from signoff_clean committed; no input of any layout stage changed, so make rebuilt
