@@ -41,3 +41,5 @@ eco_rehearsal1,2026-12-20,eco,,,,,,,,metal-only rehearsal on the layout of spare
 eco_rehearsal1_part,2026-12-20,sign-off partial,106.6,0,,13.3,,,,frozen routing and slack checks passed on the rehearsal layout with the frozen table
 signoff_clean_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,make signoff from a clean checkout of f443878: SIGNOFF PASS with 28 checks; own checks passed; figures recorded
 drc11_seed2,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 2 on the release 1.1 layout at -j 6: PASS in 2594 s
+signoff_release_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,signoff run --release on the clean checkout of 1277740: SIGNOFF PASS with 29 checks; figures equal to signoff_clean_1_1
+drc11_seed3,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 3 on the release 1.1 layout at -j 6: PASS in 2747 s

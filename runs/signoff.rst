@@ -38,11 +38,41 @@ shift, scan capture on both arms (0 mismatches; 14,336 and 19,968 core-root bits
 The run's folder was emptied by the release run that followed in the same build folder, so its
 figures below are those that the run printed and recorded.
 
+signoff_release_1_1: the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clean checkout, brought forward to commit 1277740 (``runs/signoff.csv`` from
+signoff_clean_1_1 committed, and documents; no input of any layout stage changed, so ``make final``
+rebuilt nothing), ``signoff run signoff/umeara_nx.toml --release -j 8`` took 61 minutes and ended::
+
+    PASS  crossings    13 of 13 items passed, 443 s
+    PASS  slack        66 of 66 items passed, 554 s
+    PASS  clocks       33 of 33 items passed, 1271 s
+    PASS  coverage     3 of 3 items passed, 1599 s
+    PASS  bench        18 of 18 items passed, 1683 s
+    PASS  routing      5 of 5 items passed, 1994 s
+    PASS  power        5 of 5 items passed, 2018 s
+    PASS  gatesim      24 of 24 items passed, 2170 s
+    PASS  ir           2 of 2 items passed, 2434 s
+    PASS  mutants      2 of 2 items passed, 2855 s
+    PASS  drc          3 of 3 items passed, 3660 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 112624 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other passes were lock, size, placement, structure, design, grid, equiv, lvs, parasitics,
+electrical, corners, macros, rtl, exceptions, constrained and sdc. Every figure equals that of
+signoff_clean_1_1, and the record check found all 18 recorded figures within 2%. The pending list is
+empty, so the release bars add nothing. Its folder was the same as the clean run's
+(``build/signoff/umeara_nx``), which it emptied first; it was given no ``--out`` of its own.
+
 Release 1.1 against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================================  ==========================  ==========================
-Figure                                      signoff_release (1.0)       signoff_clean_1_1 (1.1)
+Figure                                      signoff_release (1.0)       signoff_release_1_1 (1.1)
 ==========================================  ==========================  ==========================
 Setup, SS, full / reduced / shift           +104.6 / +294.4 / +189.8    +106.6 / +295.0 / +208.6
 Setup, TT, full / reduced / shift           +172.3 / +361.4 / +319.0    +179.1 / +367.4 / +335.7
