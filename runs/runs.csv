@@ -43,3 +43,4 @@ signoff_clean_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,make signoff
 drc11_seed2,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 2 on the release 1.1 layout at -j 6: PASS in 2594 s
 signoff_release_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,signoff run --release on the clean checkout of 1277740: SIGNOFF PASS with 29 checks; figures equal to signoff_clean_1_1
 drc11_seed3,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 3 on the release 1.1 layout at -j 6: PASS in 2747 s
+drc11_seed4,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 4 on the release 1.1 layout at -j 6: PASS in 2823 s; four draws on 1.1 cover 64 of 120 edge windows
