@@ -1441,4 +1441,6 @@ the chains and the tester's chain order stands.
 
 ``make eco-rehearsal`` proves the stage on a change that alters no function: the APB loader's net
 ``_17381_`` passes through the two spare inverters of the nearest module, ``spare_28_inv0`` and
-``spare_28_inv1``, metal only. It then runs the whole sign-off of that layout.
+``spare_28_inv1``, metal only. It then runs the whole sign-off of that layout. On release 1.1 it
+added, removed and moved no cell, rerouted four nets, and its sign-off ended in SIGNOFF PASS with the
+frozen table (run eco_rehearsal_1_1_record, run record "ECO stage and its spare-cell rehearsal").

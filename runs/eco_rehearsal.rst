@@ -162,8 +162,7 @@ views::
 Partial sign-off runs
 ---------------------
 
-Only partial runs were made, each into its own folder. The whole sign-off of the rehearsal
-(``make eco-rehearsal``) was not run.
+These partial runs, each into its own folder, came before the whole runs below.
 
 eco_added1_frozen, ``signoff run signoff/umeara_nx_eco.toml -D layout=<eco_added1> -D release=<release
 1.0> --only frozen -j 4``: FAIL, as an all-layer change must under a table that keeps the base layers.
@@ -217,13 +216,64 @@ SPEF) shows the pair's delay:
 Note that ``constraints/reduced.sdc`` changed in the working tree between the two slack runs (the
 sign-off reports give different hashes for it). Both runs judged the same figures.
 
+Whole sign-off of the rehearsal on release 1.1
+----------------------------------------------
+
+In the clean checkout of release 1.1 (commit 1277740), ``make eco ECO=rehearsal THREADS=4`` applied
+the change to the release's final database while the release run was reading it (run
+eco_rehearsal_1_1; the same messages and figures as eco_rehearsal1: 0 cells added, removed, moved or
+resized, 2 nets new, 2 rerouted, 274 router markers as at the start, 42 s with the GDS merge). After
+the release run, ``make eco-rehearsal THREADS=8`` found the change up to date and ran the whole
+sign-off of its layout with the frozen table, which took 58 minutes::
+
+    PASS  frozen       5 of 5 items passed, 412 s
+    PASS  slack        66 of 66 items passed, 522 s
+    PASS  bench        18 of 18 items passed, 1143 s
+    PASS  clocks       33 of 33 items passed, 1342 s
+    PASS  routing      5 of 5 items passed, 2013 s
+    PASS  gatesim      24 of 24 items passed, 2200 s
+    PASS  mutants      2 of 2 items passed, 2810 s
+    PASS  drc          3 of 3 items passed, 3494 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for umeara_nx-eco: run once with --record, and commit it
+    SIGNOFF FAIL umeara_nx-eco (not signed off): 29 passed; failed: record; not applicable: antenna,
+    rebuilt, levels, faults
+
+The other passes were lock, size, structure, design, placement, grid, crossings, equiv, parasitics,
+electrical, corners, rtl, macros, lvs, exceptions, constrained, sdc, coverage, power and ir. The frozen
+check found 0 changes of ports, pins, pin order, outline and base layers, with the figures cells
+added, removed, resized and moved all 0 and 4 nets rerouted. Every other figure equals release 1.1's
+but the wire length, 756,140 um against 756,108 um.
+
+The one failure is the configuration's: the change has its own name, ``umeara_nx-eco``, and
+``runs/signoff.csv`` held figures only for ``umeara_nx``. The same sign-off then ran once more with
+``--record``, into its own folder (run eco_rehearsal_1_1_record)::
+
+    signoff run signoff/umeara_nx_eco.toml -D layout=build/eco/rehearsal -D release=build/pnr \
+        -j 10 --record --out build/signoff/eco_rehearsal_record
+
+It took about 50 minutes and ended::
+
+    PASS  slack        66 of 66 items passed, 272 s
+    PASS  frozen       5 of 5 items passed, 305 s
+    PASS  clocks       33 of 33 items passed, 921 s
+    PASS  bench        18 of 18 items passed, 948 s
+    PASS  gatesim      24 of 24 items passed, 1588 s
+    PASS  routing      5 of 5 items passed, 1741 s
+    PASS  mutants      2 of 2 items passed, 2333 s
+    PASS  drc          3 of 3 items passed, 2833 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS umeara_nx-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal those of eco_rehearsal_1_1, and ``runs/signoff.csv`` now holds 16 rows for
+``umeara_nx-eco``, so a later run of this configuration compares its figures with them. The rehearsal
+is a proof of the stage, not a release: the layout of release 1.1 stays the released one.
+
 Not run or not met
 ------------------
 
-* The whole sign-off of the rehearsal's layout was not run, so its equivalence, structure, crossings,
-  DRC, LVS, antenna, power, drop and record checks are open. The record check compares figures with
-  ``runs/signoff.csv`` under the configuration's name, ``umeara_nx-eco``; how it treats a name with no
-  recorded figures was not tried.
 * The ECO configuration's ``[frozen]`` table suits a metal-only change. An all-layer change needs
   ``placement`` in place of ``base_layers``, with the fill it takes out listed under ``except``.
 * The router's stop on a pin without access point (DRT-1231), which the tool notes report for ECOs on

@@ -44,3 +44,5 @@ drc11_seed2,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 2 on the re
 signoff_release_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,signoff run --release on the clean checkout of 1277740: SIGNOFF PASS with 29 checks; figures equal to signoff_clean_1_1
 drc11_seed3,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 3 on the release 1.1 layout at -j 6: PASS in 2747 s
 drc11_seed4,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 4 on the release 1.1 layout at -j 6: PASS in 2823 s; four draws on 1.1 cover 64 of 120 edge windows
+eco_rehearsal_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,make eco-rehearsal on the clean checkout of 1277740: 29 checks passed with the frozen table; record failed for want of recorded figures of umeara_nx-eco
+eco_rehearsal_1_1_record,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,the same sign-off with --record: SIGNOFF PASS with 29 checks; 0 cells added removed or moved; 4 nets rerouted; figures recorded

@@ -15,3 +15,19 @@ umeara_nx,setup_slack_ns,0.106585
 umeara_nx,synth_cells,36998
 umeara_nx,timed_endpoints,88828
 umeara_nx,wire_length_um,756108
+umeara_nx-eco,bench_cycles,351084
+umeara_nx-eco,bench_in_bits_per_cycle,256
+umeara_nx-eco,bench_landed_bits_per_cycle,512
+umeara_nx-eco,cell_area_um2,7662.94
+umeara_nx-eco,core_area_um2,140598
+umeara_nx-eco,die_area_um2,142321
+umeara_nx-eco,excepted_endpoints,24585
+umeara_nx-eco,exceptions,53
+umeara_nx-eco,hold_slack_ns,0.013324
+umeara_nx-eco,max_delays_ns,2.2222
+umeara_nx-eco,period_ns,0.8889
+umeara_nx-eco,power_mw,123.765
+umeara_nx-eco,setup_slack_ns,0.106585
+umeara_nx-eco,synth_cells,36998
+umeara_nx-eco,timed_endpoints,88828
+umeara_nx-eco,wire_length_um,756140
