@@ -28,7 +28,7 @@ route_int4,2026-12-20,global route,-58.2,-58.2,,15.0,0,not run,not read,release 
 route_int5,2026-12-20,routed,82.6,0,265.2,14.1,0,274,7586.7,every chain starts and ends on a ck_fast flop; reduced FF removal to the core reset synchronizer cut as false (was -4.2 ps)
 handoff_int5,2026-12-20,hand-off views,,,,,,,,views of route_int5; abstract 930 pins on their edges and six models within 1.4 ps of the routed layout
 signoff_clean,2026-12-20,sign-off,104.6,0,294.4,13.2,0,0,7586.7,make signoff from a clean checkout of 04e007c: 27 checks passed; crossings failed on an unlisted reset crossing (listed in a0fadcd); 123.8 mW; IR 0.82%
-signoff_release,2026-12-20,sign-off,104.6,0,294.4,13.2,0,0,7586.7,signoff run --release on the clean checkout of ef5e351: SIGNOFF PASS, 29 checks passed, figures equal to signoff_clean
+signoff_release,2026-12-20,sign-off,104.6,0,294.4,13.2,0,0,7586.7,signoff run --release on the clean checkout of ef5e351: SIGNOFF PASS with 29 checks passed; figures equal to signoff_clean
 rate_mux,2026-12-20,unit bench,,,,,,,,rate multiplexer bench with the capture sequence and the settling model; 8 of 8 runs; mutant 94 caught in 6 of 8
 switch_over,2026-12-20,unit bench,,,,,,,,switch-over and release timed; 3 of 8 runs with the settling model missed the first-derived bounds by up to 1.5 ns
 switch_over_bounds,2026-12-20,unit bench,,,,,,,,interface bounds restated for one late synchronizer edge; 8 of 8 runs; 63 of 64 over 32 seeds (seed 31 bench weakness)
