@@ -1,6 +1,7 @@
 # Engineering change on the routed database
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] views.tcl]
 set ::clock_tree_built 1
 
 set eco_dir $::env(ECO_DIR)
@@ -17,12 +18,7 @@ proc step_done {label} {
 }
 
 # Fill masters, as the final stage places them
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
+set fillers [fill_masters]
 
 proc is_fill {inst} {
   expr {[[$inst getMaster] getName] in $::fillers}
@@ -504,13 +500,6 @@ if {$eco_kind eq "metal_only"} {
   }
 }
 
-# Write the database, DEF and netlist before extraction, which drops the router's patches
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $eco_dir/final.v
-step_done "wrote $eco_dir/final (odb def v)"
-
-# Extract with the platform's rules, one set for both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-step_done "wrote $eco_dir/final.spef"
+# Write the views as the final stage does
+write_final_views $eco_dir
+step_done "wrote the views in $eco_dir"
