@@ -67,7 +67,10 @@ def main():
         print(f"merge_gds: FAIL {errors} cells without layout, {args.out} not written")
         return 1
 
-    merged.write(args.out)
+    # Write zeros for the GDS time stamps, so a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds: wrote {args.out}")
     return 0
 
