@@ -1,11 +1,12 @@
 # Hand-off views with laypnr
 
 PNR_DIR ?= build/pnr
+HANDOFF_LAYOUT ?= $(PNR_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES = full reduced shift
 HANDOFF_CORNERS = SS FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
-HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/umeara_nx_$(mode)_$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/umeara_nx_$(mode).sdc)
 HANDOFF_PORT_REPORTS = $(foreach side,block model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -25,7 +26,7 @@ endef
 $(HANDOFF_STAMPS)/abstract: flow/handoff_abstract.tcl flow/lib.tcl FORCE
 	$(content_stamp)
 
-$(HANDOFF_DIR)/umeara_nx.lef $(HANDOFF_DIR)/umeara_nx_physical.v &: $(PNR_DIR)/final.odb $(HANDOFF_STAMPS)/abstract
+$(HANDOFF_DIR)/umeara_nx.lef $(HANDOFF_DIR)/umeara_nx_physical.v &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_STAMPS)/abstract
 	$(call handoff_session,abstract,flow/handoff_abstract.tcl)
 
 # Timing model of each mode and corner, from constraints without driving cells,
@@ -45,13 +46,13 @@ endef
 
 # $(1) mode, $(2) corner
 define handoff_corner_rules
-$(HANDOFF_DIR)/umeara_nx_$(1)_$(2).lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(HANDOFF_STAMPS)/timing_$(1)
+$(HANDOFF_DIR)/umeara_nx_$(1)_$(2).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_STAMPS)/timing_$(1)
 	$$(call handoff_session,timing_$(1)_$(2),flow/handoff_timing.tcl,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/run/$(1).sdc HANDOFF_SPEF=$(PNR_DIR)/final.spef HANDOFF_OUTPUT=$$@)
+	    HANDOFF_SDC=$(HANDOFF_DIR)/run/$(1).sdc HANDOFF_SPEF=$(HANDOFF_LAYOUT)/final.spef HANDOFF_OUTPUT=$$@)
 
-$(HANDOFF_DIR)/check/block_$(1)_$(2).txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(HANDOFF_STAMPS)/block_$(1)
+$(HANDOFF_DIR)/check/block_$(1)_$(2).txt: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_STAMPS)/block_$(1)
 	$$(call handoff_session,block_$(1)_$(2),scripts/handoff_ports.tcl,HANDOFF_SIDE=block HANDOFF_CORNER=$(2) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/check/compare_block_$(1).sdc HANDOFF_SPEF=$(PNR_DIR)/final.spef HANDOFF_REPORT=$$@)
+	    HANDOFF_SDC=$(HANDOFF_DIR)/check/compare_block_$(1).sdc HANDOFF_SPEF=$(HANDOFF_LAYOUT)/final.spef HANDOFF_REPORT=$$@)
 
 $(HANDOFF_DIR)/check/model_$(1)_$(2).txt: $(HANDOFF_DIR)/umeara_nx_$(1)_$(2).lib $(HANDOFF_STAMPS)/model_$(1)
 	$$(call handoff_session,model_$(1)_$(2),scripts/handoff_ports.tcl,HANDOFF_SIDE=model HANDOFF_CORNER=$(2) \
@@ -66,6 +67,6 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STAMPS)/sdc_$(mode)): $(HANDOFF_STAMPS)/sdc_%: flow/handoff_timing.tcl flow/lib.tcl constraints/%.sdc FORCE
 	$(content_stamp)
 
-$(HANDOFF_DIR)/umeara_nx_%.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(HANDOFF_STAMPS)/sdc_%
+$(HANDOFF_DIR)/umeara_nx_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_STAMPS)/sdc_%
 	$(call handoff_session,sdc_$*,flow/handoff_timing.tcl,HANDOFF_MODE=$* HANDOFF_CORNER=SS \
-	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_SPEF=$(PNR_DIR)/final.spef HANDOFF_OUTPUT=$@)
+	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_SPEF=$(HANDOFF_LAYOUT)/final.spef HANDOFF_OUTPUT=$@)

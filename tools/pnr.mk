@@ -8,6 +8,8 @@ PYTHON_EXE ?= python3
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) laypnr -threads $(THREADS) -no_splash -exit
 PNR_STAMPS = $(PNR_DIR)/stamps
+CLOCK_REPORT_INPUTS = scripts/clock_report.tcl flow/lib.tcl
+FINAL_TIMING_INPUTS = flow/final_report.tcl flow/lib.tcl constraints/full.sdc constraints/reduced.sdc constraints/shift.sdc
 
 # Run one stage script into its own log
 # $(1) stage, $(2) script
@@ -58,7 +60,8 @@ $(PNR_STAMPS)/5_1_grt: flow/global_route.tcl flow/corners.tcl flow/lib.tcl $(PNR
 $(PNR_STAMPS)/5_route: flow/route.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/final: flow/final.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc constraints/shift.sdc FORCE
+$(PNR_STAMPS)/final: flow/final.tcl flow/views.tcl flow/corners.tcl flow/lib.tcl $(PNR_SDC) constraints/reduced.sdc \
+    constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(PNR_STAMPS)/final_gds: scripts/merge_gds.py FORCE
@@ -70,10 +73,10 @@ $(foreach mode,full reduced shift,$(PNR_STAMPS)/report_$(mode)): $(PNR_STAMPS)/r
 $(foreach mode,full reduced shift,$(PNR_STAMPS)/checks_$(mode)): $(PNR_STAMPS)/checks_%: flow/checks.tcl flow/lib.tcl constraints/%.sdc FORCE
 	$(content_stamp)
 
-$(foreach mode,full reduced shift,$(PNR_STAMPS)/clock_$(mode)): $(PNR_STAMPS)/clock_%: scripts/clock_report.tcl flow/lib.tcl constraints/%.sdc FORCE
+$(foreach mode,full reduced shift,$(PNR_STAMPS)/clock_$(mode)): $(PNR_STAMPS)/clock_%: $(CLOCK_REPORT_INPUTS) constraints/%.sdc FORCE
 	$(content_stamp)
 
-$(PNR_STAMPS)/final_timing: flow/final_report.tcl flow/lib.tcl constraints/full.sdc constraints/reduced.sdc constraints/shift.sdc FORCE
+$(PNR_STAMPS)/final_timing: $(FINAL_TIMING_INPUTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_STAMPS)/1_floorplan
@@ -145,44 +148,60 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(PNR_STAMPS)/5_route
 	@grep -E "DRT-9910|Number of violations" $(PNR_DIR)/5_route.log | tail -1
 
 # Fill, final views, GDS and the routed reports
+# Every routed layout folder, the final stage's or a change's, holds these reports.
 FINAL_MODES = full reduced shift
 FINAL_CORNERS = SS FF
+FINAL_REPORTS = $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),final_timing_$(mode)_$(corner).rpt)) \
+    $(foreach mode,$(PNR_MODES),final_clock_$(mode).rpt)
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
-final: $(PNR_DIR)/final.gds \
-    $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(PNR_DIR)/final_timing_$(mode)_$(corner).rpt)) \
-    $(foreach mode,$(PNR_MODES),$(PNR_DIR)/final_clock_$(mode).rpt)
+final: $(PNR_DIR)/final.gds $(addprefix $(PNR_DIR)/,$(FINAL_REPORTS))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb $(PNR_STAMPS)/final
 	$(call pnr_stage,final,flow/final.tcl)
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final_drc.rpt: $(PNR_DIR)/final.odb ;
 
-# Merge the cells' layouts into the routed DEF; the macro ships no layout and stays empty
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_STAMPS)/final_gds
-	@echo "pnr: GDS merge, log in $(PNR_DIR)/final_gds.log"
-	@$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top umeara_nx \
+# Merge the cells' layouts into a routed DEF, with the GDS written beside it
+# The macro ships no layout and stays empty.
+define merge_gds
+	@echo "pnr: GDS merge of $<, log in $(@D)/final_gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $< --top umeara_nx \
 	    --tech $(PNR_PLATFORM)/KLayout/asap7.lyt --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(PNR_PLATFORM)/lef/fakeram7_256x256.lef \
 	    $(foreach vt,R L SL,--gds $(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty fakeram7_256x256 --out $@ > $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
-	@tail -2 $(PNR_DIR)/final_gds.log
+	    --allow-empty fakeram7_256x256 --out $@ > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; exit 1; }
+	@tail -2 $(@D)/final_gds.log
+endef
 
-# Time the routed design in each mode and corner on its extracted parasitics
-$(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/final_timing
-	@echo "pnr: routed timing, $*"
-	@$(PNR_ENV) PNR_MODE=$(word 1,$(subst _, ,$*)) PNR_CORNER=$(word 2,$(subst _, ,$*)) PNR_REPORT=$@ \
-	    laypnr -threads $(THREADS) -no_splash -exit flow/final_report.tcl > $(PNR_DIR)/final_timing_$*.log 2>&1 \
-	    || { tail -30 $(PNR_DIR)/final_timing_$*.log; exit 1; }
-	@grep "^flow:" $(PNR_DIR)/final_timing_$*.log
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_STAMPS)/final_gds
+	$(merge_gds)
 
-# Clock tree of the routed design, on its extracted parasitics
-$(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/clock_%
-	@echo "pnr: routed clock report, $* mode, log in $(PNR_DIR)/final_clock_$*.log"
-	@$(PNR_ENV) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ PNR_SPEF=$(PNR_DIR)/final.spef \
-	    laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl > $(PNR_DIR)/final_clock_$*.log 2>&1 \
-	    || { tail -30 $(PNR_DIR)/final_clock_$*.log; exit 1; }
+# Time a routed layout in each mode and corner on its extracted parasitics
+# The layout folder is the target's, and the stem is MODE_CORNER.
+define final_timing_report
+	@echo "pnr: routed timing of $(@D), $*"
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_MODE=$(word 1,$(subst _, ,$*)) \
+	    PNR_CORNER=$(word 2,$(subst _, ,$*)) PNR_REPORT=$@ \
+	    laypnr -threads $(THREADS) -no_splash -exit flow/final_report.tcl > $(@D)/final_timing_$*.log 2>&1 \
+	    || { tail -30 $(@D)/final_timing_$*.log; exit 1; }
+	@grep "^flow:" $(@D)/final_timing_$*.log
+endef
+
+# Clock tree of a routed layout in one mode, on its extracted parasitics
+define final_clock_report
+	@echo "pnr: routed clock report of $(@D), $* mode, log in $(@D)/final_clock_$*.log"
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ \
+	    PNR_SPEF=$(@D)/final.spef laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
+	    > $(@D)/final_clock_$*.log 2>&1 || { tail -30 $(@D)/final_clock_$*.log; exit 1; }
 	@cat $@
+endef
+
+$(PNR_DIR)/final_timing_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/final_timing
+	$(final_timing_report)
+
+$(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_STAMPS)/clock_%
+	$(final_clock_report)
 
 $(PNR_DIR)/final_clock_reduced.rpt: $(PNR_DIR)/final_clock_full.rpt
 
