@@ -14,7 +14,8 @@ export FLOW_HOME
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 
 # Tool recipes: simulation, synthesis, layout, equivalence
-include $(wildcard tools/*.mk)
+# The change's recipes use the layout's lists and recipes, so their include comes last.
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk)) $(wildcard tools/eco.mk)
 
 # Pictures
 .PHONY: routed-picture
@@ -25,13 +26,22 @@ help:
 	@echo "make sim | ratemux | fourstate   simulation runs"
 	@echo "make scan-sim | scan-capture    scan shift, and load, capture and unload, on the layout's netlist"
 	@echo "make synth | place | cts         synthesis and layout stages"
+	@echo "make final                       routed views, GDS and reports of the RTL as it stands, into build/pnr"
 	@echo "make equivalence                 equivalence of the placed netlist with the RTL"
 	@echo "make bench | mutants | early     sign-off checks on the sources and the placed design"
+	@echo "make own-checks                  checks that the sign-off does not make, on build/pnr"
+	@echo "                                 (PLACED_DIR and ROUTED_DIR name other layout folders)"
 	@echo "make handoff | pin-order         hand-off views with their checks, and the pin order table"
+	@echo "                                 (HANDOFF_LAYOUT names another layout, HANDOFF_DIR the output)"
 	@echo "make ci                          what CI runs"
-	@echo "make signoff                     every level from a clean checkout to GDS, then the whole sign-off"
-	@echo "make eco ECO=NAME                the change eco/NAME.tcl on the routed layout, into build/eco/NAME"
+	@echo "make base                        release 1.1 rebuilt from its commit into build/base, checked by its DEF"
+	@echo "make eco ECO=NAME                the change eco/NAME.tcl on the base (ECO_BASE), into build/eco/NAME"
 	@echo "make eco-rehearsal               the spare-cell rehearsal, then the whole sign-off of its layout"
+	@echo "make release                     release 1.2: the base, then the change RELEASE_ECO (macro_hold)"
+	@echo "make release-checks              the own checks on the release layout"
+	@echo "make signoff                     synthesis, the release layout, the whole sign-off and the own checks"
+	@echo "make release-signoff             the release run of the sign-off on the release layout"
+	@echo "make release-handoff             hand-off views of the release layout, into build/handoff_RELEASE_ECO"
 
 # Reference model and committed cases
 cases:
@@ -54,31 +64,132 @@ mutants:
 early: $(BUILD)/pnr/3_place.def
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
 
+# Layout folders that the own checks read, the respin's unless given
+# For the release, placement-stage files come from the base and routed ones from the change.
+PLACED_DIR ?= $(BUILD)/pnr
+ROUTED_DIR ?= $(BUILD)/pnr
+
 # Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD)/pnr/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/pnr/3_place.def
+check-floorplan: $(PLACED_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DIR)/3_place.def
 
 ci: model-test cases-check bench mutants place check-floorplan scan-sim equivalence early
 	@echo "CI PASS"
 
 # SLVT share of the routed cells
-slvt-share: $(BUILD)/pnr/final.def
-	$(PYTHON) scripts/slvt_share.py --def $(BUILD)/pnr/final.def
+slvt-share: $(ROUTED_DIR)/final.def
+	$(PYTHON) scripts/slvt_share.py --def $(ROUTED_DIR)/final.def
 
 # Insertion delay, skew and port-register spread of the routed tree
-clock-check: final
-	@if grep -h "^MISS" $(BUILD)/pnr/final_clock_*.rpt; then echo "clock-check: FAIL"; exit 1; fi
+clock-check: $(addprefix $(ROUTED_DIR)/,$(filter final_clock_%,$(FINAL_REPORTS)))
+	@if grep -h "^MISS" $^; then echo "clock-check: FAIL"; exit 1; fi
 	@echo "clock-check: PASS"
+
+# Scan netlists and chain record of the chosen folders
+# A netlist or record given on the command line still takes precedence.
+scan-sim scan-sim-inject: SCAN_NETLIST = $(PLACED_DIR)/3_place.v
+scan-sim scan-sim-inject scan-capture scan-capture-inject: SCAN_RECORD = $(PLACED_DIR)/scan_chains.txt
+scan-capture scan-capture-inject: CAPTURE_NETLIST = \
+    $(if $(filter command line environment,$(origin SCAN_NETLIST)),$(SCAN_NETLIST),$(ROUTED_DIR)/final.v)
 
 # Targets that the sign-off command does not measure
 own-checks: ratemux fourstate scan-sim scan-capture check-floorplan slvt-share clock-check
 	@echo "own-checks: PASS"
 
-# Every level from the sources to GDS, then the whole sign-off and the own checks
+# Synthesis of the current RTL, the release layout, then the whole sign-off and the own checks
+# The sign-off compares the synthesized netlist with the RTL, and the layout with both.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
-signoff: final
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/umeara_nx
+
+signoff: synth release
+	signoff run $(SIGNOFF_CFG) -D layout=$(RELEASE_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(MAKE) release-checks
+
+# Base of release 1.2: release 1.1 rebuilt from its commit
+# The release was laid out at 8 threads, and the base gave the same routed DEF at 4 and at 8,
+# so it follows THREADS. The other settings are those of the release, set on the command line
+# so that none given to this make reaches the base.
+.PHONY: base base-check base-hash
+
+BASE_COMMIT  := 1277740b422acd45c7cb47b332f1efeeed9b4bc4
+BASE_HASH    := eco/base.sha256
+BASE_DIR      = $(abspath $(BUILD))/base
+BASE_SRC      = $(BASE_DIR)/src
+BASE_BUILD    = $(BASE_DIR)/build
+BASE_SETTINGS = BUILD=$(BASE_BUILD) THREADS=$(THREADS) REPL_WINDOW=8 SYNTH_DIR=build/synth SYNTH_THREADS=4 \
+    SYNTH_SLVT=0 PNR_DIR=build/pnr PNR_NETLIST=build/synth/umeara_nx.v PNR_SDC=constraints/flow.sdc \
+    PNR_MODES="full reduced"
+
+# Compare a routed DEF with the hash of release 1.1
+# $(1) layout folder
+define check_base_def
+	@test -f $(1)/final.def || { echo "base: FAIL no routed DEF $(1)/final.def"; exit 1; }
+	@expected=$$(grep -v '^#' $(BASE_HASH) | cut -c1-64); actual=$$(sha256sum $(1)/final.def | cut -c1-64); \
+	echo "base: $(1)/final.def sha256 $$actual"; \
+	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
+	    echo "base: FAIL the routed DEF is not release 1.1's (expected $${expected:-nothing}, from $(BASE_HASH))"; exit 1; fi
+	@echo "base: PASS $(1) holds the routed DEF of release 1.1"
+endef
+
+# Extract the commit, refuse a tree that differs from it, lay it out and check the DEF
+# The source folder links build to the base's build folder, as the release checkout did.
+base:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+	    echo "base: FAIL commit $(BASE_COMMIT) of release 1.1 is not in this repository"; \
+	    if [ "$$(git rev-parse --is-shallow-repository)" = true ]; then \
+	        echo "base: this is a shallow clone, fetch the history with git fetch --unshallow"; fi; \
+	    exit 1; }
+	@set -o pipefail; if [ ! -d $(BASE_SRC) ]; then \
+	    echo "base: extracting $(BASE_COMMIT) into $(BASE_SRC)"; \
+	    rm -rf $(BASE_SRC).new && mkdir -p $(BASE_SRC).new && \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC).new && mv $(BASE_SRC).new $(BASE_SRC) || exit 1; fi
+	@git_dir=$$(git rev-parse --absolute-git-dir); index=$(BASE_DIR)/src.index; rm -f $$index; \
+	cd $(BASE_SRC) && export GIT_INDEX_FILE=$$index GIT_DIR=$$git_dir GIT_WORK_TREE=$(BASE_SRC) && \
+	{ git read-tree $(BASE_COMMIT) || exit 1; }; git update-index -q --refresh > /dev/null; \
+	dirty=$$({ git diff-files --name-only && git ls-files --others --exclude-standard; } | head -20); \
+	rm -f $$index; \
+	if [ -n "$$dirty" ]; then \
+	    echo "base: FAIL $(BASE_SRC) differs from commit $(BASE_COMMIT) in:"; echo "$$dirty" | sed 's/^/base:   /'; \
+	    echo "base: remove $(BASE_SRC) to extract it again"; exit 1; fi
+	@echo "base: $(BASE_SRC) matches commit $(BASE_COMMIT)"
+	@mkdir -p $(BASE_BUILD) && ln -sfn $(BASE_BUILD) $(BASE_SRC)/build
+	@echo "base: release 1.1 layout at $(THREADS) threads into $(BASE_BUILD)"
+	$(MAKE) -C $(BASE_SRC) final $(BASE_SETTINGS)
+	$(call check_base_def,$(BASE_BUILD)/pnr)
+
+# Check the layout that the change starts from, wherever ECO_BASE points
+base-check:
+	$(call check_base_def,$(ECO_BASE))
+
+# Write the hash file from a build of release 1.1 (RELEASE_BUILD, a build folder)
+base-hash:
+	@test -f "$(RELEASE_BUILD)/pnr/final.def" || { echo "base-hash: give RELEASE_BUILD, a build folder of release 1.1"; exit 1; }
+	@{ echo "# Generated by make base-hash: sha256sum of the routed DEF in a build of release 1.1 ($(BASE_COMMIT))"; \
+	   cd $(RELEASE_BUILD) && sha256sum pnr/final.def; } > $(BASE_HASH)
+	@cat $(BASE_HASH)
+
+# Release 1.2: the change RELEASE_ECO on the base
+# The base is built here unless ECO_BASE names another folder, whose DEF is then checked.
+RELEASE_ECO ?= macro_hold
+RELEASE_DIR  = $(BUILD)/eco/$(RELEASE_ECO)
+
+.PHONY: base-ready release release-checks release-signoff release-handoff
+
+base-ready: $(if $(filter $(BASE_BUILD)/pnr,$(ECO_BASE)),base,base-check)
+
+release: base-ready
+	$(MAKE) eco ECO=$(RELEASE_ECO)
+
+release-checks: release
+	$(MAKE) own-checks PLACED_DIR=$(ECO_BASE) ROUTED_DIR=$(RELEASE_DIR)
+
+# The release run, with its own output folder
+release-signoff: synth release
+	signoff run $(ECO_CFG) --release -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_ARGS) \
+	    --out $(BUILD)/signoff/release
+
+release-handoff: release
+	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(RELEASE_ECO)
 
 # Hand-off views, checked against the routed layout
 .PHONY: handoff pin-order
@@ -91,15 +202,15 @@ handoff: $(HANDOFF_DIR)/checks.log
 
 # Copy the merged GDS, the netlist without physical-only cells and the parasitics
 # The platform's extraction rules hold one model, so both corners get the same file.
-$(HANDOFF_DIR)/umeara_nx.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/umeara_nx.gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/umeara_nx.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/umeara_nx.v: $(HANDOFF_LAYOUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/umeara_nx_%.spef: $(PNR_DIR)/final.spef
+$(HANDOFF_DIR)/umeara_nx_%.spef: $(HANDOFF_LAYOUT)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -116,14 +227,14 @@ $(HANDOFF_DIR)/check/compare_block_%.sdc $(HANDOFF_DIR)/check/compare_model_%.sd
 	$(PYTHON) scripts/check_handoff.py sdc --sdc $< --block-out $(HANDOFF_DIR)/check/compare_block_$*.sdc \
 	    --model-out $(HANDOFF_DIR)/check/compare_model_$*.sdc
 
-$(HANDOFF_DIR)/check/umeara_nx_model.v: $(PNR_DIR)/final.v scripts/check_handoff.py
+$(HANDOFF_DIR)/check/umeara_nx_model.v: $(HANDOFF_LAYOUT)/final.v scripts/check_handoff.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_handoff.py wrapper --netlist $< --out $@
 
 # Check the abstract and every timing model, then fail on any miss
-$(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(PNR_DIR)/final.def scripts/check_handoff.py
+$(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LAYOUT)/final.def scripts/check_handoff.py
 	@failed=0; \
-	{ $(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_DIR)/umeara_nx.lef --def $(PNR_DIR)/final.def \
+	{ $(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_DIR)/umeara_nx.lef --def $(HANDOFF_LAYOUT)/final.def \
 	    --netlist $(HANDOFF_DIR)/umeara_nx.v || failed=$$((failed + 1)); \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/check_handoff.py timing --mode $$mode --corner $$corner \
