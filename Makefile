@@ -25,6 +25,8 @@ include $(filter-out tools/eco.mk,$(wildcard tools/*.mk)) $(wildcard tools/eco.m
 help:
 	@echo "make sim | ratemux | fourstate   simulation runs"
 	@echo "make scan-sim | scan-capture    scan shift, and load, capture and unload, on the layout's netlist"
+	@echo "make scan-schedule              the macros' contents through scan tests, on the RTL and the netlist"
+	@echo "make scan-schedule-base         the same on release 1.1, which must lose words"
 	@echo "make synth | place | cts         synthesis and layout stages"
 	@echo "make final                       routed views, GDS and reports of the RTL as it stands, into build/pnr"
 	@echo "make equivalence                 equivalence of the placed netlist with the RTL"
@@ -91,9 +93,12 @@ scan-sim scan-sim-inject: SCAN_NETLIST = $(PLACED_DIR)/3_place.v
 scan-sim scan-sim-inject scan-capture scan-capture-inject: SCAN_RECORD = $(PLACED_DIR)/scan_chains.txt
 scan-capture scan-capture-inject: CAPTURE_NETLIST = \
     $(if $(filter command line environment,$(origin SCAN_NETLIST)),$(SCAN_NETLIST),$(ROUTED_DIR)/final.v)
+scan-schedule scan-schedule-inject: SCAN_RECORD = $(PLACED_DIR)/scan_chains.txt
+scan-schedule scan-schedule-inject: SCHEDULE_NETLIST = \
+    $(if $(filter command line environment,$(origin SCAN_NETLIST)),$(SCAN_NETLIST),$(ROUTED_DIR)/final.v)
 
 # Targets that the sign-off command does not measure
-own-checks: ratemux fourstate scan-sim scan-capture check-floorplan slvt-share clock-check
+own-checks: ratemux fourstate scan-sim scan-capture scan-schedule check-floorplan slvt-share clock-check
 	@echo "own-checks: PASS"
 
 # Synthesis of the current RTL, the release layout, then the whole sign-off and the own checks
@@ -180,8 +185,10 @@ base-ready: $(if $(filter $(BASE_BUILD)/pnr,$(ECO_BASE)),base,base-check)
 release: base-ready
 	$(MAKE) eco ECO=$(RELEASE_ECO)
 
+# The schedule run must also lose words on the base, as it did on release 1.1.
 release-checks: release
 	$(MAKE) own-checks PLACED_DIR=$(ECO_BASE) ROUTED_DIR=$(RELEASE_DIR)
+	$(MAKE) scan-schedule-base SCAN_NETLIST=$(ECO_BASE)/final.v SCAN_RECORD=$(ECO_BASE)/scan_chains.txt
 
 # The release run, with its own output folder
 release-signoff: synth release
