@@ -75,7 +75,7 @@
       "+test=rate_switch +seed=9",
       "+test=slow_random +seed=10",
       "+test=registers +seed=11",
-      "+test=capture +seed=12"
+      "+test=capture,scan_schedule +seed=12,13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,6 +132,30 @@ module umeara_nx_tb;
     return condition ? when_true : when_false;
   endfunction
 
+  // Seeds, one for each listed test (+seed=12,13)
+  string seed_list = "1";
+
+  function automatic int unsigned next_seed();
+    int comma;
+    int unsigned value;
+    comma = seed_list.len();
+    for (int i = 0; i < seed_list.len(); i++) begin
+      if (seed_list[i] == ",") begin
+        comma = i;
+        break;
+      end
+    end
+    value = seed_list.substr(0, comma - 1).atoi();
+    seed_list = (comma < seed_list.len()) ? seed_list.substr(comma + 1, seed_list.len() - 1) : "";
+    return value;
+  endfunction
+
+  function automatic void reseed(int unsigned value);
+    random_state = {value * 32'h9E3779B9 + 32'h7F4A7C15, ~value ^ 32'h85EBCA6B};
+    if (random_state == 64'h0) random_state = 64'h1;
+    for (int i = 0; i < 8; i++) void'(rand32());
+  endfunction
+
   // Failure bookkeeping
   int  failures = 0;
   longint cycle = 0;
@@ -1358,6 +1382,7 @@ module umeara_nx_tb;
   int      scan_transfers = 0;
   int      scan_completed = 0;
   int      scan_commits = 0;
+  bit      chains_seen = 1'b0;
 
   // Watch the output gate from test mode to the end of the core reset that follows it
   // The hold ends when seq_busy falls after the last release, and seq_busy must then stay low until the
@@ -2090,12 +2115,23 @@ module umeara_nx_tb;
   endtask
 
   // APB-side checks in every cycle
+  // The APB root takes pclk again at the fourth pclk edge after test_mode falls, and the APB reset acts
+  // from the sixth. A scan test left without captures can therefore show PREADY high before that, as the
+  // last load set it on stitched chains, or from a transfer that was in flight in the RTL. In the reset
+  // that leaves test mode PREADY is checked from the sixth pclk edge after test_mode falls.
+  int pclk_after_test_mode = 0;
+
   always @(posedge pclk) begin
+    logic test_mode_at_edge;
+    test_mode_at_edge = test_mode;
     #2;
     if (!presetn) apb_reset_edges++;
     else apb_reset_edges = 0;
+    if (test_mode_at_edge !== 1'b0) pclk_after_test_mode = 0;
+    else pclk_after_test_mode++;
     if (apb_reset_edges >= 6) apb_outputs_checked = 1'b1;
-    if (apb_reset_edges >= 5 && apb_pready !== 1'b0) fail("PREADY high during the APB reset");
+    if (apb_reset_edges >= 5 && apb_pready !== 1'b0 && pclk_after_test_mode >= 6)
+      fail("PREADY high during the APB reset");
     if (apb_outputs_checked && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
       fail($sformatf("APB control output unknown: PREADY %b PSLVERR %b", apb_pready, apb_pslverr));
   end
@@ -2118,7 +2154,6 @@ module umeara_nx_tb;
 
   bit          capture_watch = 1'b0;
   bit          capture_slow = 1'b0;
-  bit          chains_seen = 1'b0;
   int          captures_checked = 0;
   realtime     scan_rise = 0.0;
   realtime     pclk_rise = 0.0;
@@ -2388,15 +2423,253 @@ module umeara_nx_tb;
              release_edges_low, release_edges_high);
   endtask
 
+  // Scan test left with a schedule commit in flight
+  // The last shift stops a set number of scan_clk edges after the edge that launches a commit, and test mode
+  // is left at once, without captures. The RTL runs its functional logic in shift, so a cut two to four edges
+  // after the launch leaves the request in the core synchronizer or a write in an SRAM wrapper's registers.
+  // A stitched netlist loads those registers from scan_in instead. Either way nothing may reach a macro after
+  // test mode, and the schedule loaded before it must land unchanged.
+  localparam int CUT_FIRST = 1;
+  localparam int CUT_LAST  = 6;
+
+  bit           cut_watch = 1'b0;
+  int           cut_pass = 0;
+  int           cut_offset = 0;
+  int           cut_macro = 0;
+  int           cut_word = 0;
+  logic [255:0] cut_staging = '0;
+  int           cut_landings = 0;
+  int           cut_corrupted = 0;
+  int           cut_explained = 0;
+  int           corrupted_passes = 0;
+  int           corrupted_landings = 0;
+
+  // Compare every landing after the scan test with the loaded schedule, and name the macro where the cut
+  // commit explains the landed data
+  always @(tick_event) begin
+    if (cut_watch && mode == MODE_STRICT && pos_valid[8] && pos_strobe[8]) begin
+      logic [511:0] expected;
+      logic [511:0] with_commit;
+      logic [255:0] loaded;
+      int           step;
+      int           cluster;
+      int           clusters;
+      string        culprit;
+      step = int'(pos_index[8]);
+      expected = land_model(pos_data[8], step);
+      cut_landings++;
+      if (land_data !== expected) begin
+        clusters = 0;
+        cluster = -1;
+        for (int c = 0; c < 16; c++) begin
+          if (land_data[32*c +: 32] !== expected[32*c +: 32]) begin
+            clusters++;
+            if (cluster < 0) cluster = c;
+          end
+        end
+
+        // Try the staging word of the cut commit in its macro
+        culprit = "not explained by the cut commit";
+        if (step == cut_word) begin
+          loaded = schedule[cut_macro][step];
+          schedule[cut_macro][step] = cut_staging;
+          with_commit = land_model(pos_data[8], step);
+          schedule[cut_macro][step] = loaded;
+          if (land_data === with_commit) begin
+            culprit = $sformatf("matches macro %0d word %0d holding the staging word of the cut commit", cut_macro,
+                                step);
+            cut_explained++;
+          end
+        end
+        cut_corrupted++;
+        corrupted_landings++;
+        fail({$sformatf("schedule corrupted by scan exit %0d (commit to macro %0d word %0d cut %0d scan_clk edges ",
+                        cut_pass, cut_macro, cut_word, cut_offset),
+              $sformatf("after its launch): step %0d, %0d clusters differ, cluster %0d landed %h, expected %h (%s)",
+                        step, clusters, cluster, land_data[32*cluster +: 32], expected[32*cluster +: 32], culprit)});
+      end
+    end
+  end
+
+  // One scan_clk pulse at 100 MHz with random scan and net bits
+  task automatic scan_pulse();
+    scan_in = 16'(rand32());
+    net_data = rand256();
+    #5.0 scan_clk = 1'b1;
+    #5.0 scan_clk = 1'b0;
+    scan_cycles++;
+  endtask
+
+  task automatic scan_cut_pass(int offset, int length, bit capture_slow);
+    realtime entry_time;
+    realtime leave_time;
+    realtime release_time;
+    logic [17:0] base;
+    cut_pass++;
+    cut_offset = offset;
+    cut_macro = rand_range(0, MACROS - 1);
+    cut_word = rand_range(0, length - 1);
+    cut_staging = {8{rand32()}};
+    base = 18'(32'h2000 * cut_macro + 32'h20 * cut_word);
+    traffic = TRAFFIC_NONE;
+    seq_run_request = 1'b0;
+    wait_ticks(2);
+    scan_cycles = 0;
+    gate_faults = 0;
+
+    // Enter under rst_n
+    $display("[%0t] scan exit %0d: entering test mode under rst_n, capture arm %s", $time, cut_pass,
+             pick(capture_slow, "ck_slow", "ck_fast"));
+    enter_core_reset();
+    #(rand_ns(10.0, 20.0));
+    mode = MODE_OFF;
+    gate_released = 1'b0;
+    gate_watch = GATE_HOLD;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    entry_time = $realtime;
+
+    // Release with scan_en at 1, rate_sel naming the capture arm
+    #(rand_ns(40.0, 45.0));
+    rate_sel = capture_slow;
+    presetn = 1'b0;
+    #(rand_ns(10.0, 30.0));
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(rand_ns(5.0, 10.0));
+
+    // Shift with random traffic, then capture once
+    scan_shift(rand_range(40, 80), length);
+    scan_capture();
+
+    // Drain the core in the last shift with the ports quiet
+    seq_run = 1'b0;
+    net_strobe = 1'b0;
+    repeat (32) scan_pulse();
+
+    // Launch the commit and cut the shift
+    // The staging lanes' clock gates are open in shift, so every lane takes PWDATA at each scan_clk edge and
+    // the commit carries the same 32 bits in all eight lanes.
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = base + 18'd28;
+    apb_pwdata = cut_staging[31:0];
+    apb_pstrb = 4'hF;
+    scan_pulse();
+    apb_penable = 1'b1;
+    repeat (offset) scan_pulse();
+    if (!chains_seen && apb_pready !== 1'b0)
+      fail($sformatf("commit to macro %0d completed within %0d scan_clk edges, before the cut", cut_macro, offset));
+    $display("[%0t] scan exit %0d: %0d scan_clk cycles, commit to macro %0d word %0d cut %0d edges after its launch",
+             $time, cut_pass, scan_cycles, cut_macro, cut_word, offset);
+
+    // Leave under both resets, abandoning the commit, back to full rate
+    #(rand_ns(1.0, 4.0));
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    rate_sel = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(rand_ns(2.0, 6.0));
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    leave_time = $realtime;
+    $display("[%0t] scan exit %0d: left test mode %0.1f ns after entering it", $time, cut_pass,
+             leave_time - entry_time);
+
+    // Release presetn 80 ns or more after test mode ends, then rst_n
+    read_id_across_apb_release(leave_time + rand_ns(85.0, 95.0));
+    #(rand_ns(0.0, 12.0));
+    gate_released = 1'b1;
+    rst_n = 1'b1;
+    release_time = $realtime;
+    wait_core_answer(release_time);
+    wait_busy_level(1'b0, 3000.0, "release after test mode");
+    set_view(1'b0);
+    resync(1'b1);
+    errors_may = 4'h0;
+    staging_model = 'x;
+    check_errors("scan exit");
+    check_status(1'b0, 1'b0);
+    gate_watch = GATE_OFF;
+
+    // Run every word twice and compare each landing with the loaded schedule
+    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
+    write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
+    traffic = TRAFFIC_RANDOM;
+    strobe_valid_only = 1'b1;
+    strobe_percent = 100;
+    cut_landings = 0;
+    cut_corrupted = 0;
+    cut_watch = 1'b1;
+    run_steps(2 * length);
+    cut_watch = 1'b0;
+    traffic = TRAFFIC_NONE;
+    if (cut_landings < 2 * length)
+      fail($sformatf("only %0d of %0d steps landed after scan exit %0d", cut_landings, 2 * length, cut_pass));
+    check_errors("run after the scan exit");
+
+    // Load the schedule again over a corrupted one, so the next pass starts intact
+    if (cut_corrupted > 0) begin
+      bit refused;
+      corrupted_passes++;
+      $display("[%0t] scan exit %0d: %0d of %0d landings corrupted, loading the schedule again", $time, cut_pass,
+               cut_corrupted, cut_landings);
+      for (int m = 0; m < MACROS; m++)
+        for (int w = 0; w < length; w++)
+          write_word(m, w, schedule[m][w], 32'hFFFF_FFFF, OKAY, refused);
+    end else begin
+      $display("[%0t] scan exit %0d: %0d landings match the schedule loaded before test mode", $time, cut_pass,
+               cut_landings);
+    end
+  endtask
+
+  task automatic test_scan_schedule();
+    int length;
+    bit capture_slow;
+    length = rand_range(3, 4);
+    release_checked = 1'b1;
+
+    // Load every macro and check that the schedule lands
+    load_random_schedule(length);
+    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
+    write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
+    traffic = TRAFFIC_RANDOM;
+    strobe_valid_only = 1'b1;
+    strobe_percent = 100;
+    steps_landed = 0;
+    run_steps(2 * length);
+    traffic = TRAFFIC_NONE;
+    if (steps_landed != 2 * length) fail($sformatf("%0d of %0d steps landed before test mode", steps_landed, 2 * length));
+    $display("[%0t] %0d steps landed from the schedule in all %0d macros", $time, steps_landed, MACROS);
+    check_errors("schedule before test mode");
+
+    // Cut the commit at every offset in turn
+    capture_slow = rand32() % 2;
+    for (int offset = CUT_FIRST; offset <= CUT_LAST; offset++) begin
+      scan_cut_pass(offset, length, capture_slow);
+      capture_slow = !capture_slow;
+    end
+    $display("[%0t] %0d scan exits with a commit cut %0d to %0d edges after its launch, %0d corrupted the schedule",
+             $time, cut_pass, CUT_FIRST, CUT_LAST, corrupted_passes);
+    if (corrupted_passes > 0)
+      $display("[%0t] %0d corrupted landings, %0d of them explained by the cut commit", $time, corrupted_landings,
+               cut_explained);
+    $display("[%0t] %0d releases of the core reset took %0d to %0d edges", $time, releases_checked,
+             release_edges_low, release_edges_high);
+  endtask
+
   // Test sequence
   initial begin
     string name;
+    string tests;
+    bit    first = 1'b1;
     if ($value$plusargs("test=%s", name)) test_name = name;
-    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("seed=%s", name)) seed_list = name;
     void'($value$plusargs("period_ns=%f", fast_period));
-    random_state = {seed * 32'h9E3779B9 + 32'h7F4A7C15, ~seed ^ 32'h85EBCA6B};
-    if (random_state == 64'h0) random_state = 64'h1;
-    for (int i = 0; i < 8; i++) void'(rand32());
+    seed = next_seed();
+    reseed(seed);
 
     fast_high_ps = int'(fast_period * 1000.0) / 2;
     fast_low_ps = int'(fast_period * 1000.0) - fast_high_ps;
@@ -2418,22 +2691,51 @@ module umeara_nx_tb;
              fast_high_ps + fast_low_ps, fast_phase_ps, slow_phase_ps, pclk_phase_ps);
     setup_done = 1'b1;
 
-    case (test_name)
-      "workload":     begin prologue(1'b0); run_case("sustained", 1'b1); end
-      "gaps":         begin prologue(1'b0); run_case("gaps", 1'b0); end
-      "random":       begin prologue(1'b0); test_random(); end
-      "stop_drain":   begin prologue(1'b0); test_stop_drain(); end
-      "rate_restart": begin prologue(1'b0); test_rate_restart(); end
-      "settings":     begin prologue(1'b0); test_settings(); end
-      "core_reset":   begin prologue(1'b0); test_core_reset(); end
-      "apb_reset":    begin prologue(1'b0); test_apb_reset(); end
-      "rate_switch":  begin prologue(1'b0); test_rate_switch(); end
-      "slow_random":  begin prologue(1'b1); test_random(); end
-      "registers":    begin prologue(1'b0); test_registers(); end
-      "capture":      begin prologue(1'b0); test_capture(); end
-      "fourstate":    begin fourstate_prologue(); test_fourstate(); end
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the listed tests one after another, each from its own reset
+    // The sign-off bench allows twelve runs, so one run can carry two tests (+test=capture,scan_schedule).
+    // A test after the first takes the next seed of the list, if there is one.
+    tests = test_name;
+    while (tests.len() > 0) begin
+      int comma;
+      comma = tests.len();
+      for (int i = 0; i < tests.len(); i++) begin
+        if (tests[i] == ",") begin
+          comma = i;
+          break;
+        end
+      end
+      name = tests.substr(0, comma - 1);
+      tests = (comma < tests.len()) ? tests.substr(comma + 1, tests.len() - 1) : "";
+      if (!first) begin
+        stop_run();
+        traffic = TRAFFIC_NONE;
+        wait_ticks(4);
+        mode = MODE_OFF;
+        if (seed_list.len() > 0) begin
+          seed = next_seed();
+          reseed(seed);
+        end
+        $display("[%0t] test %s, seed %0d", $time, name, seed);
+      end
+      first = 1'b0;
+      case (name)
+        "workload":      begin prologue(1'b0); run_case("sustained", 1'b1); end
+        "gaps":          begin prologue(1'b0); run_case("gaps", 1'b0); end
+        "random":        begin prologue(1'b0); test_random(); end
+        "stop_drain":    begin prologue(1'b0); test_stop_drain(); end
+        "rate_restart":  begin prologue(1'b0); test_rate_restart(); end
+        "settings":      begin prologue(1'b0); test_settings(); end
+        "core_reset":    begin prologue(1'b0); test_core_reset(); end
+        "apb_reset":     begin prologue(1'b0); test_apb_reset(); end
+        "rate_switch":   begin prologue(1'b0); test_rate_switch(); end
+        "slow_random":   begin prologue(1'b1); test_random(); end
+        "registers":     begin prologue(1'b0); test_registers(); end
+        "capture":       begin prologue(1'b0); test_capture(); end
+        "scan_schedule": begin prologue(1'b0); test_scan_schedule(); end
+        "fourstate":     begin fourstate_prologue(); test_fourstate(); end
+        default:         fail($sformatf("unknown test %s", name));
+      endcase
+    end
     wait_ticks(4);
     finish_run();
   end
