@@ -9,7 +9,7 @@ SIM_PERIOD_NS ?= 0.8889
 
 # Bench runs as test/seed, the same list as the sign-off bench runs
 SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset/7 apb_reset/8 \
-            rate_switch/9 slow_random/10 registers/11 capture/12
+            rate_switch/9 slow_random/10 registers/11 capture,scan_schedule/12,13
 RATEMUX_SEEDS ?= 1 2 3 4
 
 # Rate multiplexer runs with nominal synchronizers and with the settling model holding 50% of changes
