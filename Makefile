@@ -44,6 +44,7 @@ help:
 	@echo "make signoff                     synthesis, the release layout, the whole sign-off and the own checks"
 	@echo "make release-signoff             the release run of the sign-off on the release layout"
 	@echo "make release-handoff             hand-off views of the release layout, into build/handoff_RELEASE_ECO"
+	@echo "make masks | masks-inject        layer-by-layer XOR of the base and the change, and its moved-cell negative"
 
 # Reference model and committed cases
 cases:
@@ -264,3 +265,41 @@ routed-picture: $(BUILD)/pnr/final.gds $(BUILD)/pnr/final.def scripts/routed_pic
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Masks to remake after the change
+.PHONY: masks masks-inject
+
+MASKS_DIR = $(BUILD)/masks
+
+# Compare the base's GDS with the change's, layer by layer
+# Neither layout is built from here, so both are tested for rather than made.
+masks: scripts/gds_layers.py
+	@test -f $(ECO_BASE)/final.gds || { echo "masks: no base layout $(ECO_BASE)/final.gds"; exit 1; }
+	@test -f $(RELEASE_DIR)/final.gds || { echo "masks: no layout $(RELEASE_DIR)/final.gds (make release)"; exit 1; }
+	@mkdir -p $(MASKS_DIR)
+	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final.gds $(RELEASE_DIR)/final.gds \
+	    --threads $(THREADS) --rst $(MASKS_DIR)/$(RELEASE_ECO).rst | tee $(MASKS_DIR)/$(RELEASE_ECO).log
+
+# Move one cell of the base by three sites and expect the comparison to fail on base layers
+MASKS_CELL ?= _41027_
+MASKS_SHIFT ?= 162
+MASKS_INJECT = $(MASKS_DIR)/inject
+
+$(MASKS_INJECT)/final.def: FORCE
+	@test -f $(ECO_BASE)/final.def || { echo "masks-inject: no base layout $(ECO_BASE)/final.def"; exit 1; }
+	@mkdir -p $(@D)
+	@awk -v cell=$(MASKS_CELL) -v shift=$(MASKS_SHIFT) \
+	    '!moved && $$1 == "-" && $$2 == cell && $$5 == "PLACED" { $$7 += shift; moved = 1 } { print } \
+	     END { if (!moved) { print "masks-inject: no placed cell " cell > "/dev/stderr"; exit 1 } }' \
+	    $(ECO_BASE)/final.def > $@
+	@echo "masks-inject: $(MASKS_CELL) moved by $(MASKS_SHIFT) DEF units in $@"
+
+$(MASKS_INJECT)/final.gds: $(MASKS_INJECT)/final.def scripts/merge_gds.py
+	$(merge_gds)
+
+masks-inject: $(MASKS_INJECT)/final.gds scripts/gds_layers.py
+	@$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final.gds $< --threads $(THREADS) > $(MASKS_INJECT)/gds_layers.log 2>&1; \
+	status=$$?; grep "^gds_layers: \(FAIL\|PASS\)" $(MASKS_INJECT)/gds_layers.log; \
+	if [ $$status = 1 ] && grep -q "^gds_layers: FAIL layers other than metal and via layers differ: .*2/0 FIN" $(MASKS_INJECT)/gds_layers.log; then \
+	    echo "masks-inject: PASS, the comparison fails on the moved cell's base layers"; \
+	else echo "masks-inject: FAIL, the comparison exited $$status on a moved cell, log in $(MASKS_INJECT)/gds_layers.log"; exit 1; fi
