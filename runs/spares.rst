@@ -72,7 +72,8 @@ run spares_int_check, ``--only slack,clocks,electrical,routing -j 4``): setup +1
 
 The spare cells add 271 cells and 76 um2 net of the other changes, chiefly 919 fewer hold buffers.
 With the reduced scenes in the repair, hold repair stopped at 14.2 ps at FF in all three modes. Why it
-needed fewer hold buffers than release 1.0 was not traced. The spare flops have no clock, so the
+needed fewer hold buffers than release 1.0 was traced later, in the run record "Hold buffers of
+releases 1.0 and 1.1": the reduced scenes are not the cause. The spare flops have no clock, so the
 tree's sink count (11,617 registers and 18 macros) is release 1.0's.
 
 Own checks
