@@ -366,6 +366,8 @@ so its registers see the reset on at least two edges before the root clock stops
        the root has restarted, while the registers already read 0 and 1
    * - ``land_data``, ``land_step``
      - may load the step that lands at the third edge, then hold
+   * - Schedule macros
+     - idle, neither read nor written, from the fall of ``rst_n`` until the reset has ended
    * - ``SCHED_LEN``, ``CLUSTER_EN``, ``ERRORS``
      - return to 256, 0xFFFF and 0
    * - Staging register
@@ -387,7 +389,8 @@ before then completes with ``apb_pslverr`` = 1 and has no effect. To know when t
 ``STATUS`` until it completes without an error. The first access after that is served normally.
 
 A transfer that overlaps the start of a core reset may complete with ``apb_pslverr`` = 1 although the
-core applied it just before its reset.
+core applied it just before its reset. A schedule write whose macro write would come after ``rst_n`` has
+fallen is dropped, even though the transfer may complete without an error.
 
 Power-up reset
 --------------
@@ -588,8 +591,14 @@ In test mode the macros are held idle, so they are neither read nor written, and
 take the macros' read data capture their last read word. ``land_we`` reads 0 and ``seq_busy`` 1 for the
 whole of test mode.
 
-The schedule in the macros is not promised to survive a scan test. The macro control registers are scan
-flops, and what the last load left in them reaches the macros at the first root edges after test mode is
-left, before the core reset has been sampled. Load the schedule again after a scan test, or end the test
-with a few captures with the ports quiet, which load those registers from idle logic, as the bench does.
+When test mode is left, the APB root takes ``pclk`` again at the fourth ``pclk`` edge after
+``test_mode`` falls, and the APB reset acts from the sixth. Until then ``apb_pready`` can read 1, as the
+last load or capture left it, although ``presetn`` is low. Ignore the APB ports until ``presetn`` has
+risen.
+
+The schedule in the macros survives a scan test that ends with the Leave step above. With ``rst_n``
+low when ``test_mode`` falls, the macros stay idle from then until the core reset's timed release after
+``rst_n`` rises, whatever the last load or capture left in the macro control registers, which are scan
+flops and clear only on the third root edge after the release. The schedule need not be loaded again.
+A test that leaves test mode with ``rst_n`` high is outside this sequence and can write the macros.
 

@@ -324,6 +324,16 @@ the core and APB registers is therefore synchronous and its assertion is timed. 
 registers use synchronous reset, since the ASAP7 scan flops have no asynchronous reset. An asynchronous
 assertion could otherwise load a macro's write enable while part of its address had already cleared.
 
+The SRAM wrappers also hold each macro idle (``ce_in`` and ``we_in`` low) from the asynchronous
+assertion of the core reset until its timed release, with the core reset synchronizer's held flag (the
+OR of its second release stage and its second timed stage). The wrapper's own control registers clear
+only at the third root edge after the reset reaches the synchronizer, and after a scan test they hold
+what the last load left. When test mode is left, ``rst_n`` is low and the root is stopped, so the
+timed stages still read released at the first root edges after the release, and without the held flag
+those loaded registers would write the macros. The flag keeps the macros idle through those edges.
+Reads and writes that reach a macro after ``rst_n`` has fallen are dropped for the same reason,
+including a schedule write that the APB side completes without an error.
+
 ``rst_n`` also reaches each PLL arm through a non-scan synchronizer on that arm's clock. The arm's
 enable clears at its own edge six edges after ``rst_n`` falls. The root thus gives at least two edges
 on which all core registers sample their reset asserted, and ``land_we`` clears and ``seq_busy`` sets
@@ -408,8 +418,9 @@ stage. Registers are clock gated in groups with ICG cells whose test enable is `
      - core and APB roots
      - the ASAP7 scan flop has no asynchronous set, and the timed stages must follow it
 
-The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1, and an assertion in the
-wrapper checks that they are low whenever ``test_mode`` is 1. This backs the shift-mode hold exception on
+The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1 and while the core reset
+synchronizer holds (section 7, Resets), and an assertion in the wrapper checks that they are low
+whenever ``test_mode`` is 1. This backs the shift-mode hold exception on
 the macros' ``wd_in`` pins, which would otherwise be same-clock hold checks from the staging register.
 
 Scan capture
@@ -1409,6 +1420,14 @@ Changes after the freeze:
        assertion until its timed release has passed, so a reset with the root stopped (leaving test
        mode, power-up) no longer lets the stale rate select steer the restart
      - ``umeara_reset_sync``, ``umeara_clock_control``
+   * - The schedule after a scan test (run record "Schedule after a scan test"): on release 1.1 the
+       bench run ``scan_schedule`` and the chain-level run on the routed netlist found schedule words
+       written by the loaded macro control registers at the first root edges after test mode was left
+     - Each macro is held idle while the core reset synchronizer holds: ``ce_in`` and ``we_in`` are
+       also gated by its held flag, which the clock control now exports as ``core_reset_held``. Made
+       in metal on release 1.1 as release 1.2 (section 12)
+     - ``umeara_sram``, ``umeara_switch_stage``, ``umeara_replication``, ``umeara_clock_control``,
+       ``umeara_nx``
 
 
 12. Changes after release
@@ -1444,3 +1463,28 @@ the chains and the tester's chain order stands.
 ``spare_28_inv1``, metal only. It then runs the whole sign-off of that layout. On release 1.1 it
 added, removed and moved no cell, rerouted four nets, and its sign-off ended in SIGNOFF PASS with the
 frozen table (run eco_rehearsal_1_1_record, run record "ECO stage and its spare-cell rehearsal").
+
+Release 1.2: macros held in the core reset
+------------------------------------------
+
+Release 1.2 is the first functional change after release, made in metal on the base layers of release
+1.1. The SRAM wrappers hold each macro idle while the core reset synchronizer holds (section 7,
+Resets), so the schedule survives a scan test that ends with the interface's exit sequence. The RTL
+change is the one row of the freeze table that names it, and nothing else in the RTL changed.
+
+The change file ``eco/macro_hold.tcl`` moves the ``test_mode`` input of each macro's enable and write
+gate (36 two-input NOR gates) to a new net that carries ``test_mode`` ORed with the held flag. The flag
+is built again at the synchronizer's flops from spare cells of modules 27 and 28 (a NAND2 of the two
+stages' ``QN`` pins and an OA21 with its ``B`` pin tied high, twice), and spare buffers of modules 27,
+30, 34, 57, 58, 59, 67, 73, 74 and 75 carry it to the gates in four trunks. It uses 16 spare cells,
+adds, removes and moves no cell, and leaves the fill in place. The plan of the new paths and the
+layouts that were tried are in the run record "Macro hold in the core reset, a metal-only change on
+release 1.1". The longest new path, to ingress macro 2 at the upper left, has 81.1 ps of setup slack
+at full rate and the slow corner in the flow's own report of the change.
+
+The base is held in the repository's history. ``make base`` exports the commit of release 1.1 into the
+build folder, builds it there with its own flow scripts, and checks the routed DEF against the hash of
+the 1.1 build that ``eco/base.sha256`` records. A committed copy of the 1.1 netlist would not be enough,
+because the layout also depends on the flow scripts, constraints and settings of that commit, which the
+later releases may change, while the commit holds all of them at once. A clone without the history of
+release 1.1 cannot build release 1.2, and ``make base`` says so.

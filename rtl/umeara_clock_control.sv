@@ -16,6 +16,7 @@ module umeara_clock_control (
   output logic core_clk,
   output logic apb_clk,
   output logic core_rst,
+  output logic core_reset_held,
   output logic apb_rst,
   output logic rate_current,
   output logic rate_running,
@@ -63,7 +64,6 @@ module umeara_clock_control (
   logic out_fast;
   logic out_slow;
   logic core_reset_n;
-  logic core_reset_held;
   logic [1:0] arm_clock;
   logic scan_arm;
   logic scan_core_clock;

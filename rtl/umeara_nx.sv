@@ -42,6 +42,7 @@ module umeara_nx #(
   logic              core_clk;
   logic              apb_clk;
   logic              core_rst;
+  logic              core_reset_held;
   logic              apb_rst;
   logic              rate_running;
   logic              rate_busy;
@@ -95,6 +96,7 @@ module umeara_nx #(
     .rst_n, .presetn, .rate_sel, .test_mode, .scan_en,
     .core_idle,
     .core_clk, .apb_clk, .core_rst, .apb_rst,
+    .core_reset_held,
     .rate_current  (),
     .rate_running,
     .rate_busy,
@@ -164,6 +166,7 @@ module umeara_nx #(
   // Ingress switches
   umeara_switch_stage u_ingress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
+    .reset_held     (core_reset_held),
     .macro_load     (step_valid[1]),
     .select_load    (step_valid[2]),
     .output_load    (step_valid[3]),
@@ -185,6 +188,7 @@ module umeara_nx #(
 
   umeara_switch_stage u_middle (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
+    .reset_held     (core_reset_held),
     .macro_load     (step_valid[2]),
     .select_load    (step_valid[3]),
     .output_load    (step_valid[4]),
@@ -206,6 +210,7 @@ module umeara_nx #(
 
   umeara_switch_stage u_egress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
+    .reset_held     (core_reset_held),
     .macro_load     (step_valid[3]),
     .select_load    (step_valid[4]),
     .output_load    (step_valid[5]),
@@ -221,6 +226,7 @@ module umeara_nx #(
   // Replication
   umeara_replication #(.REPL_WINDOW (REPL_WINDOW)) u_replication (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
+    .reset_held     (core_reset_held),
     .macro_load     (step_valid[4]),
     .select_load    (step_valid[5]),
     .output_load    (step_valid[6]),

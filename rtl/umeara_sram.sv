@@ -4,6 +4,7 @@ module umeara_sram (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
+  input  logic         reset_held,
   input  logic         read_next,
   input  logic [7:0]   read_addr_next,
   input  logic         write_next,
@@ -31,10 +32,13 @@ module umeara_sram (
     end
   end
 
-  // Hold the macro idle in test mode
+  // Hold the macro idle in test mode and in a core reset
   // The gate sits after the registers because scan shift can load ones into them.
-  assign macro_enable = enable & ~test_mode;
-  assign macro_write  = write & ~test_mode;
+  // After a scan test the core reset's timed stages read released at the first
+  // root edges, so the loaded registers reach the macro unless the held flag of
+  // the core reset synchronizer, set from rst_n falling, keeps it idle.
+  assign macro_enable = enable & ~test_mode & ~reset_held;
+  assign macro_write  = write & ~test_mode & ~reset_held;
 
   fakeram7_256x256 u_macro (
     .rd_out  (read_data),
@@ -45,7 +49,8 @@ module umeara_sram (
     .ce_in   (macro_enable)
   );
 
-  // Check macro idle in test mode
+  // Check macro idle in test mode and while the core reset is held
   test_mode_idle: assert property (@(posedge clk) test_mode |-> !macro_enable && !macro_write);
+  reset_held_idle: assert property (@(posedge clk) reset_held |-> !macro_enable && !macro_write);
 
 endmodule
