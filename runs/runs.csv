@@ -46,3 +46,9 @@ drc11_seed3,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 3 on the re
 drc11_seed4,2026-12-20,sign-off partial,,,,,,0,,drc draw with --seed 4 on the release 1.1 layout at -j 6: PASS in 2823 s; four draws on 1.1 cover 64 of 120 edge windows
 eco_rehearsal_1_1,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,make eco-rehearsal on the clean checkout of 1277740: 29 checks passed with the frozen table; record failed for want of recorded figures of umeara_nx-eco
 eco_rehearsal_1_1_record,2026-12-20,sign-off,106.6,0,295.0,13.3,0,0,7662.9,the same sign-off with --record: SIGNOFF PASS with 29 checks; 0 cells added removed or moved; 4 nets rerouted; figures recorded
+scan_schedule_1_1,2026-12-21,bench,,,,,,,,chain-level schedule bench seed 1 on the RTL and the routed netlist of release 1.1: 25 words lost at the first root edge after the release; the reason for release 1.2
+macro_hold_1,2026-12-21,eco,-23.2,-47.9,264.6,14.2,0,274,7662.9,OA21 root on the existing held flag and one buffer tree: new path to ingress macro 2 misses by 23.2 ps at SS
+macro_hold_2,2026-12-21,eco,55.3,,,,0,274,7662.9,NAND2 of the two stages at the flops ahead of the OA21: worst new path +55.3 ps at SS; whole-mode report not run
+macro_hold_3,2026-12-21,eco,38.4,,,,0,274,7662.9,local BUFx4 ahead of the west and upper trunks: worst new path +38.4 ps; rejected
+macro_hold_4,2026-12-21,eco,81.1,0,264.6,14.2,0,274,7662.9,second NAND2 and OA21 root for the upper trunk: kept as eco/macro_hold.tcl; 16 spare cells; 0 cells added removed or moved
+macro_hold_4_partial,2026-12-21,sign-off partial,76.6,0,293.5,13.3,,,7662.9,signoff with the frozen table on macro_hold_4 without bench and drc: structure equiv rtl crossings frozen timing and layout checks passed
