@@ -258,10 +258,11 @@ $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LA
 pin-order: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out doc/pin_order.rst $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
-# Picture of the routed layout for the README, drawn from the merged GDS
-routed-picture: $(BUILD)/pnr/final.gds $(BUILD)/pnr/final.def scripts/routed_picture.py
-	$(PYTHON_EXE) scripts/routed_picture.py --gds $(BUILD)/pnr/final.gds --top umeara_nx \
-	    --spares-def $(BUILD)/pnr/final.def --png doc/layout_routed.png
+# Picture of the release layout for the README, drawn from the merged GDS
+# The spare modules are marked, and the spare cells that the change put into use stand out.
+routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx \
+	    --spares-def $(RELEASE_DIR)/final.def --used-def $(RELEASE_DIR)/final.def --png doc/layout_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -21,6 +21,10 @@ METALS = [
 SPARE = re.compile(r"^\s*-\s+spare_(\d+)_\w+\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SPARE_LAYER = (999, 0)
 SPARE_MARK_UM = 8.0
+USED_LAYER = (998, 0)
+USED_MARK_UM = 12.0
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+TIE_NET = re.compile(r"^spare_\d+_(lo|hi)$")
 
 
 def spare_centres(path):
@@ -36,6 +40,26 @@ def spare_centres(path):
             for index, cells in points.items()}
 
 
+def used_spares(path):
+    """Spare cells on nets other than their module's ties, with their places in microns"""
+    text = open(path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    for line in text.split("END COMPONENTS")[0].splitlines():
+        match = COMPONENT.match(line)
+        if match and match.group(1).startswith("spare_"):
+            places[match.group(1)] = (int(match.group(2)) / unit, int(match.group(3)) / unit)
+    nets = text.split("\nNETS ")[1].split("END NETS")[0]
+    used = {}
+    for entry in nets.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match or TIE_NET.match(match.group(1)):
+            continue
+        for name in re.findall(r"\(\s*(spare_\d+_\w+)\s+\w+\s*\)", entry):
+            used[name] = places[name]
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw the routed GDS as a PNG")
     parser.add_argument("--gds", required=True)
@@ -43,6 +67,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--spares-def", help="mark the spare modules of this DEF")
+    parser.add_argument("--used-def", help="mark the spare cells that this DEF connects to logic")
     args = parser.parse_args()
 
     print(f"routed_picture: reading {args.gds}")
@@ -73,6 +98,19 @@ def main():
         shown.append(("spares", SPARE_LAYER[0], 0xff0000))
         print(f"routed_picture: {len(centres)} spare modules marked")
 
+    # Mark the spare cells in use with a larger square each
+    if args.used_def:
+        used = used_spares(args.used_def)
+        if not used:
+            print(f"routed_picture: FAIL no spare cell in use in {args.used_def}")
+            return 1
+        marks = top.shapes(layout.layer(*USED_LAYER))
+        half = USED_MARK_UM / 2
+        for x, y in used.values():
+            marks.insert(db.DBox(x - half, y - half, x + half, y + half))
+        shown.append(("spares in use", USED_LAYER[0], 0x0000ff))
+        print(f"routed_picture: {len(used)} spare cells in use marked: {' '.join(sorted(used))}")
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -87,7 +125,7 @@ def main():
         node.source = f"{number}/0@1"
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = 0 if (number, 0) == SPARE_LAYER else 1
+        node.dither_pattern = 0 if (number, 0) in (SPARE_LAYER, USED_LAYER) else 1
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
