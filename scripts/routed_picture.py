@@ -85,31 +85,23 @@ def main():
             return 1
         shown.append((name, number, colour))
 
-    # Mark the spare modules with a square each
+    # Mark the spare modules, and the spare cells in use, with a square each
+    marks = []
     if args.spares_def:
-        centres = spare_centres(args.spares_def)
-        if not centres:
-            print(f"routed_picture: FAIL no spare modules in {args.spares_def}")
-            return 1
-        marks = top.shapes(layout.layer(*SPARE_LAYER))
-        half = SPARE_MARK_UM / 2
-        for x, y in centres.values():
-            marks.insert(db.DBox(x - half, y - half, x + half, y + half))
-        shown.append(("spares", SPARE_LAYER[0], 0xff0000))
-        print(f"routed_picture: {len(centres)} spare modules marked")
-
-    # Mark the spare cells in use with a larger square each
+        marks.append(("spare modules", args.spares_def, spare_centres(args.spares_def), SPARE_LAYER,
+                      SPARE_MARK_UM, 0xff0000))
     if args.used_def:
-        used = used_spares(args.used_def)
-        if not used:
-            print(f"routed_picture: FAIL no spare cell in use in {args.used_def}")
+        marks.append(("spare cells in use", args.used_def, used_spares(args.used_def), USED_LAYER,
+                      USED_MARK_UM, 0x0000ff))
+    for label, path, points, layer, size, colour in marks:
+        if not points:
+            print(f"routed_picture: FAIL no {label} in {path}")
             return 1
-        marks = top.shapes(layout.layer(*USED_LAYER))
-        half = USED_MARK_UM / 2
-        for x, y in used.values():
-            marks.insert(db.DBox(x - half, y - half, x + half, y + half))
-        shown.append(("spares in use", USED_LAYER[0], 0x0000ff))
-        print(f"routed_picture: {len(used)} spare cells in use marked: {' '.join(sorted(used))}")
+        shapes = top.shapes(layout.layer(*layer))
+        for x, y in points.values():
+            shapes.insert(db.DBox(x - size / 2, y - size / 2, x + size / 2, y + size / 2))
+        shown.append((label, layer[0], colour))
+        print(f"routed_picture: {len(points)} {label} marked")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
