@@ -233,7 +233,8 @@ previous word in place.
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location in the
 layout. In test mode ``scan_clk`` clocks the core and APB roots while ``scan_en`` is 1, and the
 functional clocks give the capture pulses while ``scan_en`` is 0. The macros are held idle in test
-mode, so they are neither read nor written.
+mode, so they are neither read nor written. From release 1.2 they also stay idle until the core reset
+that leaves test mode has ended, so the schedule survives the test and need not be loaded again.
 
 Test sequence
 -------------
@@ -626,6 +627,13 @@ its ports, pin shapes, pin order, outline and base layers to the release. The LE
 pin order table of the release therefore stand for it. Its GDS, netlist and SPEF come from the change's
 own folder, and its timing models must be written again from its layout. Only a change that passes
 its own whole sign-off run may replace the release.
+
+Release 1.2 is such a change: the macros stay idle while the core reset is held, so the schedule
+survives a scan test (Umeara-NX release notes). Its LEF abstract and pin order equal release 1.1's
+byte for byte. Take its GDS, netlist, SPEF and timing models from ``make release-handoff``
+(``build/handoff_macro_hold``). In the models, ``ck_fast``'s minimum period at SS rose from 733.7 ps to
+807.8 ps, and the port arcs moved by 1.3 ps at most. Only M2 to M7 and V1 to V6 differ from release
+1.1.
 
 
 8. Switch-over result

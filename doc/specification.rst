@@ -1376,7 +1376,8 @@ The following items are open:
 * The capture simulation masks the registers that take the idle macros' read data, and the select
   registers one stage later: 57% of the core root's bits on the fast capture arm and 69% on the slow
   one go unchecked (run record "Scan capture on the routed netlist").
-* Mutant 94 of the rate multiplexer survives the sign-off command's draw. It shows only when the rate
+* Mutant 94 of the rate multiplexer (95 in the draw on release 1.2's RTL, the same mutant) survives the
+  sign-off command's draw. It shows only when the rate
   choice flips back while the slow arm may still act on the old one, a window that a zero-delay run of
   the block cannot reach from the ports. The rate multiplexer's unit bench catches it with its settling
   model. The bench run ``capture`` now catches the other four of release 1.0's five survivors (27, 95,
@@ -1385,6 +1386,11 @@ The following items are open:
   the L (run route_int5). The sign-off command's routing check, which reruns that checker, finds none
   (run signoff_release), and no pin shape lies outside the L (run record "DRC window draws on the
   release layout").
+
+* The sign-off's mutant draw on release 1.2's RTL put no mutant on a ``~reset_held`` term of the SRAM
+  wrapper. Removing one of the two terms alone leaves the ports unchanged, because the macro writes only
+  with both pins high; the wrapper's assertion ``reset_held_idle`` catches each (run record "Schedule
+  after a scan test").
 
 The block is hardened flat as one level, so its sign-off timing is flat timing, and the whole IR-drop
 limit of 3% belongs to this level.

@@ -52,3 +52,8 @@ macro_hold_2,2026-12-21,eco,55.3,,,,0,274,7662.9,NAND2 of the two stages at the 
 macro_hold_3,2026-12-21,eco,38.4,,,,0,274,7662.9,local BUFx4 ahead of the west and upper trunks: worst new path +38.4 ps; rejected
 macro_hold_4,2026-12-21,eco,81.1,0,264.6,14.2,0,274,7662.9,second NAND2 and OA21 root for the upper trunk: kept as eco/macro_hold.tcl; 16 spare cells; 0 cells added removed or moved
 macro_hold_4_partial,2026-12-21,sign-off partial,76.6,0,293.5,13.3,,,7662.9,signoff with the frozen table on macro_hold_4 without bench and drc: structure equiv rtl crossings frozen timing and layout checks passed
+signoff_clean_1_2,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make signoff on a clean clone of c968344: base from 1277740 with its DEF hash then the change; SIGNOFF PASS with 28 checks; release-checks passed
+drc12_seed5,2026-12-21,sign-off partial,,,,,,0,,drc draw with --seed 5 on the release 1.2 layout at -j 6: PASS in 2777 s
+drc12_seed6,2026-12-21,sign-off partial,,,,,,0,,drc draw with --seed 6 on the release 1.2 layout at -j 5: PASS in 2871 s
+masks_1_2,2026-12-21,masks,,,,,,,,make masks in the clean build of signoff_clean_1_2: XOR of the base and the change; only M2 to M7 and V1 to V6 differ; PASS in 255 s
+eco_slack_record_1_2,2026-12-21,sign-off partial,76.6,,,13.3,,,,signoff --only slack --record with the frozen configuration on the release 1.2 layout: renews the recorded setup slack of umeara_nx-eco ahead of the release run

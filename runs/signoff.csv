@@ -11,10 +11,10 @@ umeara_nx,hold_slack_ns,0.013324
 umeara_nx,max_delays_ns,2.2222
 umeara_nx,period_ns,0.8889
 umeara_nx,power_mw,123.765
-umeara_nx,setup_slack_ns,0.106585
-umeara_nx,synth_cells,36998
+umeara_nx,setup_slack_ns,0.076581
+umeara_nx,synth_cells,37026
 umeara_nx,timed_endpoints,88828
-umeara_nx,wire_length_um,756108
+umeara_nx,wire_length_um,756900
 umeara_nx-eco,bench_cycles,351084
 umeara_nx-eco,bench_in_bits_per_cycle,256
 umeara_nx-eco,bench_landed_bits_per_cycle,512
@@ -27,7 +27,7 @@ umeara_nx-eco,hold_slack_ns,0.013324
 umeara_nx-eco,max_delays_ns,2.2222
 umeara_nx-eco,period_ns,0.8889
 umeara_nx-eco,power_mw,123.765
-umeara_nx-eco,setup_slack_ns,0.106585
+umeara_nx-eco,setup_slack_ns,0.076581
 umeara_nx-eco,synth_cells,36998
 umeara_nx-eco,timed_endpoints,88828
 umeara_nx-eco,wire_length_um,756140

@@ -1,6 +1,44 @@
 Whole sign-off runs
 ===================
 
+Release 1.2
+-----------
+
+signoff_clean_1_2: ``make signoff`` from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git clone`` of the repository at commit c968344 (the RTL change and ``eco/macro_hold.tcl``) into a
+fresh folder, with its build folder empty, then ``make signoff THREADS=8 SIGNOFF_ARGS=--record
+SIGNOFF_OUT=<build>/signoff/signoff_clean_1_2``. Make synthesized the changed RTL (37,026 cells), built
+the base from commit 1277740 (``base: PASS ... holds the routed DEF of release 1.1``, sha256 27734f54),
+applied the change (16 spare cells, 0 cells added, removed or moved, router markers 274 as at the start;
+routed DEF sha256 adf04f87, the same as the working build's), and ran ``signoff run
+signoff/umeara_nx.toml -D layout=build/eco/macro_hold -j 8 --record``, which took 60 minutes and
+ended::
+
+    PASS  slack        66 of 66 items passed, 526 s
+    PASS  bench        18 of 18 items passed, 1454 s
+    PASS  clocks       33 of 33 items passed, 1693 s
+    PASS  gatesim      24 of 24 items passed, 2189 s
+    PASS  ir           2 of 2 items passed, 2302 s
+    PASS  mutants      2 of 2 items passed, 3089 s
+            note: survivor 95 (control): rtl/umeara_clock_control.sv:118: u_clock_control.choice stuck
+                  at 0 in 'target != choice', in the logic of u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 3594 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 112639 markers lie in 16 rules that stock blocks break too, and are not judged
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS umeara_nx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other passes were lock, size, structure, placement, design, grid, equiv, rtl, crossings, lvs,
+parasitics, electrical, corners, macros, coverage, exceptions, constrained, sdc, power, routing and
+goals. ``equiv`` compared the change's netlist with the resynthesized RTL. ``make release-checks`` then
+passed on the same build: the rate multiplexer bench 8 of 8, four-state runs 6 of 6, scan shift of the
+base's placed netlist, scan capture on both arms of the change's routed netlist, the scan schedule bench
+on the RTL and through the chains of the change's netlist (0 of 4,608 words changed in 4 sessions), the
+floorplan, SLVT 4.23%, the clock tree, and the schedule bench's loss on the base (25 words changed, 25
+writes, 0 other findings, as on release 1.1).
+
 Release 1.1
 -----------
 
