@@ -5,7 +5,9 @@ Umeara-NX release notes
 Release 1.2
 ===========
 
-Release 1.2 keeps the schedule in the 18 macros through a scan test. It is a metal-only change on the
+Release 1.2 (commit ccc557e, tag ``v1.2``) keeps the schedule in the 18 macros through a scan test. Its
+release run signoff_release_1_2 ended in SIGNOFF PASS with the frozen table against the base of release
+1.1, on the layout that run signoff_clean_1_2 built from a clean checkout. It is a metal-only change on the
 base layers of release 1.1, made on the routed database of that release with its spare cells, so only
 the masks of M2 to M7 and V1 to V6 are made again.
 

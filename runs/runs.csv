@@ -57,3 +57,5 @@ drc12_seed5,2026-12-21,sign-off partial,,,,,,0,,drc draw with --seed 5 on the re
 drc12_seed6,2026-12-21,sign-off partial,,,,,,0,,drc draw with --seed 6 on the release 1.2 layout at -j 5: PASS in 2871 s
 masks_1_2,2026-12-21,masks,,,,,,,,make masks in the clean build of signoff_clean_1_2: XOR of the base and the change; only M2 to M7 and V1 to V6 differ; PASS in 255 s
 eco_slack_record_1_2,2026-12-21,sign-off partial,76.6,,,13.3,,,,signoff --only slack --record with the frozen configuration on the release 1.2 layout: renews the recorded setup slack of umeara_nx-eco ahead of the release run
+drc12_seed7,2026-12-21,sign-off partial,,,,,,0,,drc draw with --seed 7 on the release 1.2 layout at -j 5: PASS in 2832 s; four draws on 1.2 cover 70 of 120 edge windows
+signoff_release_1_2,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make release-signoff on the clean checkout of ccc557e: SIGNOFF PASS with 30 checks including frozen (0 cells added removed resized or moved; 40 nets rerouted) and record

@@ -39,6 +39,68 @@ on the RTL and through the chains of the change's netlist (0 of 4,608 words chan
 floorplan, SLVT 4.23%, the clock tree, and the schedule bench's loss on the base (25 words changed, 25
 writes, 0 other findings, as on release 1.1).
 
+signoff_release_1_2: the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it, a partial run with the frozen configuration on the same layout (``--only slack --record``,
+run eco_slack_record_1_2) wrote the new setup slack of ``umeara_nx-eco`` into ``runs/signoff.csv``,
+whose recorded figures until then were the rehearsal's. In the same clean checkout, brought forward to
+commit ccc557e (``runs/signoff.csv`` of both runs, the masks table, the release notes and documents;
+no input of any stage changed, so make rebuilt nothing), ``make release-signoff THREADS=8`` ran
+``signoff run signoff/umeara_nx_eco.toml --release -D layout=build/eco/macro_hold -D
+release=<base>/pnr -j 8 --out build/signoff/release``, which took 59 minutes and ended::
+
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  frozen       5 of 5 items passed, 314 s
+    PASS  slack        66 of 66 items passed, 456 s
+    PASS  clocks       33 of 33 items passed, 1185 s
+    PASS  bench        18 of 18 items passed, 1590 s
+    PASS  gatesim      24 of 24 items passed, 2315 s
+    PASS  mutants      2 of 2 items passed, 3183 s
+    PASS  drc          3 of 3 items passed, 3527 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other passes were lock, size, structure, design, placement, crossings, grid, parasitics,
+electrical, corners, rtl, lvs, constrained, exceptions, sdc, macros, coverage, routing, power, ir and
+goals. ``frozen`` held ports, pins, pin order, outline and base layers to the base's DEF and gave 0
+cells added, removed, resized or moved and 40 nets rerouted (the 16 new nets among them). ``equiv``
+compared the change's netlist with the resynthesized RTL. Every figure equals the clean run's, and the
+record check found all 18 within 2%. The pending list is empty.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==========================  ==========================
+Figure                                      signoff_release_1_1 (1.1)   signoff_release_1_2 (1.2)
+==========================================  ==========================  ==========================
+Setup, SS, full / reduced / shift           +106.6 / +295.0 / +208.6    +76.6 / +293.5 / +208.7
+Setup, TT, full / reduced / shift           +179.1 / +367.4 / +335.7    +178.5 / +367.4 / +335.8
+Setup, FF, full / reduced / shift           +211.5 / +399.9 / +406.8    +211.4 / +399.8 / +406.9
+Hold, SS, every mode                        +41.5                       +41.5
+Hold, TT, every mode                        +25.1                       +25.1
+Hold, FF, full / reduced / shift            +13.3 / +13.3 / +13.3       +13.3 / +13.3 / +13.3
+Clock latency, worst                        329.1 (ck_fast, reduced)    329.2 (ck_fast, reduced)
+Clock skew                                  39.7                        39.8
+Port skew                                   27.7 (limit 44.4)           27.7
+Own clock report, full, SS                  311.2 insertion, 21.7 skew  311.2 insertion, 21.7 skew
+Synthesized cells                           36,998                      37,026
+Placed cells / cell area                    48,665 / 7,662.9 um2        48,665 / 7,662.9 um2
+Power, workload at full rate                123.8 mW                    123.8 mW
+Static IR drop                              0.80% (5.63 mV)             0.80% (5.63 mV)
+Wire length                                 756,108 um                  756,900 um
+DRC                                         0 violations                0 violations
+Coverage, lines / branches                  99.2% / 98.9%               99.2% / 98.9%
+Mutants, all / control                      30 of 30 / 19 of 20         30 of 30 / 19 of 20
+Endpoints                                   24,585 excepted of 88,828   24,585 excepted of 88,828
+==========================================  ==========================  ==========================
+
+Times are in picoseconds. The full-mode setup slack fell by 30 ps, because the new path from the core
+reset synchronizer to ingress macro 2 at the upper left, through five spare-cell stages, is now the
+block's longest (run record "Macro hold in the core reset, a metal-only change on release 1.1"). Every
+other figure moved by at most 1.5 ps or not at all. The change added 28 cells to the synthesized
+netlist and 792 um of wire to the layout, and no cell to the layout.
+
 Release 1.1
 -----------
 
