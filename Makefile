@@ -3,11 +3,28 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Level: umeara_nx, or the window-16 derivative umeara_nx_w16 in a build folder of its own
+# make w16-TARGET is make TARGET LEVEL=umeara_nx_w16.
+LEVEL ?= umeara_nx
+ifeq ($(LEVEL),umeara_nx_w16)
+BUILD          ?= build/w16
+REPL_WINDOW    := 16
+SIGNOFF_CFG    := signoff/umeara_nx_w16.toml
+SYNTH_TOP      := umeara_nx_w16
+SYNTH_FILELIST := rtl/files_w16.f
+SYNTH_DIR      ?= $(BUILD)/synth
+PNR_DIR        ?= $(BUILD)/pnr
+PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx_w16.v
+else ifeq ($(LEVEL),umeara_nx)
+SIGNOFF_CFG    := signoff/umeara_nx.toml
+else
+$(error LEVEL must be umeara_nx or umeara_nx_w16, not $(LEVEL))
+endif
+
 BUILD       ?= build
 REPL_WINDOW ?= 8
 THREADS     ?= 8
 PYTHON      ?= python3
-SIGNOFF_CFG := signoff/umeara_nx.toml
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -19,6 +36,19 @@ include $(filter-out tools/eco.mk,$(wildcard tools/*.mk)) $(wildcard tools/eco.m
 
 # Pictures
 .PHONY: routed-picture
+
+# Targets of the derivative
+w16-%:
+	$(MAKE) $* LEVEL=umeara_nx_w16
+
+# Top of the derivative, generated from the top of umeara_nx
+.PHONY: derived-top derived-top-check
+
+derived-top:
+	$(PYTHON) scripts/derive_top.py
+
+derived-top-check:
+	$(PYTHON) scripts/derive_top.py --check
 
 .PHONY: help cases cases-check model-test bench mutants early check-floorplan ci signoff own-checks slvt-share clock-check clean
 

@@ -5,6 +5,13 @@ set lib_dir $platform_dir/lib/NLDM
 set pnr_dir $::env(PNR_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 
+# Level and its macro count
+set design_top umeara_nx
+if {[info exists ::env(PNR_TOP)] && $::env(PNR_TOP) ne ""} {
+  set design_top $::env(PNR_TOP)
+}
+set macro_count [dict get {umeara_nx 18 umeara_nx_w16 20} $design_top]
+
 # Read the slow or fast corner of every Vt, the macro last
 proc read_kit_liberty {corner {scene ""}} {
   global lib_dir
@@ -69,8 +76,8 @@ proc macro_slots {} {
     }
     dict set slots "[dict get $prefix $stage]$index" $inst
   }
-  if {[dict size $slots] != 18} {
-    error "flow: found [dict size $slots] macros, expected 18"
+  if {[dict size $slots] != $::macro_count} {
+    error "flow: found [dict size $slots] macros, expected $::macro_count"
   }
   return $slots
 }

@@ -27,10 +27,32 @@ set channel [expr {($half_x - $column - 6 * $macro_width) / 3}]
 set top_y [expr {0.048 * floor(($core_y1 - $macro_height) / 0.048)}]
 place_pair_row $slots {I2 I3 M0 M1 M2 M3} [expr {$core_x0 + $column}] $top_y $channel
 
-# Place row S above the output band, six pairs
-set channel [expr {($width - $column - 12 * $macro_width) / 6}]
-place_pair_row $slots {I0 I1 E0 R0 R1 E1 R2 E2 R3 R4 E3 R5} [expr {$core_x0 + $column}] \
-  [expr {$core_y0 + 30.0 * $scale}] $channel
+if {$macro_count == 18} {
+  # Place row S above the output band, six pairs
+  set channel [expr {($width - $column - 12 * $macro_width) / 6}]
+  place_pair_row $slots {I0 I1 E0 R0 R1 E1 R2 E2 R3 R4 E3 R5} [expr {$core_x0 + $column}] \
+    [expr {$core_y0 + 30.0 * $scale}] $channel
+} else {
+  # Place row S above a 27 um output band, six pairs and R7 alone at the east end
+  # R7 keeps its pins on the west edge, so it shares the last channel with R6 E3, and
+  # the band is cut from 30 um so that I1 fits between rows S and N.
+  set band 27.0
+  set channel [expr {($width - $column - 13 * $macro_width) / 6}]
+  set row_y [expr {0.048 * ceil(($core_y0 + $band) / 0.048)}]
+  place_pair_row $slots {I0 R0 E0 R1 R2 E1 R3 R4 E2 R5 R6 E3} [expr {$core_x0 + $column}] $row_y $channel
+  set east_x [expr {$core_x0 + $column + 12 * $macro_width + 6 * $channel}]
+  place_macro -macro_name [[dict get $slots R7] getName] -location [list $east_x $row_y] -orientation R0
+
+  # Place I1 between the rows at the ingress column, its pins facing the column
+  set middle_y [expr {0.048 * ceil(($row_y + $macro_height) / 0.048)}]
+  if {$middle_y + $macro_height > $top_y} {
+    error "flow: I1 at y $middle_y overlaps row N at y $top_y"
+  }
+  place_macro -macro_name [[dict get $slots I1] getName] -location [list [expr {$core_x0 + $column}] $middle_y] \
+    -orientation R0
+  puts [format "flow: row S at y %.3f, channels %.2f um, I1 at y %.3f, %.3f um below row N" \
+    $row_y $channel $middle_y [expr {$top_y - $middle_y - $macro_height}]]
+}
 
 foreach {slot inst} $slots {
   $inst setPlacementStatus FIRM

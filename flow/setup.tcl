@@ -14,6 +14,6 @@ read_kit_liberty SS
 
 # Link the synthesized netlist
 read_verilog $::env(PNR_NETLIST)
-link_design umeara_nx
+link_design $design_top
 read_flow_sdc
 source $platform_dir/setRC.tcl

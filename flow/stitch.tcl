@@ -60,6 +60,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lmap flop [lrange $order $start [expr {$start + $length - 1}]] { lindex $flop 0 }]
   incr start $length
   set last [expr {$length - 1}]
+
+  # Run the chain towards its scan output
+  # The scan outputs have less of the cycle than the scan inputs, so the end of the
+  # stretch that lies nearer the chain's scan_out pin becomes the chain's end.
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [[lindex $members 0] getLocation] x0 y0
+  lassign [[lindex $members end] getLocation] x1 y1
+  if {abs($x0 - $pin_x) + abs($y0 - $pin_y) < abs($x1 - $pin_x) + abs($y1 - $pin_y)} {
+    set members [lreverse $members]
+    puts "flow: chain $chain runs backwards along its stretch, towards scan_out\[$chain\]"
+  }
   set move $last
   while {$move >= 0 && ![fits_chain_end [lindex $members $move]]} {
     incr move -1
