@@ -1,11 +1,12 @@
 # Layout with laypnr
 
 PNR_DIR ?= build/pnr
+PNR_TOP ?= $(or $(SYNTH_TOP),umeara_nx)
 PNR_NETLIST ?= build/synth/umeara_nx.v
 PNR_SDC ?= constraints/flow.sdc
 PNR_MODES ?= full reduced
 PYTHON_EXE ?= python3
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) PNR_TOP=$(PNR_TOP) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) laypnr -threads $(THREADS) -no_splash -exit
 PNR_STAMPS = $(PNR_DIR)/stamps
 CLOCK_REPORT_INPUTS = scripts/clock_report.tcl flow/lib.tcl
@@ -165,7 +166,7 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final_d
 # The macro ships no layout and stays empty.
 define merge_gds
 	@echo "pnr: GDS merge of $<, log in $(@D)/final_gds.log"
-	@$(PYTHON_EXE) scripts/merge_gds.py --def $< --top umeara_nx \
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(PNR_TOP) \
 	    --tech $(PNR_PLATFORM)/KLayout/asap7.lyt --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(PNR_PLATFORM)/lef/fakeram7_256x256.lef \

@@ -5,8 +5,10 @@ THREADS ?= 8
 SYNTH_THREADS ?= 4
 SYNTH_SLVT ?= 0
 SYNTH_DIR ?= build/synth
-SYNTH_SOURCES := rtl/files.f $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
-SYNTH_NETLIST := $(SYNTH_DIR)/umeara_nx.v
+SYNTH_TOP ?= umeara_nx
+SYNTH_FILELIST ?= rtl/files.f
+SYNTH_SOURCES := $(SYNTH_FILELIST) $(shell sed -e 's/#.*//' $(SYNTH_FILELIST) 2>/dev/null)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 .PHONY: synth synth-size synth-window FORCE
 
@@ -30,14 +32,15 @@ $(SYNTH_DIR)/window: synth-window
 	@mkdir -p $(SYNTH_DIR)
 	@echo $(REPL_WINDOW) | cmp -s - $@ || echo $(REPL_WINDOW) > $@
 
-$(SYNTH_DIR)/stamps/synth: STAMP_SETTINGS = SYNTH_SLVT=$(SYNTH_SLVT)
+$(SYNTH_DIR)/stamps/synth: STAMP_SETTINGS = SYNTH_SLVT=$(SYNTH_SLVT)$(if $(filter-out umeara_nx,$(SYNTH_TOP)), SYNTH_TOP=$(SYNTH_TOP))
 $(SYNTH_DIR)/stamps/synth: $(SYNTH_SOURCES) $(SYNTH_DIR)/window tools/synth.tcl constraints/full.sdc FORCE
 	$(content_stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/stamps/synth
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: REPL_WINDOW=$(REPL_WINDOW), log in $(SYNTH_DIR)/synth.log"
+	@echo "synth: $(SYNTH_TOP), REPL_WINDOW=$(REPL_WINDOW), log in $(SYNTH_DIR)/synth.log"
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(REPL_WINDOW) $(SYNTH_THREADS) $(SYNTH_SLVT) \
+	    $(SYNTH_TOP) $(SYNTH_FILELIST) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^synth:" $(SYNTH_DIR)/synth.log
 

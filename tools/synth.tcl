@@ -1,12 +1,13 @@
-# Synthesis of umeara_nx
+# Synthesis of umeara_nx, or of the window-16 derivative umeara_nx_w16
 
-lassign $argv out_dir window threads slvt
+lassign $argv out_dir window threads slvt top file_list
 if {$out_dir eq "" || $window eq "" || $threads eq ""} {
-    puts stderr "usage: gatesyn tools/synth.tcl OUT_DIR REPL_WINDOW THREADS \[SLVT\]"
+    puts stderr "usage: gatesyn tools/synth.tcl OUT_DIR REPL_WINDOW THREADS \[SLVT \[TOP FILE_LIST\]\]"
     exit 2
 }
 if {$slvt eq ""} { set slvt 0 }
-set top umeara_nx
+if {$top eq ""} { set top umeara_nx }
+if {$file_list eq ""} { set file_list rtl/files.f }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 puts "synth: $top with REPL_WINDOW=$window into $out_dir, $threads threads"
 
@@ -38,12 +39,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* 
 # Read the RTL
 set root [pwd]
 set files {}
-foreach line [split [read [open $root/rtl/files.f]] "\n"] {
+foreach line [split [read [open $root/$file_list]] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
     lappend files $root/$line
 }
-read_rtl -top $top -parameter REPL_WINDOW=$window $files
+# The derivative's top fixes its window, which must be the one asked for.
+if {$top eq "umeara_nx"} {
+    read_rtl -top $top -parameter REPL_WINDOW=$window $files
+} else {
+    if {$top ne "umeara_nx_w16" || $window != 16} {
+        puts stderr "synth: top $top does not take REPL_WINDOW=$window"
+        exit 2
+    }
+    read_rtl -top $top $files
+}
 
 # Keep every register of the RTL
 # Registers that are constant or equal from reset on stay, so the layout's
