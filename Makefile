@@ -135,11 +135,18 @@ own-checks: ratemux fourstate scan-sim scan-capture scan-schedule check-floorpla
 # Synthesis of the current RTL, the release layout, then the whole sign-off and the own checks
 # The sign-off compares the synthesized netlist with the RTL, and the layout with both.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
-SIGNOFF_OUT ?= $(BUILD)/signoff/umeara_nx
+# The derivative is laid out from its RTL (make final), with no base and no change.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 
+ifeq ($(LEVEL),umeara_nx_w16)
+signoff: synth final
+	signoff run $(SIGNOFF_CFG) -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+else
 signoff: synth release
 	signoff run $(SIGNOFF_CFG) -D layout=$(RELEASE_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 	$(MAKE) release-checks
+endif
 
 # Base of release 1.2: release 1.1 rebuilt from its commit
 # The release was laid out at 8 threads, and the base gave the same routed DEF at 4 and at 8,
@@ -222,9 +229,14 @@ release-checks: release
 	$(MAKE) scan-schedule-base SCAN_NETLIST=$(ECO_BASE)/final.v SCAN_RECORD=$(ECO_BASE)/scan_chains.txt
 
 # The release run, with its own output folder
+ifeq ($(LEVEL),umeara_nx_w16)
+release-signoff: synth final
+	signoff run $(SIGNOFF_CFG) --release -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
+else
 release-signoff: synth release
 	signoff run $(ECO_CFG) --release -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_ARGS) \
 	    --out $(BUILD)/signoff/release
+endif
 
 release-handoff: release
 	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(RELEASE_ECO)

@@ -44,14 +44,17 @@ if {$macro_count == 18} {
   place_macro -macro_name [[dict get $slots R7] getName] -location [list $east_x $row_y] -orientation R0
 
   # Place I1 between the rows at the ingress column, its pins facing the column
-  set middle_y [expr {0.048 * ceil(($row_y + $macro_height) / 0.048)}]
+  # It sits in the middle of the spare height, because a wire to its lowest pin broke
+  # the M4 spacing to I0's top edge when the two abutted.
+  set spare [expr {$top_y - $row_y - 2 * $macro_height}]
+  set middle_y [expr {0.048 * round(($row_y + $macro_height + $spare / 2) / 0.048)}]
   if {$middle_y + $macro_height > $top_y} {
     error "flow: I1 at y $middle_y overlaps row N at y $top_y"
   }
   place_macro -macro_name [[dict get $slots I1] getName] -location [list [expr {$core_x0 + $column}] $middle_y] \
     -orientation R0
-  puts [format "flow: row S at y %.3f, channels %.2f um, I1 at y %.3f, %.3f um below row N" \
-    $row_y $channel $middle_y [expr {$top_y - $middle_y - $macro_height}]]
+  puts [format "flow: row S at y %.3f, channels %.2f um, I1 at y %.3f, %.3f um above row S and %.3f um below row N" \
+    $row_y $channel $middle_y [expr {$middle_y - $row_y - $macro_height}] [expr {$top_y - $middle_y - $macro_height}]]
 }
 
 foreach {slot inst} $slots {
