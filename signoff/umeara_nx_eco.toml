@@ -1,17 +1,5 @@
 # Umeara-NX sign-off of a metal-only change
 # Run with -D layout=build/eco/NAME, as make eco-rehearsal does. Without it the
 # included configuration judges the release against itself.
-include = "signoff/umeara_nx.toml"
+include = ["signoff/umeara_nx.toml", "signoff/umeara_nx_eco_common.toml"]
 name = "umeara_nx-eco"
-
-# Released layout that the change starts from
-[vars]
-release = "build/pnr"
-
-# Keep the base layers, ports, pins and outline of the release
-# Wiring is not held: the new vias on the spare cells' pins touch M1, and the router
-# may reroute neighbours of the touched nets.
-[frozen]
-start = "$release/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "a metal-only change only reconnects spare cells, so the cells and fill of the release stay as they are"
