@@ -4,7 +4,7 @@ ECO ?= rehearsal
 ECO_BASE ?= $(BASE_BUILD)/pnr
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_STAMPS = $(ECO_DIR)/stamps
-ECO_CFG = signoff/umeara_nx_eco.toml
+ECO_CFG ?= signoff/umeara_nx_eco.toml
 
 .PHONY: eco eco-rehearsal
 
@@ -32,7 +32,7 @@ $(foreach mode,$(PNR_MODES),$(ECO_STAMPS)/clock_$(mode)): $(ECO_STAMPS)/clock_%:
 $(ECO_DIR)/final.odb: $(ECO_STAMPS)/eco
 	@test -f $(ECO_BASE)/final.odb || { echo "eco: no base database $(ECO_BASE)/final.odb (make base)"; exit 1; }
 	@echo "eco: $(ECO) on $(ECO_BASE)/final.odb, log in $(ECO_DIR)/eco.log"
-	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(ECO_BASE) PNR_SDC=$(PNR_SDC) ECO_CHANGE=eco/$(ECO).tcl \
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(ECO_BASE) PNR_TOP=$(PNR_TOP) PNR_SDC=$(PNR_SDC) ECO_CHANGE=eco/$(ECO).tcl \
 	    ECO_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	@grep "^eco:" $(ECO_DIR)/eco.log
@@ -52,7 +52,8 @@ $(ECO_DIR)/final_clock_%.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_S
 $(ECO_DIR)/final_clock_reduced.rpt: $(ECO_DIR)/final_clock_full.rpt
 
 # The rehearsal and the whole sign-off of its layout against the base
-eco-rehearsal: base-ready
+# The derivative's base is its own layout, which make final builds.
+eco-rehearsal: $(if $(filter umeara_nx_w16,$(LEVEL)),final,base-ready)
 	$(MAKE) eco ECO=rehearsal
 	signoff run $(ECO_CFG) -D layout=$(BUILD)/eco/rehearsal -D release=$(ECO_BASE) \
 	    -j $(THREADS) --out $(BUILD)/signoff/eco_rehearsal

@@ -182,7 +182,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_STAMPS)/final_gds
 # The layout folder is the target's, and the stem is MODE_CORNER.
 define final_timing_report
 	@echo "pnr: routed timing of $(@D), $*"
-	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_MODE=$(word 1,$(subst _, ,$*)) \
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_TOP=$(PNR_TOP) PNR_MODE=$(word 1,$(subst _, ,$*)) \
 	    PNR_CORNER=$(word 2,$(subst _, ,$*)) PNR_REPORT=$@ \
 	    laypnr -threads $(THREADS) -no_splash -exit flow/final_report.tcl > $(@D)/final_timing_$*.log 2>&1 \
 	    || { tail -30 $(@D)/final_timing_$*.log; exit 1; }
@@ -192,7 +192,7 @@ endef
 # Clock tree of a routed layout in one mode, on its extracted parasitics
 define final_clock_report
 	@echo "pnr: routed clock report of $(@D), $* mode, log in $(@D)/final_clock_$*.log"
-	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ \
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(@D) PNR_TOP=$(PNR_TOP) PNR_STAGE=final PNR_MODE=$* PNR_REPORT=$@ \
 	    PNR_SPEF=$(@D)/final.spef laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
 	    > $(@D)/final_clock_$*.log 2>&1 || { tail -30 $(@D)/final_clock_$*.log; exit 1; }
 	@cat $@
