@@ -6,13 +6,20 @@ The design review of the plan found eighteen problems, DR-01 to DR-18. A second 
 plan found five more cases, SR-1 to SR-5. After the RTL freeze, the plan of the scan capture clocking
 and the power-up output gate went to one reviewer who had only the requirements, the specification and
 the plan; that review found CR-1 to CR-8, and the plan was changed for each before its RTL was written.
-The table below gives, for each, the case that failed, its
+The plan of the derivative ``umeara_nx_w16`` went to reviewers who had only the requirements and that
+plan, and their review found DR-19 to DR-22. The table below gives, for each, the case that failed, its
 severity, the fix and the test or run that covers it. The Umeara-NX specification and the Umeara-NX
 interface already describe the design with every fix applied.
 
 The budget review also confirmed the area, the widths, the pin counts, the port budgets, the hop timing
 (the middle-to-egress hop at about 700 ps against 888.9 ps), the SRAM paths, the IR drop, the SLVT
 share and the cell count of about 47,000.
+
+The review of the derivative confirmed the outline arithmetic (the die at 158,304 um2 with 518 row
+pairs, and room for about 4% more cell area under the goal of 159,000 um2), setup on the longest hop
+and through the 16:1 replication multiplexer, the cell count (about 56,000 placed cells against the
+requirements' estimate of 53,000 and the ceiling of 106,000) and the IR drop (about 1% at about
+140 mW).
 
 Tests are named by bench run (``+test=NAME`` of the top-level testbench), by make target, by script or
 by a check of the sign-off command. The last column says whether the test has been run and passed on the
@@ -22,7 +29,7 @@ runs), ``make ratemux`` (four seeds with and without the settling model, shortes
 high and 445 ps low, capture pulses included), ``make fourstate`` (six runs from two unknown starts) and
 ``make scan-capture`` (both capture arms on the routed netlist) in the simulator, on the RTL and benches
 of this work tree. The trial tree figures come from
-the run record "First placement and trial clock tree".
+the run record "First placement and trial clock tree". The rows DR-19 to DR-22 name their own runs.
 
 
 Findings
@@ -325,6 +332,47 @@ Findings
        and has negative runs; the specification lists the plain flops by clock.
      - ``make scan-capture-inject``.
      - now
+   * - DR-19
+     - serious
+     - A second locked limits file broke the sign-off of every earlier release commit. The lock check
+       wants an equal copy of every file under the lock, and commits ccc557e, 1277740 and ef5e351 hold
+       no copy of the window-16 limits. ``make signoff`` from a clean checkout of release 1.2 therefore
+       ends in SIGNOFF FAIL on the lock once the new file is locked.
+     - The new limits file is copied in a commit of its own before the derivative (d3a1e4c). A rebuild
+       of an older release copies the current limits files into its checkout before the run, which adds
+       a file that no window-8 configuration reads.
+     - Release 1.2 rebuilt from a clean checkout with the copy, its routed DEF byte-identical (sha256
+       adf04f87), and a whole sign-off of ``umeara_nx`` ending in SIGNOFF PASS. The README's rebuild
+       steps for releases 1.2, 1.1 and 1.0 name the copy.
+     - planned
+   * - DR-20
+     - minor
+     - The macro fit was miscounted. Row S takes six pairs and one more macro (516 um of the 540 um
+       beside the ingress column, with channels of 14 um), not six pairs, and row N three pairs, so 19
+       macros fit in the two rows. The twentieth needs 84 um of height between the rows in the west
+       half, where only about 82 um remain unless the output band there is cut to about 28 um.
+     - The plan states the condition. The floorplan cuts the output band to 27 um and puts I1 alone
+       between the rows at the ingress column.
+     - The derivative's floorplan record with its macro places, channel widths and global-route
+       overflow (run record "Floorplan of the window-16 derivative").
+     - now for placement and global route (runs w16_fp_a and w16_fp_a2, no overflow after the clock
+       roots were moved)
+   * - DR-21
+     - minor
+     - The insertion budget rested on trunks that were never built. Release 1.2's tree is the tree
+       builder's, and its figure nearest 350 ps is 329.2 ps at the idle PLL arm's padded flops.
+     - The plan scales the farthest sink (about 400 to 420 um) and the sinks (9% more), and the trial
+       tree reports both the insertion in each mode and the idle arm's latency.
+     - ``scripts/clock_report.tcl`` on the derivative's trial tree and routed layout at both corners.
+     - planned
+   * - DR-22
+     - minor
+     - The derivative's top could enter the window-8 mutant draw. A window-16 top listed in the
+       window-8 design description would put mutants where no window-8 bench reaches them.
+     - Only the derivative's design description lists ``umeara_nx_w16``.
+     - The window-8 synthesized netlist unchanged from release 1.2, and its mutant score as before.
+     - now for the netlist, byte-identical to release 1.2's (sha256 17128b9c); planned for the mutant
+       score
 
 
 Further observations

@@ -5,7 +5,9 @@ Umeara-NX integration notes
 Umeara-NX is placed as one hard block on an L-shaped outline of 532.44 um by 267.30 um, whose
 northeast quarter is left free for the trace-capture block. Sixteen copies of the block are driven by
 one schedule controller, which starts and stops them together. Port timing and register details are in
-the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification.
+the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification. The
+derivative ``umeara_nx_w16``, with 20 macros on a larger outline, is integrated the same way (section
+9).
 
 The figures in these notes come from the routed layout of the new outline, run route_int5, which a
 clean checkout rebuilds unchanged with ``make signoff``, and from the sign-off runs on it, signoff_clean
@@ -688,3 +690,74 @@ edges) for the releases.
 Wait for ``seq_busy`` to rise and fall, through your own synchronizer, as section 1 asks, and read
 ``STATUS`` after a reset as section 2 asks. Do not replace these waits with a fixed time taken from the
 bounds.
+
+
+9. The window-16 derivative
+===========================
+
+``umeara_nx_w16`` is integrated like ``umeara_nx``. It has the same ports on the same edges in the same
+order, the same four clocks, reset sequence, controller rules, port budgets and modes (sections 1 to 3,
+5 and 6), and its interface differs only in the schedule memory (Umeara-NX interface, section 10). Its
+outline is larger, and it holds 20 macros. When you load a schedule as in section 4, write macros 0 to
+19, with the replication words in the layout of window 16.
+
+The derivative's figures below come from its floorplan and placement, runs w16_fp_a and
+w16_fp_a2 (run record "Floorplan of the window-16 derivative"). The routed figures of sections 6 and 7,
+the hand-off views and the pin order table belong to ``umeara_nx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - ``umeara_nx``
+     - ``umeara_nx_w16``
+   * - Die
+     - 532.44 um by 267.30 um, 142,321 um2
+     - 561.60 um by 281.88 um, 158,304 um2
+   * - Die corners
+     - (0, 0), (0, 267.30), (267.30, 267.30), (267.30, 134.73), (532.44, 134.73), (532.44, 0)
+     - (0, 0), (0, 281.88), (281.88, 281.88), (281.88, 142.02), (561.60, 142.02), (561.60, 0)
+   * - Core
+     - 530.28 um by 265.14 um
+     - 559.44 um by 279.72 um
+   * - Notch left for the trace-capture block
+     - 265.14 um by 132.57 um
+     - 279.72 um by 139.86 um
+   * - Net bits, west edge, 257 pins on M4
+     - about 1.03 um apart
+     - 1.056 or 1.104 um apart, ``net_data[0]`` at y 1.644
+   * - Landing bus, south edge, 536 pins on M5
+     - 33 pins per cluster in a 33.14 um slot
+     - 33 pins per cluster in a 34.965 um slot, 0.768 um apart
+   * - Notch horizontal edge, 137 pins on M5
+     - 1.536 um apart from ``ck_fast`` at x 269.292
+     - 1.536 um apart from ``ck_fast`` at x 283.884 to ``scan_out[15]`` at x 492.780
+   * - Supply pins on M9
+     - 25 ``VDD`` and 25 ``VSS``
+     - 26 ``VDD`` and 26 ``VSS``
+   * - Schedule macros
+     - 18
+     - 20
+   * - Macro power in the IR budget
+     - 18 x 3.5 mW = 63 mW
+     - 20 x 3.5 mW = 70 mW
+
+Pin positions are the centres of the pin shapes in micrometres from the southwest corner of the die.
+The pin order is that of the Umeara-NX pin order on every edge, with the positions scaled to the wider
+die. Each pin shape is 24 nm by 84 nm with its outer end on its edge, as in ``umeara_nx``.
+
+The static IR drop limit stays at 3% per rail, with 3.5 mW per macro. The macros of ``umeara_nx``
+drew about 6.7 mW each in the workload run of run signoff_release (section 6), so the 20 macros of
+the derivative can be expected to draw about 134 mW at full rate, an estimate scaled from that run.
+
+Scan
+----
+
+The derivative has the 16 chains and the 76 plain flops of ``umeara_nx``. Its placement swaps 13,012
+flops to scan flops and stitches them into chains of 813 or 814 flops (run w16_fp_a2). A chain of 813
+flops, an odd count, passes its data to ``scan_out`` inverted where a chain of 814 passes it
+uninverted, provided that no link adds an inversion. These lengths come from the placement, so take
+the lengths and the order from the stitching record of the layout you receive. A capture does not
+observe its 5,120 macro-edge registers (1,024 in each switch stage and 2,048 in the replication
+stage), nor the select registers that take their words at the second pulse.

@@ -6,7 +6,8 @@ Umeara-NX takes 256 net bits per core cycle, switches them by a stored schedule 
 cycle on the write ports of 16 clusters. A schedule controller on the chip starts and stops the block
 with ``seq_run`` and watches ``seq_busy``. Software loads the schedule and the settings over APB. This
 document gives what you see at the ports and registers. The inside of the block is described in the
-Umeara-NX specification.
+Umeara-NX specification. The derivative ``umeara_nx_w16``, with a replication window of 16, behaves
+the same at every port and differs only in its schedule memory (section 10).
 
 In this document an edge is a rising edge of the core clock, which is ``ck_fast`` in full mode and
 ``ck_slow`` in reduced mode. An edge *captures* an input when the block's port register samples it
@@ -602,3 +603,48 @@ low when ``test_mode`` falls, the macros stay idle from then until the core rese
 flops and clear only on the third root edge after the release. The schedule need not be loaded again.
 A test that leaves test mode with ``rst_n`` high is outside this sequence and can write the macros.
 
+
+10. The window-16 derivative
+============================
+
+``umeara_nx_w16`` has the ports, port timing, behaviour and registers of ``umeara_nx`` given in
+sections 1 to 9. It holds the schedule in 20 macros instead of 18, because its replication selects
+are 4 bits wide, and each landing bit can then take any of the 16 lanes of its cluster's egress
+switch rather than 8 of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``umeara_nx``
+     - ``umeara_nx_w16``
+   * - Schedule macros
+     - 18
+     - 20
+   * - Macro index *m* in the SRAM window
+     - 0 to 17
+     - 0 to 19
+   * - Replication macros
+     - 12 to 17
+     - 12 to 19
+   * - First address beyond the macros
+     - 0x24000
+     - 0x28000
+   * - Replication select of output *q*
+     - 3 bits, lane 8 floor(*q* / 16) + rsel[*q*]
+     - 4 bits, lane 16 floor(*q* / 32) + rsel[*q*]
+   * - ``ID``
+     - 0x554E5801
+     - 0x554E5801
+
+At window 16 the selects form a 2048-bit vector with rsel[*q*] at bits [4\ *q* + 3 : 4\ *q*], and
+replication macro 12 + *r* holds its bits [256\ *r* + 255 : 256\ *r*], the selects of clusters
+2\ *r* and 2\ *r* + 1 (Umeara-NX specification, section 13). A schedule written for window 8 does
+not carry over, because its replication words have another layout.
+
+Any access to macro 20 or above is refused in the APB domain with no effect, as an access to macro
+18 or above is at window 8 (section 7). The control page from 0x3F000 is the same.
+
+``ID`` reads the same value at both windows, so software cannot tell the two levels apart by it. It
+must know which level it drives from the chip's own configuration.

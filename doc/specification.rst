@@ -11,7 +11,8 @@ and the step index, onto the write ports of the clusters' operand memories.
 The switch settings of the steps are held in 18 single-port fakeram7_256x256 macros of 256 words by
 256 bits. Word *w* of each macro holds the settings of schedule step *w*, and the macros are read once
 per cycle while a schedule runs. The block is built in ASAP7 for 1.125 GHz (888.9 ps) at the slow
-corner, as one flat level with the top module ``umeara_nx``.
+corner, as one flat level with the top module ``umeara_nx``. A derivative with a replication window
+of 16 and 20 macros, ``umeara_nx_w16``, is built from the same RTL as a second level (section 13).
 
 The ports, the register map and the behaviour seen at them are given in the Umeara-NX interface. This
 document describes the inside of the block, its floorplan and clocking, and derives its main sizes and
@@ -39,11 +40,12 @@ rsel[*q*] has log2(*W*) bits. Cluster *c* therefore reads only lanes 16\ *c* to 
 the outputs of egress switch *c*.
 
 ``REPL_WINDOW`` may be 4, 8 or 16. The number of replication macros is 2 log2(*W*), which gives 18
-macros in total at *W* = 8. The default, and the value that the RTL, the benches and the layout use, is
-8. The size runs (run record "Size runs of the replication window") chose it. Without taps, which the
-placed-cell count leaves out, they estimate 43,697 placed cells at *W* = 4 and 47,993 at *W* = 8
-against the planned 46,000, so window 8 is the nearest. The hold allowance in these estimates is the
-least certain part, and the hold repair of the routed design will replace it.
+macros in total at *W* = 8. The default, and the value that the RTL, the benches and the layout of
+``umeara_nx`` use, is 8. The size runs (run record "Size runs of the replication window") chose it.
+Without taps, which the placed-cell count leaves out, they estimate 43,697 placed cells at *W* = 4 and
+47,993 at *W* = 8 against the planned 46,000, so window 8 is the nearest. The hold allowance in these
+estimates is the least certain part, and the hold repair of the routed design will replace it. The
+derivative ``umeara_nx_w16`` fixes the window at 16 (section 13).
 
 
 2. Select words
@@ -1367,6 +1369,9 @@ registers.
    * - Signal routing layers
      - M1 to M7
 
+These are the limits of ``umeara_nx``. The derivative ``umeara_nx_w16`` keeps them, except for the
+rows that section 13 lists.
+
 The following items are open:
 
 * The planned trunks and H-trees of the clock tree (section 9) were not built. The tree builder's own
@@ -1494,3 +1499,373 @@ the 1.1 build that ``eco/base.sha256`` records. A committed copy of the 1.1 netl
 because the layout also depends on the flow scripts, constraints and settings of that commit, which the
 later releases may change, while the commit holds all of them at once. A clone without the history of
 release 1.1 cannot build release 1.2, and ``make base`` says so.
+
+
+13. The window-16 derivative
+============================
+
+``umeara_nx_w16`` is Umeara-NX with ``REPL_WINDOW`` = 16, hardened as a level of its own. Its
+function, ports and their edges, clocks, modes, constraints, pipeline, port budgets and limits are
+those of ``umeara_nx`` in sections 1 to 11, except where this section says otherwise. Only the
+replication stage and the size change.
+
+Replication at W = 16
+---------------------
+
+Output *q* takes egress lane 16 floor(*q* / 32) + rsel[*q*], with a 4-bit rsel[*q*]. Cluster *c*
+still reads only the 16 lanes of egress switch *c*, so the wiring into the stage is the same as at
+*W* = 8, and each output's multiplexer grows from 8:1 to 16:1, one more 2:1 level.
+
+The selects form a vector of 2048 bits, with rsel[*q*] at bits [4\ *q* + 3 : 4\ *q*]. Eight
+replication macros hold it, and macro R\ *r* holds bits [256\ *r* + 255 : 256\ *r*]. Each macro thus
+holds the selects of 64 outputs, those of clusters 2\ *r* and 2\ *r* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 18 18
+
+   * - Macro index
+     - Name
+     - SRAM wrapper
+     - Outputs
+     - Clusters
+   * - 12 to 15
+     - R0 to R3
+     - ``u_replication.u_sram_0`` to ``u_sram_3``
+     - 0 to 255
+     - 0 to 7
+   * - 16, 17
+     - R4, R5
+     - ``u_replication.window_8.u_sram_4``, ``u_sram_5``
+     - 256 to 383
+     - 8 to 11
+   * - 18, 19
+     - R6, R7
+     - ``u_replication.window_16.u_sram_6``, ``u_sram_7``
+     - 384 to 511
+     - 12 to 15
+
+The stage keeps the timing of section 3. It has 2048 macro-edge, 2048 select and 512 output flops,
+which is 1,024 more than at *W* = 8.
+
+The APB window reaches macros 0 to 19: ingress 0 to 3, middle 4 to 7, egress 8 to 11 and replication
+12 to 19. The first address beyond the macros is 0x28000, where it is 0x24000 at *W* = 8. The control
+page from 0x3F000 is unchanged. ``ID`` reads the same value at both windows, because nothing in the
+RTL tells them apart there.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``umeara_nx``
+     - ``umeara_nx_w16``
+   * - Macros
+     - 18
+     - 20
+   * - Synthesized cells
+     - 37,044
+     - 42,791
+   * - Registers
+     - 12,044
+     - 13,088
+   * - Standard cell area after synthesis
+     - 5,769.3 um2
+     - 6,565.7 um2
+   * - Placed cells, planned and ceiling
+     - 46,000 and 92,000
+     - 53,000 and 106,000
+   * - Die area, outline goal
+     - 142,900 um2
+     - 159,000 um2
+
+Both netlists are synthesized from the current RTL, at *W* = 8 and *W* = 16. The 1,044
+additional registers are the 1,024 of the replication stage and the address, chip enable and write
+enable registers of two more SRAM wrappers (10 each). The placement of run w16_fp_a2 holds 50,550
+standard cells besides the macros, taps and end caps, before the clock tree and hold repair.
+
+Outline
+-------
+
+The outline is sized as in section 8, from 53% starting utilization over the L core::
+
+    macros      20 x 33.25 um x 84 um                                = 55,860 um2
+    std cells   synthesized netlist (42,791 cells)                   =  6,565.7 um2
+    core area   (55,860 + 6,565.7) / 0.53                            = 117,784 um2
+    H           sqrt(117,784 / 1.5)                                  = 280.22 um
+    H           taken down to 518 row pairs of 0.54 um               = 279.72 um
+    box         559.44 um x 279.72 um, L core 117,364.9 um2, starting utilization 53.2%
+    die         561.60 um x 281.88 um                                = 158,304 um2
+
+The die must stay within the outline goal of 159,000 um2. At 519 row pairs it would be 562.68 um by
+282.42 um (158,912 um2), still within the goal, and at 520 row pairs 159,521 um2, past it. A netlist
+of more than about 6,825 um2 of standard cells, 4% more than the first synthesis, would take the
+floorplan step to 520 row pairs.
+
+Floorplan
+---------
+
+Coordinates in this section are in micrometres from the southwest corner of the die, as in the placed
+DEF. The core lies 1.08 um inside every edge of the die, so it spans x 1.08 to 560.52 and y 1.08 to
+280.80, and the notch starts at x 280.80 and y 140.94.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place (die)
+     - Contents
+   * - Ingress column
+     - x 1.08 to 21.08, full height
+     - net port registers, ingress switches 0 to 15 from south to north
+   * - Row N
+     - y 196.80 to 280.80, x 21.08 to 260.73
+     - I2 I3, M0 M1, M2 M3 as back-to-back pairs, flush with the core's top edge
+   * - Between the rows
+     - y 112.08 to 196.08, x 21.08 to 54.33
+     - I1 alone, pins facing the ingress column
+   * - Middle band
+     - y 112.08 to 196.80, x 54.33 to 280.80
+     - middle switches
+   * - Row S
+     - y 28.08 to 112.08, x 21.08 to 560.52
+     - I0 R0, E0 R1, R2 E1, R3 R4, E2 R5, R6 E3 as back-to-back pairs, and R7 alone
+   * - Control band
+     - y 112.08 to 140.94, under the notch edge
+     - rate multiplexer, reset synchronizers, APB loader, staging register, sequencer
+   * - Output band
+     - y 1.08 to 28.08, full width
+     - egress switches, replication, landing registers, cluster *c* under x = 1.08 + 34.965\ *c*
+
+The macros are placed as follows (run w16_fp_a2). A place is the lower left corner of the macro.
+Orientation N keeps the pins on the west edge, and FN mirrors them to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 14 10 32
+
+   * - Macro
+     - Row
+     - x
+     - y
+     - Orient.
+     - Pin edge faces
+   * - I2, I3
+     - N
+     - 21.080, 54.330
+     - 196.800
+     - N, FN
+     - ingress column, channel N1
+   * - M0, M1
+     - N
+     - 107.653, 140.903
+     - 196.800
+     - N, FN
+     - channel N1, channel N2
+   * - M2, M3
+     - N
+     - 194.227, 227.477
+     - 196.800
+     - N, FN
+     - channel N2, channel N3 at the notch edge
+   * - I1
+     - between the rows
+     - 21.080
+     - 112.080
+     - N
+     - ingress column
+   * - I0, R0
+     - S
+     - 21.080, 54.330
+     - 28.080
+     - N, FN
+     - ingress column, channel S1
+   * - E0, R1
+     - S
+     - 105.445, 138.695
+     - 28.080
+     - N, FN
+     - channel S1, channel S2
+   * - R2, E1
+     - S
+     - 189.810, 223.060
+     - 28.080
+     - N, FN
+     - channel S2, channel S3
+   * - R3, R4
+     - S
+     - 274.175, 307.425
+     - 28.080
+     - N, FN
+     - channel S3, channel S4
+   * - E2, R5
+     - S
+     - 358.540, 391.790
+     - 28.080
+     - N, FN
+     - channel S4, channel S5
+   * - R6, E3
+     - S
+     - 442.905, 476.155
+     - 28.080
+     - N, FN
+     - channel S5, channel S6
+   * - R7
+     - S
+     - 527.270
+     - 28.080
+     - N
+     - channel S6
+
+Channel widths follow from the row lengths::
+
+    Row N   279.72 um - 20 um - 3 pairs x 66.5 um               = 60.22 um    -> 3 channels of 20.07 um
+    Row S   559.44 um - 20 um - 6 pairs x 66.5 um - 33.25 um    = 107.19 um   -> 6 channels of 17.87 um
+    West    27 um band + 84 um row S + 84 um I1 + 84 um row N   = 279 um of 279.72 um
+
+Two pin edges fill a row S channel to 17% and a row N channel to 14%, with the 97 um2 of registers per
+pin edge of section 8.
+
+Ten back-to-back pairs do not fit the plan of ``umeara_nx``. Its row N has room for three pairs and
+no fourth. Its row S would need seven pairs, whose channels come to 10.56 um, under the 15 um that
+the floorplan check holds at *W* = 8. Row S does take six pairs and one more macro, which leaves
+channels of 17.87 um, so 19 macros fit in the two rows. The twentieth goes between the rows at the
+ingress column, which takes 84 um of height in the west half. With the 30 um output band of
+``umeara_nx`` only 81.72 um remain there, so the band is cut to 27 um (at most 27.72 um would do).
+I1 takes that place because its switches, ingress switches 4 to 7, lie in the ingress column nearest
+to it.
+
+The replication and egress macros follow the clusters they serve along the south edge. Macro R\ *r*
+serves clusters
+2\ *r* and 2\ *r* + 1, and macro E\ *e* clusters 4\ *e* to 4\ *e* + 3. R7 therefore stands at the
+east end, where clusters 14 and 15 are. Its pins face west, so it shares the last channel with the
+pair R6 E3.
+
+The clock root cells (arm gates and the merging OR cells) sit in a row just southeast of the notch's
+inner corner, under the clock pins. Southwest of the corner, as first placed, the nets from the clock
+pins crowded the routing cell beside the corner, and the first global route overflowed one edge there
+(run record "Floorplan of the window-16 derivative").
+
+Pins
+----
+
+The pins lie on the same edges, in the same order and on the same layers as in the Umeara-NX pin
+order, with their positions scaled to the wider die. Each cluster's 33 pins take a slot of 34.965 um
+on the south edge, 0.768 um apart. The 257 net pins on the west edge are 1.056 or 1.104 um apart (22
+or 23 tracks). The 137 pins on the notch's horizontal edge keep their 1.536 um spacing and run from
+``ck_fast`` at x 283.884 to ``scan_out[15]`` at x 492.780. The placed DEF of run w16_fp_a2 has 26
+``VDD`` and 26 ``VSS`` supply pins on M9.
+
+Spare cells
+-----------
+
+The spare modules are those of section 8, placed by the same rules. The placement of run w16_fp_a2
+has 98 modules, 12 of them added for reach, with 1,470 cells of 162.9 um2 (0.14% of the L core).
+Every row point lies within 35.3 um of a module, against the limit of 40 um.
+
+Latency and timing
+------------------
+
+The pipeline of section 3 is unchanged, so the port-to-port latency is 5 cycles against the bound of
+6. The replication hop has the sixth cycle as its spare, and the derivative does not use it. The hop
+budget of section 10 already takes a 16:1 multiplexer as the bound for the replication stage, so its
+line holds at *W* = 16. In the placed timing of run w16_fp_a the worst register-to-register path in
+full mode had more than 170 ps of slack, so the hop closes without the spare cycle.
+
+The longest hop, middle output to egress output, grows with the die. By the planning estimates of
+section 10 its 520 um become about 549 um, which adds 14 to 18 ps of wire and leaves about 168 ps of
+its 186 ps of slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst setup slack, slow corner
+     - Full mode
+     - Reduced mode
+   * - Placement, run w16_fp_a
+     - +62.6 ps
+     - +251.0 ps
+   * - Global route, run w16_fp_a2
+     - +38.6 ps
+     - +229.4 ps
+
+The worst paths in full mode run between scan ports and chain ends. At global route the worst
+register-to-register path in full mode has +59.7 ps, from the config core's ``SCHED_LEN`` register
+to the address register of I2 at the upper left.
+
+Clock tree and power
+--------------------
+
+The clock limits of section 9 hold. The tree is the tree builder's, as in ``umeara_nx``. The
+derivative has about 9% more sinks (13,088 registers against 12,044), and by the plan's estimate its
+farthest sink lies about 400 to 420 um from the root.
+Release 1.2's tree measured 311.2 ps of insertion in full mode and 312.7 ps in reduced mode at the slow
+corner, and 329.2 ps at the idle PLL arm's padded flops, the figure nearest the 350 ps limit.
+
+The static IR drop limit is 3% per rail, with 3.5 mW for each of the 20 macros (70 mW).
+
+Interface and integration
+-------------------------
+
+At the ports, the derivative differs from ``umeara_nx`` only in the schedule memory. It has 20
+macros, an SRAM window up to macro 19 and replication selects of 4 bits, and ``ID`` reads the same
+(Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the same clocks, port
+budgets and modes and its pins in the same order on the same edges, on an outline of 561.60 um by
+281.88 um. Its notch for the trace-capture block is 279.72 um by 139.86 um (Umeara-NX integration
+notes, section 9).
+
+Building the level
+------------------
+
+The derivative's top, ``rtl/umeara_nx_w16.sv``, is generated from ``rtl/umeara_nx.sv`` by
+``scripts/derive_top.py``. It keeps the ports and the body, so every instance name inside is the same
+as in ``umeara_nx``, and the derivative adds ``u_replication.window_16.u_sram_6`` and ``u_sram_7``.
+The window is fixed by a localparam rather than a parameter, because a sign-off bench cannot override
+a parameter of the top. Edit ``rtl/umeara_nx.sv`` only, then write the derived top again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - ``umeara_nx_w16``
+   * - Top and file list
+     - ``rtl/umeara_nx_w16.sv``, ``rtl/files_w16.f``
+   * - Design description
+     - ``designs/umeara_nx_w16.json``
+   * - Sign-off configuration
+     - ``signoff/umeara_nx_w16.toml``, which includes the derivative's locked limits
+       (``signoff/umeara_nx_w16.limits.toml``) and the settings shared with ``umeara_nx``
+       (``signoff/umeara_nx_common.toml``)
+   * - Build folder
+     - ``build/w16``, synthesized netlist ``build/w16/synth/umeara_nx_w16.v``, layout
+       ``build/w16/pnr``
+   * - Make targets
+     - ``make w16-TARGET``, which is ``make TARGET LEVEL=umeara_nx_w16``
+   * - Generated top
+     - ``make derived-top`` writes it, ``make derived-top-check`` fails when it differs
+
+Only the derivative's design description lists ``umeara_nx_w16``, so the window-8 mutant draw and
+bench are unchanged. The shared RTL elaborated at *W* = 8 synthesizes to the netlist of release 1.2
+byte for byte (sha256 17128b9c), which was checked by synthesizing it into a scratch folder and
+comparing the two.
+
+The derivative's limits differ from section 11 in these rows. The others are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Limit
+   * - Placed cells
+     - planned 53,000, ceiling 106,000
+   * - Die area
+     - at most 159,000 um2
+   * - Static IR drop
+     - 3% per rail, with 3.5 mW per macro for 20 macros
