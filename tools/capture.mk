@@ -11,10 +11,11 @@ CAPTURE_BREAKS   ?= busy=u_sequencer.seq_busy:D errors=u_config_core.errors[1]:D
                     pready=u_apb_loader.apb_pready:D=presetn pulses=u_clock_control.fast_last:D
 
 POPPY_CAPTURE = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
-                --top scan_capture_tb +lengths=$(CAPTURE_DIR)/lengths.hex +positions=$(CAPTURE_DIR)/positions.hex \
+                -D SCAN_TOP=$(SIM_TOP) --top scan_capture_tb \
+                +lengths=$(CAPTURE_DIR)/lengths.hex +positions=$(CAPTURE_DIR)/positions.hex \
                 +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS)
 CAPTURE_RTL     = $(POPPY_CAPTURE) --cache $(CAPTURE_DIR)/poppy_rtl -D SCAN_CAPTURE_RTL +incdir+$(CAPTURE_DIR)/map \
-                  $(addprefix -v ,$(SIM_CELLS)) $(SIM_MACRO) $(RTL_FILES) tb/scan_capture_tb.sv
+                  $(addprefix -v ,$(SIM_CELLS)) $(SIM_MACRO) $(SIM_RTL) tb/scan_capture_tb.sv
 CAPTURE_GATES   = $(POPPY_CAPTURE) --cache $(CAPTURE_DIR)/poppy_netlist $(addprefix -v ,$(SCAN_KIT_MODELS)) \
                   -v $(CAPTURE_DIR)/cells_vt.v $(SIM_MACRO) tb/scan_capture_tb.sv
 

@@ -17,6 +17,7 @@ SCHEDULE_BASE    ?= 1277740
 SCHEDULE_BASE_DIR = $(SCHEDULE_DIR)/base_$(SCHEDULE_BASE)
 
 POPPY_SCHEDULE = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+                 -D SCAN_TOP=$(SIM_TOP) -D SCAN_WINDOW=$(REPL_WINDOW) \
                  --top scan_schedule_tb +incdir+$(SCHEDULE_DIR)/map +lengths=$(SCHEDULE_DIR)/lengths.hex \
                  +seed=$(SCHEDULE_SEED) +sessions=$(SCHEDULE_SESSIONS) +run_ns=$(SCHEDULE_RUN_NS)
 SCHEDULE_RTL   = $(POPPY_SCHEDULE) -D SCAN_SCHEDULE_RTL $(addprefix -v ,$(SIM_CELLS)) $(SIM_MACRO)
@@ -74,10 +75,15 @@ schedule-prepare:
 
 # Every word must survive on the work tree's RTL and on the netlist
 scan-schedule: schedule-prepare
-	$(call schedule_runs,$(RTL_FILES),judge_log,scan-schedule)
+	$(call schedule_runs,$(SIM_RTL),judge_log,scan-schedule)
 
 # Words must be lost on the RTL of SCHEDULE_BASE and on the netlist given, which repeats the failure
 # that the macro gating by the core reset's held flag removes
+# Release 1.1 holds umeara_nx alone, so the other levels refuse the target.
+ifneq ($(LEVEL),umeara_nx)
+scan-schedule-base:
+	@echo "scan-schedule-base: FAIL release 1.1 has no $(LEVEL), run it at the umeara_nx level"; exit 1
+else
 scan-schedule-base: schedule-prepare
 	@rm -rf $(SCHEDULE_BASE_DIR) && mkdir -p $(SCHEDULE_BASE_DIR)
 	@git archive $(SCHEDULE_BASE) rtl | tar -x -C $(SCHEDULE_BASE_DIR) \
@@ -85,12 +91,17 @@ scan-schedule-base: schedule-prepare
 	  || { echo "scan-schedule-base: FAIL no RTL of $(SCHEDULE_BASE)"; exit 1; }
 	$(call schedule_runs,$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' -e 's|^|$(SCHEDULE_BASE_DIR)/|' \
 	  $(SCHEDULE_BASE_DIR)/rtl/files.f),judge_schedule_loss,scan-schedule-base)
+endif
 
 # Negative runs on the netlist, each of which must fail with its own finding
 # The misplaced map reverses the address bits of the first wrapper, so the load check must see them
 # differ. The broken copies leave one macro's enable floating, or tie its enable and write to rst_n.
 SCHEDULE_BREAKS ?= unknown:unknown.controls=u_middle.u_sram_2.u_macro:ce_in=schedule_floating \
-                   writes:writes.word=u_middle.u_sram_2.u_macro:ce_in=rst_n,u_middle.u_sram_2.u_macro:we_in=rst_n
+                   writes:writes.word=u_middle.u_sram_2.u_macro:ce_in=rst_n,u_middle.u_sram_2.u_macro:we_in=rst_n \
+                   $(SCHEDULE_BREAKS_$(REPL_WINDOW))
+
+# Float an enable of a macro that only the window-16 level has
+SCHEDULE_BREAKS_16 ?= window16:unknown.controls=u_replication.window_16.u_sram_7.u_macro:ce_in=schedule_floating
 
 scan-schedule-inject: schedule-prepare
 	@set -o noglob -o pipefail; missed=0; bad=$(SCHEDULE_DIR)/bad; mkdir -p $$bad/map; \

@@ -4,8 +4,12 @@ SIM_DIR       := $(BUILD)/tb
 SIM_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_MACRO     := model/fakeram7_256x256.sv
-SIM_BENCH     := tb/umeara_nx_tb.sv
 SIM_PERIOD_NS ?= 0.8889
+
+# Level's top, its RTL and its bench
+SIM_TOP       := $(or $(SYNTH_TOP),umeara_nx)
+SIM_RTL       := $(shell sed -e 's/#.*//' $(or $(SYNTH_FILELIST),rtl/files.f) 2>/dev/null)
+SIM_BENCH     := tb/$(SIM_TOP)_tb.sv
 
 # Bench runs as test/seed, the same list as the sign-off bench runs
 SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset/7 apb_reset/8 \
@@ -21,7 +25,7 @@ POPPY_SIM := poppy sim --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/poppy_c
              $(addprefix -v ,$(SIM_CELLS))
 
 VERILATOR_DIR   := $(SIM_DIR)/verilator
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Itb -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -Wno-ZERODLY
 
 # Judge a run log: the last line must be BENCH PASS (the simulator's own trailer lines start with "- ")
@@ -36,12 +40,13 @@ endef
 .PHONY: sim ratemux fourstate sim-verilator
 
 sim:
+	@test -f $(SIM_BENCH) || { echo "sim: FAIL no bench $(SIM_BENCH) for $(SIM_TOP)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/poppy
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  test=$${run%/*}; seed=$${run#*/}; log=$(SIM_DIR)/poppy/$$test.$$seed.log; \
 	  echo "sim: running $$test seed $$seed"; \
-	  $(POPPY_SIM) --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
+	  $(POPPY_SIM) --top $(SIM_TOP)_tb $(SIM_MACRO) $(SIM_RTL) $(SIM_BENCH) \
 	    +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  grep -h "^FIGURE" $$log | sed "s/^/sim: $$test: /"; \
 	  $(call judge_log,$$log,$$test seed $$seed,sim); \
@@ -71,6 +76,7 @@ FOURSTATE_SEEDS  ?= 1 2 3
 FOURSTATE_STARTS ?= unknown arms-off
 
 fourstate:
+	@test -f $(SIM_BENCH) || { echo "fourstate: FAIL no bench $(SIM_BENCH) for $(SIM_TOP)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/poppy
 	@failed=0; \
 	for start in $(FOURSTATE_STARTS); do \
@@ -81,7 +87,7 @@ fourstate:
 	      *) options=""; plusargs="" ;; \
 	    esac; \
 	    echo "fourstate: running from $$start, seed $$seed"; \
-	    $(POPPY_SIM) $$options --top umeara_nx_tb $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) \
+	    $(POPPY_SIM) $$options --top $(SIM_TOP)_tb $(SIM_MACRO) $(SIM_RTL) $(SIM_BENCH) \
 	      +test=fourstate +seed=$$seed +period_ns=$(SIM_PERIOD_NS) $$plusargs > $$log 2>&1; status=$$?; \
 	    grep -h "power-up\|edge 7\|held\|ERROR\|assertion" $$log | sed "s/^/fourstate: $$start seed $$seed: /"; \
 	    $(call judge_log,$$log,four-state run from $$start seed $$seed,fourstate); \
@@ -89,18 +95,18 @@ fourstate:
 	done; \
 	[ $$failed = 0 ] || { echo "fourstate: $$failed runs failed"; exit 1; }
 
-$(VERILATOR_DIR)/Vumeara_nx_tb: $(SIM_BENCH) $(SIM_MACRO) $(RTL_FILES)
+$(VERILATOR_DIR)/V$(SIM_TOP)_tb: $(SIM_BENCH) $(SIM_MACRO) $(SIM_RTL)
 	@mkdir -p $(VERILATOR_DIR)
-	verilator $(VERILATOR_FLAGS) --top-module umeara_nx_tb -Mdir $(VERILATOR_DIR) \
-	  $(SIM_CELLS) $(SIM_MACRO) $(RTL_FILES) $(SIM_BENCH) > $(VERILATOR_DIR)/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP)_tb -Mdir $(VERILATOR_DIR) \
+	  $(SIM_CELLS) $(SIM_MACRO) $(SIM_RTL) $(SIM_BENCH) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
 
-sim-verilator: $(VERILATOR_DIR)/Vumeara_nx_tb
+sim-verilator: $(VERILATOR_DIR)/V$(SIM_TOP)_tb
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  test=$${run%/*}; seed=$${run#*/}; log=$(VERILATOR_DIR)/$$test.$$seed.log; \
 	  start=$$(date +%s%N); \
-	  $(VERILATOR_DIR)/Vumeara_nx_tb +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(VERILATOR_DIR)/V$(SIM_TOP)_tb +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  echo "sim-verilator: $$test took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	  $(call judge_log,$$log,$$test seed $$seed,sim-verilator); \
@@ -117,11 +123,17 @@ SCAN_NON_SCAN   ?= 76
 SCAN_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_BREAKS     ?= swap=swap:2:100,5:400 cut=cut:9:300 invert=invert:12:500 \
                    enable=tie:u_middle.u_sram_2.u_macro:ce_in busy=tie:u_sequencer.seq_busy:D \
-                   landing=tie:u_landing.land_we[0]:D=rst_n ready=tie:u_apb_loader.apb_pready:D=presetn
+                   landing=tie:u_landing.land_we[0]:D=rst_n ready=tie:u_apb_loader.apb_pready:D=presetn \
+                   $(SCAN_BREAKS_$(REPL_WINDOW))
+
+# Break a macro that only the window-16 level has, so its enables are seen to be watched
+SCAN_BREAKS_16  ?= window16=tie:u_replication.window_16.u_sram_7.u_macro:we_in
+SCAN_MACROS     := $(SCAN_DIR)/scan_shift_macros.svh
 
 # The kit models only RVT cells; scan_cells.py renames their twins for the LVT and SLVT masters
 POPPY_SCAN := poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
               --cache $(SCAN_DIR)/poppy_cache $(addprefix -v ,$(SCAN_KIT_MODELS)) -v $(SCAN_DIR)/cells_vt.v \
+              -D SCAN_TOP=$(SIM_TOP) -D SCAN_WINDOW=$(REPL_WINDOW) +incdir+$(SCAN_DIR) \
               --top scan_shift_tb $(SIM_MACRO) tb/scan_shift_tb.sv +lengths=$(SCAN_DIR)/chain_lengths.hex
 
 .PHONY: scan-sim scan-sim-inject scan-prepare
@@ -135,11 +147,11 @@ scan-prepare:
 
 scan-sim: scan-prepare
 	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
-	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex
+	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex --macro-include $(SCAN_MACROS)
 	@failed=0; log=$(SCAN_DIR)/poppy/scan_shift.log; \
 	echo "scan-sim: shifting through $(SCAN_NETLIST)"; \
 	$(POPPY_SCAN) $(SCAN_NETLIST) > $$log 2>&1; status=$$?; \
-	grep -h "^scan:\|ERROR" $$log | sed "s/^/scan-sim: /"; \
+	grep -h "^scan:\|ERROR\|FATAL" $$log | sed "s/^/scan-sim: /"; \
 	$(call judge_log,$$log,scan shift,scan-sim); \
 	[ $$failed = 0 ]
 
@@ -147,7 +159,8 @@ scan-sim: scan-prepare
 # copies with a pin tied to scan_en leave the chains whole and only the shift sees them
 scan-sim-inject: scan-prepare
 	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
-	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex > $(SCAN_DIR)/chains.log
+	  --non-scan $(SCAN_NON_SCAN) --lengths $(SCAN_DIR)/chain_lengths.hex --macro-include $(SCAN_MACROS) \
+	  > $(SCAN_DIR)/chains.log
 	@set -o pipefail -o noglob; missed=0; \
 	if $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
 	     --non-scan $$(($(SCAN_NON_SCAN) - 1)) > $(SCAN_DIR)/bad/chains_count.log; then \
