@@ -15,6 +15,8 @@ SYNTH_FILELIST := rtl/files_w16.f
 SYNTH_DIR      ?= $(BUILD)/synth
 PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx_w16.v
+ECO_BASE       ?= $(PNR_DIR)
+ECO_CFG        := signoff/umeara_nx_w16_eco.toml
 else ifeq ($(LEVEL),umeara_nx)
 SIGNOFF_CFG    := signoff/umeara_nx.toml
 else
@@ -103,10 +105,40 @@ PLACED_DIR ?= $(BUILD)/pnr
 ROUTED_DIR ?= $(BUILD)/pnr
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(PLACED_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DIR)/3_place.def
+# The level names the macro plan, the synthesized netlist and the locked limits.
+FLOORPLAN_ARGS = --def $(PLACED_DIR)/3_place.def --top $(SYNTH_TOP) --netlist $(SYNTH_NETLIST) \
+    --limits signoff/$(SYNTH_TOP).limits.toml
 
-ci: model-test cases-check bench mutants place check-floorplan scan-sim equivalence early
+check-floorplan: $(PLACED_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_ARGS)
+
+# Break the placed design in memory and expect the finding of each fault
+.PHONY: check-floorplan-inject
+
+FLOORPLAN_FAULTS = "macro I0 stands S" "output band under row S is" "net_data\[0\] is not on the west edge" \
+    "land_data\[0\] is not on the south edge" "chain [0-9]* breaks after" "a row point is .* from the nearest spare" \
+    $(FLOORPLAN_FAULTS_$(REPL_WINDOW))
+FLOORPLAN_FAULTS_16 = "macro R7 ends at x" "macro I1 spans y"
+
+check-floorplan-inject: $(PLACED_DIR)/3_place.def
+	@found=$$($(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_ARGS) --inject); status=$$?; missed=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  if echo "$$found" | grep -q "^check_floorplan: FAIL $$fault"; then \
+	    echo "$$found" | grep -m 1 "^check_floorplan: FAIL $$fault" | cut -c 1-150 | sed "s/^/check-floorplan-inject: /"; \
+	  else \
+	    echo "check-floorplan-inject: MISSED $$fault"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	if [ $$status != 1 ] || [ $$missed != 0 ]; then \
+	  echo "check-floorplan-inject: FAIL exit $$status, $$missed faults missed"; exit 1; fi; \
+	echo "check-floorplan-inject: PASS, every fault failed the check"
+
+# Each level's checks run in a make call of that level.
+CI_LEVEL_TARGETS = bench mutants place check-floorplan scan-sim equivalence early
+
+ci: model-test cases-check derived-top-check
+	$(MAKE) $(CI_LEVEL_TARGETS) LEVEL=umeara_nx
+	$(MAKE) $(CI_LEVEL_TARGETS) LEVEL=umeara_nx_w16
 	@echo "CI PASS"
 
 # SLVT share of the routed cells
@@ -242,25 +274,28 @@ release-handoff: release
 	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(RELEASE_ECO)
 
 # Hand-off views, checked against the routed layout
+# Every view is named after the level's top.
 .PHONY: handoff pin-order
 
-HANDOFF_VIEWS = $(HANDOFF_DIR)/umeara_nx.gds $(HANDOFF_DIR)/umeara_nx.lef $(HANDOFF_DIR)/umeara_nx.v \
-    $(HANDOFF_DIR)/umeara_nx_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/umeara_nx_$(corner).spef) \
+$(eval $(handoff_rules))
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
+    $(HANDOFF_DIR)/$(HANDOFF_TOP)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).spef) \
     $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
 handoff: $(HANDOFF_DIR)/checks.log
 
 # Copy the merged GDS, the netlist without physical-only cells and the parasitics
 # The platform's extraction rules hold one model, so both corners get the same file.
-$(HANDOFF_DIR)/umeara_nx.gds: $(HANDOFF_LAYOUT)/final.gds
+$(HANDOFF_DIR)/$(HANDOFF_TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/umeara_nx.v: $(HANDOFF_LAYOUT)/final.v
+$(HANDOFF_DIR)/$(HANDOFF_TOP).v: $(HANDOFF_LAYOUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/umeara_nx_%.spef: $(HANDOFF_LAYOUT)/final.spef
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_LAYOUT)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -277,15 +312,15 @@ $(HANDOFF_DIR)/check/compare_block_%.sdc $(HANDOFF_DIR)/check/compare_model_%.sd
 	$(PYTHON) scripts/check_handoff.py sdc --sdc $< --block-out $(HANDOFF_DIR)/check/compare_block_$*.sdc \
 	    --model-out $(HANDOFF_DIR)/check/compare_model_$*.sdc
 
-$(HANDOFF_DIR)/check/umeara_nx_model.v: $(HANDOFF_LAYOUT)/final.v scripts/check_handoff.py
+$(HANDOFF_WRAPPER): $(HANDOFF_LAYOUT)/final.v scripts/check_handoff.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_handoff.py wrapper --netlist $< --out $@
+	$(PYTHON) scripts/check_handoff.py wrapper --top $(HANDOFF_TOP) --netlist $< --out $@
 
 # Check the abstract and every timing model, then fail on any miss
 $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LAYOUT)/final.def scripts/check_handoff.py
 	@failed=0; \
-	{ $(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_DIR)/umeara_nx.lef --def $(HANDOFF_LAYOUT)/final.def \
-	    --netlist $(HANDOFF_DIR)/umeara_nx.v || failed=$$((failed + 1)); \
+	{ $(PYTHON) scripts/check_handoff.py lef --top $(HANDOFF_TOP) --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef \
+	    --def $(HANDOFF_LAYOUT)/final.def --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v || failed=$$((failed + 1)); \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/check_handoff.py timing --mode $$mode --corner $$corner \
 	      --block $(HANDOFF_DIR)/check/block_$${mode}_$${corner}.txt \
@@ -294,17 +329,32 @@ $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LA
 	  echo "handoff: $$failed checks failed"; } > $@.tmp 2>&1; \
 	grep -v ": MISS " $@.tmp; \
 	if [ $$failed != 0 ]; then echo "handoff: FAIL, misses listed in $@.tmp"; exit 1; fi; \
-	mv $@.tmp $@; echo "handoff: PASS, views in $(HANDOFF_DIR)"
+	mv $@.tmp $@; echo "handoff: PASS, $(HANDOFF_TOP) views in $(HANDOFF_DIR)"
 
-# Pin order table of the routed layout
+# Pin order table of the routed layout, one document for each level
+# A derivative's top carries a suffix (w16 in umeara_nx_w16), which names its table,
+# its title and its make target.
+PIN_ORDER_SUFFIX = $(patsubst umeara_nx_%,%,$(filter umeara_nx_%,$(PNR_TOP)))
+PIN_ORDER_DOC = doc/pin_order$(addprefix _,$(PIN_ORDER_SUFFIX)).rst
+PIN_ORDER_TITLE = Umeara-NX pin order$(if $(PIN_ORDER_SUFFIX), of $(PNR_TOP))
+PIN_ORDER_COMMAND = make $(addsuffix -,$(PIN_ORDER_SUFFIX))pin-order
+
 pin-order: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out doc/pin_order.rst $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
+	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --out $(PIN_ORDER_DOC) \
+	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
 # Picture of the release layout for the README, drawn from the merged GDS
 # The spare modules are marked, and the spare cells that the change put into use stand out.
+# The derivative's picture is of its own layout, with its spare modules marked.
+ifeq ($(LEVEL),umeara_nx_w16)
+routed-picture: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(PNR_DIR)/final.gds --top umeara_nx_w16 \
+	    --spares-def $(PNR_DIR)/final.def --png doc/layout_w16_routed.png
+else
 routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
 	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx \
 	    --spares-def $(RELEASE_DIR)/final.def --used-def $(RELEASE_DIR)/final.def --png doc/layout_routed.png
+endif
 
 clean:
 	rm -rf $(BUILD)/*

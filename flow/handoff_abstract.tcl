@@ -6,9 +6,14 @@ set_thread_count $::env(THREADS)
 read_db $pnr_dir/final.odb
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
+if {[$block getName] ne $design_top} {
+  error "flow: $pnr_dir/final.odb holds [$block getName], not $design_top"
+}
+set raw_lef $out_dir/${design_top}_raw.lef
+set lef $out_dir/$design_top.lef
 
 # Write the abstract with pins, size and the M9 supply pins
-write_abstract_lef -bloat_occupied_layers $out_dir/umeara_nx_raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
 
 # Cut the outline into bands between its corner heights
 set corners [[$block getDieAreaPolygon] getPoints]
@@ -59,19 +64,19 @@ append obs "  END\n"
 puts "flow: obstructions over [llength $bands] bands on M1 to M7, $straps M8 straps"
 
 # Replace the abstract's obstructions, which cover the bounding box on every layer
-set file [open $out_dir/umeara_nx_raw.lef]
+set file [open $raw_lef]
 set text [read $file]
 close $file
 if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs" text] != 1} {
-  error "flow: no single OBS section in $out_dir/umeara_nx_raw.lef"
+  error "flow: no single OBS section in $raw_lef"
 }
 regsub {\nVERSION} $text "\n# Obstructions over the L outline by flow/handoff_abstract.tcl\nVERSION" text
-set file [open $out_dir/umeara_nx.lef w]
+set file [open $lef w]
 puts -nonewline $file $text
 close $file
-file delete $out_dir/umeara_nx_raw.lef
-puts "flow: wrote $out_dir/umeara_nx.lef"
+file delete $raw_lef
+puts "flow: wrote $lef"
 
 # Write the netlist with fill, decap, taps and supply connections
-write_verilog -include_pwr_gnd $out_dir/umeara_nx_physical.v
-puts "flow: wrote $out_dir/umeara_nx_physical.v"
+write_verilog -include_pwr_gnd $out_dir/${design_top}_physical.v
+puts "flow: wrote $out_dir/${design_top}_physical.v"

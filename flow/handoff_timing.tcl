@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 read_kit_liberty $corner
 read_db $pnr_dir/final.odb
+if {[[ord::get_db_block] getName] ne $design_top} {
+  error "flow: $pnr_dir/final.odb holds [[ord::get_db_block] getName], not $design_top"
+}
 read_sdc $::env(HANDOFF_SDC)
 source $platform_dir/setRC.tcl
 read_spef $::env(HANDOFF_SPEF)
@@ -21,7 +24,7 @@ report_checks -path_delay min -format end -group_path_count 1
 # Write the Liberty model or the constraints as resolved
 switch [file extension $output] {
   .lib {
-    write_timing_model -library_name umeara_nx_${mode}_${corner} -cell_name umeara_nx $output
+    write_timing_model -library_name ${design_top}_${mode}_${corner} -cell_name $design_top $output
   }
   .sdc {
     write_sdc $output

@@ -15,11 +15,35 @@ ROW_HEIGHT = 0.27
 HALO = 2.0
 COLUMN = 20.0
 MIN_CHANNEL = 15.0
-LIMITS = "signoff/umeara_nx.limits.toml"
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
-ROW_N = ["I2", "I3", "M0", "M1", "M2", "M3"]
-ROW_S = ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"]
+GRID = 0.048
+
+# Macro plan of each level
+# Rows hold back-to-back pairs. An east macro stands alone at the east end of row S with
+# its pins west, and a middle macro alone between the rows at the ingress column. The
+# output band under row S is 30 um scaled to the core width in umeara_nx and a fixed
+# 27 um in the derivative, which needs the height for its middle macro.
+PLANS = {
+    "umeara_nx": {
+        "macros": 18,
+        "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
+        "row_s": ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"],
+        "east": [],
+        "middle": [],
+        "column": ["I0", "I2"],
+        "band": lambda width: 30.0 * width / 540.0,
+    },
+    "umeara_nx_w16": {
+        "macros": 20,
+        "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
+        "row_s": ["I0", "R0", "E0", "R1", "R2", "E1", "R3", "R4", "E2", "R5", "R6", "E3"],
+        "east": ["R7"],
+        "middle": ["I1"],
+        "column": ["I0", "I1", "I2"],
+        "band": lambda width: 27.0,
+    },
+}
 STAGE_PREFIX = {"ingress": "I", "middle": "M", "egress": "E", "replication": "R"}
 CLOCK_PORTS = ["ck_fast", "ck_slow", "pclk", "scan_clk"]
 ASYNC_PORTS = {"rst_n", "presetn", "rate_sel"}
@@ -78,7 +102,10 @@ def read_lef_masters(paths):
 def read_def(path):
     """Die, components, pins and nets of a DEF"""
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": {}, "die": [], "unit": 1000.0}
+    design = {"components": {}, "pins": {}, "nets": {}, "die": [], "unit": 1000.0, "name": None}
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if name:
+        design["name"] = name.group(1)
     unit = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not unit:
         raise ValueError("no UNITS line")
@@ -129,6 +156,12 @@ def read_def(path):
     return design
 
 
+def netlist_modules(path):
+    """Names of the modules that a netlist defines"""
+    with open(path) as netlist:
+        return re.findall(r"^module\s+(\w+)", netlist.read(), re.M)
+
+
 def netlist_cell_area(path, masters):
     """Area of the synthesized standard cells, macros apart"""
     area = 0.0
@@ -146,12 +179,17 @@ def netlist_cell_area(path, masters):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", default="build/synth/umeara_nx.v")
+    parser.add_argument("--top", default="umeara_nx", choices=sorted(PLANS), help="level, named by its top module")
+    parser.add_argument("--netlist", help="synthesized netlist (build/synth/TOP.v by default)")
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--limits", default=LIMITS)
+    parser.add_argument("--limits", help="locked limits of the level (signoff/TOP.limits.toml by default)")
     parser.add_argument("--inject", action="store_true",
-                        help="break the design on purpose (a macro turned, pins moved, a chain cut short) to see the check fail")
+                        help="break the design on purpose (macros turned or moved, pins moved, a chain cut short) "
+                             "to see the check fail")
     args = parser.parse_args()
+    args.netlist = args.netlist or f"build/synth/{args.top}.v"
+    args.limits = args.limits or f"signoff/{args.top}.limits.toml"
+    plan = PLANS[args.top]
     failures = Failures()
 
     # Read the views
@@ -163,8 +201,11 @@ def main():
             print(f"check_floorplan: FAIL missing {path}")
             return 1
     masters = read_lef_masters(lefs)
-    print(f"check_floorplan: reading {args.def_file}")
+    print(f"check_floorplan: {args.top}, reading {args.def_file}, {args.netlist} and {args.limits}")
     design = read_def(args.def_file)
+    failures.check(design["name"] == args.top, f"{args.def_file} holds design {design['name']}, not {args.top}")
+    defined = netlist_modules(args.netlist)
+    failures.check(args.top in defined, f"{args.netlist} defines {defined[:3]}, not {args.top}")
     components = design["components"]
     pins = design["pins"]
     nets = design["nets"]
@@ -181,13 +222,28 @@ def main():
         match = re.match(r"^u_(ingress|middle|egress|replication)[./](?:.*[./])?u_sram_(\d+)[./]u_macro$", name.replace("\\", ""))
         if failures.check(match is not None, f"macro {name} has no slot"):
             slots[STAGE_PREFIX[match.group(1)] + match.group(2)] = name
-    failures.check(len(slots) == 18, f"{len(slots)} macros found, 18 expected")
+    failures.check(len(slots) == plan["macros"], f"{len(slots)} macros found, {plan['macros']} expected")
+    planned = set(plan["row_n"] + plan["row_s"] + plan["east"] + plan["middle"])
+    failures.check(set(slots) == planned, f"macros {sorted(set(slots) - planned)} are not in the plan of {args.top}, "
+                                          f"{sorted(planned - set(slots))} are missing")
 
     if args.inject:
         print("check_floorplan: injecting faults")
         first = slots.get("I0")
         if first:
             components[first]["orient"] = "S"
+        for slot in plan["row_s"] + plan["east"]:
+            if slot in slots:
+                x, y = components[slots[slot]]["at"]
+                components[slots[slot]]["at"] = (x, y - 0.5)
+        for slot in plan["east"]:
+            if slot in slots:
+                x, y = components[slots[slot]]["at"]
+                components[slots[slot]]["at"] = (x - 2.0, y)
+        for slot in plan["middle"]:
+            if slot in slots:
+                x, y = components[slots[slot]]["at"]
+                components[slots[slot]]["at"] = (x, y + 1.0)
         if "net_data[0]" in pins:
             west_top = max(pin["at"][1] for pin in pins.values() if pin["at"])
             x, y = pins["net_data[0]"]["at"]
@@ -289,19 +345,53 @@ def main():
     for slot, name in sorted(slots.items()):
         orient = components[name]["orient"]
         failures.check(orient in ("N", "FN"), f"macro {slot} stands {orient}, not upright (N or FN)")
-    for row, members, top in (("N", ROW_N, True), ("S", ROW_S, False)):
+    row_edges = {}
+    for row, pairs, alone, top in (("N", plan["row_n"], [], True), ("S", plan["row_s"], plan["east"], False)):
+        members = pairs + alone
         present = [slot for slot in members if slot in boxes]
         order = sorted(present, key=lambda slot: boxes[slot][0])
         failures.check(order == present, f"row {row} order {order}, expected {members}")
         lows = {round(boxes[slot][1], 3) for slot in present}
         failures.check(len(lows) == 1, f"row {row} macros are not in one row")
+        if present:
+            row_edges[row] = (min(boxes[slot][1] for slot in present), max(boxes[slot][3] for slot in present))
         if top and present:
             failures.check(abs(boxes[present[0]][3] - (core_y0 + height)) < 0.3, "row N is not flush with the top edge")
-        for index in range(0, len(present) - 1, 2):
-            west, east = present[index], present[index + 1]
+        paired = [slot for slot in pairs if slot in boxes]
+        for index in range(0, len(paired) - 1, 2):
+            west, east = paired[index], paired[index + 1]
             failures.check(components[slots[west]]["orient"] == "N" and components[slots[east]]["orient"] == "FN",
                            f"pair {west} {east} is not back to back with pins outward (N then FN)")
             failures.check(abs(boxes[east][0] - boxes[west][2]) < 0.5, f"pair {west} {east} does not abut")
+
+    # Check the output band under row S
+    # Macros snap up to the placement grid, so the band may exceed the plan by one grid step.
+    if "S" in row_edges:
+        band = row_edges["S"][0] - core_y0
+        planned = plan["band"](width)
+        print(f"check_floorplan: output band {band:.3f} um under row S, planned {planned:.3f} um")
+        failures.check(planned - 1e-3 <= band <= planned + GRID + 1e-3,
+                       f"output band under row S is {band:.3f} um, planned {planned:.3f} um")
+
+    # Check the macros that stand alone
+    for slot in plan["east"]:
+        if slot not in boxes:
+            continue
+        failures.check(components[slots[slot]]["orient"] == "N", f"macro {slot} at the east end does not face west (N)")
+        failures.check(abs(boxes[slot][2] - (core_x0 + width)) < GRID,
+                       f"macro {slot} ends at x {boxes[slot][2]:.3f} um, not at the core's east edge "
+                       f"{core_x0 + width:.3f} um")
+    for slot in plan["middle"]:
+        if slot not in boxes:
+            continue
+        failures.check(components[slots[slot]]["orient"] == "N",
+                       f"macro {slot} between the rows does not face the ingress column (N)")
+        if "S" in row_edges and "N" in row_edges:
+            failures.check(boxes[slot][1] >= row_edges["S"][1] - 1e-3 and boxes[slot][3] <= row_edges["N"][0] + 1e-3,
+                           f"macro {slot} spans y {boxes[slot][1]:.3f} to {boxes[slot][3]:.3f} um, not between "
+                           f"row S (top {row_edges['S'][1]:.3f}) and row N (bottom {row_edges['N'][0]:.3f})")
+
+    # Check the pin channels
     for slot, (x0, y0, x1, y1) in sorted(boxes.items()):
         pins_west = components[slots[slot]]["orient"] == "N"
         edge = x0 if pins_west else x1
@@ -316,7 +406,7 @@ def main():
         else:
             channel = min(limit for limit in limits if limit >= edge - 1e-6) - edge
         failures.check(channel >= MIN_CHANNEL - 1e-6, f"macro {slot} pin channel {channel:.2f} um, under {MIN_CHANNEL} um")
-        if slot in ("I0", "I2"):
+        if slot in plan["column"]:
             failures.check(abs(channel - COLUMN) < 0.05, f"ingress column beside {slot} is {channel:.2f} um, not {COLUMN} um")
     print("check_floorplan: macros checked: " + ", ".join(
         f"{slot} {components[slots[slot]]['orient']}" for slot in sorted(slots)))

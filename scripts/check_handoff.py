@@ -57,12 +57,18 @@ class Checker:
 
 # Netlist ports
 
-def netlist_ports(path):
-    """Port bits and directions of module umeara_nx"""
+def top_module(path, top):
+    """Port list and body of the top module of a netlist"""
     text = open(path).read()
-    module = re.search(r"^module umeara_nx\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    module = re.search(rf"^module {re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        raise SystemExit(f"check_handoff: no module umeara_nx in {path}")
+        raise SystemExit(f"check_handoff: no module {top} in {path}")
+    return module
+
+
+def netlist_ports(path, top):
+    """Port bits and directions of the top module"""
+    module = top_module(path, top)
     ports = {}
     for direction, width, name in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\S+)\s*;", module.group(2), re.M):
         if width:
@@ -72,21 +78,18 @@ def netlist_ports(path):
         else:
             ports[name] = direction
     if not ports:
-        raise SystemExit(f"check_handoff: module umeara_nx in {path} has no ports")
+        raise SystemExit(f"check_handoff: module {top} in {path} has no ports")
     return ports
 
 
-def write_wrapper(netlist, out):
+def write_wrapper(netlist, top, out):
     """Wrapper that places the timing model as u_block"""
-    text = open(netlist).read()
-    module = re.search(r"^module umeara_nx\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
-    if not module:
-        raise SystemExit(f"check_handoff: no module umeara_nx in {netlist}")
+    module = top_module(netlist, top)
     declarations = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\S+)\s*;", module.group(2), re.M)
     names = [name for _, _, name in declarations]
-    lines = [f"module umeara_nx_model ({', '.join(names)});"]
+    lines = [f"module {top}_model ({', '.join(names)});"]
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
-    lines.append(f"  umeara_nx u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {top} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     with open(out, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -153,7 +156,7 @@ def write_compare_sdcs(sdc, block_out, model_out):
 
 # LEF abstract
 
-def read_lef(path):
+def read_lef(path, top):
     """Macro size, pins and obstructions of the block's LEF"""
     macro = {"size": None, "pins": {}, "obs": defaultdict(list)}
     pin = None
@@ -166,7 +169,7 @@ def read_lef(path):
             continue
         keyword = words[0]
         if keyword == "MACRO":
-            if words[1] != "umeara_nx":
+            if words[1] != top:
                 raise SystemExit(f"check_handoff: {path}:{number}: unexpected macro {words[1]}")
             found = True
         elif not found:
@@ -204,15 +207,19 @@ def read_lef(path):
         else:
             raise SystemExit(f"check_handoff: {path}:{number}: unparsed line: {line.strip()}")
     if not found:
-        raise SystemExit(f"check_handoff: {path} has no macro umeara_nx")
+        raise SystemExit(f"check_handoff: {path} has no macro {top}")
     return macro
 
 
 def read_outline(path):
-    """Die outline of the DEF in nm, as a list of corners"""
+    """Design name and die outline of the DEF in nm, as a list of corners"""
     unit = None
+    design = None
     with open(path) as def_file:
         for line in def_file:
+            match = re.match(r"DESIGN (\S+) ;", line)
+            if match:
+                design = match.group(1)
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
             if match:
                 unit = int(match.group(1))
@@ -227,7 +234,7 @@ def read_outline(path):
     if len(points) == 2:
         (x0, y0), (x1, y1) = points
         points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
-    return points
+    return design, points
 
 
 def outline_edges(points):
@@ -294,9 +301,9 @@ def coverage(rects, corners):
 
 def check_lef(args):
     checker = Checker("check_handoff lef")
-    macro = read_lef(args.lef)
-    ports = netlist_ports(args.netlist)
-    corners = read_outline(args.def_file)
+    macro = read_lef(args.lef, args.top)
+    ports = netlist_ports(args.netlist, args.top)
+    design, corners = read_outline(args.def_file)
     edges = outline_edges(corners)
     xs = [x for x, _ in corners]
     ys = [y for _, y in corners]
@@ -304,6 +311,7 @@ def check_lef(args):
           f"{(max(xs) - min(xs)) / 1000:.3f} x {(max(ys) - min(ys)) / 1000:.3f} um")
 
     # Compare the size with the outline's bounding box
+    checker.expect(design == args.top, f"the DEF holds design {design}, not {args.top}")
     size = macro["size"]
     checker.expect(size is not None and (round(size[0] * 1000), round(size[1] * 1000)) == (max(xs) - min(xs), max(ys) - min(ys)),
                    f"SIZE {size} is not the outline's bounding box")
@@ -504,6 +512,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     wrapper = commands.add_parser("wrapper", help="write the wrapper of the timing model")
+    wrapper.add_argument("--top", required=True, help="top module of the netlist")
     wrapper.add_argument("--netlist", required=True)
     wrapper.add_argument("--out", required=True)
     sdc = commands.add_parser("sdc", help="write the comparison constraints of one mode")
@@ -511,6 +520,7 @@ def main():
     sdc.add_argument("--block-out", required=True)
     sdc.add_argument("--model-out", required=True)
     lef = commands.add_parser("lef", help="check the LEF abstract")
+    lef.add_argument("--top", required=True, help="macro of the LEF and top module of the netlist")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
     lef.add_argument("--netlist", required=True)
@@ -522,7 +532,7 @@ def main():
     timing.add_argument("--corner", required=True)
     args = parser.parse_args()
     if args.command == "wrapper":
-        write_wrapper(args.netlist, args.out)
+        write_wrapper(args.netlist, args.top, args.out)
     elif args.command == "sdc":
         write_compare_sdcs(args.sdc, args.block_out, args.model_out)
     elif args.command == "lef":

@@ -9,6 +9,17 @@ set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 define_corners ss ff
 read_db $pnr_dir/$::env(PNR_STAGE).odb
+
+# Take the level from the database where no PNR_TOP names it
+# The routed reports run without PNR_TOP, so the block's name sets the macro count there.
+set block_top [[ord::get_db_block] getName]
+if {$block_top ne $design_top} {
+  if {[info exists ::env(PNR_TOP)] && $::env(PNR_TOP) ne ""} {
+    error "clock_report: $::env(PNR_STAGE) holds $block_top, not $::env(PNR_TOP)"
+  }
+  set ::env(PNR_TOP) $block_top
+  source [file join [file dirname [info script]] .. flow lib.tcl]
+}
 read_kit_liberty SS ss
 read_kit_liberty FF ff
 set ::env(PNR_SDC) [file join $flow_dir .. constraints $mode.sdc]
@@ -97,8 +108,8 @@ foreach corner {ss ff} {
     puts [format "clock_report: %s port register %s at %.1f ps, mean %.1f ps" $corner \
       [get_full_name [lindex $port_pins $index]] [lindex $port_times $index] $port_mean]
   }
-  if {[llength $macro_times] != 18} {
-    error "clock_report: [llength $macro_times] macro clock pins timed, expected 18"
+  if {[llength $macro_times] != $::macro_count} {
+    error "clock_report: [llength $macro_times] macro clock pins timed, expected $::macro_count of $::design_top"
   }
   foreach pin $macros time $macro_times {
     puts [format "clock_report: %s macro %s at %.1f ps" $corner [get_full_name $pin] $time]

@@ -10,13 +10,16 @@ set_thread_count $::env(THREADS)
 if {$side eq "block"} {
   read_kit_liberty $corner
   read_db $pnr_dir/final.odb
+  if {[[ord::get_db_block] getName] ne $design_top} {
+    error "handoff_ports: $pnr_dir/final.odb holds [[ord::get_db_block] getName], not $design_top"
+  }
   read_sdc $::env(HANDOFF_SDC)
   source $platform_dir/setRC.tcl
   read_spef $::env(HANDOFF_SPEF)
 } elseif {$side eq "model"} {
   read_liberty $::env(HANDOFF_LIB)
   read_verilog $::env(HANDOFF_WRAPPER)
-  link_design umeara_nx_model
+  link_design ${design_top}_model
   read_sdc $::env(HANDOFF_SDC)
 } else {
   error "handoff_ports: side $side is neither block nor model"

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Level's top, umeara_nx unless given
+`ifndef SCAN_TOP
+`define SCAN_TOP umeara_nx
+`endif
+
 module scan_capture_tb;
 
   localparam int CHAINS = 16;
@@ -47,7 +52,7 @@ module scan_capture_tb;
   wire apb_pslverr;
   wire [15:0] scan_out;
 
-  umeara_nx dut (.*);
+  `SCAN_TOP dut (.*);
 
   // free-running PLL and APB clocks
   always #(FAST_HALF) ck_fast = ~ck_fast;

@@ -2,11 +2,21 @@
 
 `timescale 1ns/1ps
 
+// Level's top and replication window, umeara_nx at window 8 unless given
+// The window sets the macro count: four macros in each of the ingress, middle and
+// egress stages, and two per bit of the window in replication.
+`ifndef SCAN_TOP
+`define SCAN_TOP umeara_nx
+`endif
+`ifndef SCAN_WINDOW
+`define SCAN_WINDOW 8
+`endif
+
 module scan_schedule_tb;
 
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 1024;
-  localparam int MACROS = 18;
+  localparam int MACROS = 12 + 2 * $clog2(`SCAN_WINDOW);
   localparam int WORDS = 256;
   localparam int CONTROLS = 10;
   localparam int LOGGED_EDGES = 4;
@@ -48,7 +58,7 @@ module scan_schedule_tb;
   wire apb_pslverr;
   wire [15:0] scan_out;
 
-  umeara_nx dut (.*);
+  `SCAN_TOP dut (.*);
 
   // Free-running PLL and APB clocks
   always #(FAST_HALF) ck_fast = ~ck_fast;

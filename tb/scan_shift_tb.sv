@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Level's top and replication window, umeara_nx at window 8 unless given
+`ifndef SCAN_TOP
+`define SCAN_TOP umeara_nx
+`endif
+`ifndef SCAN_WINDOW
+`define SCAN_WINDOW 8
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -45,7 +53,7 @@ module scan_shift_tb;
   wire apb_pslverr;
   wire [15:0] scan_out;
 
-  umeara_nx dut (.*);
+  `SCAN_TOP dut (.*);
 
   // free-running PLL and APB clocks
   always #(FAST_HALF) ck_fast = ~ck_fast;
@@ -61,49 +69,15 @@ module scan_shift_tb;
   logic observed [CHAINS][MAX_BITS];
   int errors = 0;
 
-  // Macro enables of the netlist
+  // Macro enables of the netlist, one bit per macro of the level
   // The shift-mode hold exception on the macros' write data needs ce_in and we_in
-  // low whenever test_mode is 1.
-  wire [17:0] macro_ce = {
-    dut.\u_ingress.u_sram_0.u_macro .ce_in,
-    dut.\u_ingress.u_sram_1.u_macro .ce_in,
-    dut.\u_ingress.u_sram_2.u_macro .ce_in,
-    dut.\u_ingress.u_sram_3.u_macro .ce_in,
-    dut.\u_middle.u_sram_0.u_macro .ce_in,
-    dut.\u_middle.u_sram_1.u_macro .ce_in,
-    dut.\u_middle.u_sram_2.u_macro .ce_in,
-    dut.\u_middle.u_sram_3.u_macro .ce_in,
-    dut.\u_egress.u_sram_0.u_macro .ce_in,
-    dut.\u_egress.u_sram_1.u_macro .ce_in,
-    dut.\u_egress.u_sram_2.u_macro .ce_in,
-    dut.\u_egress.u_sram_3.u_macro .ce_in,
-    dut.\u_replication.u_sram_0.u_macro .ce_in,
-    dut.\u_replication.u_sram_1.u_macro .ce_in,
-    dut.\u_replication.u_sram_2.u_macro .ce_in,
-    dut.\u_replication.u_sram_3.u_macro .ce_in,
-    dut.\u_replication.window_8.u_sram_4.u_macro .ce_in,
-    dut.\u_replication.window_8.u_sram_5.u_macro .ce_in
-  };
-  wire [17:0] macro_we = {
-    dut.\u_ingress.u_sram_0.u_macro .we_in,
-    dut.\u_ingress.u_sram_1.u_macro .we_in,
-    dut.\u_ingress.u_sram_2.u_macro .we_in,
-    dut.\u_ingress.u_sram_3.u_macro .we_in,
-    dut.\u_middle.u_sram_0.u_macro .we_in,
-    dut.\u_middle.u_sram_1.u_macro .we_in,
-    dut.\u_middle.u_sram_2.u_macro .we_in,
-    dut.\u_middle.u_sram_3.u_macro .we_in,
-    dut.\u_egress.u_sram_0.u_macro .we_in,
-    dut.\u_egress.u_sram_1.u_macro .we_in,
-    dut.\u_egress.u_sram_2.u_macro .we_in,
-    dut.\u_egress.u_sram_3.u_macro .we_in,
-    dut.\u_replication.u_sram_0.u_macro .we_in,
-    dut.\u_replication.u_sram_1.u_macro .we_in,
-    dut.\u_replication.u_sram_2.u_macro .we_in,
-    dut.\u_replication.u_sram_3.u_macro .we_in,
-    dut.\u_replication.window_8.u_sram_4.u_macro .we_in,
-    dut.\u_replication.window_8.u_sram_5.u_macro .we_in
-  };
+  // low whenever test_mode is 1. The ingress, middle and egress stages hold four
+  // macros each, and replication two per bit of the window.
+  localparam int MACROS = 12 + 2 * $clog2(`SCAN_WINDOW);
+  wire [MACROS-1:0] macro_ce;
+  wire [MACROS-1:0] macro_we;
+`include "scan_shift_macros.svh"
+
   int macro_enable_edges = 0;
 
   always @(posedge scan_clk) begin
@@ -162,6 +136,9 @@ module scan_shift_tb;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("lengths=%s", table_file)) begin
       $fatal(1, "scan: no +lengths=FILE given");
+    end
+    if (MAPPED_MACROS != MACROS) begin
+      $fatal(1, "scan: the netlist holds %0d macros, window %0d needs %0d", MAPPED_MACROS, `SCAN_WINDOW, MACROS);
     end
     $readmemh(table_file, length_table);
     longest = 0;
@@ -299,6 +276,34 @@ module scan_shift_tb;
     end
     $display("scan: after release seq_busy %b, land_we %h, apb_pready %b", seq_busy, land_we,
              apb_pready);
+
+    // Start a short run and stop it, so the seq_busy register is seen to rise and fall
+    // The port also reads high while the output gate is closed after the release, which
+    // hides a seq_busy register that never rises.
+    seq_run = 1'b1;
+    busy_from = -1;
+    for (int cycle = 1; cycle <= 8 && busy_from < 0; cycle++) begin
+      @(posedge ck_fast);
+      #0.1;
+      if (seq_busy === 1'b1) busy_from = cycle;
+    end
+    seq_run = 1'b0;
+    idle_from = -1;
+    for (int cycle = 1; cycle <= 32 && busy_from >= 0 && idle_from < 0; cycle++) begin
+      @(posedge ck_fast);
+      #0.1;
+      if (seq_busy === 1'b0) idle_from = cycle;
+    end
+    if (busy_from < 0) begin
+      errors++;
+      $error("scan: seq_busy is %b 8 ck_fast cycles after seq_run rose", seq_busy);
+    end else if (idle_from < 0) begin
+      errors++;
+      $error("scan: seq_busy is %b 32 ck_fast cycles after seq_run fell", seq_busy);
+    end else begin
+      $display("scan: seq_run raised seq_busy after %0d cycles, which fell %0d cycles after seq_run did",
+               busy_from, idle_from);
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
