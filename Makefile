@@ -134,7 +134,7 @@ check-floorplan-inject: $(PLACED_DIR)/3_place.def
 	echo "check-floorplan-inject: PASS, every fault failed the check"
 
 # Each level's checks run in a make call of that level.
-CI_LEVEL_TARGETS = bench mutants place check-floorplan scan-sim equivalence early
+CI_LEVEL_TARGETS = bench mutants place check-floorplan check-floorplan-inject scan-sim equivalence early
 
 ci: model-test cases-check derived-top-check
 	$(MAKE) $(CI_LEVEL_TARGETS) LEVEL=umeara_nx
