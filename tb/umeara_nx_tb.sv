@@ -2,9 +2,22 @@
 
 `timescale 1ns/1ps
 
+// Window-16 derivative when included by its own top (umeara_nx_w16_tb)
+`ifdef UMEARA_NX_W16
+module umeara_nx_w16_tb;
+
+  localparam int    REPL_WINDOW = 16;
+  localparam string CASE_FOLDER = "tests/cases_w16/";
+`else
 module umeara_nx_tb;
 
-  localparam int MACROS = 18;
+  localparam int    REPL_WINDOW = 8;
+  localparam string CASE_FOLDER = "tests/cases/";
+`endif
+
+  localparam int REPL_BITS = $clog2(REPL_WINDOW);
+  localparam int MACROS = 12 + 2 * REPL_BITS;
+  localparam logic [17:0] BEYOND_MACROS = 18'(32'h2000 * MACROS);
   localparam int WORDS = 256;
   localparam int CASE_STEPS = 1024;
 
@@ -64,7 +77,11 @@ module umeara_nx_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+`ifdef UMEARA_NX_W16
+  umeara_nx_w16 dut (
+`else
   umeara_nx dut (
+`endif
     .ck_fast     (ck_fast),
     .ck_slow     (ck_slow),
     .pclk        (pclk),
@@ -246,7 +263,7 @@ module umeara_nx_tb;
     logic [255:0] stage_in;
     logic [255:0] stage_out;
     logic [255:0] shuffled;
-    logic [1535:0] repl_select;
+    logic [512*REPL_BITS-1:0] repl_select;
     logic [511:0] result;
     logic [63:0] field;
     stage_in = net;
@@ -261,8 +278,9 @@ module umeara_nx_tb;
           shuffled[16*j + i] = stage_out[16*i + j];
       stage_in = (stage < 2) ? shuffled : stage_out;
     end
-    for (int r = 0; r < 6; r++) repl_select[256*r +: 256] = schedule[12 + r][word];
-    for (int q = 0; q < 512; q++) result[q] = stage_in[8*(q/16) + int'(repl_select[3*q +: 3])];
+    for (int r = 0; r < 2 * REPL_BITS; r++) repl_select[256*r +: 256] = schedule[12 + r][word];
+    for (int q = 0; q < 512; q++)
+      result[q] = stage_in[REPL_WINDOW*(q/(2*REPL_WINDOW)) + int'(repl_select[REPL_BITS*q +: REPL_BITS])];
     return result;
   endfunction
 
@@ -304,6 +322,7 @@ module umeara_nx_tb;
   int          traffic = TRAFFIC_NONE;
   int          strobe_percent = 100;
   bit          strobe_valid_only = 1'b1;
+  int          loaded_steps = 0;
 
   logic [511:0] previous_data;
   logic [7:0]   previous_step;
@@ -514,6 +533,7 @@ module umeara_nx_tb;
       TRAFFIC_RANDOM: begin
         net_strobe = (rand32() % 100) < strobe_percent;
         if (strobe_valid_only && !pos_valid[2]) net_strobe = 1'b0;
+        if (loaded_steps > 0 && int'(pos_index[2]) >= loaded_steps && pos_index[2] != 8'd255) net_strobe = 1'b0;
         net_data = rand256();
       end
       TRAFFIC_CASE: begin
@@ -916,13 +936,13 @@ module umeara_nx_tb;
   task automatic load_case(string name);
     string folder;
     bit refused;
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASE_FOLDER, name, "/"};
     for (int i = 0; i < 4; i++) case_params[i] = 32'hx;
     $readmemh({folder, "params.hex"}, case_params);
     $readmemh({folder, "schedule.hex"}, case_schedule);
     $readmemh({folder, "inputs.hex"}, case_inputs);
     $readmemh({folder, "expected.hex"}, case_expected);
-    if ($isunknown(case_params[0]) || case_params[0] != 32'd8 || case_params[1] < 1 || case_params[1] > 256 ||
+    if ($isunknown(case_params[0]) || case_params[0] != REPL_WINDOW || case_params[1] < 1 || case_params[1] > 256 ||
         case_params[3] < 1 || case_params[3] > CASE_STEPS) begin
       fail($sformatf("case %s has unreadable or unsupported parameters", name));
       finish_run();
@@ -1249,8 +1269,8 @@ module umeara_nx_tb;
       #40.0;
       apb_read(SCHED_LEN_ADDR, 32'h0, 32'h0, REFUSE, -1, "SCHED_LEN read during the core reset", data, error);
       data = rand32();
-      apb_write(18'(32'h2000 * rand_range(0, 17) + 4), data, 4'hF, OKAY, 0, "staging write during the core reset",
-                error);
+      apb_write(18'(32'h2000 * rand_range(0, MACROS - 1) + 4), data, 4'hF, OKAY, 0,
+                "staging write during the core reset", error);
       staging_model[63:32] = data;
       #(rand_ns(0.0, 10.0));
     end else begin
@@ -1878,8 +1898,9 @@ module umeara_nx_tb;
     apb_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, OKAY, 0, "ID", data, error);
     apb_read(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, OKAY, 0, "CTRL read", data, error);
     apb_read(18'h00000, 32'h0, 32'h0, REFUSE, 0, "SRAM window read", data, error);
-    apb_read(18'h2001C + 18'h2000 * rand_range(0, 16), 32'h0, 32'h0, REFUSE, 0, "SRAM window read", data, error);
-    apb_read(18'h24000, 32'h0, 32'h0, REFUSE, 0, "read beyond the macros", data, error);
+    apb_read(18'h2001C + 18'h2000 * rand_range(0, MACROS - 2), 32'h0, 32'h0, REFUSE, 0, "SRAM window read", data,
+             error);
+    apb_read(BEYOND_MACROS, 32'h0, 32'h0, REFUSE, 0, "read beyond the macros", data, error);
     apb_read(18'h3F018, 32'h0, 32'h0, REFUSE, 0, "read of an unmapped register", data, error);
     apb_read(18'h3FFFC, 32'h0, 32'h0, REFUSE, 0, "read of the last address", data, error);
     apb_write(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, REFUSE, -1, "STATUS write", error);
@@ -1895,7 +1916,7 @@ module umeara_nx_tb;
     load_random_schedule(length);
     write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
     for (int lane = 0; lane < 8; lane++)
-      apb_write(18'h24000 + 18'h2000 * rand_range(0, 10) + 18'h20 * rand_range(0, 255) + 18'(4 * lane), rand32(),
+      apb_write(BEYOND_MACROS + 18'h2000 * rand_range(0, 10) + 18'h20 * rand_range(0, 255) + 18'(4 * lane), rand32(),
                 4'hF, REFUSE, 0, "write beyond the macros", error);
     apb_write(18'h3F020 + 18'(4 * rand_range(0, 8)), rand32(), 4'hF, REFUSE, 0, "write of an unmapped register",
               error);
@@ -2427,10 +2448,17 @@ module umeara_nx_tb;
   // The last shift stops a set number of scan_clk edges after the edge that launches a commit, and test mode
   // is left at once, without captures. The RTL runs its functional logic in shift, so a cut two to four edges
   // after the launch leaves the request in the core synchronizer or a write in an SRAM wrapper's registers.
-  // A stitched netlist loads those registers from scan_in instead. Either way nothing may reach a macro after
-  // test mode, and the schedule loaded before it must land unchanged.
+  // A stitched netlist loads those registers from scan_in instead, and the last two passes load every chain
+  // with one value (see scan_pulse). Either way nothing may reach a macro after test mode, and the schedule
+  // loaded before it, words 0 to length - 1 and 255 of every macro, must land unchanged.
   localparam int CUT_FIRST = 1;
   localparam int CUT_LAST  = 6;
+  localparam int TOP_WORD  = 255;
+
+  // Length of the flat load, longer than any chain
+  // The window-8 layout has 16 chains of 748 flops. Window 16 adds about 1,050 scan flops, so its chains
+  // should hold about 815.
+  localparam int FLAT_LOAD_CYCLES = 1024;
 
   bit           cut_watch = 1'b0;
   int           cut_pass = 0;
@@ -2491,9 +2519,22 @@ module umeara_nx_tb;
     end
   end
 
-  // One scan_clk pulse at 100 MHz with random scan and net bits
+  // One scan_clk pulse at 100 MHz with random net bits
+  // Each scan flop passes its bit on from QN, so a bit is inverted once per flop. During a flat load the
+  // bit driven k pulses before the last one is flat_value ^ k[0], which leaves every flop of every chain at
+  // flat_value, whatever the order and length of the chains. A value of 1 sets the enable, write and address
+  // registers of every SRAM wrapper, the worst case: each macro would write word 255 at the first root edge
+  // after the release. Outside a flat load scan_in is random.
+  int flat_left = 0;
+  bit flat_value = 1'b0;
+
   task automatic scan_pulse();
-    scan_in = 16'(rand32());
+    if (flat_left > 0) begin
+      flat_left--;
+      scan_in = {16{flat_value ^ flat_left[0]}};
+    end else begin
+      scan_in = 16'(rand32());
+    end
     net_data = rand256();
     #5.0 scan_clk = 1'b1;
     #5.0 scan_clk = 1'b0;
@@ -2542,10 +2583,16 @@ module umeara_nx_tb;
     scan_shift(rand_range(40, 80), length);
     scan_capture();
 
-    // Drain the core in the last shift with the ports quiet
+    // Drain the core in the last shift with the ports quiet, with a flat load in the last two passes
+    // The flat load runs on through the commit's launch and cut, to the last pulse. The RTL ignores scan_in.
     seq_run = 1'b0;
     net_strobe = 1'b0;
-    repeat (32) scan_pulse();
+    if (offset > CUT_LAST - 2) begin
+      flat_value = offset == CUT_LAST;
+      flat_left = FLAT_LOAD_CYCLES + 1 + offset;
+      $display("[%0t] scan exit %0d: every chain loaded with %0d", $time, cut_pass, flat_value);
+    end
+    repeat (flat_left > 0 ? FLAT_LOAD_CYCLES : 32) scan_pulse();
 
     // Launch the commit and cut the shift
     // The staging lanes' clock gates are open in shift, so every lane takes PWDATA at each scan_clk edge and
@@ -2594,20 +2641,15 @@ module umeara_nx_tb;
     check_status(1'b0, 1'b0);
     gate_watch = GATE_OFF;
 
-    // Run every word twice and compare each landing with the loaded schedule
-    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
+    // Land every loaded word and compare each landing with the loaded schedule
     write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
-    traffic = TRAFFIC_RANDOM;
-    strobe_valid_only = 1'b1;
-    strobe_percent = 100;
     cut_landings = 0;
     cut_corrupted = 0;
     cut_watch = 1'b1;
-    run_steps(2 * length);
+    loaded_round(length);
     cut_watch = 1'b0;
-    traffic = TRAFFIC_NONE;
-    if (cut_landings < 2 * length)
-      fail($sformatf("only %0d of %0d steps landed after scan exit %0d", cut_landings, 2 * length, cut_pass));
+    if (cut_landings < 2 * length + 1)
+      fail($sformatf("only %0d of %0d steps landed after scan exit %0d", cut_landings, 2 * length + 1, cut_pass));
     check_errors("run after the scan exit");
 
     // Load the schedule again over a corrupted one, so the next pass starts intact
@@ -2616,33 +2658,50 @@ module umeara_nx_tb;
       corrupted_passes++;
       $display("[%0t] scan exit %0d: %0d of %0d landings corrupted, loading the schedule again", $time, cut_pass,
                cut_corrupted, cut_landings);
-      for (int m = 0; m < MACROS; m++)
+      for (int m = 0; m < MACROS; m++) begin
         for (int w = 0; w < length; w++)
           write_word(m, w, schedule[m][w], 32'hFFFF_FFFF, OKAY, refused);
+        write_word(m, TOP_WORD, schedule[m][TOP_WORD], 32'hFFFF_FFFF, OKAY, refused);
+      end
     end else begin
       $display("[%0t] scan exit %0d: %0d landings match the schedule loaded before test mode", $time, cut_pass,
                cut_landings);
     end
   endtask
 
-  task automatic test_scan_schedule();
-    int length;
-    bit capture_slow;
-    length = rand_range(3, 4);
-    release_checked = 1'b1;
-
-    // Load every macro and check that the schedule lands
-    load_random_schedule(length);
-    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
-    write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
+  // Land words 0 to length - 1 twice and word 255 once, with strobes on those steps alone
+  // The words between them were never loaded, so their steps run without a strobe and land nothing.
+  task automatic loaded_round(int length);
+    write_control(SCHED_LEN_ADDR, WORDS, OKAY, "SCHED_LEN 256");
     traffic = TRAFFIC_RANDOM;
     strobe_valid_only = 1'b1;
     strobe_percent = 100;
+    loaded_steps = length;
     steps_landed = 0;
-    run_steps(2 * length);
+    top_steps_landed = 0;
+    strobes_landed = 0;
+    run_steps(WORDS + length);
+    loaded_steps = 0;
     traffic = TRAFFIC_NONE;
-    if (steps_landed != 2 * length) fail($sformatf("%0d of %0d steps landed before test mode", steps_landed, 2 * length));
-    $display("[%0t] %0d steps landed from the schedule in all %0d macros", $time, steps_landed, MACROS);
+    if (steps_landed != WORDS + length || top_steps_landed != 1 || strobes_landed != 2 * length + 1)
+      fail($sformatf("%0d of %0d steps landed, step 255 %0d times, %0d with a strobe, expected %0d", steps_landed,
+                     WORDS + length, top_steps_landed, strobes_landed, 2 * length + 1));
+  endtask
+
+  task automatic test_scan_schedule();
+    int length;
+    bit capture_slow;
+    bit refused;
+    length = rand_range(3, 4);
+    release_checked = 1'b1;
+
+    // Load words 0 to length - 1 and 255 of every macro and check that they land
+    load_random_schedule(length);
+    for (int m = 0; m < MACROS; m++) write_word(m, TOP_WORD, rand256(), 32'hFFFF_FFFF, OKAY, refused);
+    write_control(CLUSTER_EN_ADDR, 32'hFFFF, OKAY, "CLUSTER_EN");
+    loaded_round(length);
+    $display("[%0t] %0d steps landed, %0d of them from the loaded words of all %0d macros", $time, steps_landed,
+             strobes_landed, MACROS);
     check_errors("schedule before test mode");
 
     // Cut the commit at every offset in turn

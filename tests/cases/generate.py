@@ -17,21 +17,35 @@ from umeara_model import (  # noqa: E402
     OUTPUTS, WORDS, empty_schedule, expected_landings, pack_replication_selects, replication_macros,
     run_case)
 
-WINDOW = 8
 COMMAND = "python3 tests/cases/generate.py"
 FILES = ("params.hex", "schedule.hex", "inputs.hex", "expected.hex", "README.rst")
 
 
-def random_replication(rng, schedule, step):
-    selects = [rng.randrange(WINDOW) for _ in range(OUTPUTS)]
-    for macro, word in zip(replication_macros(WINDOW), pack_replication_selects(selects, WINDOW)):
+def put_replication(schedule, step, selects, window):
+    for macro, word in zip(replication_macros(window), pack_replication_selects(selects, window)):
         schedule[macro][step] = word
 
 
-def sustained(rng):
+def random_replication(rng, schedule, step, window):
+    put_replication(schedule, step, [rng.randrange(window) for _ in range(OUTPUTS)], window)
+
+
+def fixed_replication(window):
+    """Select patterns for the first steps: both ends of the select, then fan-outs over the whole window."""
+    top = window - 1
+    return [
+        [0] * OUTPUTS,
+        [top] * OUTPUTS,
+        [output % window for output in range(OUTPUTS)],
+        [top - output % window for output in range(OUTPUTS)],
+        [(output // 2) % window for output in range(OUTPUTS)],
+    ]
+
+
+def sustained(rng, window, patterns):
     sched_len = 64
     count = 512
-    schedule = empty_schedule(WINDOW)
+    schedule = empty_schedule(window)
     for step in range(sched_len):
         permutation = random_permutation(rng)
         words = route_words(permutation)
@@ -40,21 +54,32 @@ def sustained(rng):
             raise SystemExit(f"sustained step {step}: {problems[0]}")
         for macro, word in enumerate(words):
             schedule[macro][step] = word
-        random_replication(rng, schedule, step)
+        random_replication(rng, schedule, step, window)
+
+    # Overwrite the first replication words with the fixed patterns
+    fixed = fixed_replication(window) if patterns else []
+    for step, selects in enumerate(fixed):
+        put_replication(schedule, step, selects, window)
     inputs = [(1, rng.getrandbits(256)) for _ in range(count)]
     text = (
         "A schedule of 64 steps runs eight times without a break, so the step counter wraps seven "
         "times. Every step carries a random permutation of the 256 net bits, routed into the ingress, "
         "middle and egress selects by the model's own Clos router, and random replication selects. "
         "All 16 clusters are enabled and the strobe is high on every step.")
+    if fixed:
+        text += (
+            f" Steps 0 to {len(fixed) - 1} carry fixed replication selects instead: every output at "
+            f"select 0, every output at select {window - 1}, output q at q mod {window}, at "
+            f"{window - 1} - q mod {window}, and at (q / 2) mod {window}. The last three fan each of "
+            f"the {window} lanes of a window out to two outputs.")
     return sched_len, 0xFFFF, schedule, inputs, text
 
 
-def gaps(rng):
+def gaps(rng, window, patterns):
     sched_len = 37
     count = 200
     cluster_en = rng.getrandbits(16)
-    schedule = empty_schedule(WINDOW)
+    schedule = empty_schedule(window)
     for step in range(sched_len):
         for macro in range(len(schedule)):
             schedule[macro][step] = rng.getrandbits(256)
@@ -73,10 +98,14 @@ def gaps(rng):
     return sched_len, cluster_en, schedule, inputs, text
 
 
-CASE_BUILDERS = {"sustained": (sustained, 0x5A57), "gaps": (gaps, 0x6A95)}
+# Case sets by replication window: folder, and each case's builder, seed and fixed patterns
+CASE_SETS = {
+    8: (CASES, {"sustained": (sustained, 0x5A57, False), "gaps": (gaps, 0x6A95, False)}),
+    16: (CASES.parent / "cases_w16", {"sustained": (sustained, 0x5A57, True), "gaps": (gaps, 0x6A95, False)}),
+}
 
 
-def readme(name, seed, sched_len, cluster_en, inputs, text):
+def readme(name, seed, window, sched_len, cluster_en, inputs, text):
     strobes = sum(strobe for strobe, _ in inputs)
     title = f"Case {name}"
     return "\n".join([
@@ -94,7 +123,7 @@ def readme(name, seed, sched_len, cluster_en, inputs, text):
         "=========== ========",
         "Parameter   Value",
         "=========== ========",
-        f"REPL_WINDOW {WINDOW}",
+        f"REPL_WINDOW {window}",
         f"SCHED_LEN   {sched_len}",
         f"CLUSTER_EN  0x{cluster_en:04x}",
         f"Steps       {len(inputs)}",
@@ -104,19 +133,19 @@ def readme(name, seed, sched_len, cluster_en, inputs, text):
     ])
 
 
-def write_case(folder, name):
-    builder, seed = CASE_BUILDERS[name]
+def write_case(folder, window, name):
+    builder, seed, patterns = CASE_SETS[window][1][name]
     rng = random.Random(seed)
-    sched_len, cluster_en, schedule, inputs, text = builder(rng)
+    sched_len, cluster_en, schedule, inputs, text = builder(rng, window, patterns)
 
     # Cross-check the cycle model against the step model
-    print(f"{name}: running {len(inputs)} steps through the cycle model")
-    landings, _ = run_case(schedule, WINDOW, sched_len, cluster_en, inputs)
-    if landings != expected_landings(schedule, WINDOW, sched_len, cluster_en, inputs):
-        raise SystemExit(f"{name}: cycle model and step model disagree")
+    print(f"W={window} {name}: running {len(inputs)} steps through the cycle model")
+    landings, _ = run_case(schedule, window, sched_len, cluster_en, inputs)
+    if landings != expected_landings(schedule, window, sched_len, cluster_en, inputs):
+        raise SystemExit(f"W={window} {name}: cycle model and step model disagree")
 
     folder.mkdir(parents=True, exist_ok=True)
-    params = [WINDOW, sched_len, cluster_en, len(inputs)]
+    params = [window, sched_len, cluster_en, len(inputs)]
     lines = {
         "params.hex": [f"{value:08x}" for value in params],
         "schedule.hex": [f"{word:064x}" for macro in schedule for word in macro],
@@ -125,33 +154,36 @@ def write_case(folder, name):
                          for step, enables, data in landings],
     }
     if len(lines["schedule.hex"]) != len(schedule) * WORDS:
-        raise SystemExit(f"{name}: schedule has {len(lines['schedule.hex'])} lines")
+        raise SystemExit(f"W={window} {name}: schedule has {len(lines['schedule.hex'])} lines")
     for file_name, content in lines.items():
         (folder / file_name).write_text("\n".join(content) + "\n")
-    (folder / "README.rst").write_text(readme(name, seed, sched_len, cluster_en, inputs, text))
-    print(f"{name}: wrote {folder}")
+    (folder / "README.rst").write_text(readme(name, seed, window, sched_len, cluster_en, inputs, text))
+    print(f"W={window} {name}: wrote {folder}")
 
 
-def check():
+def check(windows):
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for name in CASE_BUILDERS:
-            fresh = Path(scratch) / name
-            write_case(fresh, name)
-            committed = CASES / name
-            present = sorted(path.name for path in committed.iterdir()) if committed.is_dir() else []
-            for file_name in FILES:
-                if file_name not in present:
-                    print(f"FAIL {name}/{file_name}: missing from the committed case")
+        for window in windows:
+            root, builders = CASE_SETS[window]
+            for name in builders:
+                fresh = Path(scratch) / f"w{window}" / name
+                write_case(fresh, window, name)
+                committed = root / name
+                shown = f"{root.name}/{name}"
+                present = sorted(path.name for path in committed.iterdir()) if committed.is_dir() else []
+                for file_name in FILES:
+                    if file_name not in present:
+                        print(f"FAIL {shown}/{file_name}: missing from the committed case")
+                        failures += 1
+                    elif not filecmp.cmp(fresh / file_name, committed / file_name, shallow=False):
+                        print(f"FAIL {shown}/{file_name}: differs from a fresh generation")
+                        failures += 1
+                    else:
+                        print(f"ok   {shown}/{file_name}")
+                for extra in sorted(set(present) - set(FILES)):
+                    print(f"FAIL {shown}/{extra}: not written by the generator")
                     failures += 1
-                elif not filecmp.cmp(fresh / file_name, committed / file_name, shallow=False):
-                    print(f"FAIL {name}/{file_name}: differs from a fresh generation")
-                    failures += 1
-                else:
-                    print(f"ok   {name}/{file_name}")
-            for extra in sorted(set(present) - set(FILES)):
-                print(f"FAIL {name}/{extra}: not written by the generator")
-                failures += 1
     if failures:
         print(f"case check failed: {failures} file(s)")
         return 1
@@ -163,12 +195,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the committed case set.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with the committed files")
-    parser.add_argument("--out", type=Path, default=CASES, help="folder that receives the case folders")
+    parser.add_argument("--window", type=int, choices=sorted(CASE_SETS),
+                        help="only the set of this replication window (default: every set)")
+    parser.add_argument("--out", type=Path,
+                        help="folder that receives the case folders, in place of the set's own (needs --window)")
     arguments = parser.parse_args()
+    windows = [arguments.window] if arguments.window else sorted(CASE_SETS)
+    if arguments.out and not arguments.window:
+        parser.error("--out needs --window")
     if arguments.check:
-        return check()
-    for name in CASE_BUILDERS:
-        write_case(arguments.out / name, name)
+        return check(windows)
+    for window in windows:
+        root, builders = CASE_SETS[window]
+        for name in builders:
+            write_case((arguments.out or root) / name, window, name)
     return 0
 
 
