@@ -232,3 +232,12 @@ $(PNR_DIR)/exceptions_%.tsv: $(PNR_DIR)/$(EXCEPTION_STAGE).odb $(PNR_STAMPS)/exc
 
 $(PNR_DIR)/exceptions.rst: $(foreach mode,full reduced shift,$(PNR_DIR)/exceptions_$(mode).tsv) scripts/exception_rst.tcl
 	tclsh scripts/exception_rst.tcl $@ $(EXCEPTION_RUN) $(filter %.tsv,$^)
+
+# Worst setup slack into each pipeline stage of the routed layout
+.PHONY: hop-slack
+
+hop-slack: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/hop_slack.tcl
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) PNR_TOP=$(PNR_TOP) HOP_REPORT=$(PNR_DIR)/final_hops.rpt \
+	    laypnr -threads $(THREADS) -no_splash -exit scripts/hop_slack.tcl > $(PNR_DIR)/final_hops.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/final_hops.log; exit 1; }
+	@cat $(PNR_DIR)/final_hops.rpt
