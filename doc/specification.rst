@@ -1771,41 +1771,81 @@ Latency and timing
 ------------------
 
 The pipeline of section 3 is unchanged, so the port-to-port latency is 5 cycles against the bound of
-6. The replication hop has the sixth cycle as its spare, and the derivative does not use it. The hop
-budget of section 10 already takes a 16:1 multiplexer as the bound for the replication stage, so its
-line holds at *W* = 16. In the placed timing of run w16_fp_a the worst register-to-register path in
-full mode had more than 170 ps of slack, so the hop closes without the spare cycle.
-
-The longest hop, middle output to egress output, grows with the die. By the planning estimates of
-section 10 its 520 um become about 549 um, which adds 14 to 18 ps of wire and leaves about 168 ps of
-its 186 ps of slack.
+6. The replication hop has the sixth cycle as its spare, and the derivative does not use it: on the
+routed layout of run w16_fp_b the worst path into the replication stage's output registers, whose
+16:1 multiplexers are one 2:1 level deeper than at *W* = 8, has +163.0 ps of setup slack at the slow
+corner in full mode (``make w16-hop-slack``). The other hops keep at least 121 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst setup slack, slow corner
-     - Full mode
-     - Reduced mode
-   * - Placement, run w16_fp_a
-     - +62.6 ps
-     - +251.0 ps
-   * - Global route, run w16_fp_a2
-     - +38.6 ps
-     - +229.4 ps
+   * - Worst setup slack into the stage, full mode, SS
+     - ``umeara_nx_w16``, run w16_fp_b
+     - ``umeara_nx`` release 1.2, layout of run signoff_clean_1_2
+   * - Ingress switch outputs
+     - +150.9 ps
+     - +168.4 ps
+   * - Middle switch outputs
+     - +121.0 ps
+     - +155.2 ps
+   * - Egress switch outputs
+     - +148.9 ps
+     - +188.4 ps
+   * - Replication outputs
+     - +163.0 ps
+     - +216.3 ps
+   * - Landing registers
+     - +271.6 ps
+     - +279.3 ps
 
-The worst paths in full mode run between scan ports and chain ends. At global route the worst
-register-to-register path in full mode has +59.7 ps, from the config core's ``SCHED_LEN`` register
-to the address register of I2 at the upper left.
+The block's worst paths in full mode run between the scan ports and the chain ends, as in
+``umeara_nx``. The flow's routed reports of run w16_fp_b give +98.3 ps of setup slack in full mode,
++293.5 ps in reduced mode and +132.6 ps in shift mode at the slow corner, and +13.8 ps of hold at the
+fast corner.
 
 Clock tree and power
 --------------------
 
 The clock limits of section 9 hold. The tree is the tree builder's, as in ``umeara_nx``. The
 derivative has about 9% more sinks (13,088 registers against 12,044), and by the plan's estimate its
-farthest sink lies about 400 to 420 um from the root.
-Release 1.2's tree measured 311.2 ps of insertion in full mode and 312.7 ps in reduced mode at the slow
-corner, and 329.2 ps at the idle PLL arm's padded flops, the figure nearest the 350 ps limit.
+farthest sink lies about 400 to 420 um from the root. ``scripts/clock_report.tcl`` measured the trial
+tree of the first placement that was routed (``4_cts`` of run w16_fp_b, estimated parasitics) and the
+routed layout (extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, slow corner
+     - Trial tree
+     - Routed
+     - Limit
+   * - Insertion, full mode (``ck_fast`` at the root)
+     - 328.5 ps
+     - 315.8 ps
+     - 350 ps
+   * - Insertion, reduced mode (``ck_slow`` at the root)
+     - 328.2 ps
+     - 315.1 ps
+     - 350 ps
+   * - Difference of the two modes
+     - 0.3 ps
+     - 0.7 ps
+     - 25 ps
+   * - Skew, registers and macro clock pins
+     - 23.9 ps
+     - 27.1 ps
+     - 80 ps
+   * - Port registers from their mean arrival
+     - 11.5 ps
+     - 11.8 ps
+     - 30 ps
+
+At the fast corner the routed figures are 208.6 ps of insertion, 21.1 ps of skew and 10.7 ps of port
+spread. The sign-off command's figure nearest the limit is again the idle PLL arm's padded latency,
+324.8 ps (``ck_fast`` at its own arm in reduced mode, run w16_partial1), against 329.2 ps in release
+1.2, with 38.2 ps of skew and 22.8 ps of port skew.
 
 The static IR drop limit is 3% per rail, with 3.5 mW for each of the 20 macros (70 mW).
 

@@ -62,5 +62,5 @@ signoff_release_1_2,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make releas
 synth_w16,2026-12-21,synthesis,,,,,,,6565.7,first synthesis of umeara_nx_w16 (the released RTL at window 16): 42791 cells and 13088 registers against about 53000 placed cells planned; the window-8 netlist of the same commit is byte-identical to release 1.2's (sha256 17128b9c)
 w16_fp_a,2026-12-21,global route,62.6,0,251.0,-7.0,1,not run,not read,derivative floorplan (row S six pairs and R7 at a 27 um band; I1 between the rows); placed full WNS -21.6 (scan_out[15]) before each chain ran towards its scan_out pin; global route refused with 1 overflowing edge at the notch's inner corner
 w16_fp_a2,2026-12-21,routed,73.3,0,258.3,13.7,0,1,8693.7,clock roots moved south-east of the inner corner under the clock pins; global route 0 overflow at +38.6; routed with 1 M4 spacing marker where I1 abutted I0 (274 notch-pin markers as in umeara_nx)
-w16_fp_b,2026-12-21,routed,98.3,0,293.5,13.8,0,0,8675.1,I1 centred in the 0.72 um between rows S and N; 55700 cells; 274 notch-pin markers only; own clock report 315.8/315.1 ps at SS (modes 0.7 apart) skew 27.1 port spread 11.8; trial tree at 4_cts 328.5/328.2 ps
+w16_fp_b,2026-12-21,routed,98.3,0,293.5,13.8,0,0,8675.1,I1 centred in the 0.72 um between rows S and N; 55700 cells; 274 notch-pin markers only; own clock report 315.8/315.1 ps at SS (modes 0.7 apart) skew 27.1 port spread 11.8; trial tree at 4_cts 328.5/328.2 ps; make w16-hop-slack: worst path into the replication outputs +163.0 ps (release 1.2 layout of signoff_clean_1_2: +216.3)
 w16_partial1,2026-12-21,sign-off partial,105.8,0,312.3,13.3,0,,8675.1,signoff --only (18 checks without bench coverage mutants gatesim power ir drc lvs) on w16_fp_b: all passed; latency 324.8 ps (idle arm) skew 38.2 port skew 22.8
