@@ -364,15 +364,16 @@ Findings
      - The plan scales the farthest sink (about 400 to 420 um) and the sinks (9% more), and the trial
        tree reports both the insertion in each mode and the idle arm's latency.
      - ``scripts/clock_report.tcl`` on the derivative's trial tree and routed layout at both corners.
-     - planned
+     - now (run w16_fp_b: trial tree 328.5 ps full and 328.2 ps reduced at SS, routed 315.8 ps and
+       315.1 ps at SS and 208.6 ps at FF; the sign-off's idle arm latency 324.8 ps in run w16_partial1)
    * - DR-22
      - minor
      - The derivative's top could enter the window-8 mutant draw. A window-16 top listed in the
        window-8 design description would put mutants where no window-8 bench reaches them.
      - Only the derivative's design description lists ``umeara_nx_w16``.
      - The window-8 synthesized netlist unchanged from release 1.2, and its mutant score as before.
-     - now for the netlist, byte-identical to release 1.2's (sha256 17128b9c); planned for the mutant
-       score
+     - now (the netlist byte-identical to release 1.2's, sha256 17128b9c; mutants 30 of 30 and 19 of
+       20 as before, run mutants_w8_2)
 
 
 Further observations

@@ -64,3 +64,7 @@ w16_fp_a,2026-12-21,global route,62.6,0,251.0,-7.0,1,not run,not read,derivative
 w16_fp_a2,2026-12-21,routed,73.3,0,258.3,13.7,0,1,8693.7,clock roots moved south-east of the inner corner under the clock pins; global route 0 overflow at +38.6; routed with 1 M4 spacing marker where I1 abutted I0 (274 notch-pin markers as in umeara_nx)
 w16_fp_b,2026-12-21,routed,98.3,0,293.5,13.8,0,0,8675.1,I1 centred in the 0.72 um between rows S and N; 55700 cells; 274 notch-pin markers only; own clock report 315.8/315.1 ps at SS (modes 0.7 apart) skew 27.1 port spread 11.8; trial tree at 4_cts 328.5/328.2 ps; make w16-hop-slack: worst path into the replication outputs +163.0 ps (release 1.2 layout of signoff_clean_1_2: +216.3)
 w16_partial1,2026-12-21,sign-off partial,105.8,0,312.3,13.3,0,,8675.1,signoff --only (18 checks without bench coverage mutants gatesim power ir drc lvs) on w16_fp_b: all passed; latency 324.8 ps (idle arm) skew 38.2 port skew 22.8
+bench_w16,2026-12-21,sign-off partial,,,,,,,,signoff --only lock design bench coverage on umeara_nx_w16 (bench of commit 33bfdd8): 12 runs pass; 256 in and 512 landed bits per cycle; coverage 99.25% lines 98.92% branches
+mutants_w16,2026-12-21,sign-off partial,,,,,,,,signoff --only mutants on umeara_nx_w16: 30 of 30 and 19 of 20 (survivor 95 in the clock control as at window 8)
+bench_w8_2,2026-12-21,sign-off partial,,,,,,,,signoff --only lock design bench coverage on umeara_nx with the bench of commit 33bfdd8: 12 runs pass; coverage 99.25% and 98.92% as in release 1.2
+mutants_w8_2,2026-12-21,sign-off partial,,,,,,,,signoff --only mutants on umeara_nx after the derivative's changes: 30 of 30 and 19 of 20 as in release 1.2 (survivor 95)
