@@ -68,3 +68,5 @@ bench_w16,2026-12-21,sign-off partial,,,,,,,,signoff --only lock design bench co
 mutants_w16,2026-12-21,sign-off partial,,,,,,,,signoff --only mutants on umeara_nx_w16: 30 of 30 and 19 of 20 (survivor 95 in the clock control as at window 8)
 bench_w8_2,2026-12-21,sign-off partial,,,,,,,,signoff --only lock design bench coverage on umeara_nx with the bench of commit 33bfdd8: 12 runs pass; coverage 99.25% and 98.92% as in release 1.2
 mutants_w8_2,2026-12-21,sign-off partial,,,,,,,,signoff --only mutants on umeara_nx after the derivative's changes: 30 of 30 and 19 of 20 as in release 1.2 (survivor 95)
+w16_partial2,2026-12-21,sign-off partial,,,,,,0,,signoff --only drc lvs on w16_fp_b at -j 6: drc PASS in 2799 s (markers only in the rules that stock blocks break); lvs PASS (macros as LEF black boxes)
+handoff_w16,2026-12-21,hand-off,,,,,,,,make w16-handoff on w16_fp_b: 7 of 7 checks pass; LEF MACRO umeara_nx_w16 561.6 x 281.88 with 930 signal pins; ck_fast minimum period 767.9 ps at SS (release 1.2: 807.8); model and block within 1.4 ps; window-8 release-handoff views byte-identical to before
