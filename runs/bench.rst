@@ -163,3 +163,35 @@ changes::
 
 The pulse counts on the routed netlist are checked by the capture simulation (``make scan-capture``).
 ``make sim`` ran the capture and ``core_reset`` runs only; its run list now names the capture run.
+
+The window-16 derivative (runs bench_w16, mutants_w16)
+------------------------------------------------------
+
+The bench compiles for the derivative through ``tb/umeara_nx_w16_tb.sv``, which defines the window
+and includes the window-8 bench. The macro count, the model's select width and lane formula, the case
+folder, the random macro ranges and the first address beyond the macros (0x28000) follow the window;
+the random draws at window 8 are unchanged. The cases at window 16 (``tests/cases_w16``) drive every
+output at select 0 and at select 15, and the first five steps of ``sustained`` use fixed selects (all
+0, all 15, *q* mod 16, 15 - (*q* mod 16) and (*q*/2) mod 16), so that 101 of the 1,024 cluster steps
+use all 16 lanes. ``tests/cases/generate.py --check`` failed once on a changed digit and a stray file in
+``tests/cases_w16``, and passes on the committed cases.
+
+=========================================  =====================  =====================
+Figure                                     ``umeara_nx_w16``      ``umeara_nx``
+=========================================  =====================  =====================
+Bench runs                                 12 of 12 pass          12 of 12 pass
+Simulation time in the sign-off            31.7 s                 30.2 s
+Bits in and landed per cycle               256, 512               256, 512
+Line and branch coverage                   99.25%, 98.92%         99.25%, 98.92%
+Mutants, all and control                   30 of 30, 19 of 20     30 of 30, 19 of 20
+=========================================  =====================  =====================
+
+The simulation times are from runs bench_w16 and bench_w8_2 on a loaded machine; quieter runs gave
+24.5 and 27.0 s against the limit of 40 s. The mutant draws (runs mutants_w16 and mutants_w8_2) ran on
+the bench before its last edit, which only rewrapped two lines and reworded comments. In both draws
+the survivor is 95 (``choice`` stuck at 0 in ``choice_age``). Two drawn mutants fell on the
+replication stage's window-16 lines: 6, ``window[12]`` stuck at 0 in the select of
+``rtl/umeara_replication.sv`` line 127, was caught, and 103, ``test_mode`` stuck at 0 in the
+``~test_mode`` term of ``u_replication.window_16.u_sram_6``, was set aside by the sign-off's rule for a
+RAM's idle pins. No mutant was drawn in the ``window_16`` block itself.
+

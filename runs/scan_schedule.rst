@@ -113,5 +113,43 @@ The chain-level bench ran only seed 1 on the netlists. The worst and random sess
 the capture session uses ``ck_slow``. A write at the second edge or later, which the bench would
 report against the registers of the edge before, did not occur. The bench writes the schedule into
 the model's array directly, which the simulator reports with four warnings a run. On a stitched
-netlist the sign-off bench test loads only three or four words of each macro, so a corrupted word is
-seen in only about a third of runs by estimate; the chain-level bench reads every word.
+netlist the sign-off bench test of release 1.2 loaded only three or four words of each macro, so a
+corrupted word was seen in only about a third of runs by estimate; the chain-level bench reads every
+word. The next section closes that gap.
+
+A flat chain load in the bench test
+-----------------------------------
+
+The bench test ``scan_schedule`` drives only ports, and on a stitched netlist its random chain loads
+seldom set a wrapper's enable, write and address registers to a loaded word, so its catch on release
+1.1's netlist depended on the seed. The test now ends its last two scan passes with a flat load of
+1,024 pulses, longer than any chain of either level (748 flops at window 8, 813 or 814 at window 16).
+The bit driven *k* pulses before the last one is *v* XOR (*k* mod 2). Each scan flop passes its bit on
+from QN, so the load leaves every flop at *v* whatever the order and length of the chains. Pass 5 loads
+0 and pass 6 loads 1, which sets every wrapper's enable and write and its address to 255, the worst
+case: a macro that is not held in the core reset writes word 255 at the first root edge after the
+release. The test now loads word 255 of every macro and lands it in every check, with ``SCHED_LEN``
+256 and strobes on the loaded steps alone. On the RTL the flat load changes nothing, because the RTL's
+scan ports are not stitched; there the wrapper registers keep the values that the core left, as
+before.
+
+Runs of ``+test=scan_schedule`` with seeds 1 to 20, and the sign-off's ``+test=capture,scan_schedule
++seed=12,13``, in Verilator (run scan_schedule_flat):
+
+=========================================  ============  =======================
+Design                                     Runs failed   Corrupted exits a run
+=========================================  ============  =======================
+Release 1.1 RTL (commit 1277740)           21 of 21      3
+Current RTL, window 8                      0 of 21       0
+Current RTL, window 16                     0 of 21       0
+=========================================  ============  =======================
+
+On release 1.1's routed netlist, from a two-state random start, the new test fails at seed 13 (pass 6
+lands ``ffffffff`` at step 255 in all 16 clusters) and at seed 5 with another start, where the test of
+release 1.2 passed both. Release 1.2's routed netlist passes the new test. The window-8 bench's runs
+1 to 11, and the capture half of run 12, log line for line as in release 1.2's sign-off.
+
+Not covered: no window-16 netlist ran the sign-off bench's flat load here (the whole sign-off's gate
+simulation does run it on the derivative's netlists). The flat load assumes that every flop inverts
+once; an odd inverter or lockup cell inside a chain would leave part of it at the other value, which
+the pass with *v* = 0 covers only where the extra inversion is uniform.
