@@ -31,3 +31,19 @@ umeara_nx-eco,setup_slack_ns,0.076581
 umeara_nx-eco,synth_cells,36998
 umeara_nx-eco,timed_endpoints,88828
 umeara_nx-eco,wire_length_um,756140
+umeara_nx_w16,bench_cycles,389959
+umeara_nx_w16,bench_in_bits_per_cycle,256
+umeara_nx_w16,bench_landed_bits_per_cycle,512
+umeara_nx_w16,cell_area_um2,8675.06
+umeara_nx_w16,core_area_um2,156487
+umeara_nx_w16,die_area_um2,158304
+umeara_nx_w16,excepted_endpoints,27305
+umeara_nx_w16,exceptions,53
+umeara_nx_w16,hold_slack_ns,0.013302
+umeara_nx_w16,max_delays_ns,2.2222
+umeara_nx_w16,period_ns,0.8889
+umeara_nx_w16,power_mw,137.635
+umeara_nx_w16,setup_slack_ns,0.105824
+umeara_nx_w16,synth_cells,42771
+umeara_nx_w16,timed_endpoints,96708
+umeara_nx_w16,wire_length_um,834583
