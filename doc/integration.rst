@@ -701,9 +701,10 @@ order, the same four clocks, reset sequence, controller rules, port budgets and 
 outline is larger, and it holds 20 macros. When you load a schedule as in section 4, write macros 0 to
 19, with the replication words in the layout of window 16.
 
-The derivative's figures below come from its floorplan and placement, runs w16_fp_a and
-w16_fp_a2 (run record "Floorplan of the window-16 derivative"). The routed figures of sections 6 and 7,
-the hand-off views and the pin order table belong to ``umeara_nx``.
+The derivative's outline and pin figures below come from its floorplan and placement (run record
+"Floorplan of the window-16 derivative"), and its routed figures from run signoff_clean_w16 on the
+layout that a clean checkout built. Its hand-off views are named ``umeara_nx_w16`` (``make
+w16-handoff``, run handoff_w16), and its pin order table is ``doc/pin_order_w16.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -747,9 +748,33 @@ Pin positions are the centres of the pin shapes in micrometres from the southwes
 The pin order is that of the Umeara-NX pin order on every edge, with the positions scaled to the wider
 die. Each pin shape is 24 nm by 84 nm with its outer end on its edge, as in ``umeara_nx``.
 
-The static IR drop limit stays at 3% per rail, with 3.5 mW per macro. The macros of ``umeara_nx``
-drew about 6.7 mW each in the workload run of run signoff_release (section 6), so the 20 macros of
-the derivative can be expected to draw about 134 mW at full rate, an estimate scaled from that run.
+The static IR drop limit stays at 3% per rail, with 3.5 mW per macro. In the sign-off's workload run
+at full rate the derivative draws 137.6 mW, 133.1 mW of it in the macros, whose share is an estimate
+from their typical-only view, and its static drop from the M9 pins is 0.85% on VDD and 0.92% on VSS
+(run signoff_clean_w16; ``umeara_nx`` release 1.2: 123.8 mW, 0.80% and 0.84%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed figure, slow corner unless named
+     - ``umeara_nx`` 1.2, run signoff_release_1_2
+     - ``umeara_nx_w16``, run signoff_clean_w16
+   * - Mean arrival at the ``ck_fast`` port registers, full mode
+     - 301.7 ps (192.0 ps at FF)
+     - 305.1 ps (201.2 ps at FF)
+   * - Port registers from their mean arrival (sign-off)
+     - 27.7 ps
+     - 22.8 ps
+   * - Clock latency at the idle PLL arm's padded flops
+     - 329.2 ps
+     - 324.8 ps
+   * - ``ck_fast`` minimum period in the timing models
+     - 807.8 ps
+     - 767.9 ps
+
+Port budgets count from the mean arrival at the port registers, so a top that balances its own
+registers to the derivative's takes the figures of this table.
 
 Scan
 ----
