@@ -72,3 +72,5 @@ w16_partial2,2026-12-21,sign-off partial,,,,,,0,,signoff --only drc lvs on w16_f
 handoff_w16,2026-12-21,hand-off,,,,,,,,make w16-handoff on w16_fp_b: 7 of 7 checks pass; LEF MACRO umeara_nx_w16 561.6 x 281.88 with 930 signal pins; ck_fast minimum period 767.9 ps at SS (release 1.2: 807.8); model and block within 1.4 ps; window-8 release-handoff views byte-identical to before
 scan_schedule_flat,2026-12-21,simulation,,,,,,,,bench test scan_schedule with the flat chain load (commit 33bfdd8) in Verilator: seeds 1 to 20 and the sign-off's 12/13 fail on release 1.1's RTL 21 of 21 and pass on the current RTL at windows 8 and 16; release 1.1's routed netlist fails at seeds 13 and 5 and release 1.2's passes
 signoff_clean_w16,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-signoff THREADS=8 SIGNOFF_ARGS=--record on a clean clone of 33bfdd8: routed DEF byte-identical to w16_fp_b (sha256 0c0889ce); SIGNOFF PASS with 28 checks; 137.6 mW; figures recorded in runs/signoff.csv
+rebuild12_w16,2026-12-21,routed,,,,,,,,make release THREADS=4 on a clean clone of 37e52c2 (the derivative's release commit): the base from 1277740 gave release 1.1's routed DEF (sha256 27734f54) and the change gave release 1.2's byte for byte (sha256 adf04f87)
+w16_scan_routed,2026-12-21,simulation,,,,,,,,make w16-scan-sim with SCAN_NETLIST=build/w16/pnr/final.v: scan shift through all 16 chains of the derivative's routed netlist passes (the own checks shift the placed netlist)

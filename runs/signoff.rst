@@ -1,6 +1,49 @@
 Whole sign-off runs
 ===================
 
+umeara_nx_w16 release 1.0
+-------------------------
+
+signoff_clean_w16: ``make w16-signoff`` from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git clone`` of the repository at commit 33bfdd8 into a fresh folder, with its build folder empty,
+then ``make w16-signoff THREADS=8 SIGNOFF_ARGS=--record`` in an environment with only ``PATH``,
+``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``. Make synthesized the derivative (42,791
+cells), laid it out from its RTL (routed DEF sha256 0c0889ce, the same as run w16_fp_b's in the working
+build), and ran ``signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/pnr -j 8 --record``,
+which took 70 minutes and ended::
+
+    PASS  slack        66 of 66 items passed, 904 s
+    PASS  bench        18 of 18 items passed, 1375 s
+    PASS  power        5 of 5 items passed, 1627 s
+    PASS  clocks       33 of 33 items passed, 1861 s
+    PASS  coverage     3 of 3 items passed, 1876 s
+    PASS  ir           2 of 2 items passed, 2429 s
+    PASS  gatesim      24 of 24 items passed, 2790 s
+    PASS  mutants      2 of 2 items passed, 3636 s
+            note: survivor 95 (control): rtl/umeara_clock_control.sv:118: u_clock_control.choice stuck
+                  at 0 in 'target != choice', in the logic of u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 4185 s
+            note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS umeara_nx_w16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other passes were lock, size, design, placement, structure, grid, equiv, crossings, lvs,
+parasitics, electrical, corners, macros, rtl, exceptions, constrained, sdc, routing and goals. The
+figures: setup +105.8 ps (full mode, SS), +312.3 ps reduced, +138.4 ps shift, hold +13.3 ps (FF),
+137.6 mW on the workload, static drop 0.85% on VDD and 0.92% on VSS, clock latency 324.8 ps, skew
+38.2 ps, port skew 22.8 ps, 55,700 placed cells, 834,583 um of wire, 27,305 of 96,708 timed endpoints
+excepted. The own checks then passed in the same build: the rate multiplexer bench 8 of 8, four-state
+runs 6 of 6 on the derivative's bench, the scan shift of 16 chains with 13,012 flops, scan capture on
+both arms of the routed netlist, the schedule bench on the RTL and through the chains of the routed
+netlist (0 of 5,120 words changed in 4 sessions, the gates run in 128 s), the floorplan, SLVT 4.45%
+and the clock tree.
+
+The DRC deck's draw covers 331 of the derivative's 1,653 windows. The earlier partial run w16_partial2
+(``--only drc,lvs`` on the same layout) cut 331 window files of the same sizes, so the same draw, and
+also passed; the windows left out of the draw are unchecked.
+
 Release 1.2
 -----------
 
