@@ -2,6 +2,64 @@
 Umeara-NX release notes
 =======================
 
+umeara_nx_w16 release 1.0
+=========================
+
+``umeara_nx_w16`` is the derivative of Umeara-NX with a replication window of 16. It is built from the
+same RTL as ``umeara_nx`` release 1.2, with its top generated from ``umeara_nx``'s and the window fixed
+at 16, and laid out on its own floorplan for twenty macros. Its release run signoff_release_w16 ended in SIGNOFF PASS with 29
+checks on commit 37e52c2, on the layout that run signoff_clean_w16 built from a clean checkout (routed
+DEF sha256 0c0889ce).
+
+What differs from umeara_nx for the chip
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``umeara_nx_w16`` 1.0
+     - ``umeara_nx`` 1.2
+   * - Replication
+     - each output chooses among all 16 lanes of its cluster's egress switch, 4-bit selects in eight
+       macros R0 to R7
+     - 8 lanes, 3-bit selects in six macros
+   * - Schedule macros and SRAM window
+     - 20, macro index 0 to 19; the first address beyond them is 0x28000
+     - 18, 0 to 17; 0x24000
+   * - Ports
+     - the same 930 signal ports, with the same names, directions and budgets
+     - 
+   * - Pins
+     - the same edges, layers and order on every edge (``doc/pin_order_w16.rst``); west and south pins
+       spread with the die by about 5.5%, the notch pins keep their 1.536 um pitch and move 14.592 um
+       east with the notch's corner; 26 M9 supply straps a net
+     - ``doc/pin_order.rst``; 25 straps a net
+   * - Outline
+     - 561.60 x 281.88 um, 158,304 um2, notch 279.72 x 139.86 um
+     - 532.44 x 267.30 um, 142,321 um2
+   * - Timing models
+     - ``umeara_nx_w16_<mode>_<corner>.lib``, cell ``umeara_nx_w16``; ``ck_fast`` minimum period
+       767.9 ps at SS; port arcs within 1.4 ps of the routed block
+     - 807.8 ps
+   * - Clock insertion at SS
+     - 315.8 ps full, 315.1 ps reduced (own report); 324.8 ps at the idle arm (sign-off)
+     - 311.2 and 312.7 ps; 329.2 ps
+   * - Power and IR drop
+     - 137.6 mW on the workload at full rate (sign-off, run signoff_clean_w16), static drop 0.85% on VDD and 0.92% on VSS; the macros' share is an estimate
+     - 123.8 mW, 0.80%
+   * - Scan
+     - 16 chains of 813 or 814 flops, 13,012 scan flops
+     - 16 chains of 748 flops
+   * - ``ID`` register
+     - the same value; software cannot tell the levels apart by it
+     - 
+
+Clocks, resets, modes, constraints, the pipeline and its latency (5 cycles), the port budgets and the
+scan and test protocol are those of ``umeara_nx``. The Umeara-NX specification (section 13), interface
+(section 10) and integration notes (section 9) give the detail.
+
 Release 1.2
 ===========
 

@@ -74,3 +74,6 @@ scan_schedule_flat,2026-12-21,simulation,,,,,,,,bench test scan_schedule with th
 signoff_clean_w16,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-signoff THREADS=8 SIGNOFF_ARGS=--record on a clean clone of 33bfdd8: routed DEF byte-identical to w16_fp_b (sha256 0c0889ce); SIGNOFF PASS with 28 checks; 137.6 mW; figures recorded in runs/signoff.csv
 rebuild12_w16,2026-12-21,routed,,,,,,,,make release THREADS=4 on a clean clone of 37e52c2 (the derivative's release commit): the base from 1277740 gave release 1.1's routed DEF (sha256 27734f54) and the change gave release 1.2's byte for byte (sha256 adf04f87)
 w16_scan_routed,2026-12-21,simulation,,,,,,,,make w16-scan-sim with SCAN_NETLIST=build/w16/pnr/final.v: scan shift through all 16 chains of the derivative's routed netlist passes (the own checks shift the placed netlist)
+signoff_release_w16,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,signoff run signoff/umeara_nx_w16.toml --release (make w16-release-signoff) on the clean checkout moved to 37e52c2: SIGNOFF PASS with 29 checks including record (18 of 18 figures within 2%); release 1.0 of umeara_nx_w16
+w16_eco_rehearsal,2026-12-21,routed,98.3,0,293.5,13.8,0,0,,make eco LEVEL=umeara_nx_w16 ECO=rehearsal on the clean layout of signoff_clean_w16: spare inverters spare_30_inv0/1 on net7423; 0 cells added removed moved or resized; 2 nets new 2 rerouted; 274 router markers as at the start; DEF sha256 55aacf38 equal to the working build's
+ci_w16,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 37e52c2 with an empty HOME and THREADS=4: CI PASS in 1970 s, both levels

@@ -44,6 +44,54 @@ The DRC deck's draw covers 331 of the derivative's 1,653 windows. The earlier pa
 (``--only drc,lvs`` on the same layout) cut 331 window files of the same sizes, so the same draw, and
 also passed; the windows left out of the draw are unchecked.
 
+signoff_release_w16: the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clean checkout, moved on to commit 37e52c2 (which adds the recorded figures of
+signoff_clean_w16 to ``runs/signoff.csv``), ``signoff run signoff/umeara_nx_w16.toml --release -D
+layout=build/w16/pnr -j 10 --out build/w16/signoff/release`` (the command of ``make
+w16-release-signoff``) judged the same layout. It took 52 minutes and ended::
+
+    PASS  slack        66 of 66 items passed, 868 s
+    PASS  bench        18 of 18 items passed, 1285 s
+    PASS  gatesim      24 of 24 items passed, 2041 s
+    PASS  ir           2 of 2 items passed, 2198 s
+    PASS  mutants      2 of 2 items passed, 2690 s
+    PASS  drc          3 of 3 items passed, 3088 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx_w16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff_clean_w16, and the record check found all 18 within 2% of them.
+
+umeara_nx_w16 against umeara_nx release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  =====================  =====================
+Figure (sign-off)               signoff_clean_w16      signoff_clean_1_2
+==============================  =====================  =====================
+Setup, full, SS                 +105.8 ps              +76.6 ps
+Setup, reduced, SS              +312.3 ps              +293.5 ps
+Setup, shift, SS                +138.4 ps              +208.7 ps
+Hold, FF                        +13.3 ps               +13.3 ps
+Clock latency (idle arm)        324.8 ps               329.2 ps
+Clock skew                      38.2 ps                39.8 ps
+Port skew                       22.8 ps                27.7 ps
+Power, workload                 137.6 mW               123.8 mW
+Static IR drop (worst rail)     0.92%                  0.84%
+Synthesized cells               42,771                 37,026
+Placed cells                    55,700                 48,665
+Cell area                       8,675.1 um2            7,662.9 um2
+Wire length                     834,583 um             756,900 um
+Die area                        158,304 um2            142,321 um2
+Timed endpoints                 96,708                 88,828
+==============================  =====================  =====================
+
+Release 1.2's worst full-rate path is the new path of its metal-only change to ingress macro 2; the
+derivative, laid out from its RTL, has none. Its worst shift-mode path runs inside the clock control,
+from ``u_clock_control.choice_age[0]`` to the fast arm's enable register ``arm_enable[0]`` (+138.4 ps
+at SS); the cause of the 70 ps against release 1.2 was not traced.
+
 Release 1.2
 -----------
 
