@@ -280,3 +280,28 @@ Not run or not met
   routed blocks, did not occur. The stage has no retry for it and stops with the router's error.
 * The all-layer path was run only on release 1.0, before the spare cells existed.
 * The stage does not time the change; the sign-off command's slack check does.
+
+The rehearsal on the window-16 derivative (runs w16_eco_rehearsal, w16_eco_partial)
+------------------------------------------------------------------------------------
+
+The rehearsal script finds its net by structure, the inverted waiting flag at an input of the flag's
+next-state gate, so the same ``eco/rehearsal.tcl`` runs on either level: it names ``_17381_`` on
+release 1.1 and ``net7423`` on the derivative. ``make eco LEVEL=umeara_nx_w16 ECO=rehearsal`` on the
+derivative's released layout, in the clean checkout of run signoff_clean_w16, took the spare inverters
+of module 30, 13.3 um from the loads::
+
+    eco: waiting flag's enable net net7423
+    eco: spare cells spare_30_inv0 spare_30_inv1, 13.3 um from (332.9, 139.7)
+    eco: cells added 0
+    eco: cells removed 0
+    eco: cells moved 0
+    eco: cells resized 0
+    eco: nets new 2, rerouted 2 (0 of them untouched neighbours)
+    eco: router markers 274 (start 274)
+
+Its routed DEF (sha256 55aacf38) equals the one the working build gave, and the flow's routed reports
+are those of the release (setup +98.3 ps in full mode at SS, hold +13.8 ps at FF). A partial run of the
+change's configuration, ``signoff run signoff/umeara_nx_w16_eco.toml -D layout=build/w16/eco/rehearsal
+-D release=build/w16/pnr --only frozen,routing -j 2`` (run w16_eco_partial), passed both checks:
+ports, pins, pin order, outline and base layers unchanged against the release, and the routing check.
+The whole sign-off of the rehearsal with the frozen table (``make w16-eco-rehearsal``) was not run.
