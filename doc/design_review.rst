@@ -344,9 +344,9 @@ Findings
      - Release 1.2 rebuilt from a clean checkout with the copy, its routed DEF byte-identical (sha256
        adf04f87), and a whole sign-off of ``umeara_nx`` ending in SIGNOFF PASS. The README's rebuild
        steps for releases 1.2, 1.1 and 1.0 name the copy.
-     - now for the DEF (run rebuild12_w16: a clean clone of 37e52c2 gave 27734f54 for the base and
-       adf04f87 for the change) and for the lock check of a checkout of ccc557e, which fails without the
-       copy and passes with it; planned for the whole sign-off of ``umeara_nx`` from that commit
+     - now (run rebuild12_w16: a clean clone of 37e52c2 gave 27734f54 for the base and adf04f87 for the
+       change; run signoff_rebuild12_w16: SIGNOFF PASS with 29 checks on that build; the lock check of a
+       checkout of ccc557e fails without the copy and passes with it)
    * - DR-20
      - minor
      - The macro fit was miscounted. Row S takes six pairs and one more macro (516 um of the 540 um

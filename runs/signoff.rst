@@ -64,6 +64,20 @@ w16-release-signoff``) judged the same layout. It took 52 minutes and ended::
 
 Its figures equal those of signoff_clean_w16, and the record check found all 18 within 2% of them.
 
+signoff_rebuild12_w16: release 1.2 rebuilt from the derivative's commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second clean clone, checked out at 37e52c2, ran ``make release THREADS=4`` (run rebuild12_w16: the
+base from commit 1277740 with its routed DEF 27734f54, then the change with its routed DEF adf04f87,
+both byte for byte as released) and then ``make signoff THREADS=12``, which found synthesis, base and
+change up to date and ran ``signoff run signoff/umeara_nx.toml -D layout=build/eco/macro_hold -j 12``
+with both locked limits files in place. It took 50 minutes and ended::
+
+    SIGNOFF PASS umeara_nx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench, coverage and gate simulation ran the bench of 37e52c2, whose test ``scan_schedule`` now
+ends with the flat chain load. Its figures are release 1.2's (the record check found 18 of 18 within 2%). make release-checks then passed on the same build: the own checks on the release layout, and the schedule bench's loss on the base (25 words changed, as on release 1.1).
+
 umeara_nx_w16 against umeara_nx release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
