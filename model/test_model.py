@@ -11,6 +11,7 @@ import clos_router  # noqa: E402
 import umeara_model as model  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+CASES_W16 = Path(__file__).resolve().parents[1] / "tests" / "cases_w16"
 
 
 def drive(core, rise, fall, edges, inputs=None):
@@ -369,34 +370,62 @@ class CommittedCases(unittest.TestCase):
             self.assertEqual(len(line), digits, f"{folder.name}/{name}")
         return [int(line, 16) for line in lines]
 
-    def test_committed_cases(self):
-        folders = [CASES / "sustained", CASES / "gaps"]
+    def check_case_set(self, cases, window):
+        """Replay one committed case set through the model at its window."""
+        folders = [cases / "sustained", cases / "gaps"]
+        macros = model.macro_count(window)
         for folder in folders:
             self.assertTrue((folder / "README.rst").is_file(), folder.name)
-            window, sched_len, cluster_en, count = self.read_hex(folder, "params.hex", 8)
+            params_window, sched_len, cluster_en, count = self.read_hex(folder, "params.hex", 8)
             words = self.read_hex(folder, "schedule.hex", 64)
             inputs = self.read_hex(folder, "inputs.hex", 65)
             expected = self.read_hex(folder, "expected.hex", 134)
-            self.assertEqual((window, len(words), len(inputs), len(expected)), (8, 4608, count, count))
-            schedule = [words[256 * macro:256 * macro + 256] for macro in range(18)]
+            self.assertEqual((params_window, len(words), len(inputs), len(expected)),
+                             (window, 256 * macros, count, count), f"W={window} {folder.name}")
+            schedule = [words[256 * macro:256 * macro + 256] for macro in range(macros)]
             self.assertTrue(all(word == 0 for macro in schedule for word in macro[sched_len:]))
 
             stimulus = [(value >> 256, value & ((1 << 256) - 1)) for value in inputs]
             self.assertTrue(all(strobe in (0, 1) for strobe, _ in stimulus))
             landings = model.expected_landings(schedule, window, sched_len, cluster_en, stimulus)
             packed = [(step << 528) | (enables << 512) | data for step, enables, data in landings]
-            self.assertIsNone(first_mismatch(packed, expected), folder.name)
-            print(f"  {folder.name}: {count} landings match the model")
+            self.assertIsNone(first_mismatch(packed, expected), f"W={window} {folder.name}")
+            print(f"  W={window} {folder.name}: {count} landings match the model")
 
         # Check that every sustained step routes a full permutation
         sustained_len = self.read_hex(folders[0], "params.hex", 8)[1]
-        schedule = [self.read_hex(folders[0], "schedule.hex", 64)[256 * m:256 * m + 256] for m in range(12)]
+        schedule = [self.read_hex(folders[0], "schedule.hex", 64)[256 * m:256 * m + 256] for m in range(macros)]
         for step in range(sustained_len):
             selects = [model.unpack_switch_selects([schedule[4 * stage + r][step] for r in range(4)])
                        for stage in range(3)]
             sources = [clos_router.trace_lane(lane, *selects)[0] for lane in range(256)]
-            self.assertEqual(sorted(sources), list(range(256)), f"sustained step {step}")
+            self.assertEqual(sorted(sources), list(range(256)), f"W={window} sustained step {step}")
+        return folders, macros
 
+    def test_committed_cases(self):
+        self.check_case_set(CASES, 8)
+
+    def test_committed_cases_window_16(self):
+        folders, macros = self.check_case_set(CASES_W16, 16)
+        # In the sustained case, every output's select takes both ends of the window,
+        # and some steps choose every lane of every window (the gaps case is random)
+        for folder in folders[:1]:
+            sched_len = self.read_hex(folder, "params.hex", 8)[1]
+            words = self.read_hex(folder, "schedule.hex", 64)
+            replication = [words[256 * macro:256 * macro + 256] for macro in model.replication_macros(16)]
+            seen = [set() for _ in range(model.OUTPUTS)]
+            full_steps = 0
+            for step in range(sched_len):
+                selects = model.unpack_replication_selects([macro[step] for macro in replication], 16)
+                for output, select in enumerate(selects):
+                    seen[output].add(select)
+                per_cluster = [{model.replication_lane(output, selects[output], 16)
+                                for output in range(32 * cluster, 32 * cluster + 32)} for cluster in range(16)]
+                full_steps += all(len(lanes) == 16 for lanes in per_cluster)
+            self.assertTrue(all({0, 15} <= chosen for chosen in seen), folder.name)
+            self.assertGreater(full_steps, 0, folder.name)
+            print(f"  W=16 {folder.name}: every output selects 0 and 15; "
+                  f"{full_steps} steps use all 16 lanes of every window")
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
