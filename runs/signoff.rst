@@ -104,7 +104,14 @@ Timed endpoints                 96,708                 88,828
 Release 1.2's worst full-rate path is the new path of its metal-only change to ingress macro 2; the
 derivative, laid out from its RTL, has none. Its worst shift-mode path runs inside the clock control,
 from ``u_clock_control.choice_age[0]`` to the fast arm's enable register ``arm_enable[0]`` (+138.4 ps
-at SS); the cause of the 70 ps against release 1.2 was not traced.
+at SS). The 70 ps against release 1.2 (+208.7 ps) were traced by reading the same path in both
+shift-mode SS setup reports (signoff_clean_w16, and release 1.2 rebuilt in signoff_rebuild12_w16):
+the clock sides match within 4 ps, and the launching flop's output to the enable's D pin takes
+341 ps in the derivative against 265 ps in release 1.2. Synthesis mapped the same RTL cone into
+eight standard-Vt cells after the flop (INV, OR4, INV, AND2, OA211, AO21, AND5, OA211) where release
+1.2's netlist has six (INV, OR4, INV, AO32, AND4, OA211); the wires on it load each cell with under
+2 fF in both. The path meets with margin after the shift mode's 300 ps of clock uncertainty, and the
+layout's repair, which works on failing paths, left its cells at standard Vt.
 
 Release 1.2
 -----------
