@@ -187,8 +187,11 @@ Mutants, all and control                   30 of 30, 19 of 20     30 of 30, 19 o
 =========================================  =====================  =====================
 
 The simulation times are from runs bench_w16 and bench_w8_2 on a loaded machine; quieter runs gave
-24.5 and 27.0 s against the limit of 40 s. The mutant draws (runs mutants_w16 and mutants_w8_2) ran on
-the bench before its last edit, which only rewrapped two lines and reworded comments. In both draws
+24.5 and 27.0 s against the limit of 40 s. The partial mutant draws (runs mutants_w16 and
+mutants_w8_2) ran on the bench before its last edit, which only rewrapped two lines and reworded
+comments. The whole sign-offs on the committed bench drew again with the same result: 30 of 30 and
+19 of 20 for the derivative in signoff_clean_w16 (commit 33bfdd8), and for ``umeara_nx`` in
+signoff_rebuild12_w16 (commit 37e52c2), read from their mutant tables. In every draw
 the survivor is 95 (``choice`` stuck at 0 in ``choice_age``). Two drawn mutants fell on the
 replication stage's window-16 lines: 6, ``window[12]`` stuck at 0 in the select of
 ``rtl/umeara_replication.sv`` line 127, was caught, and 103, ``test_mode`` stuck at 0 in the
