@@ -1766,6 +1766,10 @@ Spare cells
 The spare modules are those of section 8, placed by the same rules. The placement of run w16_fp_a2
 has 98 modules, 12 of them added for reach, with 1,470 cells of 162.9 um2 (0.14% of the L core).
 Every row point lies within 35.3 um of a module, against the limit of 40 um.
+The ECO stage of section 12 runs on the derivative's routed layout too (``make eco
+LEVEL=umeara_nx_w16``). Its rehearsal took the two spare inverters of module 30 into the APB loader's
+waiting flag with no cell added, removed or moved, and passed its whole sign-off with the frozen table
+(run w16_eco_rehearsal_record).
 
 Latency and timing
 ------------------

@@ -304,4 +304,26 @@ are those of the release (setup +98.3 ps in full mode at SS, hold +13.8 ps at FF
 change's configuration, ``signoff run signoff/umeara_nx_w16_eco.toml -D layout=build/w16/eco/rehearsal
 -D release=build/w16/pnr --only frozen,routing -j 2`` (run w16_eco_partial), passed both checks:
 ports, pins, pin order, outline and base layers unchanged against the release, and the routing check.
-The whole sign-off of the rehearsal with the frozen table (``make w16-eco-rehearsal``) was not run.
+The whole sign-off of the rehearsal with the frozen table (``make w16-eco-rehearsal THREADS=12``) ran
+on the same clean checkout, moved to commit 3466c94, whose later commits held documents only; make
+rebuilt nothing (run w16_eco_rehearsal_signoff). 29 checks passed and ``record`` failed, as in the
+first rehearsal of release 1.1, because ``runs/signoff.csv`` had no figures for
+``umeara_nx_w16-eco``::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for umeara_nx_w16-eco: run once with --record, and commit it
+    SIGNOFF FAIL umeara_nx_w16-eco (not signed off): 29 passed; failed: record
+
+The same command with ``--record`` (run w16_eco_rehearsal_record, the checkout moved to 7dc1d11,
+documents and the model's tests only) ended in SIGNOFF PASS with 29 checks, record not applicable
+because it wrote the figures that ``runs/signoff.csv`` now holds::
+
+    PASS  frozen       5 of 5 items passed, 491 s
+    PASS  drc          3 of 3 items passed, 3126 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS umeara_nx_w16-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counted 0 cells added, removed, resized or moved and 4 nets rerouted. Every timing,
+clock, power and IR figure equals the release's (setup +105.8, +312.3 and +138.4 ps, hold +13.3 ps,
+latency 324.8 ps, skew 38.2 ps, 137.6 mW, IR 0.92%); the wire length is 44 um longer (834,627 um). Its
+drc check drew the same windows as the release's clean run, since the draw follows the seed.

@@ -47,3 +47,19 @@ umeara_nx_w16,setup_slack_ns,0.105824
 umeara_nx_w16,synth_cells,42771
 umeara_nx_w16,timed_endpoints,96708
 umeara_nx_w16,wire_length_um,834583
+umeara_nx_w16-eco,bench_cycles,389959
+umeara_nx_w16-eco,bench_in_bits_per_cycle,256
+umeara_nx_w16-eco,bench_landed_bits_per_cycle,512
+umeara_nx_w16-eco,cell_area_um2,8675.06
+umeara_nx_w16-eco,core_area_um2,156487
+umeara_nx_w16-eco,die_area_um2,158304
+umeara_nx_w16-eco,excepted_endpoints,27305
+umeara_nx_w16-eco,exceptions,53
+umeara_nx_w16-eco,hold_slack_ns,0.013302
+umeara_nx_w16-eco,max_delays_ns,2.2222
+umeara_nx_w16-eco,period_ns,0.8889
+umeara_nx_w16-eco,power_mw,137.635
+umeara_nx_w16-eco,setup_slack_ns,0.105824
+umeara_nx_w16-eco,synth_cells,42771
+umeara_nx_w16-eco,timed_endpoints,96708
+umeara_nx_w16-eco,wire_length_um,834627
