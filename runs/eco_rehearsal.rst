@@ -326,4 +326,9 @@ because it wrote the figures that ``runs/signoff.csv`` now holds::
 The frozen check counted 0 cells added, removed, resized or moved and 4 nets rerouted. Every timing,
 clock, power and IR figure equals the release's (setup +105.8, +312.3 and +138.4 ps, hold +13.3 ps,
 latency 324.8 ps, skew 38.2 ps, 137.6 mW, IR 0.92%); the wire length is 44 um longer (834,627 um). Its
-drc check drew the same windows as the release's clean run, since the draw follows the seed.
+drc check drew the same windows as the release's clean run, since the draw follows the seed. With the
+figures committed, ``make w16-eco-rehearsal THREADS=8`` on the checkout moved to ec06327 (run
+w16_eco_rehearsal_check) compared them and ended in SIGNOFF PASS with 30 checks::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx_w16-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -81,3 +81,4 @@ w16_eco_partial,2026-12-21,sign-off partial,,,,,,,,signoff run signoff/umeara_nx
 signoff_rebuild12_w16,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make signoff THREADS=12 on the clean clone of 37e52c2 that rebuilt release 1.2 (run rebuild12_w16): SIGNOFF PASS umeara_nx with both locked limits files; Its figures are release 1.2's (the record check found 18 of 18 within 2%). make release-checks then passed on the same build: the own checks on the release layout; and the schedule bench's loss on the base (25 words changed; as on release 1.1).
 w16_eco_rehearsal_signoff,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=12 on the clean checkout of 3466c94 (rehearsal layout DEF 55aacf38): 29 checks passed with the frozen table (0 cells added removed resized or moved; 4 nets rerouted); record failed for want of recorded figures of umeara_nx_w16-eco
 w16_eco_rehearsal_record,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,the same sign-off command with --record on the same checkout moved to 7dc1d11 (documents only): SIGNOFF PASS umeara_nx_w16-eco with 29 checks including frozen; figures recorded as umeara_nx_w16-eco
+w16_eco_rehearsal_check,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=8 on the same checkout moved to ec06327 (recorded figures committed): SIGNOFF PASS umeara_nx_w16-eco with 30 checks including frozen and record (18 of 18 figures equal)
