@@ -82,5 +82,5 @@ signoff_rebuild12_w16,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make sign
 w16_eco_rehearsal_signoff,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=12 on the clean checkout of 3466c94 (rehearsal layout DEF 55aacf38): 29 checks passed with the frozen table (0 cells added removed resized or moved; 4 nets rerouted); record failed for want of recorded figures of umeara_nx_w16-eco
 w16_eco_rehearsal_record,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,the same sign-off command with --record on the same checkout moved to 7dc1d11 (documents only): SIGNOFF PASS umeara_nx_w16-eco with 29 checks including frozen; figures recorded as umeara_nx_w16-eco
 w16_eco_rehearsal_check,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=8 on the same checkout moved to ec06327 (recorded figures committed): SIGNOFF PASS umeara_nx_w16-eco with 30 checks including frozen and record (18 of 18 figures equal)
-rebuild_w16_host2,2026-12-21,routed,98.3,0,293.5,13.8,0,274 router markers,8675.1,make w16-final THREADS=4 on a clean clone of 66ce240 on a replaced machine with an empty build folder: routed DEF byte-identical to signoff_clean_w16's (sha256 0c0889ce) in about 13 minutes; routed timing and clock reports as w16_fp_b (315.8/315.1 ps at SS; skew 27.1; port spread 11.8)
+rebuild_w16_host2,2026-12-21,routed,98.3,0,293.5,13.8,0,not run,8675.1,make w16-final THREADS=4 on a clean clone of 66ce240 on a replaced machine with an empty build folder (274 router markers at the notch pins as before): routed DEF byte-identical to signoff_clean_w16's (sha256 0c0889ce) in about 13 minutes; routed timing and clock reports as w16_fp_b (315.8/315.1 ps at SS; skew 27.1; port spread 11.8)
 ci_host2,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 66ce240 on the replaced machine with an empty HOME and THREADS=8: CI PASS in 2175 s with both levels; two DRC draws of 3 threads each ran beside it for part of the time
