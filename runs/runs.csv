@@ -76,7 +76,7 @@ rebuild12_w16,2026-12-21,routed,,,,,,,,make release THREADS=4 on a clean clone o
 w16_scan_routed,2026-12-21,simulation,,,,,,,,make w16-scan-sim with SCAN_NETLIST=build/w16/pnr/final.v: scan shift through all 16 chains of the derivative's routed netlist passes (the own checks shift the placed netlist)
 signoff_release_w16,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,signoff run signoff/umeara_nx_w16.toml --release (make w16-release-signoff) on the clean checkout moved to 37e52c2: SIGNOFF PASS with 29 checks including record (18 of 18 figures within 2%); release 1.0 of umeara_nx_w16
 w16_eco_rehearsal,2026-12-21,routed,98.3,0,293.5,13.8,0,0,,make eco LEVEL=umeara_nx_w16 ECO=rehearsal on the clean layout of signoff_clean_w16: spare inverters spare_30_inv0/1 on net7423; 0 cells added removed moved or resized; 2 nets new 2 rerouted; 274 router markers as at the start; DEF sha256 55aacf38 equal to the working build's
-ci_w16,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 37e52c2 with an empty HOME and THREADS=4: CI PASS in 1970 s, both levels
+ci_w16,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 37e52c2 with an empty HOME and THREADS=4: CI PASS in 1970 s with both levels
 w16_eco_partial,2026-12-21,sign-off partial,,,,,,,,signoff run signoff/umeara_nx_w16_eco.toml --only frozen routing -j 2 on the derivative's rehearsal against its release: frozen 5 of 5 (ports pins pin_order outline base_layers 0 changes) and routing PASS; the whole frozen sign-off was not run
 signoff_rebuild12_w16,2026-12-21,sign-off,76.6,0,293.5,13.3,0,0,7662.9,make signoff THREADS=12 on the clean clone of 37e52c2 that rebuilt release 1.2 (run rebuild12_w16): SIGNOFF PASS umeara_nx with both locked limits files; Its figures are release 1.2's (the record check found 18 of 18 within 2%). make release-checks then passed on the same build: the own checks on the release layout; and the schedule bench's loss on the base (25 words changed; as on release 1.1).
 w16_eco_rehearsal_signoff,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=12 on the clean checkout of 3466c94 (rehearsal layout DEF 55aacf38): 29 checks passed with the frozen table (0 cells added removed resized or moved; 4 nets rerouted); record failed for want of recorded figures of umeara_nx_w16-eco
