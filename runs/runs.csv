@@ -84,3 +84,7 @@ w16_eco_rehearsal_record,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,the s
 w16_eco_rehearsal_check,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-eco-rehearsal THREADS=8 on the same checkout moved to ec06327 (recorded figures committed): SIGNOFF PASS umeara_nx_w16-eco with 30 checks including frozen and record (18 of 18 figures equal)
 rebuild_w16_host2,2026-12-21,routed,98.3,0,293.5,13.8,0,not run,8675.1,make w16-final THREADS=4 on a clean clone of 66ce240 on a replaced machine with an empty build folder (274 router markers at the notch pins as before): routed DEF byte-identical to signoff_clean_w16's (sha256 0c0889ce) in about 13 minutes; routed timing and clock reports as w16_fp_b (315.8/315.1 ps at SS; skew 27.1; port spread 11.8)
 ci_host2,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 66ce240 on the replaced machine with an empty HOME and THREADS=8: CI PASS in 2175 s with both levels; two DRC draws of 3 threads each ran beside it for part of the time
+drc16_default,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_w16.toml --only drc -j 4 (default seed as the whole runs) on the DEF of rebuild_w16_host2 (0c0889ce): drc PASS in 5686 s on 331 of 1653 windows; 123748 markers in the 16 stock rules
+drc16_seed5,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 5 -j 3: drc PASS in 7091 s; 127294 stock-rule markers
+drc16_seed6,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 6 -j 3: drc PASS in 7060 s; 124647 stock-rule markers
+drc16_seed7,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 7 -j 4: drc PASS in 5690 s; 128195 stock-rule markers; the four draws covered 66 of 128 edge windows (run record DRC window draws on the release layout)

@@ -42,7 +42,11 @@ and the clock tree.
 
 The DRC deck's draw covers 331 of the derivative's 1,653 windows. The earlier partial run w16_partial2
 (``--only drc,lvs`` on the same layout) cut 331 window files of the same sizes, so the same draw, and
-also passed; the windows left out of the draw are unchecked.
+also passed; the windows left out of the draw are unchecked. Three ``--seed`` draws and the default
+draw on the same DEF, rebuilt on a replaced machine (runs drc16_default and drc16_seed5 to drc16_seed7),
+all passed with 0 violations and together covered 66 of the 128 edge windows; 37 of the 56 windows of
+the south edge were drawn by none (run record "DRC window draws on the release layout", section "The
+window-16 derivative").
 
 signoff_release_w16: the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
