@@ -88,3 +88,4 @@ drc16_default,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_
 drc16_seed5,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 5 -j 3: drc PASS in 7091 s; 127294 stock-rule markers
 drc16_seed6,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 6 -j 3: drc PASS in 7060 s; 124647 stock-rule markers
 drc16_seed7,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 7 -j 4: drc PASS in 5690 s; 128195 stock-rule markers; the four draws covered 66 of 128 edge windows (run record DRC window draws on the release layout)
+ci_host2_final,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 01a4e41 on the replaced machine with an empty HOME and THREADS=8: CI PASS in 1977 s with both levels; the later commits change only the run table
