@@ -89,3 +89,5 @@ drc16_seed5,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 5 -j 3: drc
 drc16_seed6,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 6 -j 3: drc PASS in 7060 s; 124647 stock-rule markers
 drc16_seed7,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 7 -j 4: drc PASS in 5690 s; 128195 stock-rule markers; the four draws covered 66 of 128 edge windows (run record DRC window draws on the release layout)
 ci_host2_final,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 01a4e41 on the replaced machine with an empty HOME and THREADS=8: CI PASS in 1977 s with both levels; the later commits change only the run table
+window_w16_1_0,2026-12-21,simulation,,,,,,,,make w16-sim SIM_RUNS=window/14 on the derivative's release 1.0 RTL: BENCH FAIL; ID reads 554e5801 so window 8 against the level's 16 (run record Replication window in ID)
+window_w8,2026-12-21,simulation,,,,,,,,make sim SIM_RUNS=window/14 on umeara_nx: BENCH PASS; ID reads 554e5801 so window 8

@@ -1968,6 +1968,22 @@ module umeara_nx_tb;
     restart_pulse();
   endtask
 
+  // Replication window in ID
+  // ID[7:4] holds log2 of the window less 3 as a signed number, 0 at window 8 and 1 at window 16.
+  task automatic test_window();
+    logic [31:0] data;
+    bit error;
+    int code;
+    int window;
+    apb_read(ID_ADDR, ID_VALUE, 32'hFFFF_FF0F, OKAY, 0, "ID", data, error);
+    code = int'($signed(data[7:4]));
+    window = (code < 0) ? (8 >> -code) : (8 << code);
+    $display("[%0t] ID reads %h, window field %h, so window %0d; the level's window is %0d", $time, data,
+             data[7:4], window, REPL_WINDOW);
+    if (!error && window != REPL_WINDOW)
+      fail($sformatf("ID reads window %0d, the level's window is %0d", window, REPL_WINDOW));
+  endtask
+
   // Ports held in a reset, four-state run
   // At power-up land_we shows 0 and seq_busy 1 from the seventh edge of each PLL clock, with no root edge
   // needed. In a later reset they show them from the third root edge after rst_n falls, or the fourth when
@@ -2789,6 +2805,7 @@ module umeara_nx_tb;
         "rate_switch":   begin prologue(1'b0); test_rate_switch(); end
         "slow_random":   begin prologue(1'b1); test_random(); end
         "registers":     begin prologue(1'b0); test_registers(); end
+        "window":        begin prologue(1'b0); test_window(); end
         "capture":       begin prologue(1'b0); test_capture(); end
         "scan_schedule": begin prologue(1'b0); test_scan_schedule(); end
         "fourstate":     begin fourstate_prologue(); test_fourstate(); end
