@@ -1550,8 +1550,9 @@ which is 1,024 more than at *W* = 8.
 
 The APB window reaches macros 0 to 19: ingress 0 to 3, middle 4 to 7, egress 8 to 11 and replication
 12 to 19. The first address beyond the macros is 0x28000, where it is 0x24000 at *W* = 8. The control
-page from 0x3F000 is unchanged. ``ID`` reads the same value at both windows, because nothing in the
-RTL tells them apart there.
+page from 0x3F000 is unchanged. ``ID[7:4]`` gives the window, 0x0 at *W* = 8 and 0x1 at *W* = 16, from
+the derivative's release 1.1 (Umeara-NX interface, section 4). Release 1.0 of the derivative reads
+0x554E5801 at both windows, because nothing in its RTL told them apart there.
 
 Sizes
 -----
@@ -2162,8 +2163,8 @@ Interface and integration
 -------------------------
 
 At the ports, the derivative differs from ``umeara_nx`` only in the schedule memory. It has 20
-macros, an SRAM window up to macro 19 and replication selects of 4 bits, and ``ID`` reads the same
-(Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the same clocks, port
+macros, an SRAM window up to macro 19 and replication selects of 4 bits, and from release 1.1 ``ID``
+reads 0x554E5811 (Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the same clocks, port
 budgets and modes and its pins in the same order on the same edges, on an outline of 561.60 um by
 281.88 um. Its notch for the trace-capture block is 279.72 um by 139.86 um (Umeara-NX integration
 notes, section 9).

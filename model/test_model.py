@@ -147,6 +147,17 @@ class Replication(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.macro_count(2)
 
+    def test_identity_gives_window(self):
+        self.assertEqual(model.identity(8), 0x554E5801)
+        self.assertEqual(model.identity(16), 0x554E5811)
+        self.assertEqual(model.identity(4), 0x554E58F1)
+        for window in model.WINDOWS:
+            self.assertEqual(model.window_from_identity(model.identity(window)), window)
+        for value in (0x554E5821, 0x554E5800, 0x004E5801):
+            with self.assertRaises(ValueError):
+                model.window_from_identity(value)
+        print("  ID reads " + ", ".join(f"{model.identity(window):08x} at W={window}" for window in model.WINDOWS))
+
     def test_window_reaches_own_egress_switch(self):
         for window in model.WINDOWS:
             for cluster in range(model.CLUSTERS):

@@ -46,6 +46,27 @@ def macro_count(window):
     return 12 + 2 * replication_bits(window)
 
 
+# ID register: 0x554E58 in bits [31:8], log2(window) - 3 as a signed 4-bit field in [7:4], 1 in [3:0]
+ID_BASE = 0x554E5801
+
+
+def identity(window):
+    code = (replication_bits(window) - 3) & 0xF
+    return ID_BASE | (code << 4)
+
+
+def window_from_identity(value):
+    if value & 0xFFFFFF0F != ID_BASE:
+        raise ValueError(f"ID {value:08x} is not Umeara-NX's")
+    code = (value >> 4) & 0xF
+    if code >= 8:
+        code -= 16
+    window = 8 << code if code >= 0 else 8 >> -code
+    if window not in WINDOWS:
+        raise ValueError(f"ID {value:08x} gives no window the block is built with")
+    return window
+
+
 def empty_schedule(window=8):
     return [[0] * WORDS for _ in range(macro_count(window))]
 
