@@ -74,8 +74,7 @@
       "+test=apb_reset +seed=8",
       "+test=rate_switch +seed=9",
       "+test=slow_random +seed=10",
-      "+test=registers +seed=11",
-      "+test=window +seed=14",
+      "+test=registers,window +seed=11,14",
       "+test=capture,scan_schedule +seed=12,13"
     ]
   },
