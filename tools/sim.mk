@@ -12,10 +12,11 @@ SIM_RTL       := $(shell sed -e 's/#.*//' $(or $(SYNTH_FILELIST),rtl/files.f) 2>
 SIM_BENCH     := tb/$(SIM_TOP)_tb.sv
 
 # Bench runs as test/seed, the same list as the sign-off bench runs
-# The derivative's release 1.0 reads window 8 in ID, so its list leaves out the window run.
+# The derivative's release 1.0 reads window 8 in ID, so its register run leaves out the window test.
+SIM_REGISTER_RUN_umeara_nx     := registers,window/11,14
+SIM_REGISTER_RUN_umeara_nx_w16 := registers/11
 SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset/7 apb_reset/8 \
-            rate_switch/9 slow_random/10 registers/11 $(if $(filter umeara_nx,$(SIM_TOP)),window/14) \
-            capture,scan_schedule/12,13
+            rate_switch/9 slow_random/10 $(SIM_REGISTER_RUN_$(SIM_TOP)) capture,scan_schedule/12,13
 RATEMUX_SEEDS ?= 1 2 3 4
 
 # Rate multiplexer runs with nominal synchronizers and with the settling model holding 50% of changes
