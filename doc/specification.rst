@@ -2164,9 +2164,9 @@ Interface and integration
 
 At the ports, the derivative differs from ``umeara_nx`` only in the schedule memory. It has 20
 macros, an SRAM window up to macro 19 and replication selects of 4 bits, and from release 1.1 ``ID``
-reads 0x554E5811 (Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the same clocks, port
-budgets and modes and its pins in the same order on the same edges, on an outline of 561.60 um by
-281.88 um. Its notch for the trace-capture block is 279.72 um by 139.86 um (Umeara-NX integration
+reads 0x554E5811 (Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the
+same clocks, port budgets and modes and its pins in the same order on the same edges, on an outline of
+561.60 um by 281.88 um. Its notch for the trace-capture block is 279.72 um by 139.86 um (Umeara-NX integration
 notes, section 9).
 
 Building the level
@@ -2219,3 +2219,47 @@ The derivative's limits differ from section 11 in these rows. The others are the
      - at most 159,000 um2
    * - Static IR drop
      - 3% per rail, with 3.5 mW per macro for 20 macros
+
+Release 1.1: the window in ``ID``
+---------------------------------
+
+Release 1.1 of the derivative makes ``ID[7:4]`` read 0x1, the code of window 16, so software can tell
+the two levels apart before it writes a schedule. It is the derivative's first functional change
+after release, made in metal on the base layers of its release 1.0 through the ECO stage (section
+12). ``umeara_nx`` and its releases do not change.
+
+The derivative's RTL and scripts stay as released, so ``make w16-final`` still builds release 1.0's
+database from this checkout (routed DEF sha256 0c0889ce, which ``eco/base_w16.sha256`` holds). The RTL
+and bench change is the patch ``eco/id_window.patch``. The APB loader takes the window as a parameter
+and sets ``ID[7:4]`` from it, the top passes it down, and the bench's ``ID`` value and register run
+follow. ``make w16-change-src`` applies the patch to a copy of the checkout in
+``build/w16/change/id_window/src``, and the change's synthesis, simulation, equivalence and own checks
+run in that copy. Its sign-off configuration, ``signoff/umeara_nx_w16_id_window.toml``, reads the
+copy's RTL and bench through a design file written into the build folder, and holds the frozen table
+of a metal-only change against release 1.0.
+
+The change file ``eco/id_window.tcl`` finds the ID select in the routed netlist by structure and ORs it
+into the data of ``PRDATA`` bit 4 through one spare AO21 (``spare_32_ao0``), with ``A2`` on the
+module's tie-high net. No cell is added, removed or moved. The run record "Replication window in ID"
+gives the plan, the paths and the masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make w16-release``
+     - release 1.0 from the sources (``make w16-final``), its DEF checked against the hash, then the
+       change into ``build/w16/eco/id_window``
+   * - ``make w16-change-sim``
+     - every bench run on the changed RTL, and the register and window runs at window 8
+   * - ``make w16-change-equivalence``
+     - the change's routed netlist against the changed RTL (``CHANGE_NETLIST`` names another netlist)
+   * - ``make w16-signoff``
+     - the whole sign-off of the change, then the own checks in the copy
+   * - ``make w16-release-signoff``
+     - the release run of the change, with the frozen table against release 1.0
+   * - ``make w16-masks``
+     - the layer-by-layer XOR of release 1.0 and the change; ``make w16-masks-inject`` must fail on a
+       moved cell

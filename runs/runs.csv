@@ -91,3 +91,9 @@ drc16_seed7,2026-12-21,sign-off partial,,,,,,0,,the same with --seed 7 -j 4: drc
 ci_host2_final,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 01a4e41 on the replaced machine with an empty HOME and THREADS=8: CI PASS in 1977 s with both levels; the later commits change only the run table
 window_w16_1_0,2026-12-21,simulation,,,,,,,,make w16-sim SIM_RUNS=window/14 on the derivative's release 1.0 RTL: BENCH FAIL; ID reads 554e5801 so window 8 against the level's 16 (run record Replication window in ID)
 window_w8,2026-12-21,simulation,,,,,,,,make sim SIM_RUNS=window/14 on umeara_nx: BENCH PASS; ID reads 554e5801 so window 8
+eco_id_window,2026-12-21,routed,98.3,0,293.5,13.8,0,not run,8675.1,make w16-eco ECO=id_window THREADS=4 on release 1.0's routed database (DEF 0c0889ce rebuilt by make w16-final): ID select net5234 ORed into ID bit 4 by spare_32_ao0; 0 cells added/removed/moved; 4 nets rerouted; 274 router markers as the start; routed DEF d4a75741 twice; flow reports as release 1.0
+change_sim_w16,2026-12-21,simulation,,,,,,,,make w16-change-sim: every bench run of the derivative on the patched RTL PASS (window test reads 554e5811 so window 16) and the register and window tests at window 8 PASS (554e5801)
+eq_id_window,2026-12-21,equivalence,,,,,,,,make w16-change-equivalence: the change's routed netlist against the patched RTL at window 16: EQUIVALENT
+eq_id_window_base,2026-12-21,equivalence,,,,,,,,make w16-change-equivalence CHANGE_NETLIST=build/w16/pnr/final.v: release 1.0's routed netlist against the patched RTL: NOT-EQUIVALENT; first difference at apb_prdata[4]
+masks_w16_1_1,2026-12-21,masks,,,,,,,,make w16-masks THREADS=2: XOR of release 1.0 and the change; only M2 to M6 and V1 to V5 differ; PASS in 357 s
+masks_inject_w16,2026-12-21,masks,,,,,,,,make w16-masks-inject: _048679_ moved by three sites; the comparison fails on the base layers as it must (PASS of the negative test)
