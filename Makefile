@@ -11,14 +11,21 @@ BUILD          ?= build/w16
 REPL_WINDOW    := 16
 SIGNOFF_CFG    := signoff/umeara_nx_w16.toml
 SYNTH_TOP      := umeara_nx_w16
-SYNTH_FILELIST := rtl/files_w16.f
+SYNTH_FILELIST := $(BUILD)/synth/files.f
 SYNTH_DIR      ?= $(BUILD)/synth
 PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx_w16.v
 ECO_BASE       ?= $(PNR_DIR)
 ECO_CFG        := signoff/umeara_nx_w16_eco.toml
+DESIGN_FILE    := designs/umeara_nx_w16.json
+BASE_HASH      := eco/base_w16.sha256
+BASE_NAME      := the derivative's release 1.0
+BASE_COMMIT    := 37e52c2371ea36f78d4a0465f49f610d38aba231
+RELEASE_ECO    ?= id_window
+MASKS_CELL     ?= _048679_
 else ifeq ($(LEVEL),umeara_nx)
 SIGNOFF_CFG    := signoff/umeara_nx.toml
+DESIGN_FILE    := design.json
 else
 $(error LEVEL must be umeara_nx or umeara_nx_w16, not $(LEVEL))
 endif
@@ -31,6 +38,20 @@ FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
+
+# Derivative's file list
+# It is rtl/files.f with the derivative's top in place of rtl/umeara_nx.sv. Make writes it while it reads
+# this file, because the simulation and synthesis includes read the list as they load. The list is
+# written under a name of its own and moved into place only when its text changes, so a second make on
+# the same build folder never reads half a list.
+ifeq ($(LEVEL),umeara_nx_w16)
+ifneq ($(shell mkdir -p $(dir $(SYNTH_FILELIST)) && grep -qx 'rtl/umeara_nx\.sv' rtl/files.f \
+    && sed -e 's|^rtl/umeara_nx\.sv$$|rtl/umeara_nx_w16.sv|' rtl/files.f > $(SYNTH_FILELIST).$$$$ \
+    && { cmp -s $(SYNTH_FILELIST).$$$$ $(SYNTH_FILELIST) && rm $(SYNTH_FILELIST).$$$$ \
+         || mv $(SYNTH_FILELIST).$$$$ $(SYNTH_FILELIST); } && echo written),written)
+$(error cannot write $(SYNTH_FILELIST) from rtl/files.f with the top rtl/umeara_nx.sv)
+endif
+endif
 
 # Tool recipes: simulation, synthesis, layout, equivalence
 # The change's recipes use the layout's lists and recipes, so their include comes last.
@@ -167,13 +188,15 @@ own-checks: ratemux fourstate scan-sim scan-capture scan-schedule check-floorpla
 # Synthesis of the current RTL, the release layout, then the whole sign-off and the own checks
 # The sign-off compares the synthesized netlist with the RTL, and the layout with both.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
-# The derivative is laid out from its RTL (make final), with no base and no change.
+# The derivative's release 1.1 is its change on release 1.0, which make final lays out from the
+# released RTL, so the sign-off takes the change's copy and synthesis.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 
 ifeq ($(LEVEL),umeara_nx_w16)
-signoff: synth final
-	signoff run $(SIGNOFF_CFG) -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks
+signoff: synth release change-synth
+	signoff run $(CHANGE_CFG) -D change=$(CHANGE_DIR) -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) \
+	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(MAKE) release-checks
 else
 signoff: synth release
 	signoff run $(SIGNOFF_CFG) -D layout=$(RELEASE_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
@@ -186,8 +209,9 @@ endif
 # so that none given to this make reaches the base.
 .PHONY: base base-check base-hash
 
-BASE_COMMIT  := 1277740b422acd45c7cb47b332f1efeeed9b4bc4
-BASE_HASH    := eco/base.sha256
+BASE_COMMIT  ?= 1277740b422acd45c7cb47b332f1efeeed9b4bc4
+BASE_HASH    ?= eco/base.sha256
+BASE_NAME    ?= release 1.1
 BASE_DIR      = $(abspath $(BUILD))/base
 BASE_SRC      = $(BASE_DIR)/src
 BASE_BUILD    = $(BASE_DIR)/build
@@ -195,15 +219,16 @@ BASE_SETTINGS = BUILD=$(BASE_BUILD) THREADS=$(THREADS) REPL_WINDOW=8 SYNTH_DIR=b
     SYNTH_SLVT=0 PNR_DIR=build/pnr PNR_NETLIST=build/synth/umeara_nx.v PNR_SDC=constraints/flow.sdc \
     PNR_MODES="full reduced"
 
-# Compare a routed DEF with the hash of release 1.1
+# Compare a routed DEF with the hash of the release that the change starts from
 # $(1) layout folder
 define check_base_def
 	@test -f $(1)/final.def || { echo "base: FAIL no routed DEF $(1)/final.def"; exit 1; }
 	@expected=$$(grep -v '^#' $(BASE_HASH) | cut -c1-64); actual=$$(sha256sum $(1)/final.def | cut -c1-64); \
 	echo "base: $(1)/final.def sha256 $$actual"; \
 	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
-	    echo "base: FAIL the routed DEF is not release 1.1's (expected $${expected:-nothing}, from $(BASE_HASH))"; exit 1; fi
-	@echo "base: PASS $(1) holds the routed DEF of release 1.1"
+	    echo "base: FAIL the routed DEF is not that of $(BASE_NAME) (expected $${expected:-nothing}, from $(BASE_HASH))"; \
+	    exit 1; fi
+	@echo "base: PASS $(1) holds the routed DEF of $(BASE_NAME)"
 endef
 
 # Extract the commit, refuse a tree that differs from it, lay it out and check the DEF
@@ -236,15 +261,16 @@ base:
 base-check:
 	$(call check_base_def,$(ECO_BASE))
 
-# Write the hash file from a build of release 1.1 (RELEASE_BUILD, a build folder)
+# Write the hash file from a build of the base release (RELEASE_BUILD, a build folder)
 base-hash:
-	@test -f "$(RELEASE_BUILD)/pnr/final.def" || { echo "base-hash: give RELEASE_BUILD, a build folder of release 1.1"; exit 1; }
-	@{ echo "# Generated by make base-hash: sha256sum of the routed DEF in a build of release 1.1 ($(BASE_COMMIT))"; \
+	@test -f "$(RELEASE_BUILD)/pnr/final.def" || { echo "base-hash: give RELEASE_BUILD, a build folder of $(BASE_NAME)"; exit 1; }
+	@{ echo "# Generated by make base-hash: sha256sum of the routed DEF in a build of $(BASE_NAME) ($(BASE_COMMIT))"; \
 	   cd $(RELEASE_BUILD) && sha256sum pnr/final.def; } > $(BASE_HASH)
 	@cat $(BASE_HASH)
 
 # Release 1.2: the change RELEASE_ECO on the base
 # The base is built here unless ECO_BASE names another folder, whose DEF is then checked.
+# The derivative's base is its release 1.0, which make final lays out from this checkout.
 RELEASE_ECO ?= macro_hold
 RELEASE_DIR  = $(BUILD)/eco/$(RELEASE_ECO)
 
@@ -252,18 +278,29 @@ RELEASE_DIR  = $(BUILD)/eco/$(RELEASE_ECO)
 
 base-ready: $(if $(filter $(BASE_BUILD)/pnr,$(ECO_BASE)),base,base-check)
 
+ifeq ($(LEVEL),umeara_nx_w16)
+base-check: $(if $(filter $(PNR_DIR),$(ECO_BASE)),final)
+endif
+
 release: base-ready
 	$(MAKE) eco ECO=$(RELEASE_ECO)
 
 # The schedule run must also lose words on the base, as it did on release 1.1.
+# The derivative's own checks run in the change's copy, on its RTL and benches.
+ifeq ($(LEVEL),umeara_nx_w16)
+release-checks: release change-synth
+	$(CHANGE_MAKE) own-checks PLACED_DIR=$(abspath $(ECO_BASE)) ROUTED_DIR=$(abspath $(RELEASE_DIR))
+else
 release-checks: release
 	$(MAKE) own-checks PLACED_DIR=$(ECO_BASE) ROUTED_DIR=$(RELEASE_DIR)
 	$(MAKE) scan-schedule-base SCAN_NETLIST=$(ECO_BASE)/final.v SCAN_RECORD=$(ECO_BASE)/scan_chains.txt
+endif
 
 # The release run, with its own output folder
 ifeq ($(LEVEL),umeara_nx_w16)
-release-signoff: synth final
-	signoff run $(SIGNOFF_CFG) --release -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
+release-signoff: synth release change-synth
+	signoff run $(CHANGE_CFG) --release -D change=$(CHANGE_DIR) -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) \
+	    -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
 else
 release-signoff: synth release
 	signoff run $(ECO_CFG) --release -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_ARGS) \
@@ -272,6 +309,51 @@ endif
 
 release-handoff: release
 	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(RELEASE_ECO)
+
+# Change with an RTL patch
+# The patch eco/CHANGE.patch applies to a copy of the checkout, so the released sources stay as
+# they are and make still rebuilds the release, and eco/CHANGE.tcl applies the change to the
+# release's routed database. The copy's synthesis, benches and equivalence run in the copy.
+.PHONY: change-src change-synth change-sim change-bench change-equivalence
+
+CHANGE       ?= $(RELEASE_ECO)
+CHANGE_DIR    = $(BUILD)/change/$(CHANGE)
+CHANGE_SRC    = $(CHANGE_DIR)/src
+CHANGE_BUILD  = $(abspath $(CHANGE_DIR))/build
+CHANGE_CFG    = signoff/$(SYNTH_TOP)_$(CHANGE).toml
+CHANGE_MAKE   = $(MAKE) --no-print-directory -C $(CHANGE_SRC) LEVEL=$(LEVEL) BUILD=$(CHANGE_BUILD) THREADS=$(THREADS)
+
+# Copy the checkout's files and apply the patch, rewriting only the files that differ
+change-src:
+	@test -f eco/$(CHANGE).patch || { echo "change: FAIL no patch eco/$(CHANGE).patch"; exit 1; }
+	@rm -rf $(CHANGE_DIR)/next && mkdir -p $(CHANGE_DIR)/next
+	@git ls-files -z | rsync -a --from0 --files-from=- . $(CHANGE_DIR)/next
+	@cd $(CHANGE_DIR)/next && patch -p1 --forward --quiet < $(CURDIR)/eco/$(CHANGE).patch \
+	    || { echo "change: FAIL eco/$(CHANGE).patch does not apply to this checkout"; exit 1; }
+	@mkdir -p $(CHANGE_SRC) && rsync -rlc --delete $(CHANGE_DIR)/next/ $(CHANGE_SRC)/ && rm -rf $(CHANGE_DIR)/next
+	@echo "change: eco/$(CHANGE).patch applied to a copy in $(CHANGE_SRC)"
+	$(PYTHON) scripts/change_design.py --source $(CHANGE_SRC) --design $(DESIGN_FILE) --out $(CHANGE_DIR)/design.json
+
+change-synth: change-src
+	$(CHANGE_MAKE) synth
+
+# Every bench run of the level on the changed RTL, and the window and register runs at the other window
+CHANGE_OTHER_LEVEL = $(if $(filter umeara_nx,$(LEVEL)),umeara_nx_w16,umeara_nx)
+
+change-sim: change-src
+	$(CHANGE_MAKE) sim
+	$(MAKE) --no-print-directory -C $(CHANGE_SRC) sim LEVEL=$(CHANGE_OTHER_LEVEL) BUILD=$(CHANGE_BUILD)/other \
+	    SIM_RUNS="registers/11 window/14"
+
+# Sources checks of the sign-off on the changed RTL and bench
+change-bench: change-src
+	signoff run $(CHANGE_CFG) --only lock,design,bench,coverage -D change=$(CHANGE_DIR) --out $(BUILD)/signoff/change_bench
+
+# Equivalence of a netlist with the changed RTL, the change's routed netlist unless CHANGE_NETLIST is given
+CHANGE_NETLIST ?= $(RELEASE_DIR)/final.v
+
+change-equivalence: change-synth
+	$(CHANGE_MAKE) equivalence NETLIST=$(abspath $(CHANGE_NETLIST))
 
 # Hand-off views, checked against the routed layout
 # Every view is named after the level's top.
@@ -345,11 +427,11 @@ pin-order: $(PNR_DIR)/final.def
 
 # Picture of the release layout for the README, drawn from the merged GDS
 # The spare modules are marked, and the spare cells that the change put into use stand out.
-# The derivative's picture is of its own layout, with its spare modules marked.
+# The derivative's picture is of its release 1.1, the change on its own layout.
 ifeq ($(LEVEL),umeara_nx_w16)
-routed-picture: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def scripts/routed_picture.py
-	$(PYTHON_EXE) scripts/routed_picture.py --gds $(PNR_DIR)/final.gds --top umeara_nx_w16 \
-	    --spares-def $(PNR_DIR)/final.def --png doc/layout_w16_routed.png
+routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx_w16 \
+	    --spares-def $(RELEASE_DIR)/final.def --used-def $(RELEASE_DIR)/final.def --png doc/layout_w16_routed.png
 else
 routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
 	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx \
@@ -371,7 +453,7 @@ masks: scripts/gds_layers.py
 	@test -f $(RELEASE_DIR)/final.gds || { echo "masks: no layout $(RELEASE_DIR)/final.gds (make release)"; exit 1; }
 	@mkdir -p $(MASKS_DIR)
 	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final.gds $(RELEASE_DIR)/final.gds \
-	    --threads $(THREADS) --rst $(MASKS_DIR)/$(RELEASE_ECO).rst | tee $(MASKS_DIR)/$(RELEASE_ECO).log
+	    --top $(PNR_TOP) --threads $(THREADS) --rst $(MASKS_DIR)/$(RELEASE_ECO).rst | tee $(MASKS_DIR)/$(RELEASE_ECO).log
 
 # Move one cell of the base by three sites and expect the comparison to fail on base layers
 MASKS_CELL ?= _41027_
@@ -391,7 +473,7 @@ $(MASKS_INJECT)/final.gds: $(MASKS_INJECT)/final.def scripts/merge_gds.py
 	$(merge_gds)
 
 masks-inject: $(MASKS_INJECT)/final.gds scripts/gds_layers.py
-	@$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final.gds $< --threads $(THREADS) > $(MASKS_INJECT)/gds_layers.log 2>&1; \
+	@$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final.gds $< --top $(PNR_TOP) --threads $(THREADS) > $(MASKS_INJECT)/gds_layers.log 2>&1; \
 	status=$$?; grep "^gds_layers: \(FAIL\|PASS\)" $(MASKS_INJECT)/gds_layers.log; \
 	if [ $$status = 1 ] && grep -q "^gds_layers: FAIL layers other than metal and via layers differ: .*2/0 FIN" $(MASKS_INJECT)/gds_layers.log; then \
 	    echo "masks-inject: PASS, the comparison fails on the moved cell's base layers"; \

@@ -2185,7 +2185,8 @@ a parameter of the top. Edit ``rtl/umeara_nx.sv`` only, then write the derived t
    * - Item
      - ``umeara_nx_w16``
    * - Top and file list
-     - ``rtl/umeara_nx_w16.sv``, ``rtl/files_w16.f``
+     - ``rtl/umeara_nx_w16.sv``, ``rtl/files.f`` with this top in place of ``rtl/umeara_nx.sv``,
+       which make writes to ``build/w16/synth/files.f``
    * - Design description
      - ``designs/umeara_nx_w16.json``
    * - Sign-off configuration
