@@ -39,7 +39,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* 
 # Read the RTL
 set root [pwd]
 set files {}
-foreach line [split [read [open $root/$file_list]] "\n"] {
+foreach line [split [read [open [file join $root $file_list]]] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
     lappend files $root/$line
