@@ -111,14 +111,14 @@ model-test:
 
 # Sign-off checks on the sources
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # Constraints and taps on the placed design
 early: $(BUILD)/pnr/3_place.def
-	signoff run $(SIGNOFF_CFG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/pnr/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Layout folders that the own checks read, the respin's unless given
 # For the release, placement-stage files come from the base and routed ones from the change.
@@ -154,12 +154,62 @@ check-floorplan-inject: $(PLACED_DIR)/3_place.def
 	  echo "check-floorplan-inject: FAIL exit $$status, $$missed faults missed"; exit 1; fi; \
 	echo "check-floorplan-inject: PASS, every fault failed the check"
 
-# Each level's checks run in a make call of that level.
-CI_LEVEL_TARGETS = bench mutants place check-floorplan check-floorplan-inject scan-sim equivalence early
+# Each level's checks run in two make calls of that level, one for the sign-off's checks on the
+# sources and one for the layout through placement with its checks, and all four run at once.
+CI_TARGETS_sources = bench mutants
+CI_TARGETS_layout = place check-floorplan check-floorplan-inject scan-sim equivalence early
+# The derivative's release 1.1 is a patch on its sources, whose bench checks also run.
+CI_TARGETS_layout_umeara_nx_w16 = change-bench
+CI_LOG_DIR = $(BUILD)/ci
 
+# Split of THREADS, the cores of the whole run
+# Each level takes half of THREADS and gives half of its share to the layout, the odd thread going
+# to umeara_nx and to the layout. Synthesis and equivalence run at their own 4 threads, which every
+# layout share covers when THREADS is 14 or more, so CI runs at 15.
+CI_LEVELS = umeara_nx umeara_nx_w16
+ci_upper_half = $(shell echo $$(( ($(1) + 1) / 2 )))
+ci_lower_half = $(shell echo $$(( $(1) / 2 )))
+CI_THREADS_umeara_nx = $(call ci_upper_half,$(THREADS))
+CI_THREADS_umeara_nx_w16 = $(call ci_lower_half,$(THREADS))
+CI_RUNS = $(foreach level,$(CI_LEVELS),$(level):layout:$(call ci_upper_half,$(CI_THREADS_$(level))) \
+    $(level):sources:$(call ci_lower_half,$(CI_THREADS_$(level))))
+
+# Run the four calls at once, each into its own log, then print the logs and judge each level
 ci: model-test cases-check derived-top-check
-	$(MAKE) $(CI_LEVEL_TARGETS) LEVEL=umeara_nx
-	$(MAKE) $(CI_LEVEL_TARGETS) LEVEL=umeara_nx_w16
+	@[ "$(THREADS)" -ge 4 ] 2>/dev/null || { echo "ci: FAIL THREADS must be a number of at least 4, not $(THREADS)"; exit 1; }
+	@mkdir -p $(CI_LOG_DIR)
+	@for run in $(CI_RUNS); do \
+	  level=$${run%%:*}; part=$${run#*:}; part=$${part%:*}; threads=$${run##*:}; \
+	  log=$(CI_LOG_DIR)/$$level.$$part.log; rm -f $$log $$log.status; \
+	  case $$part in sources) targets="$(CI_TARGETS_sources)" ;; *) targets="$(CI_TARGETS_layout)" ;; esac; \
+	  [ $$level.$$part != umeara_nx_w16.layout ] || targets="$$targets $(CI_TARGETS_layout_umeara_nx_w16)"; \
+	  echo "ci: $$level $$part started with THREADS=$$threads, log in $$log"; \
+	  { start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$targets LEVEL=$$level THREADS=$$threads > $$log 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); echo "$$status $$seconds" > $$log.status; \
+	    echo "ci: $$level $$part finished with exit $$status in $$seconds s"; } & \
+	done; \
+	wait
+	@for run in $(CI_RUNS); do \
+	  level=$${run%%:*}; part=$${run#*:}; part=$${part%:*}; \
+	  echo "ci: ---- $$level $$part, $(CI_LOG_DIR)/$$level.$$part.log ----"; cat $(CI_LOG_DIR)/$$level.$$part.log; \
+	done
+	@failed=0; \
+	for level in $(CI_LEVELS); do \
+	  verdict=PASS; times=; \
+	  for part in layout sources; do \
+	    log=$(CI_LOG_DIR)/$$level.$$part.log; status=; seconds=; \
+	    read status seconds 2>/dev/null < $$log.status; \
+	    times="$$times, $$part $${seconds:-unknown} s"; \
+	    if [ "$$status" != 0 ]; then \
+	      tail -20 $$log | sed "s/^/ci: $$level $$part: /"; \
+	      echo "ci: $$level $$part FAIL (exit $${status:-unknown}), log in $$log"; verdict=FAIL; \
+	    fi; \
+	  done; \
+	  echo "ci: $$level $$verdict ($${times#, })"; \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed != 0 ]; then echo "ci: FAIL, $$failed of $(words $(CI_LEVELS)) levels failed"; exit 1; fi
 	@echo "CI PASS"
 
 # SLVT share of the routed cells
@@ -347,7 +397,8 @@ change-sim: change-src
 
 # Sources checks of the sign-off on the changed RTL and bench
 change-bench: change-src
-	signoff run $(CHANGE_CFG) --only lock,design,bench,coverage -D change=$(CHANGE_DIR) --out $(BUILD)/signoff/change_bench
+	signoff run $(CHANGE_CFG) --only lock,design,bench,coverage -D change=$(CHANGE_DIR) -j $(THREADS) \
+	    --out $(BUILD)/signoff/change_bench
 
 # Equivalence of a netlist with the changed RTL, the change's routed netlist unless CHANGE_NETLIST is given
 CHANGE_NETLIST ?= $(RELEASE_DIR)/final.v
