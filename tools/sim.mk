@@ -40,7 +40,7 @@ define judge_log
 	fi
 endef
 
-.PHONY: sim ratemux fourstate sim-verilator
+.PHONY: sim sim-netlist ratemux fourstate sim-verilator
 
 sim:
 	@test -f $(SIM_BENCH) || { echo "sim: FAIL no bench $(SIM_BENCH) for $(SIM_TOP)"; exit 1; }
@@ -55,6 +55,28 @@ sim:
 	  $(call judge_log,$$log,$$test seed $$seed,sim); \
 	done; \
 	[ $$failed = 0 ] || { echo "sim: $$failed runs failed"; exit 1; }
+
+# Bench runs on a netlist, with the kit's RVT models and their LVT and SLVT twins
+SIM_NETLIST ?= $(BUILD)/pnr/final.v
+SIM_NETLIST_DIR = $(SIM_DIR)/netlist
+
+sim-netlist:
+	@test -f $(SIM_NETLIST) || { echo "sim-netlist: FAIL no netlist $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_NETLIST_DIR)/poppy
+	$(PYTHON) scripts/scan_cells.py --netlist $(SIM_NETLIST) --models $(dir $(firstword $(SCAN_KIT_MODELS))) \
+	  --macro fakeram7_256x256 --out $(SIM_NETLIST_DIR)/cells_vt.v
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  test=$${run%/*}; seed=$${run#*/}; log=$(SIM_NETLIST_DIR)/poppy/$$test.$$seed.log; \
+	  echo "sim-netlist: running $$test seed $$seed on $(SIM_NETLIST)"; \
+	  poppy sim --timescale 1ns/1ps -nospecify --cache $(SIM_NETLIST_DIR)/poppy_cache \
+	    $(addprefix -v ,$(SCAN_KIT_MODELS)) -v $(SIM_NETLIST_DIR)/cells_vt.v --top $(SIM_TOP)_tb \
+	    $(SIM_MACRO) $(SIM_NETLIST) $(SIM_BENCH) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h "ID reads\|BENCH FAIL" $$log | head -3 | sed "s/^/sim-netlist: $$test: /"; \
+	  $(call judge_log,$$log,$$test seed $$seed,sim-netlist); \
+	done; \
+	[ $$failed = 0 ] || { echo "sim-netlist: $$failed runs failed"; exit 1; }
 
 ratemux:
 	@mkdir -p $(SIM_DIR)/poppy
