@@ -364,7 +364,7 @@ release-handoff: release
 # The patch eco/CHANGE.patch applies to a copy of the checkout, so the released sources stay as
 # they are and make still rebuilds the release, and eco/CHANGE.tcl applies the change to the
 # release's routed database. The copy's synthesis, benches and equivalence run in the copy.
-.PHONY: change-src change-synth change-sim change-bench change-equivalence
+.PHONY: change-src change-synth change-sim change-sim-netlist change-bench change-equivalence
 
 CHANGE       ?= $(RELEASE_ECO)
 CHANGE_DIR    = $(BUILD)/change/$(CHANGE)
@@ -394,6 +394,13 @@ change-sim: change-src
 	$(CHANGE_MAKE) sim
 	$(MAKE) --no-print-directory -C $(CHANGE_SRC) sim LEVEL=$(CHANGE_OTHER_LEVEL) BUILD=$(CHANGE_BUILD)/other \
 	    SIM_RUNS="registers/11 window/14"
+
+# Bench runs of the changed bench on a netlist, the change's routed netlist unless CHANGE_NETLIST is given
+change-sim-netlist: change-src
+	$(CHANGE_MAKE) sim-netlist SIM_NETLIST=$(abspath $(CHANGE_NETLIST)) SIM_RUNS="$(CHANGE_SIM_RUNS)" \
+	    BUILD=$(CHANGE_BUILD)/$(notdir $(patsubst %/,%,$(dir $(abspath $(CHANGE_NETLIST)))))
+
+CHANGE_SIM_RUNS ?= registers,window/11,14
 
 # Sources checks of the sign-off on the changed RTL and bench
 change-bench: change-src
