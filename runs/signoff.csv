@@ -63,3 +63,19 @@ umeara_nx_w16-eco,setup_slack_ns,0.105824
 umeara_nx_w16-eco,synth_cells,42771
 umeara_nx_w16-eco,timed_endpoints,96708
 umeara_nx_w16-eco,wire_length_um,834627
+umeara_nx_w16-id_window,bench_cycles,389959
+umeara_nx_w16-id_window,bench_in_bits_per_cycle,256
+umeara_nx_w16-id_window,bench_landed_bits_per_cycle,512
+umeara_nx_w16-id_window,cell_area_um2,8675.06
+umeara_nx_w16-id_window,core_area_um2,156487
+umeara_nx_w16-id_window,die_area_um2,158304
+umeara_nx_w16-id_window,excepted_endpoints,27305
+umeara_nx_w16-id_window,exceptions,53
+umeara_nx_w16-id_window,hold_slack_ns,0.013302
+umeara_nx_w16-id_window,max_delays_ns,2.2222
+umeara_nx_w16-id_window,period_ns,0.8889
+umeara_nx_w16-id_window,power_mw,137.635
+umeara_nx_w16-id_window,setup_slack_ns,0.105824
+umeara_nx_w16-id_window,synth_cells,42767
+umeara_nx_w16-id_window,timed_endpoints,96708
+umeara_nx_w16-id_window,wire_length_um,834637
