@@ -342,8 +342,8 @@ Findings
        of an older release copies the current limits files into its checkout before the run, which adds
        a file that no window-8 configuration reads.
      - Release 1.2 rebuilt from a clean checkout with the copy, its routed DEF byte-identical (sha256
-       adf04f87), and a whole sign-off of ``umeara_nx`` ending in SIGNOFF PASS. The README's rebuild
-       steps for releases 1.2, 1.1 and 1.0 name the copy.
+       adf04f87), and a whole sign-off of ``umeara_nx`` ending in SIGNOFF PASS. The rebuild steps for
+       releases 1.2, 1.1 and 1.0 in the Umeara-NX release notes name the copy.
      - now (run rebuild12_w16: a clean clone of 37e52c2 gave 27734f54 for the base and adf04f87 for the
        change; run signoff_rebuild12_w16: SIGNOFF PASS with 29 checks on that build; the lock check of a
        checkout of ccc557e fails without the copy and passes with it)

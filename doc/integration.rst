@@ -213,8 +213,9 @@ one cycle after that (Umeara-NX interface, section 3). The port budgets of ``seq
 The schedule is loaded word by word through a staging register, one 32-bit lane at a time. The SRAM
 window is write-only, and each commit returns its verdict as the transfer's error response.
 
-#. After reset, read ``STATUS`` until it completes without an error. You may read ``ID`` (0x554E5801)
-   to check the block.
+#. After reset, read ``STATUS`` until it completes without an error. Read ``ID`` to check the block
+   and take the replication window from ``ID[7:4]`` (0x554E5801 at window 8, 0x554E5811 at window 16
+   from the derivative's release 1.1), and write the schedule for that window.
 #. Write 1 to ``CTRL`` to clear ``ERRORS``.
 #. For each macro *m* and each word *w* below the schedule length, write lanes 0 to 6 at
    0x2000 *m* + 0x20 *w* + 4 *l*, then lane 7. The lane-7 write commits the whole word.
@@ -523,10 +524,13 @@ Power). Macro timing, power and IR drop therefore rest on this model and are est
 7. Hand-off views
 =================
 
-``make handoff`` writes the hand-off views from the routed layout into ``handoff`` in the build folder,
-then checks them and fails on a miss. None of these files is committed. The RTL
+``make handoff`` writes the hand-off views from the routed layout into ``handoff`` in the build folder
+(``build/handoff``), then checks them and fails on a miss. None of these files is committed. The RTL
 (``rtl/files.f``, top module ``umeara_nx``), the project's simulation model of fakeram7_256x256 and the
-constraints of the three modes are in the repository.
+constraints of the three modes are in the repository. ``make w16-handoff`` writes the derivative's
+views, named ``umeara_nx_w16``, into ``build/w16/handoff`` with the same checks (section 9). ``make
+pin-order`` and ``make w16-pin-order`` write the pin order tables of the two levels from their routed
+layouts (Umeara-NX pin order).
 
 .. list-table::
    :header-rows: 1

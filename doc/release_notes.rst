@@ -2,14 +2,44 @@
 Umeara-NX release notes
 =======================
 
+Umeara-NX is built at two levels from one RTL: ``umeara_nx`` with a replication window of 8, and the
+derivative ``umeara_nx_w16`` with a window of 16. Each release is one commit, on which its release run
+signed the level off. The layout flow is deterministic, so a rebuild gives the routed DEF byte for
+byte as released.
+
+=================  =======  =======  ========  ===================  ======  =================
+Level              Release  Commit   Tag       Release run          Checks  Layout run
+=================  =======  =======  ========  ===================  ======  =================
+``umeara_nx_w16``  1.0      37e52c2            signoff_release_w16  29      signoff_clean_w16
+``umeara_nx``      1.2      ccc557e  ``v1.2``  signoff_release_1_2  30      signoff_clean_1_2
+``umeara_nx``      1.1      1277740  ``v1.1``  signoff_release_1_1  29      signoff_clean_1_1
+``umeara_nx``      1.0      ef5e351  ``v1.0``  signoff_release      29      signoff_clean
+=================  =======  =======  ========  ===================  ======  =================
+
+Every release run ended in SIGNOFF PASS with the number of checks given, on the layout that its layout
+run had built from a clean checkout. The tags are kept in the repository that built the releases and may
+not travel with every copy, but the commits do. The run record "Whole sign-off runs" sets every figure
+of each release beside the one before, and releases 1.1 and 1.0 of ``umeara_nx`` remain as they were
+signed off.
+
 umeara_nx_w16 release 1.0
 =========================
 
 ``umeara_nx_w16`` is the derivative of Umeara-NX with a replication window of 16. It is built from the
 same RTL as ``umeara_nx`` release 1.2, with its top generated from ``umeara_nx``'s and the window fixed
-at 16, and laid out on its own floorplan for twenty macros. Its release run signoff_release_w16 ended in SIGNOFF PASS with 29
-checks on commit 37e52c2, on the layout that run signoff_clean_w16 built from a clean checkout (routed
-DEF sha256 0c0889ce).
+at 16, and laid out on its own floorplan for twenty macros. Its release run signoff_release_w16 ended
+in SIGNOFF PASS with 29 checks on commit 37e52c2, on the layout that run signoff_clean_w16 built from a
+clean checkout (routed DEF sha256 0c0889ce).
+
+.. image:: layout_w16_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx_w16, metals M4 to M9, spare-cell modules in red
+
+The picture (``make w16-routed-picture``) shows that routed layout: metals M4 to M9 and its 98 spare
+modules in red. Row N holds three macro pairs, row S six pairs and R7 alone above a 27 um output band,
+and I1 stands alone between the rows at the ingress column (run record "Floorplan of the window-16
+derivative"). A clean checkout of commit 66ce240 rebuilt the same DEF byte for byte on a replaced
+machine with an empty build folder (run rebuild_w16_host2), and CI passed there (run ci_host2).
 
 What differs from umeara_nx for the chip
 ----------------------------------------
@@ -47,7 +77,8 @@ What differs from umeara_nx for the chip
      - 315.8 ps full, 315.1 ps reduced (own report); 324.8 ps at the idle arm (sign-off)
      - 311.2 and 312.7 ps; 329.2 ps
    * - Power and IR drop
-     - 137.6 mW on the workload at full rate (sign-off, run signoff_clean_w16), static drop 0.85% on VDD and 0.92% on VSS; the macros' share is an estimate
+     - 137.6 mW on the workload at full rate (sign-off, run signoff_clean_w16), static drop 0.85% on
+       VDD and 0.92% on VSS; the macros' share is an estimate
      - 123.8 mW, 0.80%
    * - Scan
      - 16 chains of 813 or 814 flops, 13,012 scan flops
@@ -60,14 +91,149 @@ Clocks, resets, modes, constraints, the pipeline and its latency (5 cycles), the
 scan and test protocol are those of ``umeara_nx``. The Umeara-NX specification (section 13), interface
 (section 10) and integration notes (section 9) give the detail.
 
+Sign-off
+--------
+
+The release run of the sign-off command (``make w16-release-signoff``, which runs ``signoff run
+signoff/umeara_nx_w16.toml --release`` with its own output folder) ended in SIGNOFF PASS with 29
+checks, the record check among them, on commit 37e52c2. It judged the layout that ``make
+w16-signoff`` had built from a clean checkout in run signoff_clean_w16, which also ended in SIGNOFF
+PASS, with 28 checks, and whose own checks passed.
+
+The derivative's ECO rehearsal in metal (``make w16-eco-rehearsal``) puts the spare inverters of its
+module 30 into the APB loader's waiting-flag net, with 0 cells added, removed or moved and 4 nets
+rerouted. It runs on the derivative's own routed layout with ``signoff/umeara_nx_w16_eco.toml``, and
+its whole sign-off with the frozen table ended in SIGNOFF PASS with 30 checks, the record check among
+them (run w16_eco_rehearsal_check). The first run without ``--record`` failed only the record check,
+for want of recorded figures, and run w16_eco_rehearsal_record recorded them. The record check
+compares the run's figures with the rows of ``umeara_nx_w16-eco`` in ``runs/signoff.csv``. A change
+that moves them must be signed off once with ``--record`` on the same command, and the new rows
+committed.
+
+The hand-off views (``make w16-handoff``, run handoff_w16) passed all 7 of their checks. Synthesis of
+the derivative gives 42,771 cells without its 20 macros in the sign-off (run signoff_clean_w16). Run
+synth_w16 counted 42,791 cells with the macros and 13,088 registers, against 37,044 cells with the 18
+macros and 12,044 registers at window 8 (run record "Floorplan of the window-16 derivative").
+
+Figures beside umeara_nx release 1.2
+------------------------------------
+
+The derivative's figures come from run signoff_clean_w16 and those of ``umeara_nx`` release 1.2 from
+run signoff_clean_1_2, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - ``umeara_nx_w16`` 1.0
+     - ``umeara_nx`` 1.2
+   * - Setup slack at SS, full rate
+     - +105.8 ps
+     - +76.6 ps
+   * - Setup slack at SS, reduced rate
+     - +312.3 ps
+     - +293.5 ps
+   * - Setup slack at SS, shift
+     - +138.4 ps
+     - +208.7 ps
+   * - Hold slack at FF
+     - +13.3 ps
+     - +13.3 ps
+   * - Throughput
+     - 256 in, 512 landed per cycle
+     - the same
+   * - Port register to port register
+     - 5 cycles, the replication hop closing at +163.0 ps without the spare cycle (run w16_fp_b)
+     - 5 cycles, +216.3 ps (run w16_fp_b, on the layout of signoff_clean_1_2)
+   * - Clock insertion at SS
+     - 315.8 ps full and 315.1 ps reduced (run w16_fp_b), 324.8 ps at the idle arm
+     - 311.2 and 312.7 ps, 329.2 ps at the idle arm
+   * - Clock skew
+     - 27.1 ps at SS (own report, run w16_fp_b), 38.2 ps (sign-off)
+     - 21.7 ps, 39.8 ps
+   * - Port registers from their mean arrival
+     - 11.8 ps at SS and 10.7 ps at FF (run w16_fp_b), port skew 22.8 ps (sign-off)
+     - 10.2 and 9.6 ps, 27.7 ps
+   * - Die
+     - 158,304 um2 (goal 159,000)
+     - 142,321 um2 (goal 142,900)
+   * - Starting utilization
+     - 53.2% (run w16_fp_b)
+     - 53.1%
+   * - Spare cells
+     - 98 modules, farthest row point 35.3 um (run w16_fp_b)
+     - 85 modules, 36.2 um
+   * - SLVT share
+     - 4.45%
+     - 4.23%
+   * - Synthesized cells, without the macros
+     - 42,771
+     - 37,026
+   * - Placed cells, with the spares
+     - 55,700
+     - 48,665
+   * - Static IR drop
+     - 0.92% (VSS) at 137.6 mW
+     - 0.80% at 123.8 mW
+   * - Signal layers and routing check
+     - M2 to M7, 0 violations
+     - the same
+   * - DRC and LVS
+     - 0 violations on the sign-off draw and three more, LVS traced clean
+     - the same
+   * - Coverage and mutants
+     - 99.2% and 98.9%, 30 of 30 and 19 of 20
+     - the same
+   * - Schedule through a scan test
+     - 0 of 5,120 words changed
+     - 0 of 4,608
+   * - ``ck_fast`` minimum period in the timing models
+     - 767.9 ps (run handoff_w16)
+     - 807.8 ps (run handoff_w16)
+   * - ECO rehearsal in metal
+     - SIGNOFF PASS, 0 cells added, removed or moved, 4 nets rerouted (run w16_eco_rehearsal_check)
+     - the same (run eco_rehearsal_1_1_record)
+
+Closed in this release
+----------------------
+
+* A second level at a replication window of 16, built from the released RTL. Its top is generated
+  from ``umeara_nx``'s, and the window-8 netlist of the same sources is release 1.2's byte for byte.
+* Its floorplan for twenty macros: three pairs in row N, six pairs and R7 in row S over an output band
+  cut to 27 um, and I1 between the rows, with a global route without overflow (run record "Floorplan
+  of the window-16 derivative").
+* Its bench at window 16 with the same twelve runs, cases that use all 16 lanes and every select's
+  ends, coverage, mutants, scan, capture and schedule runs with 20 macros, hand-off views and pin
+  order table (``doc/pin_order_w16.rst``).
+* The bench test ``scan_schedule`` now ends its last two scan passes with a flat load of every chain,
+  which sets every SRAM wrapper's enable, write and address registers, so a macro that is not held in
+  the core reset writes word 255 at the first root edge and the loss shows at the ports on every run.
+* Its ECO rehearsal in metal on its routed layout, described under "Sign-off" above (runs
+  w16_eco_rehearsal_record and w16_eco_rehearsal_check).
+* A second locked limits file no longer breaks the rebuild of an older release. The steps in section
+  "Rebuilding an older release" copy the current limits files into the old checkout (design review
+  DR-19).
+
+How to rebuild
+--------------
+
+``make w16-signoff`` in a checkout of commit 37e52c2 (or later) rebuilds it: synthesis of the
+derivative, the layout from its RTL into ``build/w16/pnr`` (routed DEF sha256 0c0889ce), the whole
+sign-off and the own checks. ``make w16-release-signoff`` then runs the release run on the same
+layout. Run rebuild12_w16 rebuilt release 1.2 of ``umeara_nx`` from the same commit (section "Release
+1.2").
+
 Release 1.2
 ===========
 
 Release 1.2 (commit ccc557e, tag ``v1.2``) keeps the schedule in the 18 macros through a scan test. Its
-release run signoff_release_1_2 ended in SIGNOFF PASS with the frozen table against the base of release
-1.1, on the layout that run signoff_clean_1_2 built from a clean checkout. It is a metal-only change on the
-base layers of release 1.1, made on the routed database of that release with its spare cells, so only
-the masks of M2 to M7 and V1 to V6 are made again.
+release run signoff_release_1_2 (``make release-signoff``, which runs ``signoff run
+signoff/umeara_nx_eco.toml --release``) ended in SIGNOFF PASS with 30 checks, with the frozen table
+against the base of release 1.1. It judged the layout that ``make signoff`` had built from a clean
+checkout in run signoff_clean_1_2, which also ended in SIGNOFF PASS. Release 1.2 is a metal-only change
+on the base layers of release 1.1, made on the routed database of that release with its spare cells,
+so only the masks of M2 to M7 and V1 to V6 are made again.
 
 What changed for the chip
 -------------------------
@@ -82,9 +248,28 @@ What changed for the chip
   transfer completes without an error. The interface already said that such a transfer may or may not
   have taken effect.
 * When test mode is left, ``apb_pready`` can read 1 until the sixth ``pclk`` edge after ``test_mode``
-  falls, while ``presetn`` is low. Release 1.1 behaves the same; the interface now says so.
+  falls, while ``presetn`` is low. Release 1.1 behaves the same, and the interface now says so.
 * Nothing else changed: ports, pins, pin order, outline, clocks, constraints, the scan chains and their
   order, and the test sequence.
+
+What changed in the project
+---------------------------
+
+* RTL: each SRAM wrapper also gates its macro's enable and write with the core reset synchronizer's
+  held flag, which the clock control exports (specification, freeze table), with the assertion
+  ``reset_held_idle``. Synthesis gives 37,026 cells without the 18 macros (36,998 in release 1.1).
+* Layout: the change ``eco/macro_hold.tcl`` on the routed database of release 1.1, metal only, with 16
+  spare cells, 16 new nets and 24 rerouted. Masks: M2 to M7 and V1 to V6.
+* Bench: the test ``scan_schedule`` in the sign-off bench's last run, and the chain-level bench
+  ``tb/scan_schedule_tb.sv`` with ``make scan-schedule`` in the own checks and ``make
+  scan-schedule-base`` in ``make release-checks``.
+* Build: ``make base``, ``make release``, ``make release-checks``, ``make release-signoff``, ``make
+  release-handoff`` and ``make masks``. ``make signoff`` now judges the release layout.
+* Interface: the schedule survives a scan test, a schedule write meeting the fall of ``rst_n`` is
+  dropped, and ``apb_pready`` after test mode is left is described.
+
+Unchanged: ports, pins and their order, the outline and the LEF abstract, clocks and constraints, the
+16 scan chains of 748 flops, and every cell of the base layers.
 
 How it was made
 ---------------
@@ -95,6 +280,10 @@ flag (Umeara-NX specification, freeze table and section 12). In the layout, the 
 ``we_in`` to a new net carrying ``test_mode`` ORed with the flag. 16 spare cells of ten modules build and
 carry that net (two NAND2, two OA21, eight BUFx4 and four BUFx2). No cell was added, removed, moved or
 resized, and the fill is unchanged. The picture in the README marks the cells used.
+
+The sign-off of the change held the base layers, ports, pins, pin order and outline frozen to release
+1.1. Run signoff_clean_1_2 found 16 spare cells in use, 0 cells added, removed or moved, 16 nets new
+and 24 rerouted, and run masks_1_2 found the masks below.
 
 Masks to remake
 ---------------
@@ -115,22 +304,205 @@ where the block's own paths do: ``ck_fast``'s minimum period at SS is 807.8 ps (
 1.1), because the longest new path is the block's longest internal path. Port arcs moved by 1.3 ps at
 most.
 
+Figures beside release 1.1
+--------------------------
+
+The figures of release 1.2 come from run signoff_clean_1_2 and those of release 1.1 from run
+signoff_release_1_1 or signoff_clean_1_1, unless another run is named. The run record "Whole sign-off
+runs" sets every figure of the two releases side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack at SS, full rate
+     - +76.6 ps, on the new path to ingress macro 2
+     - +106.6 ps
+   * - Setup slack at SS, reduced rate
+     - +293.5 ps
+     - +295.0 ps
+   * - Setup slack at SS, shift
+     - +208.7 ps
+     - +208.6 ps
+   * - Clock skew, own report and sign-off
+     - 21.7 ps, 39.8 ps
+     - 21.7 ps, 39.7 ps
+   * - Schedule words changed through a scan test
+     - 0 of 4,608 (``make scan-schedule``)
+     - 25 lost (run signoff_clean_1_2, ``make scan-schedule-base``)
+
+Closed in this release
+----------------------
+
+* The schedule survives a scan test that ends with the interface's exit sequence. Each macro is held
+  idle while the core reset synchronizer holds, made in metal on release 1.1 with 16 spare cells. The
+  chain-level bench and the bench test ``scan_schedule`` lost schedule words on release 1.1 and keep
+  every word on release 1.2, the chain-level bench also through the chains of its routed netlist (run
+  record "Schedule after a scan test").
+* The base of a change is release 1.1 rebuilt from its commit and checked against the hash of its
+  routed DEF (``make base``).
+* The masks to remake come from a layer-by-layer XOR of the base and the change (``make masks``), which
+  fails on a moved cell (``make masks-inject``).
+* The final and ECO stages share their view writing, GDS merge and routed reports, and the merged GDS
+  carries no time stamps, so a rebuild of a layout gives the same file.
+* Release 1.1's 919 fewer hold buffers are traced to the layout that the repair started from, not to
+  the reduced-mode scenes (run record "Hold buffers of releases 1.0 and 1.1").
+
 How to rebuild
 --------------
 
-From a clean checkout of the release commit with its history, ``make signoff`` rebuilds the base of
-release 1.1 from commit 1277740 (``make base``, checked against the hash of the 1.1 routed DEF), applies
-the change (``make release``), runs the whole sign-off on it and the own checks. ``make
-release-signoff`` runs the release run with the frozen table against the base. ``make final`` builds a
-full respin of the changed RTL instead, which is not release 1.2.
+From a clean checkout of the release commit with its history, ``make signoff`` builds the base,
+release 1.1, from commit 1277740 into ``build/base`` (``make base``, which checks its routed DEF
+against the hash in ``eco/base.sha256``). It then applies the change ``eco/macro_hold.tcl``
+(``RELEASE_ECO``) with ``make release``, into ``build/eco/macro_hold``, synthesizes the changed RTL for
+the equivalence checks, runs the whole sign-off on the change's layout and then the own checks (``make
+release-checks``). ``make release-signoff`` runs the release run with the frozen table against the
+base into ``build/signoff/release``, and ``make release-handoff`` builds the hand-off views of the
+release layout into ``build/handoff_macro_hold``. ``make masks`` gives the layer-by-layer XOR of the
+base and the change, and ``make masks-inject`` its moved-cell negative. ``make final`` builds a full
+respin of the changed RTL into ``build/pnr`` instead, which is not release 1.2.
+
+``make eco ECO=NAME`` applies any change ``eco/NAME.tcl`` to the base (``ECO_BASE``) into
+``build/eco/NAME``, with views, GDS and routed reports. The clean build of run signoff_clean_1_2 gave
+the base's DEF of release 1.1 and the change's DEF of the working build, byte for byte.
+
+From the derivative's release commit 37e52c2, a clean checkout rebuilt release 1.2 with the base's and
+the change's routed DEFs byte for byte (run rebuild12_w16, sha256 27734f54 and adf04f87), and its lock
+check passes with both locked limits files in place. The whole sign-off of ``umeara_nx`` on that
+rebuild (``make signoff``, run signoff_rebuild12_w16) ended in SIGNOFF PASS with 29 checks, the record
+check among them, and ``make release-checks`` passed on the same build.
 
 Release 1.1
 ===========
 
-Release 1.1 added 85 spare-cell modules to the base layers and the ECO stage that release 1.2 used; its
-RTL and synthesized netlist are those of release 1.0. The README lists its changes.
+Release 1.1 (commit 1277740, tag ``v1.1``) added 85 spare-cell modules to the base layers and the ECO
+stage that release 1.2 used. Its RTL and synthesized netlist are those of release 1.0. Its release run
+signoff_release_1_1 ended in SIGNOFF PASS on the layout of run signoff_clean_1_1.
+
+Changes
+-------
+
+* Base layers: 85 spare-cell modules (1,275 cells, 141.3 um2), placed by the spare step between scan
+  stitching and legalization (``flow/spares.tcl``), named ``spare_<k>_<role>``, held to their mix, ties
+  and reach by ``make check-floorplan``, and set aside by the scan checks.
+* ECO stage: ``flow/eco.tcl`` with change files in ``eco/``, ``make eco ECO=NAME`` and ``make
+  eco-rehearsal``, and the sign-off configuration of a change, ``signoff/umeara_nx_eco.toml``, with its
+  frozen table. The main configuration names its layout folder through ``[vars]``, and its checks are
+  unchanged.
+* Layout repair: the reduced mode is a repair scene beside the flow and shift scenes. The routed layout
+  has 919 fewer hold buffers and 21.7 ps of skew (29.9 ps).
+* Bench: the twelfth run, ``capture``, and the assertion ``core_reset_set_removal`` in the rate
+  multiplexer bench.
+* Documents: every figure names its run, the timing exceptions table is regenerated from the released
+  layouts, and the DRC windows along the edges are recorded.
+
+Unchanged: the RTL, the synthesized netlist (36,998 cells without the 18 macros), the floorplan, the
+pins and their order, the outline, the 16 scan chains of 748 flops, the constraints' timing (only
+comments changed) and the hand-off views' form.
+
+The spare-inverter rehearsal in metal (``make eco-rehearsal``) ran the whole sign-off of its layout
+with the frozen table, held to the base layers, ports, pins and outline. It ended in SIGNOFF PASS with
+0 cells added, removed or moved and 4 nets rerouted (run eco_rehearsal_1_1_record).
+
+Closed in this release
+----------------------
+
+* Spare cells in the base layers: 85 modules of 15 cells (two scan flops, NAND2, NOR2, inverters,
+  buffers, AO21, OA21, XOR2 and tie cells), every input tied low and every output open, no row point
+  further than 36.2 um from one (specification, section 8).
+* A scripted ECO stage on the routed database (``make eco ECO=NAME``), with a metal-only rehearsal
+  whose whole sign-off with a frozen table passed (``make eco-rehearsal``; specification, section 12;
+  run record "ECO stage and its spare-cell rehearsal").
+* The layout repairs in the reduced mode too, so reduced-mode hold is repaired, not only reported.
+* The sign-off's bench drives a scan capture and counts the root pulses at the ports, which catches
+  four of release 1.0's five surviving rate multiplexer mutants. The reduced-mode removal exception
+  into the core reset synchronizer is backed by the assertion ``core_reset_set_removal``.
+* The documents name the run of each figure, and the timing exceptions table comes from the released
+  layouts.
 
 Release 1.0
 ===========
 
-The first release of the block.
+The first release of the block (commit ef5e351, tag ``v1.0``).
+
+* RTL: the net exchange with scan capture from the functional clocks, the output gate that defines
+  ``land_we`` and ``seq_busy`` in every reset, and the rate choice that follows the request while the
+  core reset synchronizer holds. Every change after the RTL freeze (commit b3c1c7b) and its reason is in
+  the specification's freeze section.
+* Layout: an L of 532.44 um by 267.30 um (142,321 um2, within the locked goal), 48,394 cells, 16 scan
+  chains of 748 flops, pins drawn on their edges, and SIGNOFF PASS in the full, reduced and shift modes
+  at the slow and fast corners (run signoff_release).
+* Hand-off: ``make handoff`` with its checks (run handoff_int5), the pin order table, and the
+  integration notes with the clocks, resets, scan protocol, switch-over result, power and IR.
+
+Rebuilding an older release
+===========================
+
+``make signoff`` in the current commit builds release 1.2 of ``umeara_nx`` (the base of release 1.1
+from its commit, then the change) and runs its whole sign-off, and ``make w16-signoff`` builds
+``umeara_nx_w16`` from its RTL and runs its whole sign-off. Later commits change the sources as well,
+so an older release is rebuilt from its own commit.
+
+To do so, clone the repository with its history, check out the release's commit into a fresh folder,
+copy the current limits files into it, link or create an empty ``build`` folder, and run ``make
+signoff``::
+
+    git clone <repository> umeara_nx && cd umeara_nx
+    git worktree add ../umeara_nx_1_2 ccc557e
+    cp signoff/*.limits.toml ../umeara_nx_1_2/signoff/
+    cd ../umeara_nx_1_2 && mkdir build && make signoff
+
+Use 1277740 for release 1.1 and ef5e351 for release 1.0. In those two, ``make signoff`` builds every
+level from the sources with ``make final`` and runs the whole sign-off and the own checks. This was
+seen for release 1.1, whose clean build equalled run spares_int, and again as the base of release 1.2.
+
+The copy is needed because the sign-off's lock check wants a copy of every locked limits file, and
+those commits hold no copy of ``signoff/umeara_nx_w16.limits.toml``, which came later. No
+configuration of theirs reads it (design review DR-19). Without the copy the lock check of commit
+ccc557e fails on that file, and with it the check passes.
+
+Open items
+==========
+
+These items are open. Each is also listed where it was found.
+
+* Release 1.0 of the derivative reads 0x554E5801 in ``ID``, as ``umeara_nx`` does, so software that
+  drives a chip built with it cannot tell the levels apart (Umeara-NX interface, section 10). Release
+  1.1 reads 0x554E5811. In this checkout the derivative's sources are those of release 1.0, so the
+  bench's window test fails on them (run window_w16_1_0) and their bench list leaves it out. The
+  change's copy, made by ``make w16-change-src``, passes it.
+* The derivative's chains hold 813 or 814 flops. A chain of odd length passes its data to ``scan_out``
+  inverted and one of even length does not (Umeara-NX integration notes, section 9).
+* At the fast corner the derivative's clock insertion extremes in the hand-off models pass a macro's
+  clock pin, which rests on the macro's typical-only view.
+* The new path to ingress macro 2, from the core reset synchronizer through five spare-cell stages, is
+  the block's worst setup path at full rate (run record "Macro hold in the core reset, a metal-only
+  change on release 1.1").
+* A schedule write whose macro write comes after ``rst_n`` has fallen is dropped, although its APB
+  transfer may complete without an error (Umeara-NX interface, section 5).
+* No mutant of the sign-off draw fell on the new ``~reset_held`` terms. Removing one term alone is not
+  seen at the ports, because the macro needs both pins to write, and the wrapper's assertion
+  ``reset_held_idle`` catches it. The bench test ``scan_schedule`` sees a loss on stitched chains in
+  about a third of runs by estimate, and the chain-level bench reads every word.
+* Mutant 94 of the rate multiplexer (95 in release 1.2's draw) survives the sign-off draw. Its window
+  cannot be reached from the ports in a zero-delay run, and the rate multiplexer's unit bench catches it
+  (run record "Testbench, coverage and mutants").
+* The sign-off's DRC deck runs on draws of windows, not on the whole die, so some windows along the pin
+  edges and the notch have never been drawn on each level's layout (run record "DRC window draws on the
+  release layout" gives the count for each layout).
+* The capture simulation masks the registers that take the idle macros' read data and the select
+  registers one stage later (57% of the core root's bits on the fast arm, 69% on the slow arm).
+* The macro is a black box in the GDS and LVS, and its timing view is typical only, so macro paths,
+  power and IR drop are estimates.
+* The layout tool's own router check leaves 274 markers where the notch pins touch the outside of the
+  L. No pin shape lies outside the L, and the sign-off routing check finds none.
+* The rate multiplexer bench's seed 31 with the settling model fails an older bouncing-select check, a
+  weakness of the bench (run record "Switch-over and reset release in the rate multiplexer bench").
+* Power at reduced rate is an estimate scaled from the full-rate run, not a measurement.
+* The planned trunks and H-trees of the clock tree were not built. The tree builder's tree meets every
+  clock limit. It pads the idle PLL arm's small tree, which put the worst sign-off clock latency at
+  329.2 ps in release 1.2 (329.1 ps in 1.1, 297.0 ps in 1.0).
+* A spare flop that a change takes into use is not on a scan chain.
