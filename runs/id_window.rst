@@ -135,3 +135,15 @@ register and window tests at window 8 (run change_sim_w16): all pass. The window
 
     window 16: [452000] ID reads 554e5811, window field 1, so window 16; the level's window is 16
     window 8:  [452000] ID reads 554e5801, window field 0, so window 8; the level's window is 8
+
+At gate level, ``make w16-change-sim-netlist`` runs the patched bench's register and window tests on a
+routed netlist with the kit's cell models. On the change's routed netlist they pass (run
+gl_window_w16_1_1), and on release 1.0's they fail (run gl_window_w16_1_0)::
+
+    ID reads 554e5811, window field 1, so window 16; the level's window is 16      (change)
+    BENCH FAIL [169000] cycle 189: ID read 554e5801, expected 554e5811               (release 1.0)
+    ID reads 554e5801, window field 0, so window 8; the level's window is 16       (release 1.0)
+
+On release 1.2 of ``umeara_nx``, ``make sim-netlist SIM_NETLIST=build/eco/macro_hold/final.v`` with the
+same runs passes and reads window 8 (run gl_window_w8).
+

@@ -97,3 +97,11 @@ eq_id_window,2026-12-21,equivalence,,,,,,,,make w16-change-equivalence: the chan
 eq_id_window_base,2026-12-21,equivalence,,,,,,,,make w16-change-equivalence CHANGE_NETLIST=build/w16/pnr/final.v: release 1.0's routed netlist against the patched RTL: NOT-EQUIVALENT; first difference at apb_prdata[4]
 masks_w16_1_1,2026-12-21,masks,,,,,,,,make w16-masks THREADS=2: XOR of release 1.0 and the change; only M2 to M6 and V1 to V5 differ; PASS in 357 s
 masks_inject_w16,2026-12-21,masks,,,,,,,,make w16-masks-inject: _048679_ moved by three sites; the comparison fails on the base layers as it must (PASS of the negative test)
+w16_window_record_try1,2026-12-21,sign-off partial,,,,,,,,signoff run signoff/umeara_nx_w16_id_window.toml --record -j 6 in the working build: stopped after about 6 minutes; design failed (bench/runs: 13 runs (at most 12)) because the window test was a run of its own; it then joined the register run
+w16_window_record_try2,2026-12-21,sign-off partial,,,,,,,,the same after the fix: stopped after 61 minutes to free the cores for the clean checkout's run; the 20 checks that had ended passed (lock size placement structure design equiv grid frozen lvs parasitics electrical slack corners macros routing bench constrained clocks sdc power); drc gatesim mutants coverage ir and record had not ended and are not counted
+handoff_w16_1_1,2026-12-21,handoff,,,,,,,,make w16-release-handoff THREADS=2: the change's views in build/w16/handoff_id_window; handoff PASS (lef and 6 timing models); LEF byte-identical to release 1.0's (make w16-handoff); pin order table equal to doc/pin_order_w16.rst but for its header line; timing models differ slightly in table values
+picture_w16_1_1,2026-12-21,picture,,,,,,,,make w16-routed-picture: doc/layout_w16_routed.png from the change's merged GDS with spare_32 marked as in use
+rebuild12_w16_11,2026-12-21,routed,,,,,,,,make release THREADS=4 then make synth on a clean clone of 4f8b977 with an empty HOME: release 1.1 rebuilt from its commit (DEF 27734f54); release 1.2's routed DEF byte-identical (adf04f87); the window-8 netlist of the current sources is release 1.2's byte for byte (sha256 17128b9c)
+gl_window_w16_1_1,2026-12-21,simulation,,,,,,,,make w16-change-sim-netlist: the patched bench's registers and window tests on the change's routed netlist at gate level: PASS; ID reads 554e5811 so window 16
+gl_window_w16_1_0,2026-12-21,simulation,,,,,,,,make w16-change-sim-netlist CHANGE_NETLIST=build/w16/pnr/final.v: the same on release 1.0's routed netlist: BENCH FAIL; ID reads 554e5801 so window 8
+gl_window_w8,2026-12-21,simulation,,,,,,,,"make sim-netlist SIM_NETLIST=build/eco/macro_hold/final.v SIM_RUNS=registers,window/11,14 on release 1.2's routed netlist: PASS; ID reads 554e5801 so window 8"
