@@ -22,6 +22,161 @@ not travel with every copy, but the commits do. The run record "Whole sign-off r
 of each release beside the one before, and releases 1.1 and 1.0 of ``umeara_nx`` remain as they were
 signed off.
 
+umeara_nx_w16 release 1.1
+=========================
+
+Release 1.1 of the derivative makes its replication window readable over APB. ``ID[7:4]`` reads 0x1,
+so ``ID`` reads 0x554E5811, where release 1.0 reads 0x554E5801 as ``umeara_nx`` does. It is a
+metal-only change on the base layers of release 1.0, made on that release's routed database with one
+spare cell. Its release run signoff_release_w16_1_1 ended in SIGNOFF PASS, with the frozen table
+against release 1.0, on the layout that run signoff_clean_w16_1_1 built from a clean checkout (routed
+DEF sha256 d4a75741).
+
+.. image:: layout_w16_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx_w16 release 1.1, M4 to M9, spare modules in red, module 32 in blue
+
+The picture (``make w16-routed-picture``, run picture_w16_1_1) shows the routed layout of release 1.1:
+metals M4 to M9, the 98 spare modules in red, and module 32 in blue, whose AO21 the change took into
+use, under the notch edge at x = 372 um.
+
+What changed for software
+-------------------------
+
+``ID`` reads 0x554E5811. Bits [31:8] and [3:0] are unchanged, and every other register and the SRAM
+window behave as in release 1.0. A driver that serves both levels reads ``ID``, checks bits [31:8] and
+[3:0], and writes the schedule for the window that bits [7:4] give, 0x0 for window 8 and 0x1 for window
+16 (Umeara-NX interface, section 4). A driver for a chip built with release 1.0 must still take the
+window from the chip's own configuration.
+
+What changed for the chip
+-------------------------
+
+Nothing at the ports. The pins, pin order, outline and base layers are those of release 1.0, as the
+frozen table of both sign-off runs found, and the LEF abstract of ``make w16-release-handoff`` is byte
+for byte release 1.0's (run handoff_w16_1_1). The pin order table written from the change's DEF differs
+from ``doc/pin_order_w16.rst`` only in its header line. The timing models, netlist, SPEF and GDS are
+rebuilt from the change, and the hand-off checks passed on them. The models' tables differ from release
+1.0's by small amounts, because the rerouted nets change the extracted loads next to the APB loader.
+
+Only M2 to M6 and V1 to V5 have shapes in the XOR of the two merged GDS (``make w16-masks``, run
+masks_w16_1_1), so these ten masks are made again. M1, M7 and above, and every base layer are
+unchanged. ``make w16-masks-inject`` fails on a cell moved by three sites, as it must (run
+masks_inject_w16).
+
+.. include:: masks_w16_1_1.rst
+
+How it was made
+---------------
+
+The derivative's RTL and scripts stay as released, so ``make w16-final`` builds release 1.0's routed
+database from this checkout byte for byte, and ``make w16-release`` checks it against
+``eco/base_w16.sha256`` before the change. The RTL and bench change is ``eco/id_window.patch``: the APB
+loader takes the window as a parameter and sets ``ID[7:4]`` from it, the top passes it down, and the
+bench's ``ID`` value and register run follow. Make applies it to a copy of the checkout
+(``build/w16/change/id_window/src``), where the change's synthesis, simulation, equivalence and own
+checks run, and the sign-off reads the copy's RTL and bench through a design file written into the
+build folder.
+
+The change file ``eco/id_window.tcl`` finds the ID select in the routed netlist by structure
+(``net5234``) and ORs it into the data of ``PRDATA`` bit 4 through the spare AO21 ``spare_32_ao0``,
+18 um from the flop, with ``A2`` on the module's tie-high net. It added, removed and moved no cell, and
+rerouted four nets. The core read path into bit 4 keeps 498 ps of setup slack at SS, and the APB input
+paths 5.3 ns. The change's routed netlist is equivalent to the patched RTL, and release 1.0's is not
+(first difference at ``apb_prdata[4]``). The run record "Replication window in ID" gives the failing
+test, the plan, the paths and these runs.
+
+Sign-off
+--------
+
+The whole sign-off of the change (``make w16-signoff``, run signoff_clean_w16_1_1) ended in SIGNOFF
+PASS with 29 checks and recorded its figures as ``umeara_nx_w16-id_window``. The own checks then passed
+in the copy. The release run (``make w16-release-signoff``, run signoff_release_w16_1_1) ended in
+SIGNOFF PASS with RELEASE_CHECKS checks, the record check among them. The run record "Whole sign-off
+runs" gives both.
+
+Figures beside release 1.0
+--------------------------
+
+The figures of release 1.1 come from run signoff_clean_w16_1_1 and those of release 1.0 from run
+signoff_clean_w16, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack at SS, full, reduced, shift
+     - +105.8, +312.3, +138.4 ps
+     - +105.8, +312.3, +138.4 ps
+   * - Hold slack at FF, every mode
+     - +13.3 ps
+     - +13.3 ps
+   * - Clock latency, skew, port skew (sign-off)
+     - 324.8, 38.2, 22.8 ps
+     - 324.8, 38.2, 22.8 ps
+   * - Insertion, skew, port spread at SS (own report)
+     - 315.8, 27.1, 11.8 ps (run eco_id_window)
+     - 315.8, 27.1, 11.8 ps (run w16_fp_b)
+   * - Synthesized cells, without the 20 macros
+     - 42,767 (the patched RTL)
+     - 42,771
+   * - Placed cells, cell area
+     - 55,700, 8,675.06 um2
+     - 55,700, 8,675.06 um2
+   * - Wire
+     - 834,637 um
+     - 834,583 um
+   * - Power on the workload, static IR drop
+     - 137.6 mW, 0.85% VDD, 0.92% VSS
+     - 137.6 mW, 0.85% VDD, 0.92% VSS
+   * - SLVT share
+     - 4.45%
+     - 4.45%
+   * - Coverage, mutants
+     - 99.2% and 98.9%, 30 of 30 and 19 of 20
+     - 99.2% and 98.9%, 30 of 30 and 19 of 20
+   * - DRC, LVS
+     - 0 violations on 331 windows, traced clean
+     - 0 violations on 331 windows, traced clean
+
+What changed in the project
+---------------------------
+
+* The bench's window test reads ``ID`` and checks the window it gives against the level's. It runs with
+  ``umeara_nx``'s register run, because the sign-off allows twelve bench runs, and fails on the
+  derivative's release 1.0 (runs window_w16_1_0 and gl_window_w16_1_0).
+* The reference model gives ``ID`` for each window and the window for each ``ID``, with a test.
+* Make targets for a change with an RTL patch (``change-src``, ``change-synth``, ``change-sim``,
+  ``change-sim-netlist``, ``change-bench``, ``change-equivalence``), and ``make w16-release``,
+  ``w16-masks`` and ``w16-release-handoff`` for the derivative. ``make w16-signoff`` and ``make
+  w16-release-signoff`` now sign off release 1.1.
+* CI runs both levels at once, in two make calls of each, and also runs the sign-off's source checks on
+  the patched copy (``make w16-change-bench``).
+* The README is shorter. The release history, comparisons, rebuild steps and hand-off folders moved
+  here and into the Umeara-NX integration notes.
+* Both levels' synthesized cells are now given without their macros (37,026 and 42,771), with the macro
+  count beside them.
+* ``rtl/files_w16.f`` is gone. Make writes the derivative's file list into its build folder from
+  ``rtl/files.f``, with its own top in place of ``umeara_nx``'s, and both levels' synthesized netlists
+  stayed byte for byte the same (sha256 33163a7c and 17128b9c). The view writing of the final and ECO
+  stages and the GDS merge of the layout and change recipes were already shared (one procedure in
+  ``flow/views.tcl`` and one recipe in the layout's make include). Left as it is: the naming of the
+  outline's edges, which ``scripts/drc_windows.py``, ``scripts/check_handoff.py`` and
+  ``scripts/pin_order.py`` each do in their own units, and the derived top, which is generated.
+
+How to rebuild
+--------------
+
+``make w16-signoff`` in a clean checkout of commit RELEASE_COMMIT or later rebuilds release 1.0 and
+the change, runs the whole sign-off of the change and the own checks, and ``make w16-release-signoff``
+then runs the release run. Run rebuild12_w16_11 rebuilt release 1.2 of ``umeara_nx`` from a clean clone
+of commit 4f8b977 byte for byte (routed DEF adf04f87), and the window-8 netlist of the current sources
+is release 1.2's byte for byte (sha256 17128b9c), so run signoff_rebuild12_w16 stands as ``umeara_nx``'s
+last whole sign-off.
+
 umeara_nx_w16 release 1.0
 =========================
 
@@ -31,15 +186,12 @@ at 16, and laid out on its own floorplan for twenty macros. Its release run sign
 in SIGNOFF PASS with 29 checks on commit 37e52c2, on the layout that run signoff_clean_w16 built from a
 clean checkout (routed DEF sha256 0c0889ce).
 
-.. image:: layout_w16_routed.png
-   :width: 500
-   :alt: Routed layout of umeara_nx_w16, metals M4 to M9, spare-cell modules in red
-
-The picture (``make w16-routed-picture``) shows that routed layout: metals M4 to M9 and its 98 spare
-modules in red. Row N holds three macro pairs, row S six pairs and R7 alone above a 27 um output band,
-and I1 stands alone between the rows at the ingress column (run record "Floorplan of the window-16
-derivative"). A clean checkout of commit 66ce240 rebuilt the same DEF byte for byte on a replaced
-machine with an empty build folder (run rebuild_w16_host2), and CI passed there (run ci_host2).
+The picture under release 1.1 shows the derivative's routed layout, which differs from release 1.0
+only in the wiring of one spare cell. Row N holds three macro pairs, row S six pairs and R7 alone
+above a 27 um output band, and I1 stands alone between the rows at the ingress column (run record
+"Floorplan of the window-16 derivative"). A clean checkout of commit 66ce240 rebuilt the same DEF
+byte for byte on a replaced machine with an empty build folder (run rebuild_w16_host2), and CI passed
+there (run ci_host2).
 
 What differs from umeara_nx for the chip
 ----------------------------------------
@@ -84,8 +236,9 @@ What differs from umeara_nx for the chip
      - 16 chains of 813 or 814 flops, 13,012 scan flops
      - 16 chains of 748 flops
    * - ``ID`` register
-     - the same value; software cannot tell the levels apart by it
-     - 
+     - the same value in release 1.0, so software cannot tell the levels apart by it; 0x554E5811 from
+       release 1.1
+     - 0x554E5801
 
 Clocks, resets, modes, constraints, the pipeline and its latency (5 cycles), the port budgets and the
 scan and test protocol are those of ``umeara_nx``. The Umeara-NX specification (section 13), interface
@@ -218,10 +371,10 @@ Closed in this release
 How to rebuild
 --------------
 
-``make w16-signoff`` in a checkout of commit 37e52c2 (or later) rebuilds it: synthesis of the
-derivative, the layout from its RTL into ``build/w16/pnr`` (routed DEF sha256 0c0889ce), the whole
-sign-off and the own checks. ``make w16-release-signoff`` then runs the release run on the same
-layout. Run rebuild12_w16 rebuilt release 1.2 of ``umeara_nx`` from the same commit (section "Release
+``make w16-signoff`` in a checkout of commit 37e52c2 rebuilds it: synthesis of the derivative, the
+layout from its RTL into ``build/w16/pnr`` (routed DEF sha256 0c0889ce), the whole sign-off and the own
+checks. ``make w16-release-signoff`` then runs the release run on the same layout. In later checkouts
+``make w16-final`` still builds the same routed DEF, and ``make w16-signoff`` signs off release 1.1. Run rebuild12_w16 rebuilt release 1.2 of ``umeara_nx`` from the same commit (section "Release
 1.2").
 
 Release 1.2

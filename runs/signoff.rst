@@ -1,6 +1,54 @@
 Whole sign-off runs
 ===================
 
+umeara_nx_w16 release 1.1
+-------------------------
+
+signoff_clean_w16_1_1: ``make w16-signoff`` from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git clone`` of the repository at commit 4f8b977 into a fresh folder, with its build folder empty,
+then ``make w16-signoff THREADS=10 SIGNOFF_ARGS=--record`` in an environment with only ``PATH``,
+``HOME`` (an empty folder), ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR``. Make synthesized
+the derivative, laid out release 1.0 from the sources (routed DEF sha256 0c0889ce, which the base check
+matched against ``eco/base_w16.sha256``), applied ``eco/id_window.tcl`` to it (routed DEF d4a75741, as
+in the working build), applied ``eco/id_window.patch`` to a copy and synthesized the copy (42,767
+cells), and ran ``signoff run signoff/umeara_nx_w16_id_window.toml -D change=build/w16/change/id_window
+-D layout=build/w16/eco/id_window -D release=build/w16/pnr -j 10 --record``, which took 55 minutes and
+ended::
+
+    PASS  slack        66 of 66 items passed, 345 s
+    PASS  frozen       5 of 5 items passed, 419 s
+    PASS  bench        18 of 18 items passed, 1141 s
+    PASS  coverage     3 of 3 items passed, 1349 s
+    PASS  clocks       33 of 33 items passed, 1912 s
+    PASS  power        5 of 5 items passed, 2023 s
+    PASS  gatesim      24 of 24 items passed, 2242 s
+    PASS  ir           2 of 2 items passed, 2413 s
+    PASS  mutants      2 of 2 items passed, 2899 s
+            note: survivor 95 (control): build/w16/change/id_window/src/rtl/umeara_clock_control.sv:118:
+                  u_clock_control.choice stuck at 0 in 'target != choice', in the logic of
+                  u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 3307 s
+            note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS umeara_nx_w16-id_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other passes were lock, size, structure, design, placement, equiv, parasitics, electrical,
+corners, grid, rtl, crossings, macros, lvs, constrained, exceptions, sdc and routing. The frozen table
+found 0 changes to ports, pins, pin order, outline and base layers, and 0 cells added, removed, resized
+or moved, with 5 nets rerouted (the four that the change touched and the new one). The bench and the
+gate simulation ran the patched bench, whose register run includes the window test, on the patched
+RTL and on the synthesized and routed netlists. The figures are those of release 1.0: setup +105.8 ps
+(full mode, SS), +312.3 ps reduced, +138.4 ps shift, hold +13.3 ps (FF), 137.6 mW on the workload,
+static drop 0.85% on VDD and 0.92% on VSS, clock latency 324.8 ps, skew 38.2 ps, port skew 22.8 ps,
+55,700 placed cells, and 834,637 um of wire against 834,583 um. The copy synthesizes to 42,767 cells
+against 42,771 from release 1.0's RTL. The own checks then passed in the copy on the same build: the
+rate multiplexer bench 8 of 8, four-state runs 6 of 6, the scan shift, scan capture on both arms of the
+routed netlist, the schedule bench on the RTL and through the chains, the floorplan, SLVT 4.45% and the
+clock tree.
+
 umeara_nx_w16 release 1.0
 -------------------------
 
