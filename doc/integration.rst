@@ -527,10 +527,13 @@ Power). Macro timing, power and IR drop therefore rest on this model and are est
 ``make handoff`` writes the hand-off views from the routed layout into ``handoff`` in the build folder
 (``build/handoff``), then checks them and fails on a miss. None of these files is committed. The RTL
 (``rtl/files.f``, top module ``umeara_nx``), the project's simulation model of fakeram7_256x256 and the
-constraints of the three modes are in the repository. ``make w16-handoff`` writes the derivative's
-views, named ``umeara_nx_w16``, into ``build/w16/handoff`` with the same checks (section 9). ``make
-pin-order`` and ``make w16-pin-order`` write the pin order tables of the two levels from their routed
-layouts (Umeara-NX pin order).
+constraints of the three modes are in the repository. ``make w16-handoff`` writes the views of the
+derivative's release 1.0 layout, named ``umeara_nx_w16``, into ``build/w16/handoff`` with the same
+checks (section 9), and ``make w16-release-handoff`` those of its release 1.1 into
+``build/w16/handoff_id_window``. Take the derivative's views from the second. Its RTL is the patched
+copy that ``make w16-change-src`` writes into ``build/w16/change/id_window/src``. ``make pin-order``
+and ``make w16-pin-order`` write the pin order tables of the two levels from their routed layouts
+(Umeara-NX pin order). Release 1.1 of the derivative keeps release 1.0's pin order and LEF abstract.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +710,9 @@ outline is larger, and it holds 20 macros. When you load a schedule as in sectio
 
 The derivative's outline and pin figures below come from its floorplan and placement (run record
 "Floorplan of the window-16 derivative"), and its routed figures from run signoff_clean_w16 on the
-layout that a clean checkout built. Its hand-off views are named ``umeara_nx_w16`` (``make
-w16-handoff``, run handoff_w16), and its pin order table is ``doc/pin_order_w16.rst``.
+layout that a clean checkout built. Release 1.1 keeps them (run signoff_clean_w16_1_1). Its hand-off
+views are named ``umeara_nx_w16`` (``make w16-release-handoff`` for release 1.1, run handoff_w16_1_1),
+and its pin order table is ``doc/pin_order_w16.rst``.
 
 .. list-table::
    :header-rows: 1
