@@ -111,9 +111,15 @@ signoff_clean_w16, unless another run is named.
    * - Setup slack at SS, full, reduced, shift
      - +105.8, +312.3, +138.4 ps
      - +105.8, +312.3, +138.4 ps
-   * - Hold slack at FF, every mode
-     - +13.3 ps
-     - +13.3 ps
+   * - Setup slack at TT, full, reduced, shift
+     - +180.4, +368.3, +285.1 ps
+     - the same (run w16_10_slack)
+   * - Setup slack at FF, full, reduced, shift
+     - +210.9, +399.2, +369.1 ps
+     - the same (run w16_10_slack)
+   * - Hold slack at SS, TT, FF, every mode
+     - +38.7, +25.7, +13.3 ps
+     - the same (run w16_10_slack)
    * - Clock latency, skew, port skew (sign-off)
      - 324.8, 38.2, 22.8 ps
      - 324.8, 38.2, 22.8 ps

@@ -107,8 +107,29 @@ Timing of the changed bit in the flow's own report of the change, full mode:
      - 104.5 ps
      - 90.9 ps
 
-The block's worst figures in the flow's reports did not move: setup +98.3, +293.5 and +132.6 ps at SS
-in full, reduced and shift mode, hold +13.8 ps at FF.
+The block's worst figures in the flow's own routed reports (``final_timing_<mode>_<corner>.rpt``, with
+extracted parasitics) did not move in any mode or corner:
+
+=========  ======  ===============  ===============  ===============  ===============
+Mode       Corner  Setup WNS 1.0    Setup WNS 1.1    Hold WNS 1.0     Hold WNS 1.1
+=========  ======  ===============  ===============  ===============  ===============
+full       SS      +98.3 ps         +98.3 ps         +39.3 ps         +39.3 ps
+full       FF      +204.1 ps        +204.1 ps        +13.8 ps         +13.8 ps
+reduced    SS      +293.5 ps        +293.5 ps        +39.3 ps         +39.3 ps
+reduced    FF      +387.0 ps        +387.0 ps        +13.8 ps         +13.8 ps
+shift      SS      +132.6 ps        +132.6 ps        +39.3 ps         +39.3 ps
+shift      FF      +366.9 ps        +366.9 ps        +13.8 ps         +13.8 ps
+=========  ======  ===============  ===============  ===============  ===============
+
+The sign-off's slack check gives the same figures to the last digit for release 1.0 (``signoff run
+signoff/umeara_nx_w16.toml --only slack -D layout=build/w16/pnr``, run w16_10_slack) and for the change
+(run signoff_clean_w16_1_1), in every mode at SS, TT and FF: setup +105.8, +180.4 and +210.9 ps in full
+mode, +312.3, +368.3 and +399.2 ps reduced, +138.4, +285.1 and +369.1 ps in shift, and hold +38.7,
++25.7 and +13.3 ps in every mode.
+
+The own clock report of the change (``final_clock_full.rpt`` and ``final_clock_reduced.rpt``) equals
+release 1.0's: 315.8 ps insertion at SS in full mode and 315.1 ps in reduced mode, 27.1 ps skew and
+11.8 ps port spread at SS, 208.6 ps, 21.1 ps and 10.7 ps at FF.
 
 Equivalence
 -----------
