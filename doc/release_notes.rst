@@ -7,14 +7,15 @@ derivative ``umeara_nx_w16`` with a window of 16. Each release is one commit, on
 signed the level off. The layout flow is deterministic, so a rebuild gives the routed DEF byte for
 byte as released.
 
-=================  =======  =======  ========  ===================  ======  =================
-Level              Release  Commit   Tag       Release run          Checks  Layout run
-=================  =======  =======  ========  ===================  ======  =================
-``umeara_nx_w16``  1.0      37e52c2            signoff_release_w16  29      signoff_clean_w16
-``umeara_nx``      1.2      ccc557e  ``v1.2``  signoff_release_1_2  30      signoff_clean_1_2
-``umeara_nx``      1.1      1277740  ``v1.1``  signoff_release_1_1  29      signoff_clean_1_1
-``umeara_nx``      1.0      ef5e351  ``v1.0``  signoff_release      29      signoff_clean
-=================  =======  =======  ========  ===================  ======  =================
+=================  =======  =======  ========  =======================  ======  =====================
+Level              Release  Commit   Tag       Release run              Checks  Layout run
+=================  =======  =======  ========  =======================  ======  =====================
+``umeara_nx_w16``  1.1      9ccf8a9            signoff_release_w16_1_1  30      signoff_clean_w16_1_1
+``umeara_nx_w16``  1.0      37e52c2            signoff_release_w16      29      signoff_clean_w16
+``umeara_nx``      1.2      ccc557e  ``v1.2``  signoff_release_1_2      30      signoff_clean_1_2
+``umeara_nx``      1.1      1277740  ``v1.1``  signoff_release_1_1      29      signoff_clean_1_1
+``umeara_nx``      1.0      ef5e351  ``v1.0``  signoff_release          29      signoff_clean
+=================  =======  =======  ========  =======================  ======  =====================
 
 Every release run ended in SIGNOFF PASS with the number of checks given, on the layout that its layout
 run had built from a clean checkout. The tags are kept in the repository that built the releases and may
@@ -92,7 +93,7 @@ Sign-off
 The whole sign-off of the change (``make w16-signoff``, run signoff_clean_w16_1_1) ended in SIGNOFF
 PASS with 29 checks and recorded its figures as ``umeara_nx_w16-id_window``. The own checks then passed
 in the copy. The release run (``make w16-release-signoff``, run signoff_release_w16_1_1) ended in
-SIGNOFF PASS with RELEASE_CHECKS checks, the record check among them. The run record "Whole sign-off
+SIGNOFF PASS with 30 checks, the record check among them. The run record "Whole sign-off
 runs" gives both.
 
 Figures beside release 1.0
@@ -176,7 +177,7 @@ What changed in the project
 How to rebuild
 --------------
 
-``make w16-signoff`` in a clean checkout of commit RELEASE_COMMIT or later rebuilds release 1.0 and
+``make w16-signoff`` in a clean checkout of commit 9ccf8a9 or later rebuilds release 1.0 and
 the change, runs the whole sign-off of the change and the own checks, and ``make w16-release-signoff``
 then runs the release run. Run rebuild12_w16_11 rebuilt release 1.2 of ``umeara_nx`` from a clean clone
 of commit 4f8b977 byte for byte (routed DEF adf04f87), and the window-8 netlist of the current sources

@@ -49,6 +49,29 @@ rate multiplexer bench 8 of 8, four-state runs 6 of 6, the scan shift, scan capt
 routed netlist, the schedule bench on the RTL and through the chains, the floorplan, SLVT 4.45% and the
 clock tree.
 
+signoff_release_w16_1_1: the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clean checkout, moved on to commit 9ccf8a9 (which adds the recorded figures of
+signoff_clean_w16_1_1 to ``runs/signoff.csv``, documents, run records and a simulator target),
+``make w16-release-signoff THREADS=12`` found synthesis, release 1.0, the change and the copy up to
+date and ran ``signoff run signoff/umeara_nx_w16_id_window.toml --release -D
+change=build/w16/change/id_window -D layout=build/w16/eco/id_window -D release=build/w16/pnr -j 12
+--out build/w16/signoff/release``. It took 63 minutes and ended::
+
+    PASS  slack        66 of 66 items passed, 419 s
+    PASS  frozen       5 of 5 items passed, 508 s
+    PASS  bench        18 of 18 items passed, 1166 s
+    PASS  gatesim      24 of 24 items passed, 2374 s
+    PASS  ir           2 of 2 items passed, 2704 s
+    PASS  mutants      2 of 2 items passed, 3268 s
+    PASS  drc          3 of 3 items passed, 3751 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx_w16-id_window: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff_clean_w16_1_1, and the record check found all 18 within 2% of them.
+
 umeara_nx_w16 release 1.0
 -------------------------
 
