@@ -161,7 +161,8 @@ What changed in the project
   ``w16-masks`` and ``w16-release-handoff`` for the derivative. ``make w16-signoff`` and ``make
   w16-release-signoff`` now sign off release 1.1.
 * CI runs both levels at once, in two make calls of each, and also runs the sign-off's source checks on
-  the patched copy (``make w16-change-bench``).
+  the patched copy (``make w16-change-bench``). It passed in 1,029 s on a clean clone with an empty
+  HOME (run ci_w16_11), where run ci_host2_final took 1,977 s with the levels in series.
 * The README is shorter. The release history, comparisons, rebuild steps and hand-off folders moved
   here and into the Umeara-NX integration notes.
 * Both levels' synthesized cells are now given without their macros (37,026 and 42,771), with the macro

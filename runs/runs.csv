@@ -108,3 +108,4 @@ gl_window_w8,2026-12-21,simulation,,,,,,,,"make sim-netlist SIM_NETLIST=build/ec
 signoff_clean_w16_1_1,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-signoff THREADS=10 SIGNOFF_ARGS=--record on a clean clone of 4f8b977 with an empty HOME: release 1.0 DEF 0c0889ce (base check PASS); change DEF d4a75741; SIGNOFF PASS umeara_nx_w16-id_window with 29 checks in 55 minutes (frozen: 0 cells added/removed/resized/moved; 5 nets rerouted); figures as release 1.0; own checks PASS in the copy
 w16_10_slack,2026-12-21,sign-off partial,105.8,0,312.3,13.3,,,,signoff run signoff/umeara_nx_w16.toml --only slack -D layout=build/w16/pnr -j 2 on release 1.0's layout (DEF 0c0889ce): slack PASS; its 25 slack figures in every mode and corner equal those of signoff_clean_w16_1_1 to the last digit
 signoff_release_w16_1_1,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-release-signoff THREADS=12 on the clean checkout of signoff_clean_w16_1_1 moved to 9ccf8a9 (recorded figures committed): SIGNOFF PASS umeara_nx_w16-id_window with 30 checks including frozen and record (18 of 18 figures within 2%) in 63 minutes; release 1.1 of umeara_nx_w16
+ci_w16_11,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 4a9d3ad with an empty HOME and the default THREADS=15 while one DRC draw ran at -j 3: CI PASS in 1029 s; umeara_nx layout 486 s and sources 861 s; umeara_nx_w16 layout (with make w16-change-bench) 913 s and sources 1022 s
