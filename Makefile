@@ -98,6 +98,9 @@ help:
 	@echo "make release-signoff             the release run of the sign-off on the release layout"
 	@echo "make release-handoff             hand-off views of the release layout, into build/handoff_RELEASE_ECO"
 	@echo "make masks | masks-inject        layer-by-layer XOR of the base and the change, and its moved-cell negative"
+	@echo "make w16-change-src              the derivative's release 1.1: eco/id_window.patch applied to a copy"
+	@echo "make w16-change-synth | w16-change-sim | w16-change-sim-netlist | w16-change-bench | w16-change-equivalence"
+	@echo "                                 synthesis, benches, source checks and equivalence of the patched copy"
 
 # Reference model and committed cases
 cases:
