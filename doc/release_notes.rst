@@ -341,8 +341,10 @@ run signoff_clean_1_2, unless another run is named.
      - M2 to M7, 0 violations
      - the same
    * - DRC and LVS
-     - 0 violations on the sign-off draw and three more, LVS traced clean
-     - the same
+     - 0 violations on the sign-off draw and four more (runs drc16_seed5 to drc16_seed8), LVS traced
+       clean
+     - 0 violations on the sign-off draw and four more (runs drc12_seed5 to drc12_seed8), LVS traced
+       clean
    * - Coverage and mutants
      - 99.2% and 98.9%, 30 of 30 and 19 of 20
      - the same

@@ -109,3 +109,6 @@ signoff_clean_w16_1_1,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16
 w16_10_slack,2026-12-21,sign-off partial,105.8,0,312.3,13.3,,,,signoff run signoff/umeara_nx_w16.toml --only slack -D layout=build/w16/pnr -j 2 on release 1.0's layout (DEF 0c0889ce): slack PASS; its 25 slack figures in every mode and corner equal those of signoff_clean_w16_1_1 to the last digit
 signoff_release_w16_1_1,2026-12-21,sign-off,105.8,0,312.3,13.3,0,0,8675.1,make w16-release-signoff THREADS=12 on the clean checkout of signoff_clean_w16_1_1 moved to 9ccf8a9 (recorded figures committed): SIGNOFF PASS umeara_nx_w16-id_window with 30 checks including frozen and record (18 of 18 figures within 2%) in 63 minutes; release 1.1 of umeara_nx_w16
 ci_w16_11,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 4a9d3ad with an empty HOME and the default THREADS=15 while one DRC draw ran at -j 3: CI PASS in 1029 s; umeara_nx layout 486 s and sources 861 s; umeara_nx_w16 layout (with make w16-change-bench) 913 s and sources 1022 s
+drc16_seed8,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_w16.toml --only drc --seed 8 -j 3 on the DEF 0c0889ce: drc PASS in 5931 s on 331 of 1653 windows; 123734 markers in 15 of the 16 stock rules; five draws cover 73 of 128 edge windows (south 24 of 56)
+drc12_seed8,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_eco.toml --only drc --seed 8 -D layout=build/eco/macro_hold -D release=build/base/build/pnr -j 3 on the DEF adf04f87: drc PASS in 5614 s on 292 of 1458 windows; 112332 stock-rule markers; five draws on 1.2 cover 81 of 120 edge windows
+drc12_seed9,2026-12-21,sign-off partial,,,,,,not read,,the same with --seed 9: killed after 3477 s with 160 of 292 windows run because it would have ended too late for this session; no verdict; not counted
