@@ -3,8 +3,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Level: umeara_nx, or the window-16 derivative umeara_nx_w16 in a build folder of its own
-# make w16-TARGET is make TARGET LEVEL=umeara_nx_w16.
+# Level: umeara_nx, the window-16 derivative umeara_nx_w16 or the compact-outline derivative
+# umeara_nx_compact, each derivative in a build folder of its own
+# make w16-TARGET is make TARGET LEVEL=umeara_nx_w16, make compact-TARGET make TARGET LEVEL=umeara_nx_compact.
 LEVEL ?= umeara_nx
 ifeq ($(LEVEL),umeara_nx_w16)
 BUILD          ?= build/w16
@@ -23,12 +24,22 @@ BASE_NAME      := the derivative's release 1.0
 BASE_COMMIT    := 37e52c2371ea36f78d4a0465f49f610d38aba231
 RELEASE_ECO    ?= id_window
 MASKS_CELL     ?= _048679_
+else ifeq ($(LEVEL),umeara_nx_compact)
+BUILD          ?= build/compact
+SIGNOFF_CFG    := signoff/umeara_nx_compact.toml
+SYNTH_DIR      ?= $(BUILD)/synth
+PNR_DIR        ?= $(BUILD)/pnr
+PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx.v
+DESIGN_FILE    := design.json
 else ifeq ($(LEVEL),umeara_nx)
 SIGNOFF_CFG    := signoff/umeara_nx.toml
 DESIGN_FILE    := design.json
 else
-$(error LEVEL must be umeara_nx or umeara_nx_w16, not $(LEVEL))
+$(error LEVEL must be umeara_nx, umeara_nx_w16 or umeara_nx_compact, not $(LEVEL))
 endif
+
+# The layout reads the level, which chooses the outline: the compact level lays out the top umeara_nx
+export PNR_LEVEL := $(LEVEL)
 
 BUILD       ?= build
 REPL_WINDOW ?= 8
@@ -63,6 +74,9 @@ include $(filter-out tools/eco.mk,$(wildcard tools/*.mk)) $(wildcard tools/eco.m
 # Targets of the derivative
 w16-%:
 	$(MAKE) $* LEVEL=umeara_nx_w16
+
+compact-%:
+	$(MAKE) $* LEVEL=umeara_nx_compact
 
 # Top of the derivative, generated from the top of umeara_nx
 .PHONY: derived-top derived-top-check
@@ -130,8 +144,8 @@ ROUTED_DIR ?= $(BUILD)/pnr
 
 # Floorplan and scan targets of the placed design
 # The level names the macro plan, the synthesized netlist and the locked limits.
-FLOORPLAN_ARGS = --def $(PLACED_DIR)/3_place.def --top $(SYNTH_TOP) --netlist $(SYNTH_NETLIST) \
-    --limits signoff/$(SYNTH_TOP).limits.toml
+FLOORPLAN_ARGS = --def $(PLACED_DIR)/3_place.def --top $(SYNTH_TOP) --level $(LEVEL) --netlist $(SYNTH_NETLIST) \
+    --limits signoff/$(LEVEL).limits.toml
 
 check-floorplan: $(PLACED_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_ARGS)

@@ -17,11 +17,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the L core from 53% utilization
+# Size the L core from the level's starting utilization, 53% or 60% in the compact level
 # The L is a 2:1 box less its northeast quarter, so its area is 1.5 H^2. The height is
 # taken down to a whole number of row pairs, so that the notch falls on a row edge and
 # the die stays inside the outline goal, at the cost of about 0.1% of utilization.
-set utilization 0.53
+set utilization [dict get $outline utilization]
 set row_height 0.27
 set height [expr {sqrt(($cell_area + $macro_area) / $utilization / 1.5)}]
 set height [expr {2 * floor($height / 2 / $row_height + 1e-6) * $row_height}]

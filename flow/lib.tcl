@@ -12,6 +12,26 @@ if {[info exists ::env(PNR_TOP)] && $::env(PNR_TOP) ne ""} {
 }
 set macro_count [dict get {umeara_nx 18 umeara_nx_w16 20} $design_top]
 
+# Level and its outline settings
+# The compact level lays out the netlist of umeara_nx on a smaller outline, so the level,
+# which the flow's caller names in PNR_LEVEL, chooses the outline and the top does not.
+# utilization     starting utilization of the L core
+# output_band     height of the output band under row S in um, or scaled: 30 um scaled to
+#                 the core width
+# landing_pitch   pitch of the landing pins along the south edge in um
+set level $design_top
+if {[info exists ::env(PNR_LEVEL)] && $::env(PNR_LEVEL) ne ""} {
+  set level $::env(PNR_LEVEL)
+}
+set outline [dict get {
+  umeara_nx         {top umeara_nx     utilization 0.53 output_band scaled landing_pitch 0.768}
+  umeara_nx_w16     {top umeara_nx_w16 utilization 0.53 output_band scaled landing_pitch 0.768}
+  umeara_nx_compact {top umeara_nx     utilization 0.60 output_band 29.5   landing_pitch 0.72}
+} $level]
+if {[dict get $outline top] ne $design_top} {
+  error "flow: level $level lays out [dict get $outline top], not $design_top"
+}
+
 # Read the slow or fast corner of every Vt, the macro last
 proc read_kit_liberty {corner {scene ""}} {
   global lib_dir

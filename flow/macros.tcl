@@ -29,9 +29,18 @@ place_pair_row $slots {I2 I3 M0 M1 M2 M3} [expr {$core_x0 + $column}] $top_y $ch
 
 if {$macro_count == 18} {
   # Place row S above the output band, six pairs
+  # The output band is 30 um scaled to the core width, or the level's own height. The
+  # compact level keeps 29.5 um, since the band holds the egress, replication and landing
+  # cells over a width that loses only 6%. The macros snap up to their grid.
   set channel [expr {($width - $column - 12 * $macro_width) / 6}]
-  place_pair_row $slots {I0 I1 E0 R0 R1 E1 R2 E2 R3 R4 E3 R5} [expr {$core_x0 + $column}] \
-    [expr {$core_y0 + 30.0 * $scale}] $channel
+  set band [dict get $outline output_band]
+  if {$band eq "scaled"} {
+    set band [expr {30.0 * $scale}]
+  }
+  set row_y [expr {$core_y0 + $band}]
+  place_pair_row $slots {I0 I1 E0 R0 R1 E1 R2 E2 R3 R4 E3 R5} [expr {$core_x0 + $column}] $row_y $channel
+  puts [format "flow: row N at y %.3f with channels %.2f um, row S at y %.3f with channels %.2f um" \
+    $top_y [expr {($half_x - $column - 6 * $macro_width) / 3}] $row_y $channel]
 } else {
   # Place row S above a 27 um output band, six pairs and R7 alone at the east end
   # R7 keeps its pins on the west edge, so it shares the last channel with R6 E3, and

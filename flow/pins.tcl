@@ -8,7 +8,9 @@ set step [expr {$height / [llength $west]}]
 place_pin_row $west M4 0 [expr {$core_y0 + $step / 2}] 0 $step 1
 
 # Place the landing bus along the south edge, each cluster in its sixteenth of the width
-set step 0.768
+# The compact level takes a pitch of 15 tracks in place of 16, so that land_step still
+# ends inside the core's east edge after the sixteenth cluster.
+set step [dict get $outline landing_pitch]
 for {set cluster 0} {$cluster < 16} {incr cluster} {
   set ports [concat [lrange [bus_bits land_data 512] [expr {32 * $cluster}] [expr {32 * $cluster + 31}]] \
                     "land_we\[$cluster\]"]

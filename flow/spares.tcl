@@ -40,13 +40,17 @@ foreach row [$block getRows] {
 puts "flow: [llength $pieces] row pieces"
 
 # Nearest row point to a target within a window, as {distance x y} or {}
+# A point keeps 3.5 um from each end of its row piece, half a module's width. A piece
+# narrower than a module, as in the compact level's 9.99 um channels of row N, offers its
+# centre, and the legalizer packs the module over the rows there.
 proc nearest_row_point {pieces x y wx0 wy0 wx1 wy1} {
   set best {}
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1
-    set x0 [expr {max($x0 + 3.5, $wx0)}]
+    set trim [expr {min(3.5, ($x1 - $x0) / 2)}]
+    set x0 [expr {max($x0 + $trim, $wx0)}]
     set y0 [expr {max($y0, $wy0)}]
-    set x1 [expr {min($x1 - 3.5, $wx1)}]
+    set x1 [expr {min($x1 - $trim, $wx1)}]
     set y1 [expr {min($y1, $wy1)}]
     if {$x0 > $x1 || $y0 >= $y1} continue
     set px [expr {min(max($x, $x0), $x1)}]
@@ -122,8 +126,11 @@ while 1 {
   lassign [out_of_reach $pieces $places] worst point
   if {$worst <= $planned_reach || $added >= 20} break
   lassign $point x y
-  lappend places [lrange [nearest_row_point $pieces $x $y [expr {$x - 20}] [expr {$y - 20}] \
-                           [expr {$x + 20}] [expr {$y + 20}]] 1 2]
+  set near [nearest_row_point $pieces $x $y [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]]
+  if {$near eq {}} {
+    error [format "flow: no row piece within 20 um of the row point at (%.1f, %.1f) takes a module" $x $y]
+  }
+  lappend places [lrange $near 1 2]
   incr added
 }
 puts [format "flow: %d spare modules (%d added for reach), farthest row point %.1f um away" \

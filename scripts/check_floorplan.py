@@ -10,22 +10,36 @@ import tomllib
 from collections import defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-UTILIZATION = 0.53
 ROW_HEIGHT = 0.27
 HALO = 2.0
 COLUMN = 20.0
-MIN_CHANNEL = 15.0
+MACRO_HEIGHT = 84.0
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
 GRID = 0.048
+
+# Floor of a pin channel in the compact level, derived from what the channel holds
+# Each pin edge feeds the 256 read-data flops of its macro and about ten address and
+# enable flops, 266 scan flops of 1.35 x 0.27 um (97 um2). A channel holds the flops of
+# the two pin edges that face it, inside the 2 um halos, at no more than half the
+# macro's height of rows: the placer's target density of 60%, less 10 points for the
+# macro inputs' hold buffers and the repeaters that cross the channel. That is 8.62 um.
+EDGE_REGISTERS_UM2 = 266 * 1.35 * 0.27
+CHANNEL_FILL = 0.5
+COMPACT_MIN_CHANNEL = 2 * HALO + 2 * EDGE_REGISTERS_UM2 / (MACRO_HEIGHT * CHANNEL_FILL)
 
 # Macro plan of each level
 # Rows hold back-to-back pairs. An east macro stands alone at the east end of row S with
 # its pins west, and a middle macro alone between the rows at the ingress column. The
 # output band under row S is 30 um scaled to the core width in umeara_nx and a fixed
-# 27 um in the derivative, which needs the height for its middle macro.
+# 27 um in the derivative, which needs the height for its middle macro. The compact level
+# keeps the plan of umeara_nx on a core sized at 60%, with an output band of 29.5 um and
+# its own channel floor; the other levels keep the 15 um floor of their floorplan.
 PLANS = {
     "umeara_nx": {
+        "top": "umeara_nx",
+        "utilization": 0.53,
+        "min_channel": 15.0,
         "macros": 18,
         "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
         "row_s": ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"],
@@ -35,6 +49,9 @@ PLANS = {
         "band": lambda width: 30.0 * width / 540.0,
     },
     "umeara_nx_w16": {
+        "top": "umeara_nx_w16",
+        "utilization": 0.53,
+        "min_channel": 15.0,
         "macros": 20,
         "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
         "row_s": ["I0", "R0", "E0", "R1", "R2", "E1", "R3", "R4", "E2", "R5", "R6", "E3"],
@@ -42,6 +59,18 @@ PLANS = {
         "middle": ["I1"],
         "column": ["I0", "I1", "I2"],
         "band": lambda width: 27.0,
+    },
+    "umeara_nx_compact": {
+        "top": "umeara_nx",
+        "utilization": 0.60,
+        "min_channel": COMPACT_MIN_CHANNEL,
+        "macros": 18,
+        "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
+        "row_s": ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"],
+        "east": [],
+        "middle": [],
+        "column": ["I0", "I2"],
+        "band": lambda width: 29.5,
     },
 }
 STAGE_PREFIX = {"ingress": "I", "middle": "M", "egress": "E", "replication": "R"}
@@ -179,18 +208,21 @@ def netlist_cell_area(path, masters):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--top", default="umeara_nx", choices=sorted(PLANS), help="level, named by its top module")
+    parser.add_argument("--top", default="umeara_nx", choices=["umeara_nx", "umeara_nx_w16"], help="top module")
+    parser.add_argument("--level", choices=sorted(PLANS), help="level, the top's name by default")
     parser.add_argument("--netlist", help="synthesized netlist (build/synth/TOP.v by default)")
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--limits", help="locked limits of the level (signoff/TOP.limits.toml by default)")
+    parser.add_argument("--limits", help="locked limits of the level (signoff/LEVEL.limits.toml by default)")
     parser.add_argument("--inject", action="store_true",
                         help="break the design on purpose (macros turned or moved, pins moved, a chain cut short) "
                              "to see the check fail")
     args = parser.parse_args()
     args.netlist = args.netlist or f"build/synth/{args.top}.v"
-    args.limits = args.limits or f"signoff/{args.top}.limits.toml"
-    plan = PLANS[args.top]
+    args.level = args.level or args.top
+    args.limits = args.limits or f"signoff/{args.level}.limits.toml"
+    plan = PLANS[args.level]
     failures = Failures()
+    failures.check(plan["top"] == args.top, f"level {args.level} lays out {plan['top']}, not {args.top}")
 
     # Read the views
     lefs = [os.path.join(PLATFORM, "lef", name) for name in
@@ -201,7 +233,7 @@ def main():
             print(f"check_floorplan: FAIL missing {path}")
             return 1
     masters = read_lef_masters(lefs)
-    print(f"check_floorplan: {args.top}, reading {args.def_file}, {args.netlist} and {args.limits}")
+    print(f"check_floorplan: {args.level} ({args.top}), reading {args.def_file}, {args.netlist} and {args.limits}")
     design = read_def(args.def_file)
     failures.check(design["name"] == args.top, f"{args.def_file} holds design {design['name']}, not {args.top}")
     defined = netlist_modules(args.netlist)
@@ -287,18 +319,19 @@ def main():
     l_area = 0.75 * width * height
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um L, {l_area:.1f} um2")
 
-    # Check the core size against 53% of the synthesized cells and the macros
-    # The height is the 53% height taken down to a whole number of row pairs.
+    # Check the core size against the level's starting utilization of the synthesized cells
+    # and the macros. The height is that of the utilization taken down to a whole number of row pairs.
     macro_area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
                      for name in slots.values())
     cell_area = netlist_cell_area(args.netlist, masters)
-    ideal = math.sqrt((cell_area + macro_area) / UTILIZATION / 1.5)
+    ideal = math.sqrt((cell_area + macro_area) / plan["utilization"] / 1.5)
     pairs = height / (2 * ROW_HEIGHT)
     starting = 100 * (cell_area + macro_area) / l_area
     print(f"check_floorplan: synthesized cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {starting:.1f}%")
     failures.check(abs(pairs - round(pairs)) < 1e-3, f"core height {height:.2f} um is not a whole number of row pairs")
     failures.check(ideal - 2 * ROW_HEIGHT - 1e-3 < height <= ideal + 1e-3,
-                   f"core height {height:.2f} um, 53% utilization gives {ideal:.2f} um taken down to a row pair")
+                   f"core height {height:.2f} um, {100 * plan['utilization']:.0f}% utilization gives {ideal:.2f} um "
+                   "taken down to a row pair")
 
     # Check the die against the outline goal of the locked limits
     with open(args.limits, "rb") as limits:
@@ -405,7 +438,8 @@ def main():
             channel = edge - max(limit for limit in limits if limit <= edge + 1e-6)
         else:
             channel = min(limit for limit in limits if limit >= edge - 1e-6) - edge
-        failures.check(channel >= MIN_CHANNEL - 1e-6, f"macro {slot} pin channel {channel:.2f} um, under {MIN_CHANNEL} um")
+        failures.check(channel >= plan["min_channel"] - 1e-6,
+                       f"macro {slot} pin channel {channel:.2f} um, under {plan['min_channel']:.2f} um")
         if slot in plan["column"]:
             failures.check(abs(channel - COLUMN) < 0.05, f"ingress column beside {slot} is {channel:.2f} um, not {COLUMN} um")
     print("check_floorplan: macros checked: " + ", ".join(
