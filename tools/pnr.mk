@@ -241,3 +241,18 @@ hop-slack: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/hop_slack.tcl
 	    laypnr -threads $(THREADS) -no_splash -exit scripts/hop_slack.tcl > $(PNR_DIR)/final_hops.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/final_hops.log; exit 1; }
 	@cat $(PNR_DIR)/final_hops.rpt
+
+# Global-route usage of the floorplan's named regions, for the comparison between levels
+# The global route is read where it lies (REGION_DIR, the layout folder unless given), and not
+# made here, so that another level's or an older release's folder can be read as it stands.
+.PHONY: region-congestion
+
+REGION_DIR ?= $(PNR_DIR)
+
+region-congestion: scripts/region_congestion.tcl flow/lib.tcl
+	@test -f $(REGION_DIR)/5_1_grt.odb || { echo "region-congestion: FAIL no global route $(REGION_DIR)/5_1_grt.odb"; exit 1; }
+	@echo "pnr: region usage of $(REGION_DIR)/5_1_grt.odb, log in $(REGION_DIR)/5_1_grt_regions.log"
+	@$(PNR_ENV) PNR_DIR=$(REGION_DIR) REGION_DB=$(REGION_DIR)/5_1_grt.odb REGION_REPORT=$(REGION_DIR)/5_1_grt_regions.tsv \
+	    laypnr -threads $(THREADS) -no_splash -exit scripts/region_congestion.tcl > $(REGION_DIR)/5_1_grt_regions.log 2>&1 \
+	    || { tail -20 $(REGION_DIR)/5_1_grt_regions.log; rm -f $(REGION_DIR)/5_1_grt_regions.tsv; exit 1; }
+	@grep "^region_congestion:" $(REGION_DIR)/5_1_grt_regions.log
