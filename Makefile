@@ -488,6 +488,22 @@ $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LA
 	if [ $$failed != 0 ]; then echo "handoff: FAIL, misses listed in $@.tmp"; exit 1; fi; \
 	mv $@.tmp $@; echo "handoff: PASS, $(HANDOFF_TOP) views in $(HANDOFF_DIR)"
 
+# Give the abstract check another level's LEF of the same cell and expect it to fail on the size
+# A chip library takes one outline of umeara_nx, so the check holds the LEF to this level's
+# outline and die goal. HANDOFF_OTHER_LEF is umeara_nx's release hand-off unless given.
+.PHONY: handoff-outline-inject
+
+HANDOFF_OTHER_LEF ?= build/handoff_macro_hold/umeara_nx.lef
+
+handoff-outline-inject: $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_LAYOUT)/final.def scripts/check_handoff.py
+	@test -f $(HANDOFF_OTHER_LEF) || { echo "handoff-outline-inject: FAIL no LEF $(HANDOFF_OTHER_LEF) (make release-handoff)"; exit 1; }
+	@$(PYTHON) scripts/check_handoff.py lef --top $(HANDOFF_TOP) --lef $(HANDOFF_OTHER_LEF) --def $(HANDOFF_LAYOUT)/final.def \
+	    --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v --limits signoff/$(LEVEL).limits.toml > $(HANDOFF_DIR)/outline_inject.log 2>&1; \
+	status=$$?; grep "SIZE\|FAIL\|PASS" $(HANDOFF_DIR)/outline_inject.log; \
+	if [ $$status = 1 ] && grep -q "MISS SIZE .* is not the outline's bounding box" $(HANDOFF_DIR)/outline_inject.log; then \
+	    echo "handoff-outline-inject: PASS, the abstract check fails on $(HANDOFF_OTHER_LEF) against $(LEVEL)'s layout"; \
+	else echo "handoff-outline-inject: FAIL, the check exited $$status on $(HANDOFF_OTHER_LEF)"; exit 1; fi
+
 # Pin order table of the routed layout, one document for each level
 # A derivative's top carries a suffix (w16 in umeara_nx_w16), which names its table,
 # its title and its make target.
