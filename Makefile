@@ -477,7 +477,8 @@ $(HANDOFF_WRAPPER): $(HANDOFF_LAYOUT)/final.v scripts/check_handoff.py
 $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_LAYOUT)/final.def scripts/check_handoff.py
 	@failed=0; \
 	{ $(PYTHON) scripts/check_handoff.py lef --top $(HANDOFF_TOP) --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef \
-	    --def $(HANDOFF_LAYOUT)/final.def --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v || failed=$$((failed + 1)); \
+	    --def $(HANDOFF_LAYOUT)/final.def --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v --limits signoff/$(LEVEL).limits.toml \
+	    || failed=$$((failed + 1)); \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/check_handoff.py timing --mode $$mode --corner $$corner \
 	      --block $(HANDOFF_DIR)/check/block_$${mode}_$${corner}.txt \
@@ -569,3 +570,15 @@ masks-inject: $(MASKS_INJECT)/final.gds scripts/gds_layers.py
 	if [ $$status = 1 ] && grep -q "^gds_layers: FAIL layers other than metal and via layers differ: .*2/0 FIN" $(MASKS_INJECT)/gds_layers.log; then \
 	    echo "masks-inject: PASS, the comparison fails on the moved cell's base layers"; \
 	else echo "masks-inject: FAIL, the comparison exited $$status on a moved cell, log in $(MASKS_INJECT)/gds_layers.log"; exit 1; fi
+
+# Global-route usage by region beside umeara_nx's, each region's expectation scaled by its loss of width
+# The base is release 1.1's global route, which release 1.2 keeps (umeara_nx's make base builds it).
+.PHONY: region-table
+
+REGION_BASE_DIR ?= build/base/build/pnr
+
+region-table: scripts/region_table.py
+	$(MAKE) --no-print-directory region-congestion LEVEL=umeara_nx REGION_DIR=$(REGION_BASE_DIR)
+	$(MAKE) --no-print-directory region-congestion
+	$(PYTHON) scripts/region_table.py --base $(REGION_BASE_DIR)/5_1_grt_regions.tsv \
+	    --level $(PNR_DIR)/5_1_grt_regions.tsv --level-name $(LEVEL)

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 SLACK_TOLERANCE_PS = 5.0
@@ -316,6 +317,16 @@ def check_lef(args):
     checker.expect(size is not None and (round(size[0] * 1000), round(size[1] * 1000)) == (max(xs) - min(xs), max(ys) - min(ys)),
                    f"SIZE {size} is not the outline's bounding box")
 
+    # Hold the size to the level's die goal, so that one level's abstract cannot pass for another's
+    if args.limits:
+        with open(args.limits, "rb") as limits:
+            goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+        if checker.expect(len(goals) == 1 and "max" in goals[0], f"{args.limits} has no die_area_um2 goal with a max") \
+                and size is not None:
+            checker.expect(size[0] * size[1] <= goals[0]["max"],
+                           f"SIZE {size[0]} x {size[1]} um is {size[0] * size[1]:.1f} um2, over the level's die goal "
+                           f"of {goals[0]['max']} um2 in {args.limits}")
+
     # Compare the signal pins with the netlist's ports
     signals = {name: pin for name, pin in macro["pins"].items() if name not in SUPPLIES}
     for name in sorted(set(ports) - set(signals)):
@@ -524,6 +535,7 @@ def main():
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
     lef.add_argument("--netlist", required=True)
+    lef.add_argument("--limits", help="locked limits of the level, whose die goal the size must meet")
     timing = commands.add_parser("timing", help="check a timing model against the routed block")
     timing.add_argument("--block", required=True)
     timing.add_argument("--model", required=True)
