@@ -155,6 +155,7 @@ check-floorplan: $(PLACED_DIR)/3_place.def
 
 FLOORPLAN_FAULTS = "macro I0 stands S" "output band under row S is" "net_data\[0\] is not on the west edge" \
     "land_data\[0\] is not on the south edge" "chain [0-9]* breaks after" "a row point is .* from the nearest spare" \
+    "row N ends at y" "macro M0 pin channel" \
     $(FLOORPLAN_FAULTS_$(REPL_WINDOW))
 FLOORPLAN_FAULTS_16 = "macro R7 ends at x" "macro I1 spans y"
 

@@ -276,6 +276,10 @@ def main():
             if slot in slots:
                 x, y = components[slots[slot]]["at"]
                 components[slots[slot]]["at"] = (x, y + 1.0)
+        for slot in plan["row_n"]:
+            if slot in slots:
+                x, y = components[slots[slot]]["at"]
+                components[slots[slot]]["at"] = (x - 8.0 if slot == "M0" else x, y + GRID)
         if "net_data[0]" in pins:
             west_top = max(pin["at"][1] for pin in pins.values() if pin["at"])
             x, y = pins["net_data[0]"]["at"]
@@ -389,7 +393,12 @@ def main():
         if present:
             row_edges[row] = (min(boxes[slot][1] for slot in present), max(boxes[slot][3] for slot in present))
         if top and present:
-            failures.check(abs(boxes[present[0]][3] - (core_y0 + height)) < 0.3, "row N is not flush with the top edge")
+            # Flush: the macros snap down to their grid, so the top edge may lie one grid step lower, never higher
+            row_top = boxes[present[0]][3]
+            print(f"check_floorplan: row N at y {boxes[present[0]][1] - core_y0:.3f} to {row_top - core_y0:.3f} um "
+                  f"in the core, whose top edge is at {height:.3f} um")
+            failures.check(core_y0 + height - GRID < row_top <= core_y0 + height + 1e-3,
+                           f"row N ends at y {row_top - core_y0:.3f} um, not flush with the core's top edge at {height:.3f} um")
         paired = [slot for slot in pairs if slot in boxes]
         for index in range(0, len(paired) - 1, 2):
             west, east = paired[index], paired[index + 1]
@@ -425,6 +434,7 @@ def main():
                            f"row S (top {row_edges['S'][1]:.3f}) and row N (bottom {row_edges['N'][0]:.3f})")
 
     # Check the pin channels
+    channels = []
     for slot, (x0, y0, x1, y1) in sorted(boxes.items()):
         pins_west = components[slots[slot]]["orient"] == "N"
         edge = x0 if pins_west else x1
@@ -438,10 +448,14 @@ def main():
             channel = edge - max(limit for limit in limits if limit <= edge + 1e-6)
         else:
             channel = min(limit for limit in limits if limit >= edge - 1e-6) - edge
+        if slot not in plan["column"]:
+            channels.append(channel)
         failures.check(channel >= plan["min_channel"] - 1e-6,
                        f"macro {slot} pin channel {channel:.2f} um, under {plan['min_channel']:.2f} um")
         if slot in plan["column"]:
             failures.check(abs(channel - COLUMN) < 0.05, f"ingress column beside {slot} is {channel:.2f} um, not {COLUMN} um")
+    if channels:
+        print(f"check_floorplan: pin channels {min(channels):.2f} to {max(channels):.2f} um, floor {plan['min_channel']:.2f} um")
     print("check_floorplan: macros checked: " + ", ".join(
         f"{slot} {components[slots[slot]]['orient']}" for slot in sorted(slots)))
 
