@@ -257,13 +257,18 @@ own-checks: ratemux fourstate scan-sim scan-capture scan-schedule check-floorpla
 # The sign-off compares the synthesized netlist with the RTL, and the layout with both.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 # The derivative's release 1.1 is its change on release 1.0, which make final lays out from the
-# released RTL, so the sign-off takes the change's copy and synthesis.
+# released RTL, so the sign-off takes the change's copy and synthesis. The compact level's release
+# is its own full layout (make final), with no base and no change.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 
 ifeq ($(LEVEL),umeara_nx_w16)
 signoff: synth release change-synth
 	signoff run $(CHANGE_CFG) -D change=$(CHANGE_DIR) -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) \
 	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(MAKE) release-checks
+else ifeq ($(LEVEL),umeara_nx_compact)
+signoff: synth final
+	signoff run $(SIGNOFF_CFG) -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 	$(MAKE) release-checks
 else
 signoff: synth release
@@ -340,7 +345,13 @@ base-hash:
 # The base is built here unless ECO_BASE names another folder, whose DEF is then checked.
 # The derivative's base is its release 1.0, which make final lays out from this checkout.
 RELEASE_ECO ?= macro_hold
+ifeq ($(LEVEL),umeara_nx_compact)
+RELEASE_DIR  = $(PNR_DIR)
+RELEASE_HANDOFF_DIR = $(BUILD)/handoff
+else
 RELEASE_DIR  = $(BUILD)/eco/$(RELEASE_ECO)
+RELEASE_HANDOFF_DIR = $(BUILD)/handoff_$(RELEASE_ECO)
+endif
 
 .PHONY: base-ready release release-checks release-signoff release-handoff
 
@@ -350,14 +361,21 @@ ifeq ($(LEVEL),umeara_nx_w16)
 base-check: $(if $(filter $(PNR_DIR),$(ECO_BASE)),final)
 endif
 
+ifeq ($(LEVEL),umeara_nx_compact)
+release: final
+else
 release: base-ready
 	$(MAKE) eco ECO=$(RELEASE_ECO)
+endif
 
 # The schedule run must also lose words on the base, as it did on release 1.1.
 # The derivative's own checks run in the change's copy, on its RTL and benches.
 ifeq ($(LEVEL),umeara_nx_w16)
 release-checks: release change-synth
 	$(CHANGE_MAKE) own-checks PLACED_DIR=$(abspath $(ECO_BASE)) ROUTED_DIR=$(abspath $(RELEASE_DIR))
+else ifeq ($(LEVEL),umeara_nx_compact)
+release-checks: release
+	$(MAKE) own-checks
 else
 release-checks: release
 	$(MAKE) own-checks PLACED_DIR=$(ECO_BASE) ROUTED_DIR=$(RELEASE_DIR)
@@ -369,6 +387,9 @@ ifeq ($(LEVEL),umeara_nx_w16)
 release-signoff: synth release change-synth
 	signoff run $(CHANGE_CFG) --release -D change=$(CHANGE_DIR) -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) \
 	    -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
+else ifeq ($(LEVEL),umeara_nx_compact)
+release-signoff: synth final
+	signoff run $(SIGNOFF_CFG) --release -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
 else
 release-signoff: synth release
 	signoff run $(ECO_CFG) --release -D layout=$(RELEASE_DIR) -D release=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_ARGS) \
@@ -376,7 +397,7 @@ release-signoff: synth release
 endif
 
 release-handoff: release
-	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(RELEASE_ECO)
+	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(RELEASE_HANDOFF_DIR)
 
 # Change with an RTL patch
 # The patch eco/CHANGE.patch applies to a copy of the checkout, so the released sources stay as
@@ -507,11 +528,11 @@ handoff-outline-inject: $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_LAYOUT)/final.
 	else echo "handoff-outline-inject: FAIL, the check exited $$status on $(HANDOFF_OTHER_LEF)"; exit 1; fi
 
 # Pin order table of the routed layout, one document for each level
-# A derivative's top carries a suffix (w16 in umeara_nx_w16), which names its table,
-# its title and its make target.
-PIN_ORDER_SUFFIX = $(patsubst umeara_nx_%,%,$(filter umeara_nx_%,$(PNR_TOP)))
+# A derivative's level carries a suffix (w16 in umeara_nx_w16, compact in umeara_nx_compact),
+# which names its table, its title and its make target.
+PIN_ORDER_SUFFIX = $(patsubst umeara_nx_%,%,$(filter umeara_nx_%,$(LEVEL)))
 PIN_ORDER_DOC = doc/pin_order$(addprefix _,$(PIN_ORDER_SUFFIX)).rst
-PIN_ORDER_TITLE = Umeara-NX pin order$(if $(PIN_ORDER_SUFFIX), of $(PNR_TOP))
+PIN_ORDER_TITLE = Umeara-NX pin order$(if $(PIN_ORDER_SUFFIX), of $(LEVEL))
 PIN_ORDER_COMMAND = make $(addsuffix -,$(PIN_ORDER_SUFFIX))pin-order
 
 pin-order: $(PNR_DIR)/final.def
@@ -520,11 +541,16 @@ pin-order: $(PNR_DIR)/final.def
 
 # Picture of the release layout for the README, drawn from the merged GDS
 # The spare modules are marked, and the spare cells that the change put into use stand out.
-# The derivative's picture is of its release 1.1, the change on its own layout.
+# The derivative's picture is of its release 1.1, the change on its own layout, and the compact
+# level's of its own layout.
 ifeq ($(LEVEL),umeara_nx_w16)
 routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
 	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx_w16 \
 	    --spares-def $(RELEASE_DIR)/final.def --used-def $(RELEASE_DIR)/final.def --png doc/layout_w16_routed.png
+else ifeq ($(LEVEL),umeara_nx_compact)
+routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx \
+	    --spares-def $(RELEASE_DIR)/final.def --png doc/layout_compact_routed.png
 else
 routed-picture: $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.def scripts/routed_picture.py
 	$(PYTHON_EXE) scripts/routed_picture.py --gds $(RELEASE_DIR)/final.gds --top umeara_nx \
