@@ -206,9 +206,11 @@ $(PNR_DIR)/final_clock_%.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_S
 
 $(PNR_DIR)/final_clock_reduced.rpt: $(PNR_DIR)/final_clock_full.rpt
 
-# Draw the placed design
+# Draw the placed design, into the level's picture
+PLACED_PICTURE ?= doc/layout.png
+
 picture: $(PNR_DIR)/3_place.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/3_place.def --png doc/layout.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/3_place.def --png $(PLACED_PICTURE)
 
 # Endpoints that each timing exception takes in each mode, and their table
 EXCEPTION_STAGE ?= 4_cts
