@@ -31,6 +31,8 @@ SYNTH_DIR      ?= $(BUILD)/synth
 PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx.v
 DESIGN_FILE    := design.json
+PLACED_PICTURE := doc/layout_compact.png
+PIN_ORDER_REFERENCE := doc/pin_order.rst
 else ifeq ($(LEVEL),umeara_nx)
 SIGNOFF_CFG    := signoff/umeara_nx.toml
 DESIGN_FILE    := design.json
@@ -537,7 +539,24 @@ PIN_ORDER_COMMAND = make $(addsuffix -,$(PIN_ORDER_SUFFIX))pin-order
 
 pin-order: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --out $(PIN_ORDER_DOC) \
-	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
+	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)") \
+	    $(if $(PIN_ORDER_REFERENCE),--same-order-as $(PIN_ORDER_REFERENCE))
+
+# Compare the table with a copy of the reference in which two south pins trade places, and expect a failure
+.PHONY: pin-order-inject
+
+pin-order-inject: $(PNR_DIR)/final.def
+	@test -n "$(PIN_ORDER_REFERENCE)" || { echo "pin-order-inject: FAIL $(LEVEL) keeps no other level's pin order"; exit 1; }
+	@mkdir -p $(BUILD)/pin_order_inject
+	@awk '/``land_data\[0\]``/ { held = $$0; next } /``land_data\[1\]``/ && held { print; print held; held = ""; next } { print }' \
+	    $(PIN_ORDER_REFERENCE) > $(BUILD)/pin_order_inject/reference.rst
+	@! cmp -s $(PIN_ORDER_REFERENCE) $(BUILD)/pin_order_inject/reference.rst || { echo "pin-order-inject: FAIL no rows swapped"; exit 1; }
+	@$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --out $(BUILD)/pin_order_inject/table.rst \
+	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" --same-order-as $(BUILD)/pin_order_inject/reference.rst \
+	    > $(BUILD)/pin_order_inject/log 2>&1; status=$$?; grep "^pin_order: \(FAIL\|PASS\)" $(BUILD)/pin_order_inject/log; \
+	if [ $$status = 1 ] && grep -q "^pin_order: FAIL .* does not keep the pin order" $(BUILD)/pin_order_inject/log; then \
+	    echo "pin-order-inject: PASS, the comparison fails on two swapped landing pins"; \
+	else echo "pin-order-inject: FAIL, the comparison exited $$status"; exit 1; fi
 
 # Picture of the release layout for the README, drawn from the merged GDS
 # The spare modules are marked, and the spare cells that the change put into use stand out.

@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import os
 import re
+import sys
 
 # Order along each edge: west from south to north, horizontal edges from west to east
 EDGE_ORDER = [
@@ -103,6 +104,7 @@ def main():
     parser.add_argument("--title", required=True, help="document title")
     parser.add_argument("--command", required=True, help="make call that writes the table again")
     parser.add_argument("--run", help="run that made the DEF, named in the table's source line")
+    parser.add_argument("--same-order-as", help="another level's table, whose edges, order and layers the DEF must keep")
     args = parser.parse_args()
 
     design, unit, corners, signals, supplies = read_def(args.def_file)
@@ -165,7 +167,43 @@ def main():
         out.write("\n".join(lines))
     counts = ", ".join(f"{key} {len(pins)}" for key, pins in placed.items())
     print(f"pin_order: wrote {args.out} from {args.def_file}: {len(signals)} pins ({counts}), {len(supplies)} supply pins")
+    if args.same_order_as:
+        return compare_order(args.out, args.same_order_as)
+    return 0
+
+
+def order_of(path):
+    """Edge, order, port and layer of each row of a pin order table"""
+    edge = None
+    rows = []
+    titles = {title for _, title, _, _ in EDGE_ORDER}
+    previous = ""
+    for line in open(path):
+        line = line.rstrip("\n")
+        if line and set(line) == {"="} and previous in titles:
+            edge = previous
+        match = re.match(r"^(\d+)\s+``(\S+)``\s+(\S+)\s+\S+\s+\S+$", line)
+        if match and edge:
+            rows.append((edge, int(match.group(1)), match.group(2), match.group(3)))
+        previous = line
+    return rows
+
+
+def compare_order(path, reference):
+    """Fail unless the table just written keeps the reference's edges, order and layers"""
+    ours, theirs = order_of(path), order_of(reference)
+    if not theirs:
+        print(f"pin_order: FAIL {reference} holds no pin rows")
+        return 1
+    differ = [(a, b) for a, b in zip(ours, theirs) if a != b]
+    if len(ours) != len(theirs) or differ:
+        first = differ[0] if differ else (len(ours), len(theirs))
+        print(f"pin_order: FAIL {path} does not keep the pin order of {reference}: {len(ours)} and {len(theirs)} pins, "
+              f"{len(differ)} rows differ, first {first}")
+        return 1
+    print(f"pin_order: PASS {path} keeps the edges, order and layers of {reference} for all {len(ours)} pins")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
