@@ -174,8 +174,10 @@ check-floorplan-inject: $(PLACED_DIR)/3_place.def
 	  echo "check-floorplan-inject: FAIL exit $$status, $$missed faults missed"; exit 1; fi; \
 	echo "check-floorplan-inject: PASS, every fault failed the check"
 
-# Each level's checks run in two make calls of that level, one for the sign-off's checks on the
-# sources and one for the layout through placement with its checks, and all four run at once.
+# Each level's checks run in make calls of that level, one for the sign-off's checks on the sources
+# and one for the layout through placement with its checks, and all run at once. The compact level
+# shares umeara_nx's design description, RTL and bench, so its source checks would repeat
+# umeara_nx's: it has only the layout call.
 CI_TARGETS_sources = bench mutants
 CI_TARGETS_layout = place check-floorplan check-floorplan-inject scan-sim equivalence early
 # The derivative's release 1.1 is a patch on its sources, whose bench checks also run.
@@ -183,20 +185,16 @@ CI_TARGETS_layout_umeara_nx_w16 = change-bench
 CI_LOG_DIR = $(BUILD)/ci
 
 # Split of THREADS, the cores of the whole run
-# Each level takes half of THREADS and gives half of its share to the layout, the odd thread going
-# to umeara_nx and to the layout. Synthesis and equivalence run at their own 4 threads, which every
-# layout share covers when THREADS is 14 or more, so CI runs at 15.
-CI_LEVELS = umeara_nx umeara_nx_w16
-ci_upper_half = $(shell echo $$(( ($(1) + 1) / 2 )))
-ci_lower_half = $(shell echo $$(( $(1) / 2 )))
-CI_THREADS_umeara_nx = $(call ci_upper_half,$(THREADS))
-CI_THREADS_umeara_nx_w16 = $(call ci_lower_half,$(THREADS))
-CI_RUNS = $(foreach level,$(CI_LEVELS),$(level):layout:$(call ci_upper_half,$(CI_THREADS_$(level))) \
-    $(level):sources:$(call ci_lower_half,$(CI_THREADS_$(level))))
+# Each of the five calls takes a fifth of THREADS, and the remainder goes to the first calls.
+# Synthesis and equivalence run at their own 4 threads, so CI runs at 15.
+CI_LEVELS = umeara_nx umeara_nx_w16 umeara_nx_compact
+CI_CALLS = umeara_nx:layout umeara_nx:sources umeara_nx_w16:layout umeara_nx_w16:sources umeara_nx_compact:layout
+ci_share = $(shell echo $$(( $(THREADS) / $(words $(CI_CALLS)) + ($(1) <= $(THREADS) % $(words $(CI_CALLS))) )))
+CI_RUNS = $(foreach index,$(shell seq $(words $(CI_CALLS))),$(word $(index),$(CI_CALLS)):$(call ci_share,$(index)))
 
-# Run the four calls at once, each into its own log, then print the logs and judge each level
+# Run the calls at once, each into its own log, then print the logs and judge each level
 ci: model-test cases-check derived-top-check
-	@[ "$(THREADS)" -ge 4 ] 2>/dev/null || { echo "ci: FAIL THREADS must be a number of at least 4, not $(THREADS)"; exit 1; }
+	@[ "$(THREADS)" -ge 5 ] 2>/dev/null || { echo "ci: FAIL THREADS must be a number of at least 5, not $(THREADS)"; exit 1; }
 	@mkdir -p $(CI_LOG_DIR)
 	@for run in $(CI_RUNS); do \
 	  level=$${run%%:*}; part=$${run#*:}; part=$${part%:*}; threads=$${run##*:}; \
@@ -217,7 +215,7 @@ ci: model-test cases-check derived-top-check
 	@failed=0; \
 	for level in $(CI_LEVELS); do \
 	  verdict=PASS; times=; \
-	  for part in layout sources; do \
+	  for part in $$(for call in $(CI_CALLS); do [ $${call%%:*} = $$level ] && echo $${call#*:}; done); do \
 	    log=$(CI_LOG_DIR)/$$level.$$part.log; status=; seconds=; \
 	    read status seconds 2>/dev/null < $$log.status; \
 	    times="$$times, $$part $${seconds:-unknown} s"; \
