@@ -31,6 +31,22 @@ umeara_nx-eco,setup_slack_ns,0.076581
 umeara_nx-eco,synth_cells,36998
 umeara_nx-eco,timed_endpoints,88828
 umeara_nx-eco,wire_length_um,756140
+umeara_nx_compact,bench_cycles,351084
+umeara_nx_compact,bench_in_bits_per_cycle,256
+umeara_nx_compact,bench_landed_bits_per_cycle,512
+umeara_nx_compact,cell_area_um2,7725.07
+umeara_nx_compact,core_area_um2,124481
+umeara_nx_compact,die_area_um2,126102
+umeara_nx_compact,excepted_endpoints,24737
+umeara_nx_compact,exceptions,53
+umeara_nx_compact,hold_slack_ns,0.012955
+umeara_nx_compact,max_delays_ns,2.2222
+umeara_nx_compact,period_ns,0.8889
+umeara_nx_compact,power_mw,123.838
+umeara_nx_compact,setup_slack_ns,0.129967
+umeara_nx_compact,synth_cells,37026
+umeara_nx_compact,timed_endpoints,88828
+umeara_nx_compact,wire_length_um,732157
 umeara_nx_w16,bench_cycles,389959
 umeara_nx_w16,bench_in_bits_per_cycle,256
 umeara_nx_w16,bench_landed_bits_per_cycle,512
