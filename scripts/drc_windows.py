@@ -241,12 +241,38 @@ def write_rst(path, draws, edge_rows, summary, def_path):
             out.write(f"   * - {draw['label']}\n     - {len(cells)}\n     - {sum(rules.values())}\n     - {listing}\n")
 
 
+def row_n_channels(path, die):
+    """Pin channels of row N: the gaps between its macros and from its last macro to the notch, in microns"""
+    text = open(path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    size = (33.25, 84.0)
+    ys = sorted({y for _, y in die})
+    xs = sorted({x for x, _ in die})
+    middle_y = (ys[0] + ys[-1]) / 2
+    notch_x = xs[1] if len(xs) == 3 else xs[-1]
+    macros = []
+    for x, y in re.findall(r"^\s*- \S+ fakeram7_256x256 \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M):
+        x, y = int(x) / unit, int(y) / unit
+        if y > middle_y:
+            macros.append((x, y))
+    if not macros:
+        fail(f"{path} has no macro in row N")
+    macros.sort()
+    channels = []
+    for (x0, y0), (x1, _) in zip(macros, macros[1:] + [(notch_x, None)]):
+        if x1 - (x0 + size[0]) > 1.0:
+            channels.append(db.DBox(x0 + size[0], y0, x1, y0 + size[1]))
+    return channels
+
+
 def main():
     parser = argparse.ArgumentParser(description="Which windows along the die's edges the sign-off's DRC draws covered")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the layout the draws judged")
     parser.add_argument("--draw", action="append", required=True, metavar="LABEL=FOLDER",
                         help="drc folder of a sign-off run (holds window*.gds and violations.txt)")
     parser.add_argument("--rst", help="write the coverage tables here")
+    parser.add_argument("--row-n-channels", action="store_true",
+                        help="also list the windows over row N's pin channels that each draw covered")
     args = parser.parse_args()
 
     print(f"drc_windows: reading {args.def_path}")
@@ -349,8 +375,37 @@ def main():
         print(f"drc_windows: {edge}: {total} windows ({with_pins} with pins); covered: {counts}; by any draw {any_draw}")
     print(f"drc_windows: {len(owner)} edge windows in all")
 
+    # List the windows over row N's pin channels, each with the draws that covered it
+    channel_rows = []
+    if args.row_n_channels:
+        for index, channel in enumerate(row_n_channels(args.def_path, die), 1):
+            (c0, r0), (c1, r1) = grid.cell_of(channel.left + 1e-6, channel.bottom + 1e-6), \
+                grid.cell_of(channel.right - 1e-6, channel.top - 1e-6)
+            cells = [(c, r) for c in range(c0, c1 + 1) for r in range(r0, r1 + 1)]
+            covered = {draw["label"]: [cell for cell in cells if cell in draw["placed"]] for draw in draws}
+            markers = {draw["label"]: sum(1 for rule, x0, y0, x1, y1 in (draw["markers"] or [])
+                                          if grid.cell_of((x0 + x1) / 2, (y0 + y1) / 2) in covered[draw["label"]])
+                       for draw in draws}
+            channel_rows.append((index, channel, cells, covered, markers))
+            state = "; ".join(f"{label} {len(found)} ({' '.join(f'{c},{r}' for c, r in found) or 'none'}), "
+                              f"{markers[label]} markers" for label, found in covered.items())
+            print(f"drc_windows: row N channel {index} x {channel.left:.3f} to {channel.right:.3f} y {channel.bottom:.3f} "
+                  f"to {channel.top:.3f}: {len(cells)} windows; {state}")
+
     if args.rst:
         write_rst(args.rst, draws, edge_rows, summary, args.def_path)
+        if channel_rows:
+            with open(args.rst, "a") as out:
+                out.write("\n.. list-table:: Windows over the pin channels of row N covered by each draw (column, row)\n")
+                out.write("   :header-rows: 1\n\n   * - Channel\n     - Windows\n")
+                for draw in draws:
+                    out.write(f"     - {draw['label']}\n")
+                for index, channel, cells, covered, markers in channel_rows:
+                    out.write(f"   * - {index}: x {channel.left:.2f} to {channel.right:.2f}\n     - {len(cells)}\n")
+                    for draw in draws:
+                        found = covered[draw["label"]]
+                        listing = "; ".join(f"{c},{r}" for c, r in found)
+                        out.write(f"     - {len(found)}{': ' + listing if found else ''}, {markers[draw['label']]} markers\n")
         print(f"drc_windows: wrote {args.rst}")
     unread = [draw["label"] for draw in draws if draw["markers"] is None]
     if outside:
