@@ -2264,3 +2264,196 @@ gives the plan, the paths and the masks.
    * - ``make w16-masks``
      - the layer-by-layer XOR of release 1.0 and the change; ``make w16-masks-inject`` must fail on a
        moved cell
+
+14. The compact-outline derivative
+==================================
+
+``umeara_nx_compact`` is ``umeara_nx`` at *W* = 8, from the RTL of release 1.2, laid out anew on a
+smaller outline for a chip floorplan that gives the block about 11% less area. Its function, ports,
+pin edges and pin order, clocks, modes, constraints, pipeline, port budgets and targets are those of
+``umeara_nx`` in sections 1 to 11. Only the outline, the starting utilization and what follows from
+them change. It is a full layout of its own, not a change in metal, and it shares no layout database
+with ``umeara_nx``.
+
+The top stays ``umeara_nx``, so the chip's netlist instantiates the block unchanged and the level
+shares ``umeara_nx``'s design description (``design.json``), RTL and bench. Its sign-off
+configuration is ``signoff/umeara_nx_compact.toml``, which includes the level's locked limits
+(``signoff/umeara_nx_compact.limits.toml``, ``umeara_nx``'s with a die of at most 126,200 um2) and
+the settings shared with the other levels. Its build folder is ``build/compact`` and its targets are
+``make compact-TARGET``, which is ``make TARGET LEVEL=umeara_nx_compact``. The layout scripts take
+the outline from the level (``PNR_LEVEL``, which make sets), so ``umeara_nx`` and
+``umeara_nx_w16`` lay out exactly as before.
+
+Outline
+-------
+
+The flow sizes the L core as in section 8, from 60% starting utilization of the netlist that
+synthesis gives (build/compact/synth, byte-identical to release 1.2's synthesized netlist, sha256
+17128b9c)::
+
+    macros      18 x 33.25 um x 84 um                                = 50,274 um2
+    std cells   synthesized netlist (37,044 cells)                   =  5,769.3 um2
+    core area   (50,274 + 5,769.3) / 0.60                            = 93,405.5 um2
+    H           sqrt(93,405.5 / 1.5)                                 = 249.54 um
+    H           taken down to 462 row pairs of 0.54 um               = 249.48 um
+    box         498.96 um x 249.48 um, L core 93,360.4 um2, starting utilization 60.0%
+    die         501.12 um x 251.64 um                                = 126,101.8 um2
+
+The floorplan stage of run compact_fp_a printed the same figures. The die is 88.6% of
+``umeara_nx``'s (532.44 um by 267.30 um, 142,321 um2) and within the goal of 126,200 um2 by
+98 um2. At 463 row pairs it would be 502.20 um by 252.18 um (126,645 um2), past the goal, so the
+goal holds the block to 462 row pairs: a netlist of more than about 5,985 um2 of standard cells,
+3.7% more than this one, would take the sum to 463 and fail the outline goal.
+
+Floorplan
+---------
+
+The scheme of ``umeara_nx`` is kept with every space narrower. Coordinates are in micrometres from
+the southwest corner of the die, as in the placed DEF; the core spans x 1.08 to 500.04 and y 1.08 to
+250.56, and the notch starts at x 250.56 and y 125.82 in the core (the die's notch edge lies at
+y 126.90).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place (die)
+     - Contents
+   * - Ingress column
+     - x 1.08 to 21.08, full height
+     - net port registers, ingress switches 0 to 15 from south to north
+   * - Row N
+     - y 166.56 to 250.56, x 21.08 to 240.57
+     - I2 I3, M0 M1, M2 M3 as back-to-back pairs, flush with the core's top edge
+   * - Middle band
+     - y 114.62 to 166.56, x 21.08 to 250.56
+     - middle switches, near the inner corner
+   * - Row S
+     - y 30.62 to 114.62, x 21.08 to 500.04
+     - I0 I1, E0 R0, R1 E1, R2 E2, R3 R4, E3 R5 as back-to-back pairs
+   * - Control band
+     - y 114.62 to 125.82, under the notch edge
+     - rate multiplexer, reset synchronizers, APB loader, staging register, sequencer
+   * - Output band
+     - y 1.08 to 30.62, full width
+     - egress switches, replication, landing registers, cluster *c* under x = 1.08 + 31.185\ *c*
+
+Row N stands at y 165.48 to 249.48 in the core, flush with its top edge on the macros' 48 nm grid
+(0.048 x 3,470 = 166.56 um in the die); at 165.50 it would stand 0.02 um above the core and be
+illegal. Row S stands on a 29.5 um output band, taken up to the grid (29.544 um). The output band
+keeps the height of ``umeara_nx``'s (29.50 um), because it holds the egress, replication and landing
+cells along a width that loses only 6%; the middle and control bands give up the height instead.
+
+The widths follow from the rows::
+
+    Row N    249.48 um - 20 um - 3 pairs x 66.5 um                  = 29.98 um   -> 3 channels of 9.99 um
+    Row S    498.96 um - 20 um - 6 pairs x 66.5 um                  = 79.96 um   -> 6 channels of 13.33 um
+    Middle   165.48 um - 113.544 um (row S top)                     = 51.94 um   (umeara_nx 67.63 um)
+    Control  124.74 um (notch edge) - 113.544 um                    = 11.20 um   (umeara_nx 19.07 um)
+
+The row N channels lose 34% of their width (15.21 um in ``umeara_nx``), the row S channels 28%
+(18.55 um), the middle band 23% and the control band 41%.
+
+The 15 um channel floor of ``umeara_nx``'s floorplan check is that level's. The derivative derives
+its own from what a channel holds. Each pin edge feeds the 256 read-data flops of its macro and about
+ten address and enable flops, 266 scan flops of 1.35 um by 0.27 um (97 um2), and a channel holds the
+flops of the two pin edges that face it inside the 2 um halos. Filled to no more than half of the
+84 um of rows beside the macros (the placer's target density of 60%, less 10 points for the macro
+inputs' hold buffers and the repeaters that cross the channel), a channel needs 2 x 2 um + 2 x 97 um2
+/ (84 um x 0.5) = 8.62 um. A 9.99 um channel has (9.99 - 4) x 84 = 503 um2 of rows, 39% filled by
+the registers. The floorplan check (``make compact-check-floorplan``) holds every pin channel to
+8.62 um and the ingress column to 20 um.
+
+Facing pin edges put their pins on the same M4 tracks: in row N, I3's pins face M0's across the first
+channel and M1's face M2's across the second, and M3's face the notch's vertical edge. Each stub must
+end short of the channel's centre line by at least half the M4 end-of-line spacing, which leaves about
+4.9 um of stub. The router places the stubs; the sign-off's routing and drc checks on the routed layout
+are the test, and the DRC draws that cover the row N channels are recorded in the run record
+"Compact-outline derivative".
+
+The clock root cells sit in a row just southeast of the notch's inner corner, under the clock pins,
+as in ``umeara_nx``.
+
+Pins
+----
+
+The pins lie on the same edges, in the same order and on the same layers as in the Umeara-NX pin
+order, at the places of the smaller outline (Umeara-NX pin order of umeara_nx_compact, which ``make
+compact-pin-order`` writes and compares row by row with ``umeara_nx``'s table). The west edge holds
+the 257 net pins on 249.48 um, 0.96 or 1.01 um apart (20 or 21 tracks). Each cluster's 33 landing
+pins take a slot of 31.19 um on the south edge, 0.72 um apart (15 tracks, against 16 in
+``umeara_nx``), so that ``land_step`` still ends inside the core after the sixteenth cluster: its
+eight pins run from x 494.08 to 499.12 against the core's east edge at 500.04. The 137 pins on the
+notch's horizontal edge keep their 1.536 um spacing and run from ``ck_fast`` at x 253.64 to
+``scan_out[15]`` at x 462.54. Every edge uses under 10% of its tracks.
+
+Clock tree
+----------
+
+The tree is the tree builder's, as in ``umeara_nx``, with the same clock limits (section 9). The
+farthest sinks lie about 374 um from the inner corner, against about 400 um. ``scripts/clock_report.tcl``
+measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, slow corner
+     - Trial tree (``4_cts``)
+     - Routed
+     - Limit
+   * - Insertion, full mode (``ck_fast`` at the root)
+     - 305.1 ps
+     - 296.8 ps
+     - 350 ps
+   * - Insertion, reduced mode (``ck_slow`` at the root)
+     - 302.5 ps
+     - 293.8 ps
+     - 350 ps
+   * - Difference of the two modes
+     - 2.6 ps
+     - 3.1 ps
+     - 25 ps
+   * - Skew, registers and macro clock pins
+     - 25.1 ps
+     - 29.6 ps
+     - 80 ps
+   * - Port registers from their mean arrival
+     - 12.4 ps
+     - 12.1 ps
+     - 30 ps
+
+At the fast corner the routed figures are 198.7 ps of insertion, 24.3 ps of skew and 9.0 ps of port
+spread (run compact_fp_a). The sign-off's figures, the idle PLL arm's padded latency among them, are
+in the run record "Compact-outline derivative".
+
+Congestion
+----------
+
+The core loses 11.5% of its area, but the macros keep their 50,274 um2, so the area left for cells and
+for routing under M5 loses 22% (55,175 to 43,086 um2), and the named regions lose more. The trial's
+global route is compared region by region with ``umeara_nx``'s (``make compact-region-table``), each
+region's expectation scaled by its own loss of width, in the run record "Compact-outline derivative".
+
+Spare cells and power
+---------------------
+
+The spare modules follow the rules of section 8. A row piece in a row N channel is 5.94 um wide,
+narrower than a module, so a place there takes the piece's centre and the legalizer packs the module
+over the rows. The placement of run compact_fp_a has 79 modules, 10 of them added for reach, with
+1,185 cells of 131.3 um2 (0.14% of the L core); every row point lies within 35.7 um of a module,
+against 40 um.
+
+The grid is that of section 8 on the smaller outline: 23 ``VDD`` and 24 ``VSS`` straps on M9 are the
+supply pins. The static IR drop limit is 3% per rail, with 3.5 mW per macro.
+
+Hand-off
+--------
+
+The hand-off views keep the cell name ``umeara_nx`` and stand in the level's own folder
+(``build/compact/handoff``) and release. A chip library takes one outline of ``umeara_nx``: the
+compact views are 501.12 um by 251.64 um and ``umeara_nx``'s 532.44 um by 267.30 um, and whichever is
+read last would win. The hand-off check holds the LEF's size to the level's routed outline and to the
+level's die goal, and ``make compact-handoff-outline-inject`` gives it ``umeara_nx``'s LEF, on which it
+must fail (Umeara-NX integration notes, section 10).
