@@ -112,3 +112,15 @@ ci_w16_11,2026-12-21,ci,,,,,,,,bash .ci/run on a clean clone of 4a9d3ad with an 
 drc16_seed8,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_w16.toml --only drc --seed 8 -j 3 on the DEF 0c0889ce: drc PASS in 5931 s on 331 of 1653 windows; 123734 markers in 15 of the 16 stock rules; five draws cover 73 of 128 edge windows (south 24 of 56)
 drc12_seed8,2026-12-21,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_eco.toml --only drc --seed 8 -D layout=build/eco/macro_hold -D release=build/base/build/pnr -j 3 on the DEF adf04f87: drc PASS in 5614 s on 292 of 1458 windows; 112332 stock-rule markers; five draws on 1.2 cover 81 of 120 edge windows
 drc12_seed9,2026-12-21,sign-off partial,,,,,,not read,,the same with --seed 9: killed after 3477 s with 160 of 292 windows run because it would have ended too late for this session; no verdict; not counted
+synth_compact,2026-12-21,synthesis,,,,,,,5769.3,make LEVEL=umeara_nx_compact synth into build/compact/synth: 37044 cells and 12044 registers; the netlist is byte-identical to release 1.2's synthesized netlist (sha256 17128b9c)
+compact_fp_a_try1,2026-12-21,placement,,,,,not run,not run,not read,"first floorplan of the compact level (60% of 5769.3 um2 and the 18 macros: die 501.12 x 251.64 um); stopped in the spare-cell stage: the row N channels' row pieces (5.94 um) were narrower than a module place kept from their ends, so a place came back empty; fixed by taking a narrow piece's centre"
+compact_fp_a,2026-12-21,routed,105.3,0,289.9,13.8,0,0,7725.1,"make compact-final THREADS=8 after the trial through global route (placed +79.0 full; global route 0 overflow, +67.6 full, +259.1 reduced, +128.3 shift, hold +15.0); routed 48662 cells; 274 router markers at the notch pins as in umeara_nx; own clock report 296.8/293.8 ps at SS, skew 29.6, port spread 12.1; DEF sha256 389d045d"
+region_table_compact,2026-12-21,global route,,,,,0,,,"make compact-region-table: usage of M2 to M7 by region against umeara_nx's release 1.1 global route; inner corner 53.9% (43.4%, scaled 46.1%), row N channels 44.4% (40.6%, scaled 61.8%), middle band 40.2% (38.7%, 50.4%), control band 39.5% (34.7%, 59.1%); no overflowing routing cell in either"
+floorplan_inject_compact,2026-12-21,floorplan,,,,,,,,"make compact-check-floorplan PASS (row N flush at 165.48 to 249.48 um, channels 9.99 to 13.33 um over the 8.62 um floor) and make compact-check-floorplan-inject: all 8 injected faults fail the check, row N moved up one grid step and M0 into its channel among them"
+signoff_work_compact,2026-12-21,sign-off,130.0,0,319.1,13.0,0,0,7725.1,signoff run signoff/umeara_nx_compact.toml -D layout=build/compact/pnr -j 10 --record on the working layout of compact_fp_a: SIGNOFF PASS with 28 checks in 45 min; latency 302.9 ps (idle arm) skew 42.3 port skew 26.7; 123.8 mW; IR 0.85% VDD 0.89% VSS; drc on 266 of 1326 windows; 16 figures recorded
+handoff_compact,2026-12-21,hand-off,,,,,,,,"make compact-release-handoff THREADS=3: views named umeara_nx in build/compact/handoff; 7 of 7 checks pass (LEF 501.12 x 251.64 um within the die goal, 930 signal pins; six timing models against the routed block)"
+handoff_outline_inject,2026-12-21,hand-off,,,,,,,,make compact-handoff-outline-inject with umeara_nx's release 1.2 LEF (make release-handoff): the abstract check fails as it must (SIZE 532.44 x 267.3 is not the outline and 142321.2 um2 is over the goal of 126200 um2)
+pin_order_compact,2026-12-21,hand-off,,,,,,,,"make compact-pin-order: doc/pin_order_compact.rst keeps the edges, order and layers of doc/pin_order.rst for all 930 pins; make compact-pin-order-inject fails the comparison on two swapped landing pins as it must"
+rebuild_compact_levels,2026-12-21,routed,,,,,,,,with the level-keyed flow of 40fd3c4: make release THREADS=4 in the working build gave release 1.2's routed DEF (adf04f87) from the cached base (27734f54); make w16-final and make w16-release THREADS=4 into an empty build folder gave the derivative's release 1.0 (0c0889ce) and 1.1 change (d4a75741) byte for byte
+rebuild_compact_clean,2026-12-21,routed,,,,,,,,"on a clean clone of 69b1444 with an empty HOME: make w16-release THREADS=4 gave the derivative's release 1.0 (0c0889ce) and 1.1 change (d4a75741), make release THREADS=4 rebuilt release 1.1 from its commit (27734f54) and release 1.2's change (adf04f87), and make synth gave release 1.2's window-8 netlist (17128b9c), all byte for byte"
+picture_compact,2026-12-21,picture,,,,,,,,"make compact-routed-picture on the layout of compact_fp_a (DEF 389d045d): doc/layout_compact_routed.png, M4 to M9 and the 79 spare modules"
