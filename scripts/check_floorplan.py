@@ -60,19 +60,9 @@ PLANS = {
         "column": ["I0", "I1", "I2"],
         "band": lambda width: 27.0,
     },
-    "umeara_nx_compact": {
-        "top": "umeara_nx",
-        "utilization": 0.60,
-        "min_channel": COMPACT_MIN_CHANNEL,
-        "macros": 18,
-        "row_n": ["I2", "I3", "M0", "M1", "M2", "M3"],
-        "row_s": ["I0", "I1", "E0", "R0", "R1", "E1", "R2", "E2", "R3", "R4", "E3", "R5"],
-        "east": [],
-        "middle": [],
-        "column": ["I0", "I2"],
-        "band": lambda width: 29.5,
-    },
 }
+PLANS["umeara_nx_compact"] = {**PLANS["umeara_nx"], "utilization": 0.60, "min_channel": COMPACT_MIN_CHANNEL,
+                              "band": lambda width: 29.5}
 STAGE_PREFIX = {"ingress": "I", "middle": "M", "egress": "E", "replication": "R"}
 CLOCK_PORTS = ["ck_fast", "ck_slow", "pclk", "scan_clk"]
 ASYNC_PORTS = {"rst_n", "presetn", "rate_sel"}
