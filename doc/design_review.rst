@@ -7,7 +7,8 @@ plan found five more cases, SR-1 to SR-5. After the RTL freeze, the plan of the 
 and the power-up output gate went to one reviewer who had only the requirements, the specification and
 the plan; that review found CR-1 to CR-8, and the plan was changed for each before its RTL was written.
 The plan of the derivative ``umeara_nx_w16`` went to reviewers who had only the requirements and that
-plan, and their review found DR-19 to DR-22. The table below gives, for each, the case that failed, its
+plan, and their review found DR-19 to DR-22. The review of the plan of the compact-outline derivative
+``umeara_nx_compact`` found DR-23 to DR-28. The table below gives, for each, the case that failed, its
 severity, the fix and the test or run that covers it. The Umeara-NX specification and the Umeara-NX
 interface already describe the design with every fix applied.
 
@@ -29,7 +30,7 @@ runs), ``make ratemux`` (four seeds with and without the settling model, shortes
 high and 445 ps low, capture pulses included), ``make fourstate`` (six runs from two unknown starts) and
 ``make scan-capture`` (both capture arms on the routed netlist) in the simulator, on the RTL and benches
 of this work tree. The trial tree figures come from
-the run record "First placement and trial clock tree". The rows DR-19 to DR-22 name their own runs.
+the run record "First placement and trial clock tree". The rows DR-19 to DR-28 name their own runs.
 
 
 Findings
@@ -376,6 +377,74 @@ Findings
      - The window-8 synthesized netlist unchanged from release 1.2, and its mutant score as before.
      - now (the netlist byte-identical to release 1.2's, sha256 17128b9c; mutants 30 of 30 and 19 of
        20 as before, run mutants_w8_2)
+   * - DR-23
+     - serious
+     - Locking the bench changes how older releases are rebuilt. Copying the current lock into an
+       older release's checkout would replace its bench, and without the copy the lock check fails on
+       ``tb/``.
+     - The bench is locked for the compact level's job only. Meanwhile no older commit is signed off
+       again from its own checkout; the current releases are built from the current checkout, whose
+       bench equals the locked one and to which the window-16 change's bench patch applies.
+     - Release 1.2 and the derivative's release 1.1 rebuilt from the job's commit with their routed
+       DEFs byte-identical (adf04f87; base 0c0889ce and change d4a75741), and the lock check passing in
+       CI.
+     - now (run rebuild_compact_clean: a clean clone of 69b1444 rebuilt 0c0889ce, d4a75741, 27734f54
+       and adf04f87 byte for byte; the lock check passes in CI, run ci_compact)
+   * - DR-24
+     - minor
+     - The locked pending row ``*`` could let a regression land, listed under a row that ``*``
+       permits.
+     - The row is only the lock's permission for the project to list its own items. The project's
+       rows each carry their figure, and none stands for a lock or bench failure or for a level
+       already released.
+     - The pending list at the compact level's release, and CI's lock and bench checks passing at
+       both released levels.
+     - now (``signoff/pending`` holds no row at the compact level's release, run
+       signoff_release_compact; CI's lock and bench checks pass at both released levels, run
+       ci_compact)
+   * - DR-25
+     - serious
+     - Two outlines of one block could meet in one library: the compact level's views carry the cell
+       name ``umeara_nx`` at 501.12 by 251.64 um, ``umeara_nx``'s at 532.44 by 267.30 um, and
+       whichever is read last wins.
+     - The views keep the cell name and stand in the level's own folder and release; the integration
+       notes say that a chip library takes one outline; the hand-off check holds the LEF's size to the
+       level's outline and die goal.
+     - ``make compact-handoff`` passing on the compact views, and ``make
+       compact-handoff-outline-inject`` failing the check on ``umeara_nx``'s LEF.
+     - now (run handoff_compact: 7 of 7 checks pass on the compact views, LEF 501.12 x 251.64 um; run
+       handoff_outline_inject: the check fails on ``umeara_nx``'s release 1.2 LEF, on its size and on
+       the die goal)
+   * - DR-26
+     - minor
+     - Row N stood 0.02 um above the core: at y 165.5 to 249.5 under a core top of 462 x 0.54 =
+       249.48 um its macros are illegal.
+     - Row N at y 165.48 to 249.48, flush on the macro grid, and a middle band of about 51.98 um.
+     - The flow through placement in CI (its placed-design checks fail on an illegal macro) and the
+       floorplan check, which holds row N flush with the core's top to one grid step and fails on a row
+       moved up one step (``make compact-check-floorplan-inject``).
+     - now (runs compact_fp_a and floorplan_inject_compact: placement legal with row N at y 165.48 to
+       249.48 um in the core; the check fails on the row moved up one grid step)
+   * - DR-27
+     - minor
+     - Facing pin stubs could meet in a 9.99 um channel: facing pin edges put their pins on the same
+       M4 tracks, and two stubs of half a channel each touch end to end.
+     - Each stub ends short of the centre line by at least half the M4 end-of-line spacing, or the
+       facing macros are offset by one M4 track. The router draws the stubs with its spacing rules.
+     - The sign-off's routing and drc checks on the routed layout, with the DRC draws that cover the
+       row N channels recorded.
+     - now (run signoff_release_compact: routing 0 violations and drc 0 judged violations; run
+       drc_compact_seed5; 35 of the 54 windows over the row N channels drawn, 19 not)
+   * - DR-28
+     - minor
+     - The congestion baseline understated the squeeze: the area for cells and routing under M5 loses
+       22%, and the row N channels, middle band and control band lose 34%, 23% and 41% of their width.
+     - Global-route usage and overflow are compared region by region with ``umeara_nx``'s, each scaled
+       by its own loss (``make compact-region-table``).
+     - The compact level's floorplan record with that table from its trial global route (run record
+       "Compact-outline derivative").
+     - now (run region_table_compact: no overflow; the inner corner at 53.9% against 46.1% scaled, the
+       other named regions under their scaled figures)
 
 
 Further observations

@@ -7,7 +7,8 @@ northeast quarter is left free for the trace-capture block. Sixteen copies of th
 one schedule controller, which starts and stops them together. Port timing and register details are in
 the Umeara-NX interface, and the inside of the block is described in the Umeara-NX specification. The
 derivative ``umeara_nx_w16``, with 20 macros on a larger outline, is integrated the same way (section
-9).
+9), and so is the compact-outline level ``umeara_nx_compact``, the same block on a smaller outline
+(section 10).
 
 The figures in these notes come from the routed layout of the new outline, run route_int5, which a
 clean checkout rebuilds unchanged with ``make signoff``, and from the sign-off runs on it, signoff_clean
@@ -794,3 +795,89 @@ uninverted, provided that no link adds an inversion. These lengths come from the
 the lengths and the order from the stitching record of the layout you receive. A capture does not
 observe its 5,120 macro-edge registers (1,024 in each switch stage and 2,048 in the replication
 stage), nor the select registers that take their words at the second pulse.
+
+
+10. The compact-outline level
+=============================
+
+``umeara_nx_compact`` is ``umeara_nx`` at window 8, from the RTL of release 1.2, laid out on a smaller
+outline for the chip's second floorplan. Its function, ports, pin edges and pin order, clocks, reset
+sequence, controller rules, port budgets, modes and scan are those of ``umeara_nx`` (sections 1 to 8),
+and its ``ID`` reads 0x554E5801 as ``umeara_nx``'s does. The top is ``umeara_nx``, so the chip's netlist
+instantiates the block unchanged.
+
+A chip library takes one outline. The compact level's views carry the same cell name, ``umeara_nx``, as
+``umeara_nx``'s, on an outline of 501.12 um by 251.64 um against 532.44 um by 267.30 um, and whichever
+view a tool reads last wins. Take the GDS, LEF, Liberty, netlist, SPEF and SDC of one level, from that
+level's release, into a library, and never mix the two. The compact views stand in their own folder
+(``make compact-release-handoff`` writes them into ``build/compact/handoff``), and their hand-off check
+fails on a LEF whose size is not the compact outline or exceeds its die goal of 126,200 um2 (``make
+compact-handoff-outline-inject`` gives it ``umeara_nx``'s LEF and must see it fail).
+
+The figures below come from the routed layout of run compact_fp_a, which a clean checkout rebuilt byte
+for byte (routed DEF sha256 389d045d), and from its sign-off runs (run record "Compact-outline
+derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - ``umeara_nx``
+     - ``umeara_nx_compact``
+   * - Die
+     - 532.44 um by 267.30 um, 142,321 um2
+     - 501.12 um by 251.64 um, 126,102 um2
+   * - Die corners
+     - (0, 0), (0, 267.30), (267.30, 267.30), (267.30, 134.73), (532.44, 134.73), (532.44, 0)
+     - (0, 0), (0, 251.64), (251.64, 251.64), (251.64, 126.90), (501.12, 126.90), (501.12, 0)
+   * - Core
+     - 530.28 um by 265.14 um
+     - 498.96 um by 249.48 um
+   * - Notch left for the trace-capture block
+     - 265.14 um by 132.57 um
+     - 249.48 um by 124.74 um
+   * - Net bits, west edge, 257 pins on M4
+     - about 1.03 um apart
+     - 0.960 or 1.008 um apart, ``net_data[0]`` at y 1.548, ``net_strobe`` at y 250.092
+   * - Landing bus, south edge, 536 pins on M5
+     - 33 pins per cluster in a 33.14 um slot, 0.768 um apart
+     - 33 pins per cluster in a 31.185 um slot, 0.720 um apart; ``land_step`` from x 494.076 to 499.116
+   * - Notch horizontal edge, 137 pins on M5
+     - 1.536 um apart from ``ck_fast`` at x 269.292
+     - 1.536 um apart from ``ck_fast`` at x 253.644 to ``scan_out[15]`` at x 462.540
+   * - Supply pins on M9
+     - 25 ``VDD`` and 25 ``VSS``
+     - 23 ``VDD`` and 24 ``VSS``
+   * - Scan chains
+     - 16 chains of 748 flops
+     - 16 chains of 748 flops, stitched by the compact placement
+
+Pin positions are the centres of the pin shapes in micrometres from the southwest corner of the die,
+from the compact level's pin order table (``doc/pin_order_compact.rst``, which ``make
+compact-pin-order`` writes and compares row by row with ``umeara_nx``'s). The chains keep their
+lengths, but their order follows the compact placement: take it from the stitching record of the
+layout you receive (section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed figure, slow corner unless named
+     - ``umeara_nx`` 1.2, run signoff_release_1_2
+     - ``umeara_nx_compact``, run signoff_work_compact
+   * - Mean arrival at the ``ck_fast`` port registers, full mode
+     - 301.7 ps (192.0 ps at FF)
+     - 282.1 ps (184.9 ps at FF)
+   * - Port registers from their mean arrival (sign-off)
+     - 27.7 ps
+     - 26.7 ps
+   * - Clock latency at the idle PLL arm's padded flops
+     - 329.2 ps
+     - 302.9 ps
+   * - Power on the workload at full rate, static IR drop
+     - 123.8 mW, 0.80% on VDD and 0.84% on VSS
+     - 123.8 mW, 0.85% on VDD and 0.89% on VSS
+
+Port budgets count from the mean arrival at the port registers, so a top that balances its own
+registers to the compact level takes these figures, not ``umeara_nx``'s.

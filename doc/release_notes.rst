@@ -2,26 +2,116 @@
 Umeara-NX release notes
 =======================
 
-Umeara-NX is built at two levels from one RTL: ``umeara_nx`` with a replication window of 8, and the
-derivative ``umeara_nx_w16`` with a window of 16. Each release is one commit, on which its release run
-signed the level off. The layout flow is deterministic, so a rebuild gives the routed DEF byte for
+Umeara-NX is built at three levels from one RTL: ``umeara_nx`` with a replication window of 8, the
+derivative ``umeara_nx_w16`` with a window of 16, and ``umeara_nx_compact``, which is ``umeara_nx`` laid
+out on a smaller outline. Each release is one commit, on which its release run signed the level off. The layout flow is deterministic, so a rebuild gives the routed DEF byte for
 byte as released.
 
-=================  =======  =======  ========  =======================  ======  =====================
-Level              Release  Commit   Tag       Release run              Checks  Layout run
-=================  =======  =======  ========  =======================  ======  =====================
-``umeara_nx_w16``  1.1      9ccf8a9            signoff_release_w16_1_1  30      signoff_clean_w16_1_1
-``umeara_nx_w16``  1.0      37e52c2            signoff_release_w16      29      signoff_clean_w16
-``umeara_nx``      1.2      ccc557e  ``v1.2``  signoff_release_1_2      30      signoff_clean_1_2
-``umeara_nx``      1.1      1277740  ``v1.1``  signoff_release_1_1      29      signoff_clean_1_1
-``umeara_nx``      1.0      ef5e351  ``v1.0``  signoff_release          29      signoff_clean
-=================  =======  =======  ========  =======================  ======  =====================
+=====================  =======  =======  ========  ========================  ======  =====================
+Level                  Release  Commit   Tag       Release run               Checks  Layout run
+=====================  =======  =======  ========  ========================  ======  =====================
+``umeara_nx_compact``  1.0      69b1444            signoff_release_compact   29      compact_clean
+``umeara_nx_w16``      1.1      9ccf8a9            signoff_release_w16_1_1   30      signoff_clean_w16_1_1
+``umeara_nx_w16``      1.0      37e52c2            signoff_release_w16       29      signoff_clean_w16
+``umeara_nx``          1.2      ccc557e  ``v1.2``  signoff_release_1_2       30      signoff_clean_1_2
+``umeara_nx``          1.1      1277740  ``v1.1``  signoff_release_1_1       29      signoff_clean_1_1
+``umeara_nx``          1.0      ef5e351  ``v1.0``  signoff_release           29      signoff_clean
+=====================  =======  =======  ========  ========================  ======  =====================
 
 Every release run ended in SIGNOFF PASS with the number of checks given, on the layout that its layout
 run had built from a clean checkout. The tags are kept in the repository that built the releases and may
 not travel with every copy, but the commits do. The run record "Whole sign-off runs" sets every figure
 of each release beside the one before, and releases 1.1 and 1.0 of ``umeara_nx`` remain as they were
 signed off.
+
+umeara_nx_compact release 1.0
+=============================
+
+``umeara_nx_compact`` is ``umeara_nx`` at window 8, from the RTL of release 1.2, laid out anew on an L
+of 60% starting utilization for the chip's second floorplan: 501.12 um by 251.64 um (126,102 um2), 88.6%
+of ``umeara_nx``'s die, within the goal of 126,200 um2. Function, ports, pin edges and order, clocks,
+modes, constraints, pipeline and port budgets are ``umeara_nx``'s, and so is the top, so the chip's
+netlist instantiates the block unchanged. Its release run signoff_release_compact ended in SIGNOFF PASS
+with 29 checks on commit 69b1444, on the layout that a clean checkout of that commit built (run
+compact_clean: routed DEF sha256 389d045d, byte-identical to the working layout of run compact_fp_a).
+
+.. image:: layout_compact_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx_compact release 1.0, M4 to M9, spare modules in red
+
+The picture (``make compact-routed-picture``, run picture_compact) shows the routed layout: metals M4
+to M9 and the 79 spare modules in red. Row N's three pairs stand flush with the core's top edge over
+9.99 um channels, row S's six pairs over a 29.5 um output band with 13.33 um channels.
+
+What differs from umeara_nx for the chip
+----------------------------------------
+
+* The outline: 501.12 um by 251.64 um, the notch 249.48 um by 124.74 um, the core 498.96 um by
+  249.48 um (Umeara-NX integration notes, section 10).
+* The pins keep their edges, layers and order (``doc/pin_order_compact.rst``, compared row by row
+  with ``umeara_nx``'s); the landing pins stand 0.72 um apart in 31.19 um cluster slots, the net pins
+  0.96 or 1.01 um apart, and the notch pins keep their 1.536 um pitch from x 253.644.
+* The hand-off views keep the cell name ``umeara_nx``: a chip library takes one outline, either this
+  level's views or ``umeara_nx``'s, never both. The hand-off check holds the LEF to this outline and die
+  goal and fails on ``umeara_nx``'s LEF (runs handoff_compact and handoff_outline_inject).
+* The clock arrives earlier: 282.1 ps mean at the ``ck_fast`` port registers at SS (``umeara_nx``:
+  301.7 ps), so a top balanced to the block takes the compact figures.
+
+Sign-off
+--------
+
+The release run (``make compact-release-signoff``, which runs ``signoff run
+signoff/umeara_nx_compact.toml --release``) ended in SIGNOFF PASS with 29 checks, the record
+check among them, in a clean clone with an empty HOME, after make had synthesized the RTL and laid out
+the level from it. The own checks (``make compact-release-checks``) passed in the same checkout (run
+compact_clean_checks). Before it, the whole sign-off of the working layout with ``--record`` (run signoff_work_compact)
+ended in SIGNOFF PASS with 28 checks and recorded the figures that the record check compares.
+
+Figures beside umeara_nx release 1.2
+------------------------------------
+
+The compact level's figures come from the release run signoff_release_compact, and release 1.2's
+from run signoff_clean_1_2, unless another run is named.
+
+==============================  ==========================  ==========================
+Figure                          ``umeara_nx_compact`` 1.0   ``umeara_nx`` 1.2
+==============================  ==========================  ==========================
+Setup slack, full, SS           +130.0 ps                   +76.6 ps
+Setup slack, reduced, SS        +319.1 ps                   +293.5 ps
+Setup slack, shift, SS          +171.5 ps                   +208.7 ps
+Hold slack, FF (every mode)     +13.0 ps                    +13.3 ps
+Clock latency (idle arm)        302.9 ps                    329.2 ps
+Clock skew (sign-off)           42.3 ps                     39.8 ps
+Port skew (sign-off)            26.7 ps                     27.7 ps
+Insertion, own report, SS       296.8 / 293.8 ps            311.2 / 312.7 ps
+Skew, port spread, own, SS      29.6 ps, 12.1 ps            21.7 ps, 10.2 ps
+Power, workload                 123.8 mW                    123.8 mW
+Static IR drop, VDD and VSS     0.85%, 0.89%                0.80%, 0.84%
+Synthesized cells               37,026                      37,026
+Placed cells                    48,662                      48,665
+Cell area                       7,725.1 um2                 7,662.9 um2
+Wire length                     732,157 um                  756,900 um
+Die area                        126,102 um2                 142,321 um2
+Placement utilization (L)       62.4%                       55.2%
+Spare modules, reach            79, 35.7 um                 85, 36.2 um
+Timed endpoints                 88,828                      88,828
+Global route overflow           0 (run compact_fp_a)        0 (release 1.1)
+==============================  ==========================  ==========================
+
+Release 1.2's worst full-rate path is the path of its metal-only change through five spare-cell
+stages to ingress macro 2. The compact level synthesized and placed that logic with the rest, and its
+worst full-rate paths are the scan ports' (``scan_in[15]`` into the net port register, +130.0 ps, and
+a chain end to ``scan_out[3]``, +130.6 ps). Its idle arm latency is 26 ps lower, with the farthest sinks
+about 374 um from the inner corner by the plan's estimate against about 400 um; this was not traced
+further. The cell area grows by 62 um2 (0.8%).
+
+How to rebuild
+--------------
+
+``make compact-signoff`` in a checkout of commit 69b1444 synthesizes the RTL, lays out the level
+into ``build/compact/pnr`` (routed DEF sha256 389d045d), runs the whole sign-off and the own checks.
+``make compact-release-signoff`` runs the release run on the same layout, and ``make
+compact-release-handoff`` writes the views into ``build/compact/handoff``.
 
 umeara_nx_w16 release 1.1
 =========================
@@ -632,6 +722,19 @@ Open items
 
 These items are open. Each is also listed where it was found.
 
+* The compact level's views carry the cell name ``umeara_nx``, as ``umeara_nx``'s do, on another
+  outline. A chip library must take one level's views only; the hand-off check holds a LEF to its
+  level's outline (Umeara-NX integration notes, section 10).
+* The compact die is 98 um2 under its goal of 126,200 um2. A netlist with more than about 5,985 um2 of
+  standard cells, 3.7% more than release 1.2's, would size the core at 463 row pairs and fail the goal
+  (Umeara-NX specification, section 14).
+* In the compact level's trial global route the inner corner's usage, 53.9%, lies above the 46.1% that
+  ``umeara_nx``'s usage scaled by the core's loss predicts, and the row N channels' usage rose less than
+  their loss predicts; neither was traced (run record "Compact-outline derivative").
+* 19 of the 54 DRC windows over the compact level's row N channels, where facing pin stubs share M4
+  tracks, have not been drawn by its two draws.
+* The compact level's timing models were checked against the routed block, but their ``ck_fast``
+  minimum period was not read out as it was for the other levels.
 * Release 1.0 of the derivative reads 0x554E5801 in ``ID``, as ``umeara_nx`` does, so software that
   drives a chip built with it cannot tell the levels apart (Umeara-NX interface, section 10). Release
   1.1 reads 0x554E5811. In this checkout the derivative's sources are those of release 1.0, so the

@@ -124,3 +124,7 @@ pin_order_compact,2026-12-21,hand-off,,,,,,,,"make compact-pin-order: doc/pin_or
 rebuild_compact_levels,2026-12-21,routed,,,,,,,,with the level-keyed flow of 40fd3c4: make release THREADS=4 in the working build gave release 1.2's routed DEF (adf04f87) from the cached base (27734f54); make w16-final and make w16-release THREADS=4 into an empty build folder gave the derivative's release 1.0 (0c0889ce) and 1.1 change (d4a75741) byte for byte
 rebuild_compact_clean,2026-12-21,routed,,,,,,,,"on a clean clone of 69b1444 with an empty HOME: make w16-release THREADS=4 gave the derivative's release 1.0 (0c0889ce) and 1.1 change (d4a75741), make release THREADS=4 rebuilt release 1.1 from its commit (27734f54) and release 1.2's change (adf04f87), and make synth gave release 1.2's window-8 netlist (17128b9c), all byte for byte"
 picture_compact,2026-12-21,picture,,,,,,,,"make compact-routed-picture on the layout of compact_fp_a (DEF 389d045d): doc/layout_compact_routed.png, M4 to M9 and the 79 spare modules"
+compact_clean,2026-12-22,routed,105.3,0,289.9,13.8,0,0,7725.1,clean clone of 69b1444 with an empty HOME: make compact-release-signoff THREADS=8 synthesized the RTL (17128b9c) and laid the level out again; routed DEF byte-identical to compact_fp_a (sha256 389d045d)
+signoff_release_compact,2026-12-22,sign-off,130.0,0,319.1,13.0,0,0,7725.1,signoff run signoff/umeara_nx_compact.toml --release -D layout=build/compact/pnr -j 8 (make compact-release-signoff) on the layout of compact_clean: SIGNOFF PASS with 29 checks including record (18 of 18) in 69 min; release 1.0 of umeara_nx_compact on commit 69b1444; latency 302.9 ps skew 42.3 port skew 26.7; 123.8 mW; IR 0.85%/0.89%
+compact_clean_checks,2026-12-22,own checks,,,,,,,,"make compact-release-checks THREADS=4 in the clone of compact_clean: own-checks PASS (ratemux 8 runs, shortest root pulse 444/445 ps; fourstate 6; scan shift 16 chains; capture both arms 0 mismatches; schedule 0 of 4608 words changed on RTL and routed netlist; floorplan; SLVT 4.32%; clock check)"
+drc_compact_seed5,2026-12-22,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_compact.toml --only drc --seed 5 -D layout=build/compact/pnr -j 3 on the DEF 389d045d: drc PASS in 4666 s on 266 of 1326 windows; with the default draw 35 of 54 windows over row N's channels and 51 of 114 edge windows drawn

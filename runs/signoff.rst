@@ -1,6 +1,28 @@
 Whole sign-off runs
 ===================
 
+umeara_nx_compact release 1.0
+-----------------------------
+
+signoff_work_compact: ``signoff run signoff/umeara_nx_compact.toml -D layout=build/compact/pnr -j 10
+--record`` on the working layout of run compact_fp_a (routed DEF sha256 389d045d), on 2026-12-21. It
+ended in SIGNOFF PASS with 28 checks in 45 minutes, frozen, antenna, rebuilt, levels, faults and record
+not applicable, and wrote the 16 figures of ``umeara_nx_compact`` into ``runs/signoff.csv``.
+
+signoff_release_compact: ``make compact-release-signoff THREADS=8`` in a clean clone of commit 69b1444
+with an empty HOME (run compact_clean). Make synthesized the RTL, laid the level out to the same routed
+DEF (389d045d), and ran ``signoff run signoff/umeara_nx_compact.toml --release -D
+layout=build/compact/pnr -j 8`` into ``build/compact/signoff/release``. It ended in SIGNOFF PASS with
+29 checks in 69 minutes, the record check among them (18 of 18 items), and its figures equal those of
+signoff_work_compact. The last lines of its log::
+
+    PASS  drc          3 of 3 items passed, 3833 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umeara_nx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks (``make compact-release-checks``, run compact_clean_checks) passed in the same clone.
+The run record "Compact-outline derivative" sets every figure beside release 1.2's.
+
 umeara_nx_w16 release 1.1
 -------------------------
 
