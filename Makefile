@@ -185,11 +185,16 @@ CI_TARGETS_layout_umeara_nx_w16 = change-bench
 CI_LOG_DIR = $(BUILD)/ci
 
 # Split of THREADS, the cores of the whole run
-# Each of the five calls takes a fifth of THREADS, and the remainder goes to the first calls.
+# Each call takes its weight in fifteenths of THREADS, at least one thread, and the remainder goes to
+# the derivative's layout call, which also runs its patched copy's bench. At an even fifth each, that
+# call ended last (1,102 s of 1,111 s, run ci_compact), while the compact layout call took 716 s.
 # Synthesis and equivalence run at their own 4 threads, so CI runs at 15.
 CI_LEVELS = umeara_nx umeara_nx_w16 umeara_nx_compact
 CI_CALLS = umeara_nx:layout umeara_nx:sources umeara_nx_w16:layout umeara_nx_w16:sources umeara_nx_compact:layout
-ci_share = $(shell echo $$(( $(THREADS) / $(words $(CI_CALLS)) + ($(1) <= $(THREADS) % $(words $(CI_CALLS))) )))
+CI_WEIGHTS = 3 3 4 3 2
+ci_weighted = $(shell echo $$(( $(THREADS) * $(word $(1),$(CI_WEIGHTS)) / 15 > 0 ? $(THREADS) * $(word $(1),$(CI_WEIGHTS)) / 15 : 1 )))
+ci_remainder = $(shell echo $$(( $(THREADS) - ($(foreach index,$(shell seq $(words $(CI_CALLS))),$(call ci_weighted,$(index)) +) 0) )))
+ci_share = $(shell echo $$(( $(call ci_weighted,$(1)) + ($(1) == 3 && $(ci_remainder) > 0 ? $(ci_remainder) : 0) )))
 CI_RUNS = $(foreach index,$(shell seq $(words $(CI_CALLS))),$(word $(index),$(CI_CALLS)):$(call ci_share,$(index)))
 
 # Run the calls at once, each into its own log, then print the logs and judge each level

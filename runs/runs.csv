@@ -128,3 +128,4 @@ compact_clean,2026-12-22,routed,105.3,0,289.9,13.8,0,0,7725.1,clean clone of 69b
 signoff_release_compact,2026-12-22,sign-off,130.0,0,319.1,13.0,0,0,7725.1,signoff run signoff/umeara_nx_compact.toml --release -D layout=build/compact/pnr -j 8 (make compact-release-signoff) on the layout of compact_clean: SIGNOFF PASS with 29 checks including record (18 of 18) in 69 min; release 1.0 of umeara_nx_compact on commit 69b1444; latency 302.9 ps skew 42.3 port skew 26.7; 123.8 mW; IR 0.85%/0.89%
 compact_clean_checks,2026-12-22,own checks,,,,,,,,"make compact-release-checks THREADS=4 in the clone of compact_clean: own-checks PASS (ratemux 8 runs, shortest root pulse 444/445 ps; fourstate 6; scan shift 16 chains; capture both arms 0 mismatches; schedule 0 of 4608 words changed on RTL and routed netlist; floorplan; SLVT 4.32%; clock check)"
 drc_compact_seed5,2026-12-22,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_compact.toml --only drc --seed 5 -D layout=build/compact/pnr -j 3 on the DEF 389d045d: drc PASS in 4666 s on 266 of 1326 windows; with the default draw 35 of 54 windows over row N's channels and 51 of 114 edge windows drawn
+ci_compact,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 574fe59 with an empty HOME at THREADS=15, five calls of 3 threads: CI PASS in 1111 s (umeara_nx layout 721 s sources 906 s; umeara_nx_w16 layout 1102 s sources 1013 s; umeara_nx_compact layout 716 s)"
