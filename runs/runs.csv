@@ -129,3 +129,4 @@ signoff_release_compact,2026-12-22,sign-off,130.0,0,319.1,13.0,0,0,7725.1,signof
 compact_clean_checks,2026-12-22,own checks,,,,,,,,"make compact-release-checks THREADS=4 in the clone of compact_clean: own-checks PASS (ratemux 8 runs, shortest root pulse 444/445 ps; fourstate 6; scan shift 16 chains; capture both arms 0 mismatches; schedule 0 of 4608 words changed on RTL and routed netlist; floorplan; SLVT 4.32%; clock check)"
 drc_compact_seed5,2026-12-22,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_compact.toml --only drc --seed 5 -D layout=build/compact/pnr -j 3 on the DEF 389d045d: drc PASS in 4666 s on 266 of 1326 windows; with the default draw 35 of 54 windows over row N's channels and 51 of 114 edge windows drawn
 ci_compact,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 574fe59 with an empty HOME at THREADS=15, five calls of 3 threads: CI PASS in 1111 s (umeara_nx layout 721 s sources 906 s; umeara_nx_w16 layout 1102 s sources 1013 s; umeara_nx_compact layout 716 s)"
+ci_compact2,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 762b24f with an empty HOME at THREADS=15, threads 3 3 4 3 2: CI PASS in 1031 s (umeara_nx layout 680 s sources 976 s; umeara_nx_w16 layout 913 s sources 1023 s; umeara_nx_compact layout 752 s)"
