@@ -175,7 +175,8 @@ should repeat it, because whether it took effect is not reported.
 Leaving test mode
 -----------------
 
-Hold ``rst_n`` and ``presetn`` low and ``scan_clk`` low, and lower ``test_mode``. Keep ``presetn`` low
+Hold ``presetn`` low and ``scan_clk`` low, keep ``rst_n`` low for at least 9.3 ns before ``test_mode``
+falls, and lower ``test_mode``. Keep ``presetn`` low
 for at least 80 ns after ``test_mode`` falls, because the APB root returns to ``pclk`` through the same
 synchronizer as at power-up and the APB reset then needs four edges of that root. Then release both
 resets and continue from step 5 of the power-up sequence. ``land_we`` reads 0 and ``seq_busy`` reads 1
@@ -195,8 +196,9 @@ The schedule controller must keep to these rules for each block.
    for *N* cycles has *N* steps, and a single low cycle ends it.
 #. Strobe only the steps of a run. A strobe outside a run lands nothing and sets
    ``ERRORS.STRAY_STROBE``.
-#. Change ``rate_sel`` only while ``seq_run`` and all ``seq_busy`` are low. Hold each new value until
-   all ``seq_busy`` have risen and fallen again, and keep ``seq_run`` low until then.
+#. Change ``rate_sel`` only while ``seq_run`` is low and each block has ``seq_busy`` low or ``rst_n``
+   low. Hold each new value until all ``seq_busy`` have risen and fallen again, and keep ``seq_run``
+   low until then.
 
 Rule 5 keeps the 16 blocks together. If a rate change met a start, one block could refuse the start and
 switch while another started at the old rate (Umeara-NX interface, section 8). A single block cannot
@@ -293,7 +295,8 @@ section 9). ``test_mode`` changes only while ``rst_n`` and ``scan_clk`` are low.
      - 0 or 1
      - low
      - low
-     - ``presetn`` low for at least 80 ns after ``test_mode`` falls (section 2)
+     - ``rst_n`` low for at least 9.3 ns before ``test_mode`` falls, and ``presetn`` low for at least
+       80 ns after it (section 2)
 
 The waits on entry let the PLL arms stop under ``rst_n`` and the ``pclk`` arm close through its
 synchronizer before ``scan_clk`` reaches the roots. The four shift edges after the release clock the

@@ -286,7 +286,8 @@ word aligned.
    * - 3
      - rate change requested or pending
    * - [15:8]
-     - step index at the counter, the step most recently issued
+     - step index at the counter, the step most recently issued, 0 after a core reset until the first
+       run
 
 .. list-table:: ERRORS
    :header-rows: 1
@@ -303,14 +304,16 @@ word aligned.
      - a start is seen while the block is busy
    * - 2
      - ``RATE_DEFERRED``
-     - ``rate_sel`` changes while the sequencer runs, drains or sees a start, so the switch waits
+     - ``rate_sel`` changes while the sequencer runs, drains or sees a start, so the switch waits. It is
+       set in every cycle in which a rate change waits for a run, so it returns after a clear until the
+       switch begins
    * - 3
      - ``COMMIT_REFUSED``
      - an SRAM commit or a ``SCHED_LEN`` or ``CLUSTER_EN`` write is refused because the sequencer runs,
        drains or sees a start
 
-The ``ERRORS`` bits stay set until a ``CTRL`` write with bit 0 set. An event in the same cycle as the
-clear is kept.
+Other bits of ``STATUS`` and ``ERRORS`` read 0. The ``ERRORS`` bits stay set until a ``CTRL`` write
+with bit 0 set. An event in the same cycle as the clear is kept.
 
 .. list-table:: ID
    :header-rows: 1
@@ -397,14 +400,17 @@ so its registers see the reset on at least two edges before the root clock stops
 Steps keep landing normally on the first two edges after ``rst_n`` falls. A step still in the pipeline
 after that is lost. When ``rst_n`` falls close to an edge, each of these counts can be one edge later.
 
-When ``rst_n`` rises, the clock that ``rate_sel`` selects at that time starts at the root. The core
+When ``rst_n`` rises, the clock that ``rate_sel`` selects at that time starts at the root. Keep
+``rate_sel`` unchanged from the rise of ``rst_n`` until ``seq_busy`` has fallen. The core
 samples its reset released at most 25 edges of ``ck_fast`` (22.3 ns) after ``rst_n`` rises at full rate,
 and at most 15 edges of ``ck_slow`` (20 ns) at reduced rate. These bounds are derived from the
 synchronizer depths of the RTL. At that edge ``seq_busy`` falls. A ``seq_run`` held high
 through the reset starts nothing, and the first run needs ``seq_run`` to fall and rise again.
 
-The APB side learns that the core is alive two to three ``pclk`` cycles later. A core access that starts
-before then completes with ``apb_pslverr`` = 1 and has no effect. To know when the core is back, read
+The APB side learns that the core is alive two to three ``pclk`` cycles later. The APB side decides each
+core access at the ``pclk`` edge that ends its first access cycle, and refuses it if it has not yet seen
+the core alive. A refused access completes with ``apb_pslverr`` = 1 and has no effect. To know when the
+core is back, read
 ``STATUS`` until it completes without an error. The first access after that is served normally.
 
 A transfer that overlaps the start of a core reset may complete with ``apb_pslverr`` = 1 although the
@@ -428,7 +434,10 @@ it is closed, ``land_we`` reads 0 and ``seq_busy`` reads 1 whatever the register
   so the gate changes nothing at the ports.
 
 The arms may come up on the clock that ``rate_sel`` does not select. The block then leaves its first
-reset with a rate switch pending, and ``seq_busy`` falls once the switch is complete (section 6).
+reset with a rate switch pending, and ``seq_busy`` falls once the switch is complete (section 6), at most
+43 ns after ``rst_n`` rises. This bound is the release bound of the arm that came up (22.3 ns or 20 ns)
+plus the bound of the switch that follows (19 ns to reduced rate, 23 ns to full rate). It is derived in
+the same way as the other bounds, and no bench run measures it.
 
 APB reset alone
 ---------------
@@ -455,7 +464,8 @@ A change while the block runs or drains is deferred until the run has drained, a
 ``rate_sel`` changes, and it falls again at most 19 ns after a change to reduced rate and 23 ns after a
 change to full rate. These bounds are derived from the synchronizer depths of the RTL with one late
 edge at each synchronizer, and the rate multiplexer's bench measures them (run record "Rate switch-over
-and reset release"). Raise
+and reset release"). For a change deferred by a run, these bounds count from the edge that lands its
+last step. Raise
 ``seq_run`` only after ``seq_busy`` has risen and fallen again. While the root changes source,
 ``seq_busy`` changes on the edges of the old and then of the new clock.
 
@@ -476,7 +486,8 @@ section 3.
    * - Read of the SRAM window
      - APB domain
      - none, ``apb_prdata`` 0
-   * - Any access to macro 18 or above, or to an address not in the map
+   * - Any access to macro 12 + 2 log2(*W*) or above (18 at window 8, 16 at window 4, 20 at window 16),
+       or to an address not in the map
      - APB domain
      - none, ``apb_prdata`` 0
    * - Write to ``STATUS``, ``ERRORS`` or ``ID``
@@ -492,15 +503,16 @@ section 3.
        is seen
      - core
      - no write, ``COMMIT_REFUSED`` set
-   * - ``SCHED_LEN`` write of 0 or of a value above 256
+   * - ``SCHED_LEN`` write of 0 or of a value above 256 while the sequencer is idle
      - core
      - no write, no ``ERRORS`` bit
    * - Core access in flight when the core reset starts
      - APB domain
      - the access may or may not have taken effect
 
-A ``CTRL`` write is always accepted while the core is alive. A ``CTRL`` read and an ``ID`` read complete
-without error in the APB domain.
+Every access in this table completes with ``apb_pslverr`` = 1, except the last row, which may complete
+either way. A ``CTRL`` write is always accepted while the core is alive. A ``CTRL`` read and an ``ID``
+read complete without error in the APB domain.
 
 
 8. Conflicts
@@ -523,16 +535,17 @@ order in which two asynchronous requests are seen is not.
      - The start wins and the write is refused as above.
    * - ``rate_sel`` change and a start
      - The order is decided by the synchronizers. If the change is seen first or in the same cycle,
-       the start is refused (``START_REFUSED``) and the switch goes ahead. If the start is seen first, the
-       run goes ahead at the old rate and the switch is deferred (``RATE_DEFERRED``). The controller's
-       rules avoid both.
+       the start is refused (``START_REFUSED``) and the switch goes ahead. If they are seen in the same
+       cycle, ``START_REFUSED`` and ``RATE_DEFERRED`` are both set. If the start is seen first, the run
+       goes ahead at the old rate and the switch is deferred (``RATE_DEFERRED``). The controller's rules
+       avoid both.
    * - APB access during a core reset
      - Accesses that need the core complete with ``apb_pslverr`` = 1 and no effect. Staging lanes 0 to
        6, ``ID`` and ``CTRL`` reads proceed as usual.
    * - Strobe while stopped or draining past the last valid step
      - Nothing lands and ``STRAY_STROBE`` is set.
-   * - ``rate_sel`` change during a core reset
-     - The stopped root restarts on the clock that ``rate_sel`` selects when the reset ends.
+   * - ``rate_sel`` change while ``rst_n`` is low
+     - The root restarts on the clock that ``rate_sel`` selects when ``rst_n`` rises.
    * - ``CTRL`` clear and a new error event in the same cycle
      - The event's bit is set after the clear.
 
@@ -599,7 +612,8 @@ passed after the release.
      - 1 or 0
      - low
      - PLL arms restart after the release
-     - ``rst_n`` and ``presetn`` low; ``presetn`` stays low for 80 ns after ``test_mode`` falls
+     - ``rst_n`` low for at least 9.3 ns before ``test_mode`` falls, and ``presetn`` low; ``presetn``
+       stays low for 80 ns after ``test_mode`` falls
 
 ``ck_fast``, ``ck_slow`` and ``pclk`` run throughout test mode. The capture takes at most about 90 ns
 with ``ck_slow`` as the capture arm: the arm waits until it has seen ``scan_en`` low for fifteen of its
@@ -608,7 +622,8 @@ edges, which leaves the scan enable tree of the layout time to settle, gives its
 
 In test mode the macros are held idle, so they are neither read nor written, and the registers that
 take the macros' read data capture their last read word. ``land_we`` reads 0 and ``seq_busy`` 1 for the
-whole of test mode.
+whole of test mode. After a scan test ``land_data`` and ``land_step`` are unknown, and can change
+before ``seq_busy`` falls.
 
 When test mode is left, the APB root takes ``pclk`` again at the fourth ``pclk`` edge after
 ``test_mode`` falls, and the APB reset acts from the sixth. Until then ``apb_pready`` can read 1, as the

@@ -330,7 +330,8 @@ The SRAM wrappers also hold each macro idle (``ce_in`` and ``we_in`` low) from t
 assertion of the core reset until its timed release, with the core reset synchronizer's held flag (the
 OR of its second release stage and its second timed stage). The wrapper's own control registers clear
 only at the third root edge after the reset reaches the synchronizer, and after a scan test they hold
-what the last load left. When test mode is left, ``rst_n`` is low and the root is stopped, so the
+what the last load left. When test mode is left, ``rst_n`` has been low for 9.3 ns and the root is
+stopped, so the
 timed stages still read released at the first root edges after the release, and without the held flag
 those loaded registers would write the macros. The flag keeps the macros idle through those edges.
 Reads and writes that reach a macro after ``rst_n`` has fallen are dropped for the same reason,
