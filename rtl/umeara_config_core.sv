@@ -144,21 +144,18 @@ module umeara_config_core #(
   assign sram_write_word = req_word;
 
   // answer registers
+  // They have no reset, because the APB side can still see the acknowledge high
+  // for up to three pclk cycles after a core reset starts and then takes them.
   umeara_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (rst | request_rise | orphan),
+    .enable      (request_rise | orphan),
     .test_enable (scan_en),
     .gated_clk   (answer_clock)
   );
 
   always_ff @(posedge answer_clock) begin
-    if (rst) begin
-      ack_error <= 1'b0;
-      ack_rdata <= 32'd0;
-    end else begin
-      ack_error <= verdict_error;
-      ack_rdata <= verdict_rdata;
-    end
+    ack_error <= verdict_error;
+    ack_rdata <= verdict_rdata;
   end
 
   // four-phase acknowledge

@@ -125,7 +125,7 @@ reason = "four-phase request and acknowledge, and the core's alive status"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_loader.req_*", "u_apb_loader.g_lane*", "u_config_core.ack_error", "u_config_core.ack_rdata"]
-reason = "request fields, staging word and answer, held stable while the synchronized handshake is high"
+reason = "request fields, staging word and answer, held stable while the synchronized handshake is high; the answer registers have no reset, so a core reset leaves them as the acknowledge showed them"
 
 # Rate multiplexer handshake
 [[crossing]]
