@@ -217,8 +217,8 @@ The schedule is loaded word by word through a staging register, one 32-bit lane 
 window is write-only, and each commit returns its verdict as the transfer's error response.
 
 #. After reset, read ``STATUS`` until it completes without an error. Read ``ID`` to check the block
-   and take the replication window from ``ID[7:4]`` (0x554E5801 at window 8, 0x554E5811 at window 16
-   from the derivative's release 1.1), and write the schedule for that window.
+   and take the replication window from ``ID[7:4]`` (0x554E58F1 at window 4, 0x554E5801 at window 8,
+   0x554E5811 at window 16), and write the schedule for that window.
 #. Write 1 to ``CTRL`` to clear ``ERRORS``.
 #. For each macro *m* and each word *w* below the schedule length, write lanes 0 to 6 at
    0x2000 *m* + 0x20 *w* + 4 *l*, then lane 7. The lane-7 write commits the whole word.

@@ -325,7 +325,7 @@ with bit 0 set. An event in the same cycle as the clear is kept.
      - 0x554E58
    * - [7:4]
      - replication window *W*, as log2(*W*) - 3 in two's complement: 0x0 at window 8, 0x1 at window 16
-       (0xF would be window 4)
+       and 0xF at window 4
    * - [3:0]
      - 0x1
 
@@ -669,7 +669,7 @@ switch rather than 8 of them.
      - 4 bits, lane 16 floor(*q* / 32) + rsel[*q*]
    * - ``ID``
      - 0x554E5801
-     - 0x554E5811 from release 1.1, 0x554E5801 in release 1.0
+     - 0x554E5811
 
 At window 16 the selects form a 2048-bit vector with rsel[*q*] at bits [4\ *q* + 3 : 4\ *q*], and
 replication macro 12 + *r* holds its bits [256\ *r* + 255 : 256\ *r*], the selects of clusters
@@ -679,6 +679,6 @@ not carry over, because its replication words have another layout.
 Any access to macro 20 or above is refused in the APB domain with no effect, as an access to macro
 18 or above is at window 8 (section 7). The control page from 0x3F000 is the same.
 
-From its release 1.1 the derivative reads window 16 in ``ID[7:4]`` (section 4). Its release 1.0 reads
-0x554E5801, as ``umeara_nx`` does, so software that drives a chip built with release 1.0 must know the
-window from the chip's own configuration.
+The derivative reads window 16 in ``ID[7:4]`` (section 4). Its release 1.0 read 0x554E5801, as
+``umeara_nx`` does, so software that drives a chip built with that release must know the window from
+the chip's own configuration.

@@ -1,7 +1,8 @@
 // APB configuration loader
 
 module umeara_apb_loader #(
-  parameter int MACROS = 18
+  parameter int MACROS = 18,
+  parameter int REPL_WINDOW = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -32,7 +33,9 @@ module umeara_apb_loader #(
   input  logic core_alive
 );
 
-  localparam logic [31:0] IDENTITY = 32'h554E_5801;
+  // ID[7:4] gives the replication window as log2 of the window less 3
+  localparam logic [3:0] WINDOW_CODE = 4'($clog2(REPL_WINDOW) - 3);
+  localparam logic [31:0] IDENTITY = {24'h554E58, WINDOW_CODE, 4'h1};
   localparam logic [12:0] CONTROL_PAGE = 13'h1F80;
   localparam logic [2:0] REGISTER_CTRL = 3'd0;
   localparam logic [2:0] REGISTER_STATUS = 3'd1;

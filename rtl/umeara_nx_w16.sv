@@ -117,7 +117,7 @@ module umeara_nx_w16 (
   );
 
   // Configuration
-  umeara_apb_loader #(.MACROS (MACROS)) u_apb_loader (
+  umeara_apb_loader #(.MACROS (MACROS), .REPL_WINDOW (REPL_WINDOW)) u_apb_loader (
     .clk (apb_clk), .rst (apb_rst), .scan_en,
     .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_pstrb, .apb_pprot,
     .apb_prdata, .apb_pready, .apb_pslverr,
