@@ -77,6 +77,7 @@ module umeara_nx_w16 (
   logic              acknowledge_error;
   logic [31:0]       acknowledge_data;
   logic              core_alive;
+  logic              alive_status;
   logic              stray_strobe;
   logic [8:0]        sched_len;
   logic [15:0]       cluster_en;
@@ -132,8 +133,13 @@ module umeara_nx_w16 (
     .ack          (acknowledge),
     .ack_error    (acknowledge_error),
     .ack_rdata    (acknowledge_data),
-    .core_alive
+    .core_alive   (alive_status)
   );
+
+  // Qualify the alive status with the core reset
+  // core_alive changes only on root edges, and the root can be stopped with the
+  // register still 1 (power-up, scan). The held flag is set from rst_n falling.
+  assign alive_status = core_alive & ~core_reset_held;
 
   umeara_config_core #(.MACROS (MACROS)) u_config_core (
     .clk (core_clk), .rst (core_rst), .scan_en,

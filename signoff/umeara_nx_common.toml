@@ -120,7 +120,8 @@ reason = "the core reset synchronizer's asynchronously set stage, ORed with its 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_loader.req", "u_config_core.ack", "u_config_core.core_alive"]
-reason = "four-phase request and acknowledge, and the core's alive status"
+gated_by = ["u_clock_control.u_core_reset.release_stage", "u_clock_control.u_core_reset.timed_stage"]
+reason = "four-phase request and acknowledge, and the core's alive status, cleared by the core reset's held flag"
 
 [[crossing]]
 scheme = "qualified"
