@@ -10,13 +10,16 @@ module umeara_clock_control (
   /* verilator lint_on SYNCASYNCNET */
   input  logic presetn,
   input  logic rate_sel,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic test_mode,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic scan_en,
   input  logic core_idle,
   output logic core_clk,
   output logic apb_clk,
   output logic core_rst,
   output logic core_reset_held,
+  output logic macro_hold,
   output logic apb_rst,
   output logic rate_current,
   output logic rate_running,
@@ -79,6 +82,8 @@ module umeara_clock_control (
   logic rate_requested;
   logic rate_pending;
   logic rate_change;
+  logic core_reset_asserted;
+  logic [1:0] macro_hold_stage;
 
   // rate choice
   // The choice is made once, on ck_fast, and changes only after the arm it
@@ -298,14 +303,31 @@ module umeara_clock_control (
   umeara_reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_reset_n),
+    .asserted    (core_reset_asserted),
     .held        (core_reset_held),
     .rst         (core_rst)
   );
+
+  // macro hold
+  // Two root stages follow the core reset's asynchronous stage, as the timed
+  // stages do, so the macro enables change only on root edges. test_mode sets
+  // them while the root is stopped, so they still read 1 at the first root edges
+  // after test mode is left, whatever the last load or capture left elsewhere.
+  always_ff @(posedge core_clk or posedge test_mode) begin
+    if (test_mode) begin
+      macro_hold_stage <= 2'b11;
+    end else begin
+      macro_hold_stage <= {macro_hold_stage[0], core_reset_asserted};
+    end
+  end
+
+  assign macro_hold = macro_hold_stage[1];
 
   // verilator lint_off PINCONNECTEMPTY
   umeara_reset_sync u_apb_reset (
     .clk         (apb_clk),
     .async_rst_n (presetn),
+    .asserted    (),
     .held        (),
     .rst         (apb_rst)
   );

@@ -43,6 +43,7 @@ module umeara_nx #(
   logic              apb_clk;
   logic              core_rst;
   logic              core_reset_held;
+  logic              macro_hold;
   logic              apb_rst;
   logic              rate_running;
   logic              rate_busy;
@@ -98,6 +99,7 @@ module umeara_nx #(
     .core_idle,
     .core_clk, .apb_clk, .core_rst, .apb_rst,
     .core_reset_held,
+    .macro_hold,
     .rate_current  (),
     .rate_running,
     .rate_busy,
@@ -172,7 +174,7 @@ module umeara_nx #(
   // Ingress switches
   umeara_switch_stage u_ingress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[1]),
     .select_load    (step_valid[2]),
     .output_load    (step_valid[3]),
@@ -194,7 +196,7 @@ module umeara_nx #(
 
   umeara_switch_stage u_middle (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[2]),
     .select_load    (step_valid[3]),
     .output_load    (step_valid[4]),
@@ -216,7 +218,7 @@ module umeara_nx #(
 
   umeara_switch_stage u_egress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[3]),
     .select_load    (step_valid[4]),
     .output_load    (step_valid[5]),
@@ -232,7 +234,7 @@ module umeara_nx #(
   // Replication
   umeara_replication #(.REPL_WINDOW (REPL_WINDOW)) u_replication (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[4]),
     .select_load    (step_valid[5]),
     .output_load    (step_valid[6]),

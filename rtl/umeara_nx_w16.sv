@@ -46,6 +46,7 @@ module umeara_nx_w16 (
   logic              apb_clk;
   logic              core_rst;
   logic              core_reset_held;
+  logic              macro_hold;
   logic              apb_rst;
   logic              rate_running;
   logic              rate_busy;
@@ -101,6 +102,7 @@ module umeara_nx_w16 (
     .core_idle,
     .core_clk, .apb_clk, .core_rst, .apb_rst,
     .core_reset_held,
+    .macro_hold,
     .rate_current  (),
     .rate_running,
     .rate_busy,
@@ -175,7 +177,7 @@ module umeara_nx_w16 (
   // Ingress switches
   umeara_switch_stage u_ingress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[1]),
     .select_load    (step_valid[2]),
     .output_load    (step_valid[3]),
@@ -197,7 +199,7 @@ module umeara_nx_w16 (
 
   umeara_switch_stage u_middle (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[2]),
     .select_load    (step_valid[3]),
     .output_load    (step_valid[4]),
@@ -219,7 +221,7 @@ module umeara_nx_w16 (
 
   umeara_switch_stage u_egress (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[3]),
     .select_load    (step_valid[4]),
     .output_load    (step_valid[5]),
@@ -235,7 +237,7 @@ module umeara_nx_w16 (
   // Replication
   umeara_replication #(.REPL_WINDOW (REPL_WINDOW)) u_replication (
     .clk (core_clk), .rst (core_rst), .scan_en, .test_mode,
-    .reset_held     (core_reset_held),
+    .macro_hold     (macro_hold),
     .macro_load     (step_valid[4]),
     .select_load    (step_valid[5]),
     .output_load    (step_valid[6]),

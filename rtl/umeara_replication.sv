@@ -9,7 +9,7 @@ module umeara_replication #(
   input  logic              rst,
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic              reset_held,
+  input  logic              macro_hold,
   input  logic              macro_load,
   input  logic              select_load,
   input  logic              output_load,
@@ -28,25 +28,25 @@ module umeara_replication #(
 
   // Read the schedule macros
   umeara_sram u_sram_0 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[0]), .write_word, .write_data,
     .read_data  (macro_data[0])
   );
 
   umeara_sram u_sram_1 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[1]), .write_word, .write_data,
     .read_data  (macro_data[1])
   );
 
   umeara_sram u_sram_2 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[2]), .write_word, .write_data,
     .read_data  (macro_data[2])
   );
 
   umeara_sram u_sram_3 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[3]), .write_word, .write_data,
     .read_data  (macro_data[3])
   );
@@ -55,13 +55,13 @@ module umeara_replication #(
   // These sit in generate blocks, so their paths carry the block name (u_replication.window_8.u_sram_4).
   if (MACROS > 4) begin : window_8
     umeara_sram u_sram_4 (
-      .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+      .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
       .write_next (write_next[4]), .write_word, .write_data,
       .read_data  (macro_data[4])
     );
 
     umeara_sram u_sram_5 (
-      .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+      .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
       .write_next (write_next[5]), .write_word, .write_data,
       .read_data  (macro_data[5])
     );
@@ -69,13 +69,13 @@ module umeara_replication #(
 
   if (MACROS > 6) begin : window_16
     umeara_sram u_sram_6 (
-      .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+      .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
       .write_next (write_next[6]), .write_word, .write_data,
       .read_data  (macro_data[6])
     );
 
     umeara_sram u_sram_7 (
-      .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+      .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
       .write_next (write_next[7]), .write_word, .write_data,
       .read_data  (macro_data[7])
     );

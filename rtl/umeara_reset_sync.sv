@@ -3,6 +3,7 @@
 module umeara_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  output logic asserted,
   output logic held,
   output logic rst
 );
@@ -26,6 +27,9 @@ module umeara_reset_sync (
   end
 
   assign rst = timed_stage[1];
+
+  // Set from the asynchronous assertion, released before the timed stages
+  assign asserted = release_stage[1];
 
   // Held from the asynchronous assertion, before any clock edge, until the
   // timed release has passed

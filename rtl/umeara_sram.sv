@@ -4,7 +4,7 @@ module umeara_sram (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
-  input  logic         reset_held,
+  input  logic         macro_hold,
   input  logic         read_next,
   input  logic [7:0]   read_addr_next,
   input  logic         write_next,
@@ -34,11 +34,9 @@ module umeara_sram (
 
   // Hold the macro idle in test mode and in a core reset
   // The gate sits after the registers because scan shift can load ones into them.
-  // After a scan test the core reset's timed stages read released at the first
-  // root edges, so the loaded registers reach the macro unless the held flag of
-  // the core reset synchronizer, set from rst_n falling, keeps it idle.
-  assign macro_enable = enable & ~test_mode & ~reset_held;
-  assign macro_write  = write & ~test_mode & ~reset_held;
+  // The hold flag is a root register, so the macro pins change only on root edges.
+  assign macro_enable = enable & ~test_mode & ~macro_hold;
+  assign macro_write  = write & ~test_mode & ~macro_hold;
 
   fakeram7_256x256 u_macro (
     .rd_out  (read_data),
@@ -49,8 +47,8 @@ module umeara_sram (
     .ce_in   (macro_enable)
   );
 
-  // Check macro idle in test mode and while the core reset is held
+  // Check macro idle in test mode and while the hold flag is set
   test_mode_idle: assert property (@(posedge clk) test_mode |-> !macro_enable && !macro_write);
-  reset_held_idle: assert property (@(posedge clk) reset_held |-> !macro_enable && !macro_write);
+  macro_hold_idle: assert property (@(posedge clk) macro_hold |-> !macro_enable && !macro_write);
 
 endmodule

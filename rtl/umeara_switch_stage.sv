@@ -5,7 +5,7 @@ module umeara_switch_stage (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic         reset_held,
+  input  logic         macro_hold,
   input  logic         macro_load,
   input  logic         select_load,
   input  logic         output_load,
@@ -22,25 +22,25 @@ module umeara_switch_stage (
 
   // Read the schedule macros
   umeara_sram u_sram_0 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[0]), .write_word, .write_data,
     .read_data  (macro_data[0])
   );
 
   umeara_sram u_sram_1 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[1]), .write_word, .write_data,
     .read_data  (macro_data[1])
   );
 
   umeara_sram u_sram_2 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[2]), .write_word, .write_data,
     .read_data  (macro_data[2])
   );
 
   umeara_sram u_sram_3 (
-    .clk, .rst, .test_mode, .reset_held, .read_next, .read_addr_next,
+    .clk, .rst, .test_mode, .macro_hold, .read_next, .read_addr_next,
     .write_next (write_next[3]), .write_word, .write_data,
     .read_data  (macro_data[3])
   );

@@ -110,11 +110,11 @@ scheme = "reset"
 from = ["u_clock_control.fast_started", "u_clock_control.slow_started"]
 reason = "each PLL arm's start flag joins rst_n at the core reset synchronizer's asynchronous clear, so the core reset is released only once the root runs"
 
-# Core reset state into the fast arm
+# Core reset state into the fast arm, the APB side and the root's own stages
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_control.u_core_reset.release_stage"]
-reason = "the core reset synchronizer's asynchronously set stage, ORed with its timed stage, reaches the fast arm's synchronizer, so the rate choice follows the request from rst_n falling until the core reset has been released, even when no root edge comes"
+reason = "the core reset synchronizer's asynchronously set stage feeds its timed stages and the macro hold stages on the root, and, ORed with its timed stage, the fast arm's synchronizer and the APB side's alive synchronizer, so the rate choice follows the request and the core reads not alive from rst_n falling until the core reset has been released, even when no root edge comes"
 
 # Core and APB handshake
 [[crossing]]
@@ -132,7 +132,7 @@ reason = "request fields, staging word and answer, held stable while the synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_control.arm_enable", "u_clock_control.choice", "u_clock_control.rate_current", "u_clock_control.u_core_reset.timed_stage"]
-reason = "arm enables, rate choice and its echo, rate select and core reset state passed between the arms and the core"
+reason = "arm enables, rate choice and its echo, rate select and core reset state passed between the arms and the core, and the core reset state into the APB side's alive synchronizer"
 
 # Capture handshake
 [[crossing]]
