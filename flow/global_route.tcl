@@ -12,6 +12,18 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
+# Give M4 more of its tracks at the inner corner of the compact outline
+# Nets between the two arms turn the corner along the top rows of the east arm, where
+# their repair buffers line up under the notch edge. On the compact outline one M4 edge
+# there overflowed by a track that the reserve held back.
+if {[dict get $outline corner_m4] ne "none"} {
+  lassign [core_frame] core_x0 core_y0 width height
+  set corner_x [expr {$core_x0 + $width / 2}]
+  set corner_y [expr {$core_y0 + $height / 2}]
+  set_global_routing_region_adjustment [list [expr {$corner_x - 10}] [expr {$corner_y - 6}] \
+      [expr {$corner_x + 60}] $corner_y] -layer M4 -adjustment [dict get $outline corner_m4]
+}
+
 # Route, leaving a congestion map where edges overflow
 set congestion $pnr_dir/5_1_grt_congestion.rpt
 file delete -force $congestion

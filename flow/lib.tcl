@@ -19,14 +19,15 @@ set macro_count [dict get {umeara_nx 18 umeara_nx_w16 20} $design_top]
 # output_band     height of the output band under row S in um, or scaled: 30 um scaled to
 #                 the core width
 # landing_pitch   pitch of the landing pins along the south edge in um
+# corner_m4       M4 adjustment of global routing at the inner corner, or none for the layer's own
 set level $design_top
 if {[info exists ::env(PNR_LEVEL)] && $::env(PNR_LEVEL) ne ""} {
   set level $::env(PNR_LEVEL)
 }
 set outline [dict get {
-  umeara_nx         {top umeara_nx     utilization 0.53 output_band scaled landing_pitch 0.768}
-  umeara_nx_w16     {top umeara_nx_w16 utilization 0.53 output_band scaled landing_pitch 0.768}
-  umeara_nx_compact {top umeara_nx     utilization 0.60 output_band 29.5   landing_pitch 0.72}
+  umeara_nx         {top umeara_nx     utilization 0.53 output_band scaled landing_pitch 0.768 corner_m4 none}
+  umeara_nx_w16     {top umeara_nx_w16 utilization 0.53 output_band scaled landing_pitch 0.768 corner_m4 none}
+  umeara_nx_compact {top umeara_nx     utilization 0.60 output_band 29.5   landing_pitch 0.72  corner_m4 0.15}
 } $level]
 if {[dict get $outline top] ne $design_top} {
   error "flow: level $level lays out [dict get $outline top], not $design_top"
