@@ -72,11 +72,11 @@
       "+test=stop_drain +seed=4",
       "+test=rate_restart +seed=5",
       "+test=settings +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=apb_reset +seed=8",
+      "+test=core_reset,held_reset +seed=7,17",
+      "+test=apb_reset,reset_read +seed=8,16",
       "+test=rate_switch +seed=9",
       "+test=slow_random +seed=10",
-      "+test=registers +seed=11",
+      "+test=power_up,registers,window +seed=15,11,14",
       "+test=capture,scan_schedule +seed=12,13"
     ]
   },

@@ -2,12 +2,83 @@
 
 `timescale 1ns/1ps
 
-// Window-16 derivative when included by its own top (umeara_nx_w16_tb)
+// Faults found by the macro enable checkers
+package umeara_nx_tb_faults;
+  int    judged = 0;
+  int    count = 0;
+  string messages[$];
+endpackage
+
+// Macro enable checker
+// ce_in and we_in may change only in the time step of a rising edge of the macro clock, or while that clock
+// is stopped, so no rising edge comes within QUIET_NS before or after the change. A change at time 0 or from
+// an unknown value is the power-up settling and is not judged.
+module umeara_macro_enable_check (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  localparam realtime QUIET_NS = 2.0;
+
+  realtime    rises[$];
+  logic [1:0] pins_before = 2'bxx;
+  string      where;
+
+  initial where = $sformatf("%m");
+
+  always @(posedge clk) begin
+    rises.push_back($realtime);
+    while (rises.size() > 0 && rises[0] < $realtime - 2.0 * QUIET_NS) void'(rises.pop_front());
+  end
+
+  // Judge a change once the quiet time after it has passed
+  task automatic judge(realtime at, logic [1:0] from, logic [1:0] to);
+    realtime nearest;
+    #(QUIET_NS);
+    umeara_nx_tb_faults::judged++;
+    nearest = -1.0;
+    foreach (rises[i]) begin
+      if (rises[i] == at) return;
+      if (rises[i] >= at - QUIET_NS && rises[i] <= at + QUIET_NS &&
+          (nearest < 0.0 || (rises[i] > at ? rises[i] - at : at - rises[i]) < nearest))
+        nearest = rises[i] > at ? rises[i] - at : at - rises[i];
+    end
+    if (nearest >= 0.0) begin
+      umeara_nx_tb_faults::messages.push_back(
+        $sformatf("%s: ce_in/we_in went from %b/%b to %b/%b at %0.3f ns, %0.3f ns from a rising clock edge",
+                  where, from[0], from[1], to[0], to[1], at, nearest));
+      umeara_nx_tb_faults::count++;
+    end
+  endtask
+
+  always @(ce_in or we_in) begin
+    if ($realtime > 0.0 && !$isunknown(pins_before) && {we_in, ce_in} !== pins_before)
+      fork
+        automatic realtime    at = $realtime;
+        automatic logic [1:0] from = pins_before;
+        automatic logic [1:0] to = {we_in, ce_in};
+        judge(at, from, to);
+      join_none
+    pins_before = {we_in, ce_in};
+  end
+
+endmodule
+
+bind fakeram7_256x256 umeara_macro_enable_check u_enable_check (.clk (clk), .ce_in (ce_in), .we_in (we_in));
+
+// Window-16 derivative when included by its own top (umeara_nx_w16_tb), and umeara_nx at window 4 when
+// included by umeara_nx_w4_tb
 `ifdef UMEARA_NX_W16
 module umeara_nx_w16_tb;
 
   localparam int    REPL_WINDOW = 16;
   localparam string CASE_FOLDER = "tests/cases_w16/";
+`elsif UMEARA_NX_W4
+module umeara_nx_w4_tb;
+
+  localparam int    REPL_WINDOW = 4;
+  localparam string CASE_FOLDER = "tests/cases_w4/";
 `else
 module umeara_nx_tb;
 
@@ -27,7 +98,7 @@ module umeara_nx_tb;
   localparam logic [17:0] CLUSTER_EN_ADDR = 18'h3F00C;
   localparam logic [17:0] ERRORS_ADDR     = 18'h3F010;
   localparam logic [17:0] ID_ADDR         = 18'h3F014;
-  localparam logic [31:0] ID_VALUE        = 32'h554E5801;
+  localparam logic [31:0] ID_VALUE        = {24'h554E58, 4'(REPL_BITS - 3), 4'h1};
 
   localparam logic [3:0] STRAY_STROBE   = 4'b0001;
   localparam logic [3:0] START_REFUSED  = 4'b0010;
@@ -79,6 +150,8 @@ module umeara_nx_tb;
 
 `ifdef UMEARA_NX_W16
   umeara_nx_w16 dut (
+`elsif UMEARA_NX_W4
+  umeara_nx #(.REPL_WINDOW (4)) dut (
 `else
   umeara_nx dut (
 `endif
@@ -181,6 +254,8 @@ module umeara_nx_tb;
     $display("[%0t] %s: %0d core cycles, %0d failures", $time, test_name, cycle, failures);
     $display("[%0t] %0d landings checked against the 6-cycle bound, longest %0d cycles", $time, latency_checked,
              latency_longest);
+    $display("[%0t] %0d macro enable changes judged, %0d off a clock edge", $time, umeara_nx_tb_faults::judged,
+             umeara_nx_tb_faults::count);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
@@ -191,6 +266,19 @@ module umeara_nx_tb;
     failures++;
     if (failures <= 20) $display("BENCH FAIL [%0t] cycle %0d: %s", $time, cycle, message);
   endfunction
+
+  // Macro enable faults, one failure for each time step that has any
+  always @(umeara_nx_tb_faults::count) begin
+    #0.001;
+    if (umeara_nx_tb_faults::messages.size() > 0) begin
+      int macros;
+      macros = umeara_nx_tb_faults::messages.size();
+      foreach (umeara_nx_tb_faults::messages[i]) $display("[%0t] %s", $time, umeara_nx_tb_faults::messages[i]);
+      fail($sformatf("%0d macro enable changes off a clock edge, first %s", macros,
+                     umeara_nx_tb_faults::messages[0]));
+      umeara_nx_tb_faults::messages.delete();
+    end
+  end
 
   always @(failures) begin
     if (failures >= 20) begin
@@ -1968,6 +2056,274 @@ module umeara_nx_tb;
     restart_pulse();
   endtask
 
+  // Poll STATUS until the core answers without an error
+  task automatic wait_core_back(string what);
+    logic [31:0] data;
+    bit          error;
+    int          refused;
+    refused = 0;
+    error = 1'b1;
+    while (error && refused < 60) begin
+      apb_read(STATUS_ADDR, 32'h0, 32'h0, EITHER, -1, {"STATUS after ", what}, data, error);
+      if (error) refused++;
+    end
+    if (error) fail($sformatf("the core did not answer STATUS after %s", what));
+  endtask
+
+  // Core reads cut by a core reset
+  // The core clears its registers at the third root edge after rst_n falls, while the APB side can still
+  // take an acknowledge that it saw rise just before. The read must then give the register's value or
+  // PSLVERR, never a value that the register did not hold. rst_n falls 17 to 37 ns into the access phase,
+  // where the acknowledge is on its way back, and stays low for 20 ns.
+  localparam real CUT_READ_FIRST_NS = 17.0;
+  localparam int  CUT_READ_POINTS   = 20;
+  localparam real CUT_READ_HOLD_NS  = 20.0;
+
+  task automatic cut_reads(logic [17:0] address, logic [31:0] value, string name);
+    int      okay;
+    int      refused;
+    int      wrong;
+    realtime first_wrong;
+    okay = 0;
+    refused = 0;
+    wrong = 0;
+    first_wrong = 0.0;
+    for (int point = 0; point < CUT_READ_POINTS; point++) begin
+      realtime     offset;
+      logic [31:0] data;
+      bit          error;
+      int          waits;
+      bit          aborted;
+
+      // Set the register again, since every core reset returns it to its reset value
+      if (address == SCHED_LEN_ADDR || address == CLUSTER_EN_ADDR) write_control(address, value, OKAY, name);
+
+      // Read with rst_n falling in the access phase
+      offset = CUT_READ_FIRST_NS + point + rand_ns(0.0, 1.0);
+      fork
+        apb_transfer(1'b0, address, 32'h0, 4'h0, data, error, waits, aborted);
+        begin
+          wait (apb_penable === 1'b1);
+          #(offset);
+          enter_core_reset();
+          #(CUT_READ_HOLD_NS);
+          rst_n = 1'b1;
+          reset_settled = 1'b0;
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("%s read cut by a core reset %0.2f ns into its access phase did not complete", name, offset));
+      end else if (error) begin
+        refused++;
+        if (data !== 32'h0) fail($sformatf("%s read cut by a core reset: PRDATA %h with PSLVERR, expected 0", name, data));
+      end else if (data === value) begin
+        okay++;
+      end else begin
+        wrong++;
+        if (wrong == 1) first_wrong = offset;
+        $display("[%0t] %s read cut by a core reset %0.2f ns into its access phase completed OKAY with %h, expected %h",
+                 $time, name, offset, data, value);
+      end
+
+      // Wait for the core before the next read
+      wait_busy_level(1'b0, 3000.0, "release of the core reset");
+      set_view(view_slow);
+      resync(1'b1);
+      wait_core_back("a read cut by a core reset");
+    end
+    $display("[%0t] %0d %s reads cut by a core reset %0.0f to %0.0f ns into the access phase: %0d OKAY with %h, %0d PSLVERR, %0d wrong",
+             $time, CUT_READ_POINTS, name, CUT_READ_FIRST_NS, CUT_READ_FIRST_NS + CUT_READ_POINTS, okay, value, refused,
+             wrong);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d %s reads cut by a core reset completed OKAY without the value %h, first at %0.2f ns",
+                     wrong, CUT_READ_POINTS, name, value, first_wrong));
+  endtask
+
+  task automatic test_reset_read();
+    logic [15:0] enables;
+    logic [31:0] status;
+    bit          error;
+    enables = (16'(rand32()) | 16'h0100) & 16'h7FFF;
+    $display("[%0t] SCHED_LEN and CLUSTER_EN reads cut by a core reset at full rate", $time);
+    cut_reads(SCHED_LEN_ADDR, 32'd199, "SCHED_LEN");
+    cut_reads(CLUSTER_EN_ADDR, {16'h0, enables}, "CLUSTER_EN");
+    change_rate_idle(1'b1);
+    apb_read(STATUS_ADDR, 32'h4, 32'hFFFF_FFFF, OKAY, -1, "STATUS at reduced rate", status, error);
+    $display("[%0t] STATUS reads cut by a core reset at reduced rate", $time);
+    cut_reads(STATUS_ADDR, status, "STATUS");
+    check_errors("reads cut by core resets");
+  endtask
+
+  // Core accesses while the core reset holds after test mode
+  // Test mode is left under rst_n, and the root then stays stopped for the 3 us of the reset. The core
+  // registers, core_alive among them, keep what the last shift left until the root restarts, so the APB
+  // side has to see the reset from rst_n itself. Core accesses must complete with PSLVERR in the second
+  // access cycle, and the schedule loaded before test mode must still land afterwards.
+  localparam real HELD_RESET_NS = 3000.0;
+
+  task automatic test_held_reset();
+    int          length;
+    logic [15:0] enables;
+    realtime     fall_time;
+    realtime     leave_time;
+    logic [31:0] data;
+    bit          error;
+    length = rand_range(3, 4);
+    enables = 16'(rand32()) | 16'h0420;
+    load_random_schedule(length);
+    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
+    write_control(CLUSTER_EN_ADDR, enables, OKAY, "CLUSTER_EN");
+    traffic = TRAFFIC_NONE;
+    seq_run_request = 1'b0;
+    wait_ticks(2);
+
+    // Enter test mode under rst_n, release both resets with scan_en at 1
+    $display("[%0t] entering test mode under rst_n", $time);
+    enter_core_reset();
+    #(rand_ns(10.0, 20.0));
+    mode = MODE_OFF;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    #(rand_ns(40.0, 45.0));
+    presetn = 1'b0;
+    #(rand_ns(10.0, 30.0));
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(rand_ns(5.0, 10.0));
+
+    // Shift, so that the core leaves its reset on scan_clk
+    capture_shift(rand_range(20, 40));
+
+    // Leave under both resets, with rst_n low for 3 us
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fall_time = $realtime;
+    #15.0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    leave_time = $realtime;
+    $display("[%0t] left test mode, rst_n low until %0.1f ns", $time, fall_time + HELD_RESET_NS);
+    fork
+      begin
+        #(fall_time + HELD_RESET_NS - $realtime);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Core accesses in the held reset
+    #(leave_time + 100.0 - $realtime);
+    presetn = 1'b1;
+    repeat (8) apb_slot();
+    apb_read(STATUS_ADDR, 32'h0, 32'h0, REFUSE, 0, "STATUS while the core reset holds", data, error);
+    $display("[%0t] STATUS read in the held core reset completed with %s, rst_n %b", $time,
+             pick(error, "PSLVERR", "OKAY"), rst_n);
+    if ($realtime < fall_time + HELD_RESET_NS - 200.0) begin
+      apb_write(SCHED_LEN_ADDR, 32'd7, 4'hF, REFUSE, 0, "SCHED_LEN write while the core reset holds", error);
+      apb_read(CLUSTER_EN_ADDR, 32'h0, 32'h0, REFUSE, 0, "CLUSTER_EN read while the core reset holds", data, error);
+    end
+
+    // Release, then run the schedule from before test mode
+    wait (rst_n === 1'b1);
+    wait_busy_level(1'b0, 3000.0, "release of the held core reset");
+    set_view(1'b0);
+    resync(1'b1);
+    errors_may = 4'h0;
+    wait_core_back("the held core reset");
+    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN after the held core reset");
+    check_errors("held core reset");
+    write_control(SCHED_LEN_ADDR, length, OKAY, "SCHED_LEN");
+    write_control(CLUSTER_EN_ADDR, enables, OKAY, "CLUSTER_EN");
+    traffic = TRAFFIC_RANDOM;
+    strobe_valid_only = 1'b1;
+    strobe_percent = 100;
+    steps_landed = 0;
+    run_steps(rand_range(2 * length, 4 * length));
+    traffic = TRAFFIC_NONE;
+    if (steps_landed == 0) fail("nothing landed after the held core reset");
+    $display("[%0t] %0d steps of the schedule from before test mode landed", $time, steps_landed);
+    check_errors("run after the held core reset");
+  endtask
+
+  // Core access at power-up, before the root has run
+  // At power-up the root may not run before the first release of rst_n, so core_alive keeps its power-up
+  // value through the reset, and the APB side has to see the reset from rst_n itself. A STATUS read is held
+  // across the release of presetn, 100 to 150 ns after pclk starts, and must complete with PSLVERR as soon
+  // as the APB reset ends. rst_n is held for 1 us after both PLL clocks run. Only a two-state start with
+  // core_alive at 1 shows a fault here, which the random starts of the power-up target give.
+  localparam real POWER_UP_CORE_RESET_NS = 1000.0;
+
+  task automatic power_up_prologue();
+    realtime     clocks_running;
+    realtime     release_at;
+    int          edges;
+    logic [31:0] data;
+    bit          error;
+    rate_sel = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clocks_running = ((fast_phase_ps > slow_phase_ps) ? fast_phase_ps : slow_phase_ps) / 1000.0;
+    release_at = pclk_phase_ps / 1000.0 + rand_ns(100.0, 150.0);
+    $display("[%0t] power-up: presetn rises at %0.1f ns, rst_n at %0.1f ns", $time, release_at,
+             clocks_running + POWER_UP_CORE_RESET_NS);
+    fork
+      begin
+        #(clocks_running + POWER_UP_CORE_RESET_NS);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Hold a STATUS read across the release of presetn
+    #(release_at - 25.0 - $realtime);
+    apb_slot();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = STATUS_ADDR;
+    apb_pwdata = rand32();
+    apb_pstrb = 4'h0;
+    apb_slot();
+    apb_penable = 1'b1;
+    #(release_at - $realtime);
+    presetn = 1'b1;
+    edges = 0;
+    while (apb_pready !== 1'b1 && edges < 400) begin
+      @(posedge pclk);
+      #1;
+      edges++;
+    end
+    apb_slot_time = $realtime;
+    if (apb_pready !== 1'b1)
+      fail("STATUS read held across the release of presetn at power-up did not complete");
+    else if (apb_pslverr !== 1'b1 || apb_prdata !== 32'h0)
+      fail($sformatf("STATUS read at power-up completed with PRDATA %h and PSLVERR %b, expected PSLVERR", apb_prdata,
+                     apb_pslverr));
+    if (edges < 5 || edges > 6)
+      fail($sformatf("STATUS read at power-up: PREADY %0d pclk edges after presetn rose, expected the fifth or sixth",
+                     edges));
+    $display("[%0t] STATUS read held across the release of presetn: PREADY %0d pclk edges after presetn rose, PSLVERR %b, rst_n %b",
+             $time, edges, apb_pslverr, rst_n);
+    apb_slot();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (rst_n === 1'b0)
+      apb_read(STATUS_ADDR, 32'h0, 32'h0, REFUSE, 0, "STATUS at power-up while rst_n is low", data, error);
+
+    // Release the core reset and read the registers
+    wait (rst_n === 1'b1);
+    wait_busy_settled(2000.0, "release of the power-up reset");
+    core_outputs_checked = 1'b1;
+    set_view(1'b0);
+    resync(1'b1);
+    errors_may = 4'h0;
+    repeat (6) apb_slot();
+    $display("[%0t] reset done, rate full", $time);
+    read_control(ID_ADDR, ID_VALUE, "ID");
+    read_control(SCHED_LEN_ADDR, 32'd256, "SCHED_LEN after reset");
+    read_control(CLUSTER_EN_ADDR, 32'hFFFF, "CLUSTER_EN after reset");
+    check_errors("reset");
+    check_status(1'b0, 1'b0);
+  endtask
+
   // Replication window in ID
   // ID[7:4] holds log2 of the window less 3 as a signed number, 0 at window 8 and 1 at window 16.
   task automatic test_window();
@@ -2809,6 +3165,12 @@ module umeara_nx_tb;
         "capture":       begin prologue(1'b0); test_capture(); end
         "scan_schedule": begin prologue(1'b0); test_scan_schedule(); end
         "fourstate":     begin fourstate_prologue(); test_fourstate(); end
+        "reset_read":    begin prologue(1'b0); test_reset_read(); end
+        "held_reset":    begin prologue(1'b0); test_held_reset(); end
+        "power_up":      begin
+                           if ($realtime > 0.0) fail("power_up must be the first test of its run");
+                           power_up_prologue();
+                         end
         default:         fail($sformatf("unknown test %s", name));
       endcase
     end
