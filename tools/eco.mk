@@ -1,7 +1,7 @@
 # Engineering changes with laypnr
 
 ECO ?= rehearsal
-ECO_BASE ?= $(BASE_BUILD)/pnr
+ECO_BASE ?= $(PNR_DIR)
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_CFG ?= signoff/umeara_nx_eco.toml
@@ -30,7 +30,7 @@ $(foreach mode,$(PNR_MODES),$(ECO_STAMPS)/clock_$(mode)): $(ECO_STAMPS)/clock_%:
 
 # Apply the change to the base, reroute, check and write the views
 $(ECO_DIR)/final.odb: $(ECO_STAMPS)/eco
-	@test -f $(ECO_BASE)/final.odb || { echo "eco: no base database $(ECO_BASE)/final.odb (make base)"; exit 1; }
+	@test -f $(ECO_BASE)/final.odb || { echo "eco: no base database $(ECO_BASE)/final.odb (make final)"; exit 1; }
 	@echo "eco: $(ECO) on $(ECO_BASE)/final.odb, log in $(ECO_DIR)/eco.log"
 	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) PNR_DIR=$(ECO_BASE) PNR_TOP=$(PNR_TOP) PNR_SDC=$(PNR_SDC) ECO_CHANGE=eco/$(ECO).tcl \
 	    ECO_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
@@ -51,9 +51,8 @@ $(ECO_DIR)/final_clock_%.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_S
 
 $(ECO_DIR)/final_clock_reduced.rpt: $(ECO_DIR)/final_clock_full.rpt
 
-# The rehearsal and the whole sign-off of its layout against the base
-# The derivative's base is its own layout, which make final builds.
-eco-rehearsal: $(if $(filter umeara_nx_w16,$(LEVEL)),final,base-ready)
+# The rehearsal and the whole sign-off of its layout against the level's own layout
+eco-rehearsal: final
 	$(MAKE) eco ECO=rehearsal
 	signoff run $(ECO_CFG) -D layout=$(BUILD)/eco/rehearsal -D release=$(ECO_BASE) \
 	    -j $(THREADS) --out $(BUILD)/signoff/eco_rehearsal

@@ -12,11 +12,10 @@ SIM_RTL       := $(shell sed -e 's/#.*//' $(or $(SYNTH_FILELIST),rtl/files.f) 2>
 SIM_BENCH     := tb/$(SIM_TOP)_tb.sv
 
 # Bench runs as test/seed, the same list as the sign-off bench runs
-# The derivative's release 1.0 reads window 8 in ID, so its register run leaves out the window test.
-SIM_REGISTER_RUN_umeara_nx     := registers,window/11,14
-SIM_REGISTER_RUN_umeara_nx_w16 := registers/11
-SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset/7 apb_reset/8 \
-            rate_switch/9 slow_random/10 $(SIM_REGISTER_RUN_$(SIM_TOP)) capture,scan_schedule/12,13
+# power_up opens its run, because it must start at time 0.
+SIM_RUNS ?= workload/1 gaps/2 random/3 stop_drain/4 rate_restart/5 settings/6 core_reset,held_reset/7,17 \
+            apb_reset,reset_read/8,16 rate_switch/9 slow_random/10 power_up,registers,window/15,11,14 \
+            capture,scan_schedule/12,13
 RATEMUX_SEEDS ?= 1 2 3 4
 
 # Rate multiplexer runs with nominal synchronizers and with the settling model holding 50% of changes
@@ -120,6 +119,35 @@ fourstate:
 	done; \
 	[ $$failed = 0 ] || { echo "fourstate: $$failed runs failed"; exit 1; }
 
+# Power-up runs, each from a random two-state start of the config core
+# A core access at power-up must be refused at once whatever the core registers hold, and only a start
+# with core_alive at 1 shows a fault, so one run proves little. The rest of the top starts unknown, because
+# a two-state start of the whole top trips the output gate assertion, which skips only unknown power-up
+# values. The start number is also the bench seed.
+POWER_UP_STARTS ?= $(shell seq 1 20)
+
+.PHONY: power-up sim-w4
+
+power-up:
+	@test -f $(SIM_BENCH) || { echo "power-up: FAIL no bench $(SIM_BENCH) for $(SIM_TOP)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; \
+	for start in $(POWER_UP_STARTS); do \
+	  log=$(SIM_DIR)/poppy/power_up.start$$start.log; \
+	  echo "power-up: running from random start $$start"; \
+	  $(POPPY_SIM) --two-state=random:$$start --two-state-module umeara_config_core --top $(SIM_TOP)_tb $(SIM_MACRO) \
+	    $(SIM_RTL) $(SIM_BENCH) +test=power_up +seed=$$start +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  grep -h "STATUS read held\|BENCH FAIL \[" $$log | sed "s/^/power-up: start $$start: /"; \
+	  $(call judge_log,$$log,random start $$start,power-up); \
+	done; \
+	[ $$failed = 0 ] || { echo "power-up: $$failed of $(words $(POWER_UP_STARTS)) starts failed"; exit 1; }
+
+# Register and window runs of umeara_nx at window 4, through the bench's window-4 top
+SIM_W4_RUNS ?= registers,window/11,14
+
+sim-w4:
+	@$(MAKE) --no-print-directory sim LEVEL=umeara_nx SIM_TOP=umeara_nx_w4 SIM_DIR=$(SIM_DIR)/w4 SIM_RUNS="$(SIM_W4_RUNS)"
+
 $(VERILATOR_DIR)/V$(SIM_TOP)_tb: $(SIM_BENCH) $(SIM_MACRO) $(SIM_RTL)
 	@mkdir -p $(VERILATOR_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP)_tb -Mdir $(VERILATOR_DIR) \
@@ -144,7 +172,7 @@ sim-verilator: $(VERILATOR_DIR)/V$(SIM_TOP)_tb
 SCAN_DIR        := $(BUILD)/scan
 SCAN_NETLIST    ?= $(BUILD)/pnr/3_place.v
 SCAN_RECORD     ?= $(BUILD)/pnr/scan_chains.txt
-SCAN_NON_SCAN   ?= 76
+SCAN_NON_SCAN   ?= 78
 SCAN_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_BREAKS     ?= swap=swap:2:100,5:400 cut=cut:9:300 invert=invert:12:500 \
                    enable=tie:u_middle.u_sram_2.u_macro:ce_in busy=tie:u_sequencer.seq_busy:D \
