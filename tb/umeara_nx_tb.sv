@@ -2,71 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Faults found by the macro enable checkers
-package umeara_nx_tb_faults;
-  int    judged = 0;
-  int    count = 0;
-  string messages[$];
-endpackage
-
-// Macro enable checker
-// ce_in and we_in may change only in the time step of a rising edge of the macro clock, or while that clock
-// is stopped, so no rising edge comes within QUIET_NS before or after the change. A change at time 0 or from
-// an unknown value is the power-up settling and is not judged.
-module umeara_macro_enable_check (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  localparam realtime QUIET_NS = 2.0;
-
-  realtime    rises[$];
-  logic [1:0] pins_before = 2'bxx;
-  string      where;
-
-  initial where = $sformatf("%m");
-
-  always @(posedge clk) begin
-    rises.push_back($realtime);
-    while (rises.size() > 0 && rises[0] < $realtime - 2.0 * QUIET_NS) void'(rises.pop_front());
-  end
-
-  // Judge a change once the quiet time after it has passed
-  task automatic judge(realtime at, logic [1:0] from, logic [1:0] to);
-    realtime nearest;
-    #(QUIET_NS);
-    umeara_nx_tb_faults::judged++;
-    nearest = -1.0;
-    foreach (rises[i]) begin
-      if (rises[i] == at) return;
-      if (rises[i] >= at - QUIET_NS && rises[i] <= at + QUIET_NS &&
-          (nearest < 0.0 || (rises[i] > at ? rises[i] - at : at - rises[i]) < nearest))
-        nearest = rises[i] > at ? rises[i] - at : at - rises[i];
-    end
-    if (nearest >= 0.0) begin
-      umeara_nx_tb_faults::messages.push_back(
-        $sformatf("%s: ce_in/we_in went from %b/%b to %b/%b at %0.3f ns, %0.3f ns from a rising clock edge",
-                  where, from[0], from[1], to[0], to[1], at, nearest));
-      umeara_nx_tb_faults::count++;
-    end
-  endtask
-
-  always @(ce_in or we_in) begin
-    if ($realtime > 0.0 && !$isunknown(pins_before) && {we_in, ce_in} !== pins_before)
-      fork
-        automatic realtime    at = $realtime;
-        automatic logic [1:0] from = pins_before;
-        automatic logic [1:0] to = {we_in, ce_in};
-        judge(at, from, to);
-      join_none
-    pins_before = {we_in, ce_in};
-  end
-
-endmodule
-
-bind fakeram7_256x256 umeara_macro_enable_check u_enable_check (.clk (clk), .ce_in (ce_in), .we_in (we_in));
-
 // Window-16 derivative when included by its own top (umeara_nx_w16_tb), and umeara_nx at window 4 when
 // included by umeara_nx_w4_tb
 `ifdef UMEARA_NX_W16
@@ -254,8 +189,8 @@ module umeara_nx_tb;
     $display("[%0t] %s: %0d core cycles, %0d failures", $time, test_name, cycle, failures);
     $display("[%0t] %0d landings checked against the 6-cycle bound, longest %0d cycles", $time, latency_checked,
              latency_longest);
-    $display("[%0t] %0d macro enable changes judged, %0d off a clock edge", $time, umeara_nx_tb_faults::judged,
-             umeara_nx_tb_faults::count);
+    $display("[%0t] %0d macro enable changes judged, %0d off a clock edge", $time, macro_enable_faults::judged,
+             macro_enable_faults::count);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
@@ -267,16 +202,16 @@ module umeara_nx_tb;
     if (failures <= 20) $display("BENCH FAIL [%0t] cycle %0d: %s", $time, cycle, message);
   endfunction
 
-  // Macro enable faults, one failure for each time step that has any
-  always @(umeara_nx_tb_faults::count) begin
+  // Macro enable faults, which the macro model's checkers collect, one failure for each time step that has any
+  always @(macro_enable_faults::count) begin
     #0.001;
-    if (umeara_nx_tb_faults::messages.size() > 0) begin
+    if (macro_enable_faults::messages.size() > 0) begin
       int macros;
-      macros = umeara_nx_tb_faults::messages.size();
-      foreach (umeara_nx_tb_faults::messages[i]) $display("[%0t] %s", $time, umeara_nx_tb_faults::messages[i]);
+      macros = macro_enable_faults::messages.size();
+      foreach (macro_enable_faults::messages[i]) $display("[%0t] %s", $time, macro_enable_faults::messages[i]);
       fail($sformatf("%0d macro enable changes off a clock edge, first %s", macros,
-                     umeara_nx_tb_faults::messages[0]));
-      umeara_nx_tb_faults::messages.delete();
+                     macro_enable_faults::messages[0]));
+      macro_enable_faults::messages.delete();
     end
   end
 
