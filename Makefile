@@ -168,6 +168,8 @@ check-floorplan-inject: $(PLACED_DIR)/3_place.def
 # shares umeara_nx's design description, RTL and bench, so its source checks would repeat
 # umeara_nx's: it has only the layout call.
 CI_TARGETS_sources = bench mutants
+# umeara_nx's source call also runs the power-up starts and the window-4 bench runs.
+CI_TARGETS_sources_umeara_nx = power-up sim-w4
 CI_TARGETS_layout = place check-floorplan check-floorplan-inject scan-sim equivalence early
 CI_LOG_DIR = $(BUILD)/ci
 
@@ -190,6 +192,7 @@ ci: model-test cases-check derived-top-check
 	  level=$${run%%:*}; part=$${run#*:}; part=$${part%:*}; threads=$${run##*:}; \
 	  log=$(CI_LOG_DIR)/$$level.$$part.log; rm -f $$log $$log.status; \
 	  case $$part in sources) targets="$(CI_TARGETS_sources)" ;; *) targets="$(CI_TARGETS_layout)" ;; esac; \
+	  [ $$level.$$part != umeara_nx.sources ] || targets="$$targets $(CI_TARGETS_sources_umeara_nx)"; \
 	  echo "ci: $$level $$part started with THREADS=$$threads, log in $$log"; \
 	  { start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$targets LEVEL=$$level THREADS=$$threads > $$log 2>&1; status=$$?; \
