@@ -239,8 +239,8 @@ previous word in place.
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location in the
 layout. In test mode ``scan_clk`` clocks the core and APB roots while ``scan_en`` is 1, and the
 functional clocks give the capture pulses while ``scan_en`` is 0. The macros are held idle in test
-mode, so they are neither read nor written. From release 1.2 they also stay idle until the core reset
-that leaves test mode has ended, so the schedule survives the test and need not be loaded again.
+mode, so they are neither read nor written. They also stay idle until the core reset that leaves test
+mode has ended, so the schedule survives the test and need not be loaded again.
 
 Test sequence
 -------------
@@ -346,15 +346,15 @@ What a capture does not observe
   write enable are held low in test mode.
 * ``land_we`` reads 0 and ``seq_busy`` reads 1 at the ports for the whole of test mode. Their port
   registers are on the chains and are observed through ``scan_out``.
-* The 76 plain flops listed below are neither loaded nor observed.
+* The 78 plain flops listed below are neither loaded nor observed.
 
 Chains
 ------
 
-All registers are scan flops except the flops of the rate multiplexer and the reset synchronizers.
-Each chain ends on a flop of the core root. The layout's scan step swaps 11,968 flops and keeps 76
-plain (run route_int1, run record "Layout of the capture RTL on the new outline"), and the 16 chains of
-the routed netlist hold all 11,968 scan flops, 748 to a chain (run scan_capture_int). The chain lengths
+All registers are scan flops except the flops of the rate multiplexer, the reset synchronizers and the
+macro hold flag. Each chain ends on a flop of the core root. The layout's scan step swaps 11,968 flops
+and keeps 78 plain (run nx_1_3), and the 16 chains of the routed netlist hold all 11,968 scan flops, 748
+to a chain (run own_1_3). The chain lengths
 of run record "Scan shift on the placed netlist" (747 or 748) belong to the RTL before scan capture.
 
 .. list-table::
@@ -379,6 +379,9 @@ of run record "Scan shift on the placed netlist" (747 or 748) belong to the RTL 
    * - Timed stages of the core and APB reset synchronizers
      - core and APB roots
      - 4
+   * - Macro hold flops, set by ``test_mode``
+     - core root
+     - 2
 
 The specification lists the members of each group (Umeara-NX specification, section 7, Scan).
 
@@ -532,12 +535,11 @@ Power). Macro timing, power and IR drop therefore rest on this model and are est
 (``build/handoff``), then checks them and fails on a miss. None of these files is committed. The RTL
 (``rtl/files.f``, top module ``umeara_nx``), the project's simulation model of fakeram7_256x256 and the
 constraints of the three modes are in the repository. ``make w16-handoff`` writes the views of the
-derivative's release 1.0 layout, named ``umeara_nx_w16``, into ``build/w16/handoff`` with the same
-checks (section 9), and ``make w16-release-handoff`` those of its release 1.1 into
-``build/w16/handoff_id_window``. Take the derivative's views from the second. Its RTL is the patched
-copy that ``make w16-change-src`` writes into ``build/w16/change/id_window/src``. ``make pin-order``
-and ``make w16-pin-order`` write the pin order tables of the two levels from their routed layouts
-(Umeara-NX pin order). Release 1.1 of the derivative keeps release 1.0's pin order and LEF abstract.
+derivative, named ``umeara_nx_w16``, into ``build/w16/handoff`` with the same checks (section 9), and
+``make compact-handoff`` those of the compact level into ``build/compact/handoff`` (section 10).
+``make pin-order``, ``make w16-pin-order`` and ``make compact-pin-order`` write the pin order tables of
+the levels from their routed layouts (Umeara-NX pin order). The views of the current releases passed
+all seven checks at each level (run handoff_1_3).
 
 .. list-table::
    :header-rows: 1
@@ -641,12 +643,9 @@ pin order table of the release therefore stand for it. Its GDS, netlist and SPEF
 own folder, and its timing models must be written again from its layout. Only a change that passes
 its own whole sign-off run may replace the release.
 
-Release 1.2 is such a change: the macros stay idle while the core reset is held, so the schedule
-survives a scan test (Umeara-NX release notes). Its LEF abstract and pin order equal release 1.1's
-byte for byte. Take its GDS, netlist, SPEF and timing models from ``make release-handoff``
-(``build/handoff_macro_hold``). In the models, ``ck_fast``'s minimum period at SS rose from 733.7 ps to
-807.8 ps, and the port arcs moved by 1.3 ps at most. Only M2 to M7 and V1 to V6 differ from release
-1.1.
+Release 1.3 of ``umeara_nx``, 1.2 of ``umeara_nx_w16`` and 1.1 of ``umeara_nx_compact`` are new layouts
+of a changed RTL, not changes in metal. Their pin order tables equal those of the releases before them
+pin for pin, but every other view must be taken again from ``make release-handoff`` at each level.
 
 
 8. Switch-over result
@@ -791,7 +790,7 @@ registers to the derivative's takes the figures of this table.
 Scan
 ----
 
-The derivative has the 16 chains and the 76 plain flops of ``umeara_nx``. Its placement swaps 13,012
+The derivative has the 16 chains and the 78 plain flops of ``umeara_nx``. Its placement swaps 13,012
 flops to scan flops and stitches them into chains of 813 or 814 flops (run w16_fp_a2). A chain of 813
 flops, an odd count, passes its data to ``scan_out`` inverted where a chain of 814 passes it
 uninverted, provided that no link adds an inversion. These lengths come from the placement, so take

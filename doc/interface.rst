@@ -389,7 +389,7 @@ so its registers see the reset on at least two edges before the root clock stops
    * - ``land_data``, ``land_step``
      - may load the step that lands at the third edge, then hold
    * - Schedule macros
-     - idle, neither read nor written, from the fall of ``rst_n`` until the reset has ended
+     - idle, neither read nor written, from the third edge until the reset has ended
    * - ``SCHED_LEN``, ``CLUSTER_EN``, ``ERRORS``
      - return to 256, 0xFFFF and 0
    * - Staging register
@@ -414,8 +414,8 @@ core is back, read
 ``STATUS`` until it completes without an error. The first access after that is served normally.
 
 A transfer that overlaps the start of a core reset may complete with ``apb_pslverr`` = 1 although the
-core applied it just before its reset. A schedule write whose macro write would come after ``rst_n`` has
-fallen is dropped, even though the transfer may complete without an error.
+core applied it just before its reset. A read that completes without an error returns the value that
+the core held.
 
 Power-up reset
 --------------

@@ -253,7 +253,9 @@ Handshake
       core request only after it has seen the acknowledgement low.
 
    The core's previous-sample register of the request resets to 1, so a request held high through a
-   core reset is not taken as a new one. Such a request is answered with an error.
+   core reset is not taken as a new one. Such a request is answered with an error. The answer registers
+   (verdict and read data) have no reset. The APB side can see the acknowledgement high for up to three
+   ``pclk`` cycles after a core reset starts, and then completes with the answer that the core gave.
 
 Control registers
    Writes to ``CTRL``, ``SCHED_LEN`` and ``CLUSTER_EN`` and reads of ``STATUS``, ``SCHED_LEN``,
@@ -262,15 +264,19 @@ Control registers
 
 Macro pins
    Each macro's address, chip enable and write enable are driven only by core-domain registers in its
-   SRAM wrapper, with chip enable and write enable forced low in test mode. The write data pins take
+   SRAM wrapper. Chip enable and write enable are forced low in test mode and by the macro hold flag,
+   itself a register on the core root (section 7, Resets). The write data pins take
    the staging register directly. This is a qualified crossing, because the data are stable from the
    lane-7 access until the transfer completes, while the write edge comes at least three core periods
    after the request rises. The constraints bound the crossing
    by one core period (888.9 ps), which leaves two periods of margin.
 
 Core reset
-   The APB side sees a synchronized core-alive status. While the core is in reset, any access that needs
-   the core completes with an error and has no effect. Accesses handled in the APB domain (staging lanes
+   The APB side sees a synchronized core-alive status. It is the core's alive register ANDed with the
+   inverse of the core reset synchronizer's held flag, which ``rst_n`` sets without a root edge, so a
+   core held in reset with its root stopped (at power-up, or after a scan test) reads not alive. While
+   the core is in reset, any access that needs the core completes with an error in the second access
+   cycle and has no effect. Accesses handled in the APB domain (staging lanes
    0 to 6, ``ID``, refused addresses) go on as usual.
 
 
@@ -326,16 +332,19 @@ the core and APB registers is therefore synchronous and its assertion is timed. 
 registers use synchronous reset, since the ASAP7 scan flops have no asynchronous reset. An asynchronous
 assertion could otherwise load a macro's write enable while part of its address had already cleared.
 
-The SRAM wrappers also hold each macro idle (``ce_in`` and ``we_in`` low) from the asynchronous
-assertion of the core reset until its timed release, with the core reset synchronizer's held flag (the
-OR of its second release stage and its second timed stage). The wrapper's own control registers clear
-only at the third root edge after the reset reaches the synchronizer, and after a scan test they hold
-what the last load left. When test mode is left, ``rst_n`` has been low for 9.3 ns and the root is
-stopped, so the
-timed stages still read released at the first root edges after the release, and without the held flag
-those loaded registers would write the macros. The flag keeps the macros idle through those edges.
-Reads and writes that reach a macro after ``rst_n`` has fallen are dropped for the same reason,
-including a schedule write that the APB side completes without an error.
+The SRAM wrappers also hold each macro idle (``ce_in`` and ``we_in`` low) with the macro hold flag.
+The flag is the second of two flops on the core root that follow the synchronizer's asynchronous stage,
+as its timed stages do, so it rises with the timed reset and falls with its release, and the macro pins
+change only on root edges, at any phase of ``rst_n``. ``test_mode`` sets both flops asynchronously,
+which it does only while the root is stopped. The wrapper's own control registers clear only at the
+third root edge after the reset reaches the synchronizer, and after a scan test they hold what the last
+load left. When test mode is left, ``rst_n`` has been low for 9.3 ns and the root is stopped. The timed
+stages then still read released at the first root edges after the release, since they took the released
+state in the shift, and without the flag those loaded registers would write the macros. The flag, set
+through the whole of test mode, keeps the macros idle through those edges. Reads and writes that reach
+a macro from the third root edge after ``rst_n`` falls are dropped. At power-up the flag is unknown
+until the root has given two edges, so the macros, which hold no schedule yet, may be enabled on those
+edges.
 
 ``rst_n`` also reaches each PLL arm through a non-scan synchronizer on that arm's clock. The arm's
 enable clears at its own edge six edges after ``rst_n`` falls. The root thus gives at least two edges
@@ -420,9 +429,12 @@ stage. Registers are clock gated in groups with ICG cells whose test enable is `
    * - Core and APB reset synchronizers (asynchronous set and the two timed stages)
      - core and APB roots
      - the ASAP7 scan flop has no asynchronous set, and the timed stages must follow it
+   * - Macro hold flops
+     - core root
+     - ``test_mode`` sets them asynchronously, so they hold 1 through the shift
 
-The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1 and while the core reset
-synchronizer holds (section 7, Resets), and an assertion in the wrapper checks that they are low
+The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``test_mode`` is 1 and while the macro hold
+flag is set (section 7, Resets), and an assertion in the wrapper checks that they are low
 whenever ``test_mode`` is 1. This backs the shift-mode hold exception on
 the macros' ``wd_in`` pins, which would otherwise be same-clock hold checks from the staging register.
 
@@ -1382,9 +1394,8 @@ The following items are open:
 * The capture simulation masks the registers that take the idle macros' read data, and the select
   registers one stage later: 57% of the core root's bits on the fast capture arm and 69% on the slow
   one go unchecked (run record "Scan capture on the routed netlist").
-* Mutant 94 of the rate multiplexer (95 in the draw on release 1.2's RTL, the same mutant) survives the
-  sign-off command's draw. It shows only when the rate
-  choice flips back while the slow arm may still act on the old one, a window that a zero-delay run of
+* Mutant 94 of the rate multiplexer survives the sign-off command's draw (run signoff_1_3). It shows
+  only when the rate choice flips back while the slow arm may still act on the old one, a window that a zero-delay run of
   the block cannot reach from the ports. The rate multiplexer's unit bench catches it with its settling
   model. The bench run ``capture`` now catches the other four of release 1.0's five survivors (27, 95,
   103 and 111), which the top-level bench missed (run record "Testbench, coverage and mutants").
@@ -1393,10 +1404,7 @@ The following items are open:
   (run signoff_release), and no pin shape lies outside the L (run record "DRC window draws on the
   release layout").
 
-* The sign-off's mutant draw on release 1.2's RTL put no mutant on a ``~reset_held`` term of the SRAM
-  wrapper. Removing one of the two terms alone leaves the ports unchanged, because the macro writes only
-  with both pins high; the wrapper's assertion ``reset_held_idle`` catches each (run record "Schedule
-  after a scan test").
+* At power-up the macro hold flag is unknown until the root has given two edges (section 7, Resets).
 
 The block is hardened flat as one level, so its sign-off timing is flat timing, and the whole IR-drop
 limit of 3% belongs to this level.
@@ -1440,6 +1448,22 @@ Changes after the freeze:
        in metal on release 1.1 as release 1.2 (section 12)
      - ``umeara_sram``, ``umeara_switch_stage``, ``umeara_replication``, ``umeara_clock_control``,
        ``umeara_nx``
+   * - Bench run ``reset_read``: reads cut by a core reset completed without an error with 0
+     - The answer registers have no reset
+     - ``umeara_config_core``
+   * - Bench runs ``held_reset`` and ``power_up`` (``make power-up``): core accesses during a held
+       core reset with the root stopped waited for the release
+     - The APB side synchronizes ``core_alive`` ANDed with the inverse of the held flag
+     - ``umeara_nx``
+   * - The macro model's enable checker in bench run ``core_reset``: ``ce_in`` and ``we_in`` fell
+       at the phase of ``rst_n`` in a reset during a run
+     - The wrappers take the macro hold flag, two root flops after the asynchronous stage, set by
+       ``test_mode``, in place of the held flag
+     - ``umeara_reset_sync``, ``umeara_clock_control``, ``umeara_sram``, ``umeara_switch_stage``,
+       ``umeara_replication``, ``umeara_nx``
+   * - Bench run ``window`` at window 4 (``make sim-w4``): ``ID`` read window 8
+     - The APB loader sets ``ID[7:4]`` from the window
+     - ``umeara_apb_loader``, ``umeara_nx``
 
 
 12. Changes after release
@@ -1476,30 +1500,16 @@ the chains and the tester's chain order stands.
 added, removed and moved no cell, rerouted four nets, and its sign-off ended in SIGNOFF PASS with the
 frozen table (run eco_rehearsal_1_1_record, run record "ECO stage and its spare-cell rehearsal").
 
-Release 1.2: macros held in the core reset
-------------------------------------------
+Changes of earlier releases
+---------------------------
 
-Release 1.2 is the first functional change after release, made in metal on the base layers of release
-1.1. The SRAM wrappers hold each macro idle while the core reset synchronizer holds (section 7,
-Resets), so the schedule survives a scan test that ends with the interface's exit sequence. The RTL
-change is the one row of the freeze table that names it, and nothing else in the RTL changed.
-
-The change file ``eco/macro_hold.tcl`` moves the ``test_mode`` input of each macro's enable and write
-gate (36 two-input NOR gates) to a new net that carries ``test_mode`` ORed with the held flag. The flag
-is built again at the synchronizer's flops from spare cells of modules 27 and 28 (a NAND2 of the two
-stages' ``QN`` pins and an OA21 with its ``B`` pin tied high, twice), and spare buffers of modules 27,
-30, 34, 57, 58, 59, 67, 73, 74 and 75 carry it to the gates in four trunks. It uses 16 spare cells,
-adds, removes and moves no cell, and leaves the fill in place. The plan of the new paths and the
-layouts that were tried are in the run record "Macro hold in the core reset, a metal-only change on
-release 1.1". The longest new path, to ingress macro 2 at the upper left, has 81.1 ps of setup slack
-at full rate and the slow corner in the flow's own report of the change.
-
-The base is held in the repository's history. ``make base`` exports the commit of release 1.1 into the
-build folder, builds it there with its own flow scripts, and checks the routed DEF against the hash of
-the 1.1 build that ``eco/base.sha256`` records. A committed copy of the 1.1 netlist would not be enough,
-because the layout also depends on the flow scripts, constraints and settings of that commit, which the
-later releases may change, while the commit holds all of them at once. A clone without the history of
-release 1.1 cannot build release 1.2, and ``make base`` says so.
+Release 1.2 of ``umeara_nx`` and release 1.1 of ``umeara_nx_w16`` were changes of this kind, made in
+metal on the routed databases of the releases before them. ``eco/macro_hold.tcl`` held the macros
+idle in the core reset (commit ccc557e, where ``make release`` builds it), and ``eco/id_window.tcl``
+with the RTL patch ``eco/id_window.patch`` put the window into ``ID`` (commit 9ccf8a9, where ``make
+w16-release`` builds it). The hash files ``eco/base.sha256`` and ``eco/base_w16.sha256`` of their
+bases belong to them. The RTL of this checkout holds both changes, and each level's current release is
+a layout of its own from the sources, so none of these files runs in the build or in CI.
 
 
 13. The window-16 derivative
@@ -2164,8 +2174,7 @@ Interface and integration
 -------------------------
 
 At the ports, the derivative differs from ``umeara_nx`` only in the schedule memory. It has 20
-macros, an SRAM window up to macro 19 and replication selects of 4 bits, and from release 1.1 ``ID``
-reads 0x554E5811 (Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the
+macros, an SRAM window up to macro 19 and replication selects of 4 bits, and ``ID`` reads 0x554E5811 (Umeara-NX interface, section 10). It is integrated like ``umeara_nx``, with the
 same clocks, port budgets and modes and its pins in the same order on the same edges, on an outline of
 561.60 um by 281.88 um. Its notch for the trace-capture block is 279.72 um by 139.86 um (Umeara-NX integration
 notes, section 9).
@@ -2203,9 +2212,7 @@ a parameter of the top. Edit ``rtl/umeara_nx.sv`` only, then write the derived t
      - ``make derived-top`` writes it, ``make derived-top-check`` fails when it differs
 
 Only the derivative's design description lists ``umeara_nx_w16``, so the window-8 mutant draw and
-bench are unchanged. The shared RTL elaborated at *W* = 8 synthesizes to the netlist of release 1.2
-byte for byte (sha256 17128b9c), which was checked by synthesizing it into a scratch folder and
-comparing the two.
+bench are unchanged.
 
 The derivative's limits differ from section 11 in these rows. The others are the same.
 
@@ -2222,54 +2229,18 @@ The derivative's limits differ from section 11 in these rows. The others are the
    * - Static IR drop
      - 3% per rail, with 3.5 mW per macro for 20 macros
 
-Release 1.1: the window in ``ID``
----------------------------------
+The window in ``ID``
+--------------------
 
-Release 1.1 of the derivative makes ``ID[7:4]`` read 0x1, the code of window 16, so software can tell
-the two levels apart before it writes a schedule. It is the derivative's first functional change
-after release, made in metal on the base layers of its release 1.0 through the ECO stage (section
-12). ``umeara_nx`` and its releases do not change.
+``ID[7:4]`` reads 0x1, the code of window 16, so software can tell the levels apart before it writes a
+schedule. The APB loader takes the window as a parameter and sets the field from it, and the top passes
+its window down, so the code follows the window at every level.
 
-The derivative's RTL and scripts stay as released, so ``make w16-final`` still builds release 1.0's
-database from this checkout (routed DEF sha256 0c0889ce, which ``eco/base_w16.sha256`` holds). The RTL
-and bench change is the patch ``eco/id_window.patch``. The APB loader takes the window as a parameter
-and sets ``ID[7:4]`` from it, the top passes it down, and the bench's ``ID`` value and register run
-follow. ``make w16-change-src`` applies the patch to a copy of the checkout in
-``build/w16/change/id_window/src``, and the change's synthesis, simulation, equivalence and own checks
-run in that copy. Its sign-off configuration, ``signoff/umeara_nx_w16_id_window.toml``, reads the
-copy's RTL and bench through a design file written into the build folder, and holds the frozen table
-of a metal-only change against release 1.0.
-
-The change file ``eco/id_window.tcl`` finds the ID select in the routed netlist by structure and ORs it
-into the data of ``PRDATA`` bit 4 through one spare AO21 (``spare_32_ao0``), with ``A2`` on the
-module's tie-high net. No cell is added, removed or moved. The run record "Replication window in ID"
-gives the plan, the paths and the masks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Target
-     - What it does
-   * - ``make w16-release``
-     - release 1.0 from the sources (``make w16-final``), its DEF checked against the hash, then the
-       change into ``build/w16/eco/id_window``
-   * - ``make w16-change-sim``
-     - every bench run on the changed RTL, and the register and window runs at window 8
-   * - ``make w16-change-equivalence``
-     - the change's routed netlist against the changed RTL (``CHANGE_NETLIST`` names another netlist)
-   * - ``make w16-signoff``
-     - the whole sign-off of the change, then the own checks in the copy
-   * - ``make w16-release-signoff``
-     - the release run of the change, with the frozen table against release 1.0
-   * - ``make w16-masks``
-     - the layer-by-layer XOR of release 1.0 and the change; ``make w16-masks-inject`` must fail on a
-       moved cell
 
 14. The compact-outline derivative
 ==================================
 
-``umeara_nx_compact`` is ``umeara_nx`` at *W* = 8, from the RTL of release 1.2, laid out anew on a
+``umeara_nx_compact`` is ``umeara_nx`` at *W* = 8, from the same RTL and netlist, laid out anew on a
 smaller outline for a chip floorplan that gives the block about 11% less area. Its function, ports,
 pin edges and pin order, clocks, modes, constraints, pipeline, port budgets and targets are those of
 ``umeara_nx`` in sections 1 to 11. Only the outline, the starting utilization and what follows from
@@ -2289,18 +2260,18 @@ Outline
 -------
 
 The flow sizes the L core as in section 8, from 60% starting utilization of the netlist that
-synthesis gives (build/compact/synth, byte-identical to release 1.2's synthesized netlist, sha256
-17128b9c)::
+synthesis gives (build/compact/synth, byte-identical to ``umeara_nx``'s synthesized netlist, sha256
+3962f387)::
 
     macros      18 x 33.25 um x 84 um                                = 50,274 um2
-    std cells   synthesized netlist (37,044 cells)                   =  5,769.3 um2
-    core area   (50,274 + 5,769.3) / 0.60                            = 93,405.5 um2
-    H           sqrt(93,405.5 / 1.5)                                 = 249.54 um
+    std cells   synthesized netlist (37,064 cells)                   =  5,770.6 um2
+    core area   (50,274 + 5,770.6) / 0.60                            = 93,407.7 um2
+    H           sqrt(93,407.7 / 1.5)                                 = 249.54 um
     H           taken down to 462 row pairs of 0.54 um               = 249.48 um
     box         498.96 um x 249.48 um, L core 93,360.4 um2, starting utilization 60.0%
     die         501.12 um x 251.64 um                                = 126,101.8 um2
 
-The floorplan stage of run compact_fp_a printed the same figures. The die is 88.6% of
+The floorplan stage of run compact_1_1 printed the same figures. The die is 88.6% of
 ``umeara_nx``'s (532.44 um by 267.30 um, 142,321 um2) and within the goal of 126,200 um2 by
 98 um2. At 463 row pairs it would be 502.20 um by 252.18 um (126,645 um2), past the goal, so the
 goal holds the block to 462 row pairs: a netlist of more than about 5,985 um2 of standard cells,
