@@ -130,3 +130,14 @@ compact_clean_checks,2026-12-22,own checks,,,,,,,,"make compact-release-checks T
 drc_compact_seed5,2026-12-22,sign-off partial,,,,,,0,,signoff run signoff/umeara_nx_compact.toml --only drc --seed 5 -D layout=build/compact/pnr -j 3 on the DEF 389d045d: drc PASS in 4666 s on 266 of 1326 windows; with the default draw 35 of 54 windows over row N's channels and 51 of 114 edge windows drawn
 ci_compact,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 574fe59 with an empty HOME at THREADS=15, five calls of 3 threads: CI PASS in 1111 s (umeara_nx layout 721 s sources 906 s; umeara_nx_w16 layout 1102 s sources 1013 s; umeara_nx_compact layout 716 s)"
 ci_compact2,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 762b24f with an empty HOME at THREADS=15, threads 3 3 4 3 2: CI PASS in 1031 s (umeara_nx layout 680 s sources 976 s; umeara_nx_w16 layout 913 s sources 1023 s; umeara_nx_compact layout 752 s)"
+tests_before,2026-12-22,simulation,,,,,,,,"new bench tests on the RTL of d5e4ca1 (frozen copy) with the bench of ac4030a: reset_read 20 19 and 19 of 20 reads OKAY with a wrong value; held_reset STATUS 283 wait states; core_reset 54 macro enable changes off a clock edge; make power-up 49 of 100 random starts failed; window at window 4 read 554e5801; every other run passed"
+tests_after,2026-12-22,simulation,,,,,,,,"the same runs on the changed RTL (58e553b) in the simulator and in Verilator: every run of the list passed; reset_read 60 of 60 OKAY with the value; 0 of 11630 macro enable changes off an edge; make power-up 100 of 100; make sim-w4 ID 554e58f1; make w16-sim 12 runs passed with ID 554e5811"
+synth_1_3,2026-12-22,synthesis,,,,,,,5770.6,"make synth of the changed RTL: 37064 cells and 12046 registers (release 1.2: 37026 and 12044); netlist sha256 3962f387, which the compact level's synthesis repeats byte for byte; make w16-synth 42792 cells and 13090 registers (sha256 26abefea)"
+nx_1_3,2026-12-22,routed,101.3,0,293.5,14.1,0,0,7766.1,"make final THREADS=5 of umeara_nx: global route 0 overflow, +74.2 full; routed 48798 cells, SLVT 4.0%, 274 router markers; own clock report 303.7 ps mean at SS, skew 26.3, port spread 10.5 (FF 9.8); DEF sha256 c758f704"
+w16_1_2,2026-12-22,routed,80.9,0,273.3,13.5,0,0,8739.7,"make w16-final THREADS=5: global route 0 overflow, +54.4 full; routed 56951 cells, SLVT 4.9%, 274 router markers; own clock report 329.3 ps mean at SS, skew 32.8, port spread 14.8 (FF 10.9); DEF sha256 f11813e5"
+compact_1_1_try1,2026-12-22,global route,,,,,1,,,"make compact-final THREADS=5: global route ended with 1 M4 edge over its adjusted capacity by a track at (265.1 125.4) under the notch edge, +59.6 full; detailed routing refused"
+compact_1_1_try2,2026-12-22,global route,,,,,1,,,"the same at THREADS=8 from the floorplan: the same overflow and +59.6 ps; with -routability_driven the placement was unchanged (estimate at 0.971 of the target)"
+compact_1_1,2026-12-22,routed,89.7,0,292.2,13.4,0,0,7694.4,"make compact-final THREADS=8 with the M4 adjustment of 0.15 at the inner corner: global route 0 overflow, +47.0 full; routed 48567 cells, SLVT 5.0%, utilization 62.4%, 274 router markers; own clock report 292.5 ps mean at SS, skew 25.4, port spread 8.6 (FF 7.0); DEF sha256 63854f33"
+partial_nx_1_3,2026-12-22,sign-off partial,,,,,,,,"signoff run signoff/umeara_nx.toml --only crossings structure equiv rtl slack clocks electrical constrained exceptions sdc corners parasitics on nx_1_3: 12 passed, crossings 13 of 13 with the new entries"
+own_1_3,2026-12-22,own checks,,,,,,,,"make own-checks on nx_1_3, and again after the enable checker moved into the macro model: PASS (ratemux 8 runs; fourstate 6; scan shift 16 chains, 78 non-scan flops; capture both arms; schedule rtl and gates; floorplan; SLVT 3.96%; clock check)"
+handoff_1_3,2026-12-22,hand-off,,,,,,,,"make release-handoff at each level (umeara_nx, umeara_nx_w16, umeara_nx_compact): 7 of 7 checks at each; ck_fast minimum period at SS in the models 743.1, 733.4 and 780.7 ps; make compact-handoff-outline-inject failed the compact check on umeara_nx's LEF as it must; pin order tables equal pin for pin to the earlier releases (compact compared with umeara_nx: PASS)"

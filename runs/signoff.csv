@@ -2,19 +2,19 @@ name,figure,value
 umeara_nx,bench_cycles,351084
 umeara_nx,bench_in_bits_per_cycle,256
 umeara_nx,bench_landed_bits_per_cycle,512
-umeara_nx,cell_area_um2,7662.94
+umeara_nx,cell_area_um2,7766.05
 umeara_nx,core_area_um2,140598
 umeara_nx,die_area_um2,142321
-umeara_nx,excepted_endpoints,24585
+umeara_nx,excepted_endpoints,24697
 umeara_nx,exceptions,53
-umeara_nx,hold_slack_ns,0.013324
+umeara_nx,hold_slack_ns,0.013226
 umeara_nx,max_delays_ns,2.2222
 umeara_nx,period_ns,0.8889
-umeara_nx,power_mw,123.765
-umeara_nx,setup_slack_ns,0.076581
-umeara_nx,synth_cells,37026
-umeara_nx,timed_endpoints,88828
-umeara_nx,wire_length_um,756900
+umeara_nx,power_mw,123.933
+umeara_nx,setup_slack_ns,0.111205
+umeara_nx,synth_cells,37046
+umeara_nx,timed_endpoints,88834
+umeara_nx,wire_length_um,757844
 umeara_nx-eco,bench_cycles,351084
 umeara_nx-eco,bench_in_bits_per_cycle,256
 umeara_nx-eco,bench_landed_bits_per_cycle,512
