@@ -712,10 +712,9 @@ outline is larger, and it holds 20 macros. When you load a schedule as in sectio
 19, with the replication words in the layout of window 16.
 
 The derivative's outline and pin figures below come from its floorplan and placement (run record
-"Floorplan of the window-16 derivative"), and its routed figures from run signoff_clean_w16 on the
-layout that a clean checkout built. Release 1.1 keeps them (run signoff_clean_w16_1_1). Its hand-off
-views are named ``umeara_nx_w16`` (``make w16-release-handoff`` for release 1.1, run handoff_w16_1_1),
-and its pin order table is ``doc/pin_order_w16.rst``.
+"Floorplan of the window-16 derivative"), and its routed figures from run signoff_w16_1_2 on the layout
+of its release 1.2. Its hand-off views are named ``umeara_nx_w16`` (``make w16-release-handoff``, run
+handoff_1_3), and its pin order table is ``doc/pin_order_w16.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -760,29 +759,29 @@ The pin order is that of the Umeara-NX pin order on every edge, with the positio
 die. Each pin shape is 24 nm by 84 nm with its outer end on its edge, as in ``umeara_nx``.
 
 The static IR drop limit stays at 3% per rail, with 3.5 mW per macro. In the sign-off's workload run
-at full rate the derivative draws 137.6 mW, 133.1 mW of it in the macros, whose share is an estimate
-from their typical-only view, and its static drop from the M9 pins is 0.85% on VDD and 0.92% on VSS
-(run signoff_clean_w16; ``umeara_nx`` release 1.2: 123.8 mW, 0.80% and 0.84%).
+at full rate the derivative draws 137.6 mW, most of it in the macros, whose share is an estimate from
+their typical-only view, and its static drop from the M9 pins is 0.89% on VDD and 0.97% on VSS (run
+signoff_w16_1_2; ``umeara_nx`` release 1.3: 123.9 mW, 0.83% and 0.60%).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Routed figure, slow corner unless named
-     - ``umeara_nx`` 1.2, run signoff_release_1_2
-     - ``umeara_nx_w16``, run signoff_clean_w16
+     - ``umeara_nx`` 1.3, run signoff_1_3
+     - ``umeara_nx_w16`` 1.2, run signoff_w16_1_2
    * - Mean arrival at the ``ck_fast`` port registers, full mode
-     - 301.7 ps (192.0 ps at FF)
-     - 305.1 ps (201.2 ps at FF)
+     - 305.7 ps (199.6 ps at FF)
+     - 332.6 ps (215.2 ps at FF)
    * - Port registers from their mean arrival (sign-off)
-     - 27.7 ps
-     - 22.8 ps
+     - 21.5 ps
+     - 45.0 ps, at ``out_slow``
    * - Clock latency at the idle PLL arm's padded flops
-     - 329.2 ps
-     - 324.8 ps
+     - 315.4 ps
+     - 377.9 ps, over the project's 350 ps (Umeara-NX release notes, Open items)
    * - ``ck_fast`` minimum period in the timing models
-     - 807.8 ps
-     - 767.9 ps
+     - 743.1 ps
+     - 733.4 ps
 
 Port budgets count from the mean arrival at the port registers, so a top that balances its own
 registers to the derivative's takes the figures of this table.
@@ -802,8 +801,8 @@ stage), nor the select registers that take their words at the second pulse.
 10. The compact-outline level
 =============================
 
-``umeara_nx_compact`` is ``umeara_nx`` at window 8, from the RTL of release 1.2, laid out on a smaller
-outline for the chip's second floorplan. Its function, ports, pin edges and pin order, clocks, reset
+``umeara_nx_compact`` is ``umeara_nx`` at window 8, from the same RTL and netlist, laid out on a
+smaller outline for the chip's second floorplan. Its function, ports, pin edges and pin order, clocks, reset
 sequence, controller rules, port budgets, modes and scan are those of ``umeara_nx`` (sections 1 to 8),
 and its ``ID`` reads 0x554E5801 as ``umeara_nx``'s does. The top is ``umeara_nx``, so the chip's netlist
 instantiates the block unchanged.
@@ -816,9 +815,8 @@ level's release, into a library, and never mix the two. The compact views stand 
 fails on a LEF whose size is not the compact outline or exceeds its die goal of 126,200 um2 (``make
 compact-handoff-outline-inject`` gives it ``umeara_nx``'s LEF and must see it fail).
 
-The figures below come from the routed layout of run compact_fp_a, which a clean checkout rebuilt byte
-for byte (routed DEF sha256 389d045d), and from its sign-off runs (run record "Compact-outline
-derivative").
+The figures below come from the routed layout of release 1.1, run compact_1_1, and its sign-off run
+signoff_compact_1_1.
 
 .. list-table::
    :header-rows: 1
@@ -866,20 +864,20 @@ layout you receive (section 5).
    :widths: 40 30 30
 
    * - Routed figure, slow corner unless named
-     - ``umeara_nx`` 1.2, run signoff_release_1_2
-     - ``umeara_nx_compact``, run signoff_work_compact
+     - ``umeara_nx`` 1.3, run signoff_1_3
+     - ``umeara_nx_compact`` 1.1, run signoff_compact_1_1
    * - Mean arrival at the ``ck_fast`` port registers, full mode
-     - 301.7 ps (192.0 ps at FF)
-     - 282.1 ps (184.9 ps at FF)
+     - 305.7 ps (199.6 ps at FF)
+     - 293.7 ps (191.6 ps at FF)
    * - Port registers from their mean arrival (sign-off)
-     - 27.7 ps
-     - 26.7 ps
+     - 21.5 ps
+     - 22.0 ps
    * - Clock latency at the idle PLL arm's padded flops
-     - 329.2 ps
-     - 302.9 ps
+     - 315.4 ps
+     - 316.0 ps
    * - Power on the workload at full rate, static IR drop
-     - 123.8 mW, 0.80% on VDD and 0.84% on VSS
-     - 123.8 mW, 0.85% on VDD and 0.89% on VSS
+     - 123.9 mW, 0.83% on VDD and 0.60% on VSS
+     - 123.7 mW, 0.77% on VDD and 0.84% on VSS
 
 Port budgets count from the mean arrival at the port registers, so a top that balances its own
 registers to the compact level takes these figures, not ``umeara_nx``'s.

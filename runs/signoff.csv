@@ -34,35 +34,35 @@ umeara_nx-eco,wire_length_um,756140
 umeara_nx_compact,bench_cycles,351084
 umeara_nx_compact,bench_in_bits_per_cycle,256
 umeara_nx_compact,bench_landed_bits_per_cycle,512
-umeara_nx_compact,cell_area_um2,7725.07
+umeara_nx_compact,cell_area_um2,7694.39
 umeara_nx_compact,core_area_um2,124481
 umeara_nx_compact,die_area_um2,126102
-umeara_nx_compact,excepted_endpoints,24737
+umeara_nx_compact,excepted_endpoints,24865
 umeara_nx_compact,exceptions,53
-umeara_nx_compact,hold_slack_ns,0.012955
+umeara_nx_compact,hold_slack_ns,0.012429
 umeara_nx_compact,max_delays_ns,2.2222
 umeara_nx_compact,period_ns,0.8889
-umeara_nx_compact,power_mw,123.838
-umeara_nx_compact,setup_slack_ns,0.129967
-umeara_nx_compact,synth_cells,37026
-umeara_nx_compact,timed_endpoints,88828
-umeara_nx_compact,wire_length_um,732157
+umeara_nx_compact,power_mw,123.683
+umeara_nx_compact,setup_slack_ns,0.10227
+umeara_nx_compact,synth_cells,37046
+umeara_nx_compact,timed_endpoints,88834
+umeara_nx_compact,wire_length_um,735338
 umeara_nx_w16,bench_cycles,389959
 umeara_nx_w16,bench_in_bits_per_cycle,256
 umeara_nx_w16,bench_landed_bits_per_cycle,512
-umeara_nx_w16,cell_area_um2,8675.06
+umeara_nx_w16,cell_area_um2,8739.73
 umeara_nx_w16,core_area_um2,156487
 umeara_nx_w16,die_area_um2,158304
-umeara_nx_w16,excepted_endpoints,27305
+umeara_nx_w16,excepted_endpoints,27289
 umeara_nx_w16,exceptions,53
-umeara_nx_w16,hold_slack_ns,0.013302
+umeara_nx_w16,hold_slack_ns,0.012527
 umeara_nx_w16,max_delays_ns,2.2222
 umeara_nx_w16,period_ns,0.8889
-umeara_nx_w16,power_mw,137.635
-umeara_nx_w16,setup_slack_ns,0.105824
-umeara_nx_w16,synth_cells,42771
-umeara_nx_w16,timed_endpoints,96708
-umeara_nx_w16,wire_length_um,834583
+umeara_nx_w16,power_mw,137.565
+umeara_nx_w16,setup_slack_ns,0.111531
+umeara_nx_w16,synth_cells,42772
+umeara_nx_w16,timed_endpoints,96714
+umeara_nx_w16,wire_length_um,846978
 umeara_nx_w16-eco,bench_cycles,389959
 umeara_nx_w16-eco,bench_in_bits_per_cycle,256
 umeara_nx_w16-eco,bench_landed_bits_per_cycle,512

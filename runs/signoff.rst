@@ -1,6 +1,52 @@
 Whole sign-off runs
 ===================
 
+umeara_nx release 1.3, umeara_nx_w16 release 1.2, umeara_nx_compact release 1.1
+--------------------------------------------------------------------------------
+
+Each level's new layout of the changed RTL (run record "Core reset, APB answers and the window code")
+went through one whole sign-off with ``--record`` on the working layout, one level at a time, with the
+bench runs of the changed bench. No release run (``--release``) from a clean clone was made for them.
+
+signoff_1_3: ``signoff run signoff/umeara_nx.toml -D layout=build/pnr -j 12 --record`` on the layout
+of run nx_1_3 (routed DEF sha256 c758f704), on 2026-12-22. It ended in SIGNOFF PASS with 28 checks in
+49 minutes, frozen, antenna, rebuilt, levels, faults and record not applicable, and wrote the 16
+figures of ``umeara_nx`` into ``runs/signoff.csv``::
+
+    PASS  bench        18 of 18 items passed, 2330 s
+    PASS  mutants      2 of 2 items passed, 2892 s
+            note: survivor 94 (control): rtl/umeara_clock_control.sv:123: u_clock_control.choice stuck
+            at 0 in 'target != choice', in the logic of u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 2928 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    SIGNOFF PASS umeara_nx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff_w16_1_2: ``signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/pnr -j 15 --record`` on
+the layout of run w16_1_2 (routed DEF sha256 f11813e5). It ended in SIGNOFF PASS with 28 checks in 46
+minutes, frozen, antenna, rebuilt, levels, faults and record not applicable, and wrote the figures of
+``umeara_nx_w16``. Its clocks check passed with the output gate's flops ``out_fast`` and ``out_slow``
+41.8 and 45.0 ps from the mean arrival of their clocks' port registers, against the sign-off's bars of
+44.4 and 66.7 ps, and its clock latency figure, 377.9 ps at those flops, lies over the idle arm's 350 ps
+that the project holds itself to. The tree builder reaches them through chains of 14 BUFx4 padding
+buffers on each PLL clock. Release 1.0's layout had 324.8 ps there::
+
+    PASS  drc          3 of 3 items passed, 2153 s
+            note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2372 s
+    SIGNOFF PASS umeara_nx_w16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff_compact_1_1: ``signoff run signoff/umeara_nx_compact.toml -D layout=build/compact/pnr -j 15
+--record`` on the layout of run compact_1_1 (routed DEF sha256 63854f33). It ended in SIGNOFF PASS with
+28 checks in 42 minutes and wrote the figures of ``umeara_nx_compact``::
+
+    PASS  drc          3 of 3 items passed, 2222 s
+            note: the deck ran on 266 of the die's 1326 windows; --seed draws others
+    SIGNOFF PASS umeara_nx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+The three runs wrote their figures into ``runs/signoff.csv``, which a release run's record check would
+compare.
+
 umeara_nx_compact release 1.0
 -----------------------------
 
