@@ -4,12 +4,16 @@ Umeara-NX release notes
 
 Umeara-NX is built at three levels from one RTL: ``umeara_nx`` with a replication window of 8, the
 derivative ``umeara_nx_w16`` with a window of 16, and ``umeara_nx_compact``, which is ``umeara_nx`` laid
-out on a smaller outline. Each release is one commit, on which its release run signed the level off. The layout flow is deterministic, so a rebuild gives the routed DEF byte for
-byte as released.
+out on a smaller outline. Each release is one commit. The latest release of each level was signed off
+by a whole sign-off of its layout, and each earlier release by its release run on the layout that a
+clean checkout built. The layout flow is deterministic, so a rebuild gives the routed DEF byte for byte.
 
 =====================  =======  =======  ========  ========================  ======  =====================
-Level                  Release  Commit   Tag       Release run               Checks  Layout run
+Level                  Release  Commit   Tag       Sign-off or release run   Checks  Layout run
 =====================  =======  =======  ========  ========================  ======  =====================
+``umeara_nx``          1.3      63c1420  ``v1.3``  signoff_1_3               28      nx_1_3
+``umeara_nx_w16``      1.2      63c1420            signoff_w16_1_2           28      w16_1_2
+``umeara_nx_compact``  1.1      63c1420            signoff_compact_1_1       28      compact_1_1
 ``umeara_nx_compact``  1.0      69b1444            signoff_release_compact   29      compact_clean
 ``umeara_nx_w16``      1.1      9ccf8a9            signoff_release_w16_1_1   30      signoff_clean_w16_1_1
 ``umeara_nx_w16``      1.0      37e52c2            signoff_release_w16       29      signoff_clean_w16
@@ -18,11 +22,87 @@ Level                  Release  Commit   Tag       Release run               Che
 ``umeara_nx``          1.0      ef5e351  ``v1.0``  signoff_release           29      signoff_clean
 =====================  =======  =======  ========  ========================  ======  =====================
 
-Every release run ended in SIGNOFF PASS with the number of checks given, on the layout that its layout
-run had built from a clean checkout. The tags are kept in the repository that built the releases and may
-not travel with every copy, but the commits do. The run record "Whole sign-off runs" sets every figure
-of each release beside the one before, and releases 1.1 and 1.0 of ``umeara_nx`` remain as they were
-signed off.
+Every run in the table ended in SIGNOFF PASS with the number of checks given. The tags are kept in the
+repository that built the releases and may not travel with every copy, but the commits do. The run
+record "Whole sign-off runs" sets every figure of each release beside the one before.
+
+Releases 1.3, w16 1.2 and compact 1.1: resets, APB answers and the window code
+==============================================================================
+
+These releases mend four defects at the ports, in the RTL that all three levels share, and lay each
+level out anew from it. Nothing else changed in the RTL. Each layout keeps its level's outline, pins and
+pin order, and its whole sign-off ended in SIGNOFF PASS with 28 checks. No release run from a clean
+checkout was made for them. The run record "Core reset, APB answers and the window code" gives the
+tests, before and after.
+
+.. image:: layout_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx release 1.3, M4 to M9, spare modules in red
+
+The pictures (``make routed-picture`` at each level) show the routed layouts, metals M4 to M9 with the
+spare modules in red: ``umeara_nx`` above, ``umeara_nx_w16`` and ``umeara_nx_compact`` below.
+
+.. image:: layout_w16_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx_w16 release 1.2, M4 to M9, spare modules in red
+
+.. image:: layout_compact_routed.png
+   :width: 500
+   :alt: Routed layout of umeara_nx_compact release 1.1, M4 to M9, spare modules in red
+
+What changed at the ports
+-------------------------
+
+* A core register read that a core reset cuts completes with the register's value or with
+  ``apb_pslverr`` = 1, never with a value the core did not hold. The answer registers have no reset.
+* While ``rst_n`` holds the core in reset, a core access completes with ``apb_pslverr`` = 1 in its
+  second access cycle, also when the root is stopped at power-up or after a scan test. Before, it waited
+  for the release and stalled the APB bus.
+* The macros' ``ce_in`` and ``we_in`` change only on root edges, so a core reset during a run no longer
+  moves them inside their setup and hold window. Macros are idle from the third root edge after
+  ``rst_n`` falls (Umeara-NX interface, section 5). The schedule still survives a core reset and a
+  scan test.
+* ``ID[7:4]`` gives the window at every window: 0x554E58F1 at 4, 0x554E5801 at 8, 0x554E5811 at 16.
+
+What changed for the chip
+-------------------------
+
+Each level was laid out anew, so every hand-off view but the pin order table must be taken again
+(``make release-handoff`` at each level, run handoff_1_3, seven of seven checks at each). The pins keep
+their places. The compact level's global route lowers the M4 reserve at its inner corner, where one
+edge had overflowed by a track with the changed netlist.
+
+==============================  ============  ============  ============  ============  ============
+Figure                          nx 1.3        nx 1.2        w16 1.2       w16 1.1       compact 1.1
+==============================  ============  ============  ============  ============  ============
+Setup slack, full, SS           +111.2 ps     +76.6 ps      +111.5 ps     +105.8 ps     +122.1 ps
+Setup slack, reduced, SS        +299.6 ps     +293.5 ps     +300.9 ps     +312.3 ps     +316.5 ps
+Setup slack, shift, SS          +179.5 ps     +208.7 ps     +223.1 ps     +138.4 ps     +102.3 ps
+Hold slack, FF                  +13.2 ps      +13.3 ps      +12.5 ps      +13.3 ps      +12.4 ps
+Clock latency (sign-off)        315.4 ps      329.2 ps      377.9 ps      324.8 ps      316.0 ps
+Clock skew (sign-off)           35.1 ps       39.8 ps       65.3 ps       38.2 ps       36.3 ps
+Port skew (sign-off)            21.5 ps       27.7 ps       45.0 ps       22.8 ps       22.0 ps
+Power, workload                 123.9 mW      123.8 mW      137.6 mW      137.6 mW      123.7 mW
+Static IR drop, VDD and VSS     0.83, 0.60%   0.80, 0.84%   0.89, 0.97%   0.85, 0.92%   0.77, 0.84%
+Placed cells                    48,798        48,665        56,951        55,700        48,567
+Cell area                       7,766.1 um2   7,662.9 um2   8,739.7 um2   8,675.1 um2   7,694.4 um2
+``ck_fast`` minimum period      743.1 ps      807.8 ps      733.4 ps      767.9 ps      780.7 ps
+==============================  ============  ============  ============  ============  ============
+
+The earlier releases' figures come from runs signoff_clean_1_2 and signoff_clean_w16_1_1, and the
+minimum periods from the hand-off timing models at SS. The compact level's release 1.0 figures are in
+its own section below. In ``umeara_nx_w16`` the sign-off's clock latency, 377.9 ps, lies at the rate
+multiplexer's flops on the two PLL clocks, which the tree builder reaches through chains of 14 padding
+buffers. It is over the 350 ps that the project holds the idle arm to, and it is listed under the open
+items. The running root's insertion at its registers is 342.9 ps at SS (own report, run w16_1_2).
+
+How to rebuild
+--------------
+
+In a checkout of commit 63c1420, ``make signoff``, ``make w16-signoff`` and ``make compact-signoff``
+synthesize the RTL, lay the level out (routed DEF sha256 c758f704, f11813e5 and 63854f33), run the whole
+sign-off and the own checks. The layouts were built at 5, 5 and 8 threads. The compact level gave the
+same figures at 5 and at 8 threads, but a byte-for-byte rebuild at another thread count was not tried.
 
 umeara_nx_compact release 1.0
 =============================
@@ -35,13 +115,8 @@ netlist instantiates the block unchanged. Its release run signoff_release_compac
 with 29 checks on commit 69b1444, on the layout that a clean checkout of that commit built (run
 compact_clean: routed DEF sha256 389d045d, byte-identical to the working layout of run compact_fp_a).
 
-.. image:: layout_compact_routed.png
-   :width: 500
-   :alt: Routed layout of umeara_nx_compact release 1.0, M4 to M9, spare modules in red
-
-The picture (``make compact-routed-picture``, run picture_compact) shows the routed layout: metals M4
-to M9 and the 79 spare modules in red. Row N's three pairs stand flush with the core's top edge over
-9.99 um channels, row S's six pairs over a 29.5 um output band with 13.33 um channels.
+Row N's three pairs stand flush with the core's top edge over 9.99 um channels, row S's six pairs over
+a 29.5 um output band with 13.33 um channels.
 
 What differs from umeara_nx for the chip
 ----------------------------------------
@@ -123,13 +198,7 @@ spare cell. Its release run signoff_release_w16_1_1 ended in SIGNOFF PASS, with 
 against release 1.0, on the layout that run signoff_clean_w16_1_1 built from a clean checkout (routed
 DEF sha256 d4a75741).
 
-.. image:: layout_w16_routed.png
-   :width: 500
-   :alt: Routed layout of umeara_nx_w16 release 1.1, M4 to M9, spare modules in red, module 32 in blue
-
-The picture (``make w16-routed-picture``, run picture_w16_1_1) shows the routed layout of release 1.1:
-metals M4 to M9, the 98 spare modules in red, and module 32 in blue, whose AO21 the change took into
-use, under the notch edge at x = 372 um.
+The change took into use the AO21 of spare module 32, under the notch edge at x = 372 um.
 
 What changed for software
 -------------------------
@@ -284,8 +353,7 @@ at 16, and laid out on its own floorplan for twenty macros. Its release run sign
 in SIGNOFF PASS with 29 checks on commit 37e52c2, on the layout that run signoff_clean_w16 built from a
 clean checkout (routed DEF sha256 0c0889ce).
 
-The picture under release 1.1 shows the derivative's routed layout, which differs from release 1.0
-only in the wiring of one spare cell. Row N holds three macro pairs, row S six pairs and R7 alone
+Release 1.1 differs from release 1.0 only in the wiring of one spare cell. Row N holds three macro pairs, row S six pairs and R7 alone
 above a 27 um output band, and I1 stands alone between the rows at the ingress column (run record
 "Floorplan of the window-16 derivative"). A clean checkout of commit 66ce240 rebuilt the same DEF
 byte for byte on a replaced machine with an empty build folder (run rebuild_w16_host2), and CI passed
@@ -532,7 +600,7 @@ flag (Umeara-NX specification, freeze table and section 12). In the layout, the 
 ``eco/macro_hold.tcl`` moves one input of each of the 36 NOR gates that drive the macros' ``ce_in`` and
 ``we_in`` to a new net carrying ``test_mode`` ORed with the flag. 16 spare cells of ten modules build and
 carry that net (two NAND2, two OA21, eight BUFx4 and four BUFx2). No cell was added, removed, moved or
-resized, and the fill is unchanged. The picture in the README marks the cells used.
+resized, and the fill is unchanged.
 
 The sign-off of the change held the base layers, ports, pins, pin order and outline frozen to release
 1.1. Run signoff_clean_1_2 found 16 spare cells in use, 0 cells added, removed or moved, 16 nets new
@@ -722,37 +790,39 @@ Open items
 
 These items are open. Each is also listed where it was found.
 
+* In ``umeara_nx_w16`` release 1.2 the rate multiplexer's flops on ``ck_fast`` and ``ck_slow``, the
+  output gate's ``out_fast`` and ``out_slow`` among them, sit behind chains of 14 padding buffers of the
+  tree builder, at 374.5 and 377.9 ps at SS. That is over the 350 ps that the project holds the idle
+  arm's latency to, although the sign-off's clock and port-skew bars pass (run signoff_w16_1_2). Cutting
+  the chains by a change on the routed database has not been tried.
+
 * The compact level's views carry the cell name ``umeara_nx``, as ``umeara_nx``'s do, on another
   outline. A chip library must take one level's views only; the hand-off check holds a LEF to its
   level's outline (Umeara-NX integration notes, section 10).
 * The compact die is 98 um2 under its goal of 126,200 um2. A netlist with more than about 5,985 um2 of
-  standard cells, 3.7% more than release 1.2's, would size the core at 463 row pairs and fail the goal
+  standard cells, 3.7% more than the current one, would size the core at 463 row pairs and fail the goal
   (Umeara-NX specification, section 14).
 * In the compact level's trial global route the inner corner's usage, 53.9%, lies above the 46.1% that
   ``umeara_nx``'s usage scaled by the core's loss predicts, and the row N channels' usage rose less than
-  their loss predicts; neither was traced (run record "Compact-outline derivative").
+  their loss predicts (run record "Compact-outline derivative"). With the changed netlist one M4 edge
+  east of the inner corner overflowed by a track, and the compact level's global route now keeps less of
+  M4 in reserve there (run record "Core reset, APB answers and the window code").
 * 19 of the 54 DRC windows over the compact level's row N channels, where facing pin stubs share M4
   tracks, have not been drawn by its two draws.
-* The compact level's timing models were checked against the routed block, but their ``ck_fast``
-  minimum period was not read out as it was for the other levels.
 * Release 1.0 of the derivative reads 0x554E5801 in ``ID``, as ``umeara_nx`` does, so software that
-  drives a chip built with it cannot tell the levels apart (Umeara-NX interface, section 10). Release
-  1.1 reads 0x554E5811. In this checkout the derivative's sources are those of release 1.0, so the
-  bench's window test fails on them (run window_w16_1_0) and their bench list leaves it out. The
-  change's copy, made by ``make w16-change-src``, passes it.
+  drives a chip built with it cannot tell the levels apart (Umeara-NX interface, section 10).
 * The derivative's chains hold 813 or 814 flops. A chain of odd length passes its data to ``scan_out``
   inverted and one of even length does not (Umeara-NX integration notes, section 9).
-* At the fast corner the derivative's clock insertion extremes in the hand-off models pass a macro's
+* At the fast corner ``umeara_nx``'s clock insertion extremes in the hand-off models pass a macro's
   clock pin, which rests on the macro's typical-only view.
-* The new path to ingress macro 2, from the core reset synchronizer through five spare-cell stages, is
-  the block's worst setup path at full rate (run record "Macro hold in the core reset, a metal-only
-  change on release 1.1").
-* A schedule write whose macro write comes after ``rst_n`` has fallen is dropped, although its APB
-  transfer may complete without an error (Umeara-NX interface, section 5).
-* No mutant of the sign-off draw fell on the new ``~reset_held`` terms. Removing one term alone is not
-  seen at the ports, because the macro needs both pins to write, and the wrapper's assertion
-  ``reset_held_idle`` catches it. The bench test ``scan_schedule`` sees a loss on stitched chains in
-  about a third of runs by estimate, and the chain-level bench reads every word.
+* The power-up case of a core access during a held core reset shows only from random starts of the
+  config core (``make power-up``, in CI). The sign-off's bench runs start from X or zeros, where the
+  test passes on the RTL before the change too.
+* At power-up the macro hold flag is unknown until the root has given two edges, so the macros, which
+  hold no schedule yet, may be enabled on those edges.
+* In the bench run ``reset_read`` every read cut by a core reset completed without an error, so the
+  PSLVERR outcome in that window was not exercised. The macro model's enable checker never met a change
+  while the clock was stopped.
 * Mutant 94 of the rate multiplexer (95 in release 1.2's draw) survives the sign-off draw. Its window
   cannot be reached from the ports in a zero-delay run, and the rate multiplexer's unit bench catches it
   (run record "Testbench, coverage and mutants").
@@ -770,5 +840,5 @@ These items are open. Each is also listed where it was found.
 * Power at reduced rate is an estimate scaled from the full-rate run, not a measurement.
 * The planned trunks and H-trees of the clock tree were not built. The tree builder's tree meets every
   clock limit. It pads the idle PLL arm's small tree, which put the worst sign-off clock latency at
-  329.2 ps in release 1.2 (329.1 ps in 1.1, 297.0 ps in 1.0).
+  315.4 ps in release 1.3 (329.2 ps in 1.2).
 * A spare flop that a change takes into use is not on a scan chain.

@@ -144,3 +144,4 @@ handoff_1_3,2026-12-22,hand-off,,,,,,,,"make release-handoff at each level (umea
 signoff_1_3,2026-12-22,sign-off,111.2,0,299.6,13.2,0,0,7766.1,"signoff run signoff/umeara_nx.toml -D layout=build/pnr -j 12 --record on nx_1_3 with the bench of 3c8512c: SIGNOFF PASS with 28 checks in 49 min; shift +179.5; latency 315.4 ps skew 35.1 port skew 21.5; 123.9 mW; IR 0.83% VDD 0.60% VSS; drc on 292 of 1458 windows; coverage 99.25/98.92%; mutants 30 of 30 and 19 of 20 (survivor 94); 16 figures recorded"
 signoff_w16_1_2,2026-12-22,sign-off,111.5,0,300.9,12.5,0,0,8739.7,"signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/pnr -j 15 --record on w16_1_2: SIGNOFF PASS with 28 checks in 46 min; shift +223.1; latency 377.9 ps at out_slow (over the project's 350 ps idle-arm row), skew 65.3, port skew 45.0 at out_slow; 137.6 mW; IR 0.89% VDD 0.97% VSS; drc on 331 of 1653 windows; mutants 30 of 30 and 19 of 20"
 signoff_compact_1_1,2026-12-22,sign-off,122.1,0,316.5,12.4,0,0,7694.4,"signoff run signoff/umeara_nx_compact.toml -D layout=build/compact/pnr -j 15 --record on compact_1_1: SIGNOFF PASS with 28 checks in 42 min; shift +102.3; latency 316.0 ps skew 36.3 port skew 22.0; 123.7 mW; IR 0.77% VDD 0.84% VSS; drc on 266 of 1326 windows; mutants 30 of 30 and 19 of 20 (survivor 94); figures recorded"
+ci_1_3,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 20e163e with an empty HOME at THREADS=15, five calls of 3 threads, with the whole sign-off signoff_compact_1_1 running beside it for its first 36 minutes: CI PASS in 3843 s (umeara_nx layout 262 s sources 3817 s; umeara_nx_w16 layout 291 s sources 3840 s; umeara_nx_compact layout 261 s); the source calls now also run the new bench tests, make power-up and make sim-w4"
