@@ -88,6 +88,28 @@ if {![llength $registers] || ![llength $port_pins]} {
 }
 puts "clock_report: [llength $registers] registers, [llength $macros] macros, [llength $port_pins] port registers"
 
+# Collect the rate multiplexer's registers on each PLL clock
+# They hang on the PLL clock's own tree, which reaches them through buffers alone, ahead of
+# the arm gates. The tree builder pads that tree to the core root's, so their insertion
+# counts against the same limit in each mode, the idle arm's flops included.
+set arm_pins [dict create ck_fast {} ck_slow {}]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {![regexp {^u_clock_control[./]} [get_full_name $cell]]} continue
+  set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  lassign [net_source [$clock_iterm getNet]] driver term
+  if {$driver eq "port" && [dict exists $arm_pins $term]} {
+    dict lappend arm_pins $term $pin
+  }
+}
+dict for {arm_clock pins} $arm_pins {
+  if {![llength $pins]} {
+    error "clock_report: no rate multiplexer registers on $arm_clock"
+  }
+  puts "clock_report: [llength $pins] rate multiplexer registers on $arm_clock"
+}
+
 # Measure each corner
 set out [open $report w]
 puts $out "# Clock tree report, $mode mode, $mode_clock at the core root, $::env(PNR_STAGE), $parasitics parasitics"
@@ -123,6 +145,23 @@ foreach corner {ss ff} {
     $mode $corner $maximum [expr {$maximum - $minimum}] $spread]
 }
 
+# Measure the rate multiplexer's registers from their own PLL clock ports
+puts $out "# rate multiplexer registers, from their own PLL clock port"
+puts $out [format "%-6s %-8s %10s %10s %10s" corner clock registers min_ps max_ps]
+set arm_results {}
+foreach corner {ss ff} {
+  dict for {arm_clock pins} $arm_pins {
+    set times [lmap pin $pins { rise_arrival $pin $arm_clock $corner }]
+    set order [lsort -real -indices $times]
+    set latest [lindex $order end]
+    lappend arm_results [list $corner $arm_clock [tcl::mathfunc::max {*}$times]]
+    puts $out [format "%-6s %-8s %10d %10.1f %10.1f" $corner $arm_clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] [lindex $times $latest]]
+    puts [format "clock_report: %s rate multiplexer on %s, latest %s at %.1f ps" $corner $arm_clock \
+      [get_full_name [lindex $pins $latest]] [lindex $times $latest]]
+  }
+}
+
 # Hold the figures to the tree's limits
 set findings {}
 dict for {corner values} $results {
@@ -130,6 +169,12 @@ dict for {corner values} $results {
   if {$insertion > 350.0} { lappend findings "$corner insertion [format %.1f $insertion] ps over 350 ps" }
   if {$skew > 80.0} { lappend findings "$corner skew [format %.1f $skew] ps over 80 ps" }
   if {$spread > 30.0} { lappend findings "$corner port register spread [format %.1f $spread] ps over 30 ps" }
+}
+foreach arm $arm_results {
+  lassign $arm corner arm_clock insertion
+  if {$insertion > 350.0} {
+    lappend findings "$corner rate multiplexer insertion on $arm_clock [format %.1f $insertion] ps over 350 ps"
+  }
 }
 
 # Compare with full mode, which the reduced run follows
