@@ -3026,6 +3026,38 @@ module umeara_nx_tb;
              release_edges_low, release_edges_high);
   endtask
 
+  // Test processes
+  // Each test runs in a process of its own, which the test sequence starts by setting test_request
+  // to the test's code, and which clears test_request when the test is over. Verilator inlines every task
+  // into the process that calls it, so one process that called every test compiled to one function
+  // of about 167,000 lines, which took most of each bench build.
+  typedef enum int {
+    TEST_NONE, TEST_WORKLOAD, TEST_GAPS, TEST_RANDOM, TEST_STOP_DRAIN, TEST_RATE_RESTART, TEST_SETTINGS,
+    TEST_CORE_RESET, TEST_APB_RESET, TEST_RATE_SWITCH, TEST_SLOW_RANDOM, TEST_REGISTERS, TEST_WINDOW,
+    TEST_CAPTURE, TEST_SCAN_SCHEDULE, TEST_FOURSTATE, TEST_RESET_READ, TEST_HELD_RESET, TEST_POWER_UP
+  } test_t;
+
+  test_t test_request = TEST_NONE;
+
+  initial forever begin wait (test_request == TEST_WORKLOAD); prologue(1'b0); run_case("sustained", 1'b1); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_GAPS); prologue(1'b0); run_case("gaps", 1'b0); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_RANDOM); prologue(1'b0); test_random(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_STOP_DRAIN); prologue(1'b0); test_stop_drain(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_RATE_RESTART); prologue(1'b0); test_rate_restart(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_SETTINGS); prologue(1'b0); test_settings(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_CORE_RESET); prologue(1'b0); test_core_reset(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_APB_RESET); prologue(1'b0); test_apb_reset(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_RATE_SWITCH); prologue(1'b0); test_rate_switch(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_SLOW_RANDOM); prologue(1'b1); test_random(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_REGISTERS); prologue(1'b0); test_registers(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_WINDOW); prologue(1'b0); test_window(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_CAPTURE); prologue(1'b0); test_capture(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_SCAN_SCHEDULE); prologue(1'b0); test_scan_schedule(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_FOURSTATE); fourstate_prologue(); test_fourstate(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_RESET_READ); prologue(1'b0); test_reset_read(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_HELD_RESET); prologue(1'b0); test_held_reset(); test_request = TEST_NONE; end
+  initial forever begin wait (test_request == TEST_POWER_UP); power_up_prologue(); test_request = TEST_NONE; end
+
   // Test sequence
   initial begin
     string name;
@@ -3085,29 +3117,30 @@ module umeara_nx_tb;
       end
       first = 1'b0;
       case (name)
-        "workload":      begin prologue(1'b0); run_case("sustained", 1'b1); end
-        "gaps":          begin prologue(1'b0); run_case("gaps", 1'b0); end
-        "random":        begin prologue(1'b0); test_random(); end
-        "stop_drain":    begin prologue(1'b0); test_stop_drain(); end
-        "rate_restart":  begin prologue(1'b0); test_rate_restart(); end
-        "settings":      begin prologue(1'b0); test_settings(); end
-        "core_reset":    begin prologue(1'b0); test_core_reset(); end
-        "apb_reset":     begin prologue(1'b0); test_apb_reset(); end
-        "rate_switch":   begin prologue(1'b0); test_rate_switch(); end
-        "slow_random":   begin prologue(1'b1); test_random(); end
-        "registers":     begin prologue(1'b0); test_registers(); end
-        "window":        begin prologue(1'b0); test_window(); end
-        "capture":       begin prologue(1'b0); test_capture(); end
-        "scan_schedule": begin prologue(1'b0); test_scan_schedule(); end
-        "fourstate":     begin fourstate_prologue(); test_fourstate(); end
-        "reset_read":    begin prologue(1'b0); test_reset_read(); end
-        "held_reset":    begin prologue(1'b0); test_held_reset(); end
-        "power_up":      begin
-                           if ($realtime > 0.0) fail("power_up must be the first test of its run");
-                           power_up_prologue();
-                         end
-        default:         fail($sformatf("unknown test %s", name));
+        "workload":       test_request = TEST_WORKLOAD;
+        "gaps":           test_request = TEST_GAPS;
+        "random":         test_request = TEST_RANDOM;
+        "stop_drain":     test_request = TEST_STOP_DRAIN;
+        "rate_restart":   test_request = TEST_RATE_RESTART;
+        "settings":       test_request = TEST_SETTINGS;
+        "core_reset":     test_request = TEST_CORE_RESET;
+        "apb_reset":      test_request = TEST_APB_RESET;
+        "rate_switch":    test_request = TEST_RATE_SWITCH;
+        "slow_random":    test_request = TEST_SLOW_RANDOM;
+        "registers":      test_request = TEST_REGISTERS;
+        "window":         test_request = TEST_WINDOW;
+        "capture":        test_request = TEST_CAPTURE;
+        "scan_schedule":  test_request = TEST_SCAN_SCHEDULE;
+        "fourstate":      test_request = TEST_FOURSTATE;
+        "reset_read":     test_request = TEST_RESET_READ;
+        "held_reset":     test_request = TEST_HELD_RESET;
+        "power_up": begin
+          if ($realtime > 0.0) fail("power_up must be the first test of its run");
+          test_request = TEST_POWER_UP;
+        end
+        default: fail($sformatf("unknown test %s", name));
       endcase
+      wait (test_request == TEST_NONE);
     end
     wait_ticks(4);
     finish_run();
