@@ -19,6 +19,7 @@ PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(SYNTH_DIR)/umeara_nx_w16.v
 ECO_CFG        := signoff/umeara_nx_w16_eco.toml
 DESIGN_FILE    := designs/umeara_nx_w16.json
+RELEASE_ECO    := pll_padding
 else ifeq ($(LEVEL),umeara_nx_compact)
 BUILD          ?= build/compact
 SIGNOFF_CFG    := signoff/umeara_nx_compact.toml
@@ -250,24 +251,28 @@ own-checks: ratemux fourstate scan-sim scan-capture scan-schedule check-floorpla
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 
-signoff: synth final
-	signoff run $(SIGNOFF_CFG) -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+signoff: synth release
+	signoff run $(SIGNOFF_CFG) -D layout=$(RELEASE_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 	$(MAKE) release-checks
 
-# Each level's release is its own layout of the sources (make final)
+# Each level's release is its own layout of the sources (make final). umeara_nx_w16's release
+# then takes the change eco/pll_padding.tcl on that layout, into build/w16/eco/pll_padding.
 .PHONY: release release-checks release-signoff release-handoff
 
-RELEASE_DIR = $(PNR_DIR)
+RELEASE_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO),$(PNR_DIR))
 RELEASE_HANDOFF_DIR = $(BUILD)/handoff
 
 release: final
+ifneq ($(RELEASE_ECO),)
+	$(MAKE) eco ECO=$(RELEASE_ECO)
+endif
 
 release-checks: release
-	$(MAKE) own-checks
+	$(MAKE) own-checks ROUTED_DIR=$(RELEASE_DIR)
 
 # The release run, with its own output folder
-release-signoff: synth final
-	signoff run $(SIGNOFF_CFG) --release -D layout=$(PNR_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
+release-signoff: synth release
+	signoff run $(SIGNOFF_CFG) --release -D layout=$(RELEASE_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
 
 release-handoff: release
 	$(MAKE) handoff HANDOFF_LAYOUT=$(RELEASE_DIR) HANDOFF_DIR=$(RELEASE_HANDOFF_DIR)
@@ -355,21 +360,21 @@ PIN_ORDER_DOC = doc/pin_order$(addprefix _,$(PIN_ORDER_SUFFIX)).rst
 PIN_ORDER_TITLE = Umeara-NX pin order$(if $(PIN_ORDER_SUFFIX), of $(LEVEL))
 PIN_ORDER_COMMAND = make $(addsuffix -,$(PIN_ORDER_SUFFIX))pin-order
 
-pin-order: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --out $(PIN_ORDER_DOC) \
+pin-order: $(RELEASE_DIR)/final.def
+	$(PYTHON) scripts/pin_order.py --def $(RELEASE_DIR)/final.def --top $(PNR_TOP) --out $(PIN_ORDER_DOC) \
 	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)") \
 	    $(if $(PIN_ORDER_REFERENCE),--same-order-as $(PIN_ORDER_REFERENCE))
 
 # Compare the table with a copy of the reference in which two south pins trade places, and expect a failure
 .PHONY: pin-order-inject
 
-pin-order-inject: $(PNR_DIR)/final.def
+pin-order-inject: $(RELEASE_DIR)/final.def
 	@test -n "$(PIN_ORDER_REFERENCE)" || { echo "pin-order-inject: FAIL $(LEVEL) keeps no other level's pin order"; exit 1; }
 	@mkdir -p $(BUILD)/pin_order_inject
 	@awk '/``land_data\[0\]``/ { held = $$0; next } /``land_data\[1\]``/ && held { print; print held; held = ""; next } { print }' \
 	    $(PIN_ORDER_REFERENCE) > $(BUILD)/pin_order_inject/reference.rst
 	@! cmp -s $(PIN_ORDER_REFERENCE) $(BUILD)/pin_order_inject/reference.rst || { echo "pin-order-inject: FAIL no rows swapped"; exit 1; }
-	@$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --out $(BUILD)/pin_order_inject/table.rst \
+	@$(PYTHON) scripts/pin_order.py --def $(RELEASE_DIR)/final.def --top $(PNR_TOP) --out $(BUILD)/pin_order_inject/table.rst \
 	    --title "$(PIN_ORDER_TITLE)" --command "$(PIN_ORDER_COMMAND)" --same-order-as $(BUILD)/pin_order_inject/reference.rst \
 	    > $(BUILD)/pin_order_inject/log 2>&1; status=$$?; grep "^pin_order: \(FAIL\|PASS\)" $(BUILD)/pin_order_inject/log; \
 	if [ $$status = 1 ] && grep -q "^pin_order: FAIL .* does not keep the pin order" $(BUILD)/pin_order_inject/log; then \
