@@ -145,3 +145,10 @@ signoff_1_3,2026-12-22,sign-off,111.2,0,299.6,13.2,0,0,7766.1,"signoff run signo
 signoff_w16_1_2,2026-12-22,sign-off,111.5,0,300.9,12.5,0,0,8739.7,"signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/pnr -j 15 --record on w16_1_2: SIGNOFF PASS with 28 checks in 46 min; shift +223.1; latency 377.9 ps at out_slow (over the project's 350 ps idle-arm row), skew 65.3, port skew 45.0 at out_slow; 137.6 mW; IR 0.89% VDD 0.97% VSS; drc on 331 of 1653 windows; mutants 30 of 30 and 19 of 20"
 signoff_compact_1_1,2026-12-22,sign-off,122.1,0,316.5,12.4,0,0,7694.4,"signoff run signoff/umeara_nx_compact.toml -D layout=build/compact/pnr -j 15 --record on compact_1_1: SIGNOFF PASS with 28 checks in 42 min; shift +102.3; latency 316.0 ps skew 36.3 port skew 22.0; 123.7 mW; IR 0.77% VDD 0.84% VSS; drc on 266 of 1326 windows; mutants 30 of 30 and 19 of 20 (survivor 94); figures recorded"
 ci_1_3,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 20e163e with an empty HOME at THREADS=15, five calls of 3 threads, with the whole sign-off signoff_compact_1_1 running beside it for its first 36 minutes: CI PASS in 3843 s (umeara_nx layout 262 s sources 3817 s; umeara_nx_w16 layout 291 s sources 3840 s; umeara_nx_compact layout 261 s); the source calls now also run the new bench tests, make power-up and make sim-w4"
+ci_1_3_alone,2026-12-22,ci,,,,,,,,"bash .ci/run on a clean clone of 14ea758 with an empty HOME at THREADS=15, nothing else running: CI PASS in 3727 s (umeara_nx layout 324 s sources 3718 s; umeara_nx_w16 layout 354 s sources 3723 s; umeara_nx_compact layout 313 s); in umeara_nx's source call the bench build took 18 min and the coverage build 38 min (bench and coverage checks 2330 s), the mutants check 1376 s"
+clock_check_1_2,2026-12-23,own checks,,,,,,,,"make clock-check at each level with the clock report that holds the rate multiplexer's registers to 350 ps, on the layouts of w16_1_2, nx_1_3 and compact_1_1: umeara_nx_w16 FAIL (SS 375.5 ps on ck_fast, 380.2 ps on ck_slow), umeara_nx PASS (316.4, 316.6 ps), umeara_nx_compact PASS (313.5, 318.0 ps)"
+bench_split,2026-12-23,bench,,,,,,,,"make bench mutants THREADS=3 at umeara_nx and umeara_nx_w16 side by side in a scratch clone with the bench of one process a test, beside layout work: 642 s and 654 s, all passing; bench build 3.2 min, coverage build 1.7 min; mutants 30 of 30 and 19 of 20; umeara_nx's 12 run logs line for line those of the old bench (ci_1_3_alone) apart from the file path"
+w16_1_3,2026-12-23,eco,85.6,0,274.0,13.5,0,0,8739.3,"make w16-release THREADS=5: eco/pll_padding.tcl on w16_1_2's routed database, 4 BUFx4 removed (13th and 14th of each PLL clock's 15-stage chain), 2 nets and 2 neighbours rerouted, 8 fill cells added; routed DEF sha256 a08ed9c1; own clock report: rate multiplexer 333.7 ps on ck_fast and 338.8 ps on ck_slow at SS (211.4 and 214.2 at FF), core root 343.0 ps full and 343.7 ps reduced, skew 32.8 ps; removal into the core reset synchronizer +19.7 ps at FF (+45.0 before); 274 router markers as before"
+own_w16_1_3,2026-12-23,own checks,,,,,,,,"make w16-release-checks on w16_1_3: PASS (ratemux 8 runs; fourstate 6; scan shift 16 chains, 78 non-scan flops; capture both arms; schedule rtl and gates, 0 of 5120 words changed; floorplan; SLVT 4.93%; clock check with the rate multiplexer's registers)"
+handoff_w16_1_3,2026-12-23,hand-off,,,,,,,,"make w16-release-handoff THREADS=4 on w16_1_3: 7 of 7 checks; ck_fast minimum period at SS in the full-mode model 733.4 ps; make w16-pin-order: table equal pin for pin to w16_1_2's"
+signoff_w16_1_3,2026-12-23,sign-off,111.5,0,299.4,12.5,0,0,8739.3,"signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/eco/pll_padding -j 15 --record on w16_1_3 with the bench of 3eeab6a: SIGNOFF PASS with 28 checks in 23 min; shift +223.1; latency 336.6 ps at ck_slow (377.9 before), skew 43.7, port skew 23.1; 137.6 mW; IR 0.89% VDD 0.97% VSS; drc on 331 of 1653 windows; coverage 99.25/98.92%; mutants 30 of 30 and 19 of 20 (survivor 94); bench 417 s, mutants 1277 s"

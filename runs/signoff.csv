@@ -50,7 +50,7 @@ umeara_nx_compact,wire_length_um,735338
 umeara_nx_w16,bench_cycles,389959
 umeara_nx_w16,bench_in_bits_per_cycle,256
 umeara_nx_w16,bench_landed_bits_per_cycle,512
-umeara_nx_w16,cell_area_um2,8739.73
+umeara_nx_w16,cell_area_um2,8739.32
 umeara_nx_w16,core_area_um2,156487
 umeara_nx_w16,die_area_um2,158304
 umeara_nx_w16,excepted_endpoints,27289
@@ -58,11 +58,11 @@ umeara_nx_w16,exceptions,53
 umeara_nx_w16,hold_slack_ns,0.012527
 umeara_nx_w16,max_delays_ns,2.2222
 umeara_nx_w16,period_ns,0.8889
-umeara_nx_w16,power_mw,137.565
-umeara_nx_w16,setup_slack_ns,0.111531
+umeara_nx_w16,power_mw,137.553
+umeara_nx_w16,setup_slack_ns,0.111502
 umeara_nx_w16,synth_cells,42772
 umeara_nx_w16,timed_endpoints,96714
-umeara_nx_w16,wire_length_um,846978
+umeara_nx_w16,wire_length_um,846974
 umeara_nx_w16-eco,bench_cycles,389959
 umeara_nx_w16-eco,bench_in_bits_per_cycle,256
 umeara_nx_w16-eco,bench_landed_bits_per_cycle,512

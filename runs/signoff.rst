@@ -1,6 +1,27 @@
 Whole sign-off runs
 ===================
 
+umeara_nx_w16 release 1.3
+-------------------------
+
+signoff_w16_1_3: ``signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/eco/pll_padding -j 15
+--record`` on the layout of run w16_1_3 (release 1.2's layout with ``eco/pll_padding.tcl``, routed DEF
+sha256 a08ed9c1), with the bench of one process a test, on 2026-12-23. It ended in SIGNOFF PASS with
+28 checks in 23 minutes, frozen, antenna, rebuilt, levels, faults and record not applicable, and wrote
+the figures of ``umeara_nx_w16`` into ``runs/signoff.csv``. The clock latency figure fell from 377.9 ps
+to 336.6 ps, now at ``ck_slow``'s rate multiplexer registers in full mode, the clock skew from 65.3 to
+43.7 ps and the port skew from 45.0 to 23.1 ps. Setup, hold, power, IR drop, DRC, coverage and mutants
+are as in release 1.2 within 1.5 ps and 0.02 mW::
+
+    PASS  bench        18 of 18 items passed, 417 s
+    PASS  clocks       33 of 33 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 1277 s
+            note: survivor 94 (control): rtl/umeara_clock_control.sv:123: u_clock_control.choice stuck
+            at 0 in 'target != choice', in the logic of u_clock_control.choice_age
+    PASS  drc          3 of 3 items passed, 1368 s
+            note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+    SIGNOFF PASS umeara_nx_w16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 umeara_nx release 1.3, umeara_nx_w16 release 1.2, umeara_nx_compact release 1.1
 --------------------------------------------------------------------------------
 
