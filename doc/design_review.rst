@@ -366,9 +366,12 @@ Findings
        builder's, and its figure nearest 350 ps is 329.2 ps at the idle PLL arm's padded flops.
      - The plan scales the farthest sink (about 400 to 420 um) and the sinks (9% more), and the trial
        tree reports both the insertion in each mode and the idle arm's latency.
-     - ``scripts/clock_report.tcl`` on the derivative's trial tree and routed layout at both corners.
-     - now (run w16_fp_b: trial tree 328.5 ps full and 328.2 ps reduced at SS, routed 315.8 ps and
-       315.1 ps at SS and 208.6 ps at FF; the sign-off's idle arm latency 324.8 ps in run w16_partial1)
+     - ``scripts/clock_report.tcl`` on the derivative's trial tree and routed layout at both corners,
+       with the rate multiplexer's registers on both PLL clocks, the idle arm's among them, held to
+       350 ps.
+     - now (release 1.3, run w16_1_3: core root 343.0 ps full and 343.7 ps reduced at SS, rate
+       multiplexer 333.7 ps on ``ck_fast`` and 338.8 ps on ``ck_slow``; release 1.2's layout missed
+       at 375.5 and 380.2 ps, run clock_check_1_2)
    * - DR-22
      - minor
      - The derivative's top could enter the window-8 mutant draw. A window-16 top listed in the

@@ -646,6 +646,10 @@ its own whole sign-off run may replace the release.
 Release 1.3 of ``umeara_nx``, 1.2 of ``umeara_nx_w16`` and 1.1 of ``umeara_nx_compact`` are new layouts
 of a changed RTL, not changes in metal. Their pin order tables equal those of the releases before them
 pin for pin, but every other view must be taken again from ``make release-handoff`` at each level.
+Release 1.3 of ``umeara_nx_w16`` is release 1.2's layout with four clock buffers taken out of the PLL
+clocks' own trees (``eco/pll_padding.tcl``). Its pins, pin order and outline are release 1.2's, and its
+LEF abstract is unchanged, but its GDS, netlist, SPEF and timing models come from ``make
+w16-release-handoff`` on the change.
 
 
 8. Switch-over result
@@ -712,9 +716,9 @@ outline is larger, and it holds 20 macros. When you load a schedule as in sectio
 19, with the replication words in the layout of window 16.
 
 The derivative's outline and pin figures below come from its floorplan and placement (run record
-"Floorplan of the window-16 derivative"), and its routed figures from run signoff_w16_1_2 on the layout
-of its release 1.2. Its hand-off views are named ``umeara_nx_w16`` (``make w16-release-handoff``, run
-handoff_1_3), and its pin order table is ``doc/pin_order_w16.rst``.
+"Floorplan of the window-16 derivative"), and its routed figures from run signoff_w16_1_3 on the layout
+of its release 1.3. Its hand-off views are named ``umeara_nx_w16`` (``make w16-release-handoff``, run
+handoff_w16_1_3), and its pin order table is ``doc/pin_order_w16.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +765,7 @@ die. Each pin shape is 24 nm by 84 nm with its outer end on its edge, as in ``um
 The static IR drop limit stays at 3% per rail, with 3.5 mW per macro. In the sign-off's workload run
 at full rate the derivative draws 137.6 mW, most of it in the macros, whose share is an estimate from
 their typical-only view, and its static drop from the M9 pins is 0.89% on VDD and 0.97% on VSS (run
-signoff_w16_1_2; ``umeara_nx`` release 1.3: 123.9 mW, 0.83% and 0.60%).
+signoff_w16_1_3; ``umeara_nx`` release 1.3: 123.9 mW, 0.83% and 0.60%).
 
 .. list-table::
    :header-rows: 1
@@ -769,16 +773,16 @@ signoff_w16_1_2; ``umeara_nx`` release 1.3: 123.9 mW, 0.83% and 0.60%).
 
    * - Routed figure, slow corner unless named
      - ``umeara_nx`` 1.3, run signoff_1_3
-     - ``umeara_nx_w16`` 1.2, run signoff_w16_1_2
+     - ``umeara_nx_w16`` 1.3, run signoff_w16_1_3
    * - Mean arrival at the ``ck_fast`` port registers, full mode
      - 305.7 ps (199.6 ps at FF)
      - 332.6 ps (215.2 ps at FF)
    * - Port registers from their mean arrival (sign-off)
      - 21.5 ps
-     - 45.0 ps, at ``out_slow``
-   * - Clock latency at the idle PLL arm's padded flops
+     - 23.1 ps
+   * - Clock latency (sign-off), the rate multiplexer's registers included
      - 315.4 ps
-     - 377.9 ps, over the project's 350 ps (Umeara-NX release notes, Open items)
+     - 336.6 ps
    * - ``ck_fast`` minimum period in the timing models
      - 743.1 ps
      - 733.4 ps
@@ -872,7 +876,7 @@ layout you receive (section 5).
    * - Port registers from their mean arrival (sign-off)
      - 21.5 ps
      - 22.0 ps
-   * - Clock latency at the idle PLL arm's padded flops
+   * - Clock latency (sign-off), the rate multiplexer's registers included
      - 315.4 ps
      - 316.0 ps
    * - Power on the workload at full rate, static IR drop

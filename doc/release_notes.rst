@@ -4,13 +4,14 @@ Umeara-NX release notes
 
 Umeara-NX is built at three levels from one RTL: ``umeara_nx`` with a replication window of 8, the
 derivative ``umeara_nx_w16`` with a window of 16, and ``umeara_nx_compact``, which is ``umeara_nx`` laid
-out on a smaller outline. Each release is one commit. The latest release of each level was signed off
-by a whole sign-off of its layout, and each earlier release by its release run on the layout that a
-clean checkout built. The layout flow is deterministic, so a rebuild gives the routed DEF byte for byte.
+out on a smaller outline. Each release is one commit. The latest release of each level and
+``umeara_nx_w16`` 1.2 were signed off by a whole sign-off of their layout, and each earlier release by
+its release run on the layout that a clean checkout built. The layout flow is deterministic, so a rebuild gives the routed DEF byte for byte.
 
 =====================  =======  =======  ========  ========================  ======  =====================
 Level                  Release  Commit   Tag       Sign-off or release run   Checks  Layout run
 =====================  =======  =======  ========  ========================  ======  =====================
+``umeara_nx_w16``      1.3      4b02b59            signoff_w16_1_3           28      w16_1_3
 ``umeara_nx``          1.3      63c1420  ``v1.3``  signoff_1_3               28      nx_1_3
 ``umeara_nx_w16``      1.2      63c1420            signoff_w16_1_2           28      w16_1_2
 ``umeara_nx_compact``  1.1      63c1420            signoff_compact_1_1       28      compact_1_1
@@ -26,6 +27,48 @@ Every run in the table ended in SIGNOFF PASS with the number of checks given. Th
 repository that built the releases and may not travel with every copy, but the commits do. The run
 record "Whole sign-off runs" sets every figure of each release beside the one before.
 
+Release w16 1.3: padding of the PLL clock trees
+===============================================
+
+This release is ``umeara_nx_w16`` release 1.2's layout with one change on the routed database. The
+tree builder pads the small trees of ``ck_fast`` and ``ck_slow`` that reach the rate multiplexer's
+registers, ahead of the arm gates, to its estimate of the core root's latency. In release 1.2 the routed
+core root came out about 30 ps under that estimate, and those registers lay 375.5 and 380.2 ps from
+their ports at SS, over the 350 ps insertion limit. ``eco/pll_padding.tcl`` removes two of the 15
+buffers of each chain, which puts them at 333.7 and 338.8 ps. The RTL, the netlist apart from those
+four buffers, the pins and the outline are release 1.2's. The run record "Padding of the PLL clock
+trees in umeara_nx_w16" gives the figures before and after.
+
+The clock report (``make clock-check``) now holds the rate multiplexer's registers on both PLL clocks
+to 350 ps at every level. It fails on release 1.2's layout and passes on ``umeara_nx`` 1.3 (316.6 ps)
+and ``umeara_nx_compact`` 1.1 (318.0 ps), whose layouts are unchanged.
+
+==============================  ==============  ==============
+Figure                          w16 1.3         w16 1.2
+==============================  ==============  ==============
+Setup slack, full, SS           +111.5 ps       +111.5 ps
+Setup slack, reduced, SS        +299.4 ps       +300.9 ps
+Setup slack, shift, SS          +223.1 ps       +223.1 ps
+Hold slack, FF                  +12.5 ps        +12.5 ps
+Clock latency (sign-off)        336.6 ps        377.9 ps
+Clock skew (sign-off)           43.7 ps         65.3 ps
+Port skew (sign-off)            23.1 ps         45.0 ps
+Rate multiplexer, SS (own)      338.8 ps        380.2 ps
+Power, workload                 137.6 mW        137.6 mW
+Static IR drop, VDD and VSS     0.89, 0.97%     0.89, 0.97%
+Placed cells                    56,947          56,951
+``ck_fast`` minimum period      733.4 ps        733.4 ps
+==============================  ==============  ==============
+
+The whole sign-off signoff_w16_1_3 ended in SIGNOFF PASS with 28 checks. Take the GDS, netlist, SPEF and
+timing models again from ``make w16-release-handoff`` (run handoff_w16_1_3, seven of seven checks). The
+LEF abstract and the pin order table are unchanged. The release keeps +19.7 ps on the removal check of
+the core reset's release at FF, against +45.0 ps in release 1.2.
+
+In a checkout of commit 4b02b59, ``make w16-signoff`` synthesizes the RTL, lays the level out (routed
+DEF sha256 f11813e5, at 5 threads), applies the change (a08ed9c1), runs the whole sign-off and the own
+checks. No release run from a clean checkout was made for this release.
+
 Releases 1.3, w16 1.2 and compact 1.1: resets, APB answers and the window code
 ==============================================================================
 
@@ -40,11 +83,12 @@ tests, before and after.
    :alt: Routed layout of umeara_nx release 1.3, M4 to M9, spare modules in red
 
 The pictures (``make routed-picture`` at each level) show the routed layouts, metals M4 to M9 with the
-spare modules in red: ``umeara_nx`` above, ``umeara_nx_w16`` and ``umeara_nx_compact`` below.
+spare modules in red: ``umeara_nx`` above, ``umeara_nx_w16`` (release w16 1.3, run w16_1_3, which differs
+from 1.2 by four clock buffers) and ``umeara_nx_compact`` below.
 
 .. image:: layout_w16_routed.png
    :width: 500
-   :alt: Routed layout of umeara_nx_w16 release 1.2, M4 to M9, spare modules in red
+   :alt: Routed layout of umeara_nx_w16 release 1.3, M4 to M9, spare modules in red
 
 .. image:: layout_compact_routed.png
    :width: 500
@@ -91,10 +135,9 @@ Cell area                       7,766.1 um2   7,662.9 um2   8,739.7 um2   8,675.
 
 The earlier releases' figures come from runs signoff_clean_1_2 and signoff_clean_w16_1_1, and the
 minimum periods from the hand-off timing models at SS. The compact level's release 1.0 figures are in
-its own section below. In ``umeara_nx_w16`` the sign-off's clock latency, 377.9 ps, lies at the rate
-multiplexer's flops on the two PLL clocks, which the tree builder reaches through chains of 14 padding
-buffers. It is over the 350 ps that the project holds the idle arm to, and it is listed under the open
-items. The running root's insertion at its registers is 342.9 ps at SS (own report, run w16_1_2).
+its own section below. In ``umeara_nx_w16`` 1.2 the sign-off's clock latency, 377.9 ps, lies at the
+rate multiplexer's registers on the two PLL clocks, over the 350 ps limit, which release w16 1.3 mends.
+The running root's insertion at its registers is 342.9 ps at SS (own report, run w16_1_2).
 
 How to rebuild
 --------------
@@ -790,12 +833,6 @@ Open items
 
 These items are open. Each is also listed where it was found.
 
-* In ``umeara_nx_w16`` release 1.2 the rate multiplexer's flops on ``ck_fast`` and ``ck_slow``, the
-  output gate's ``out_fast`` and ``out_slow`` among them, sit behind chains of 14 padding buffers of the
-  tree builder, at 374.5 and 377.9 ps at SS. That is over the 350 ps that the project holds the idle
-  arm's latency to, although the sign-off's clock and port-skew bars pass (run signoff_w16_1_2). Cutting
-  the chains by a change on the routed database has not been tried.
-
 * The compact level's views carry the cell name ``umeara_nx``, as ``umeara_nx``'s do, on another
   outline. A chip library must take one level's views only; the hand-off check holds a LEF to its
   level's outline (Umeara-NX integration notes, section 10).
@@ -839,6 +876,11 @@ These items are open. Each is also listed where it was found.
   weakness of the bench (run record "Switch-over and reset release in the rate multiplexer bench").
 * Power at reduced rate is an estimate scaled from the full-rate run, not a measurement.
 * The planned trunks and H-trees of the clock tree were not built. The tree builder's tree meets every
-  clock limit. It pads the idle PLL arm's small tree, which put the worst sign-off clock latency at
-  315.4 ps in release 1.3 (329.2 ps in 1.2).
+  clock limit. It pads each PLL clock's own small tree to its estimate of the core root, which put the
+  worst sign-off clock latency at 315.4 ps in ``umeara_nx`` release 1.3 (329.2 ps in 1.2).
+* The layout flow still pads the PLL clocks' trees to the tree builder's estimate. ``umeara_nx_w16``
+  release 1.3 cuts two buffers from each chain after routing with a fixed change file, which walks the
+  chain but does not measure it, so a new layout of the level needs its clock report read again
+  (``make w16-clock-check`` fails above 350 ps; a chain cut too far would show in hold and removal at
+  FF). The change leaves the core reset's removal check at +19.7 ps at FF, against +45.0 ps before.
 * A spare flop that a change takes into use is not on a scan chain.

@@ -876,6 +876,11 @@ The reduced mode differs from the full mode by 1.5 ps of insertion at the slow c
 1.0). The insertion of 311.2 ps leaves 39 ps against 350 ps, more than the 28 ps of the per-cell budget,
 because the builder's tree has fewer levels than the planned H-trees below trunks.
 
+The rate multiplexer's registers are clocked by ``ck_fast`` and ``ck_slow`` ahead of the arm gates, on
+a small tree of each PLL clock's own. The tree builder pads that tree with a chain of buffers to its
+estimate of the core root's latency. The 350 ps limit holds for these registers too, in both modes and
+on the idle arm, and the clock report measures them from their own port.
+
 Skew
 ----
 
@@ -2167,6 +2172,11 @@ At the fast corner the routed figures are 208.6 ps of insertion, 21.1 ps of skew
 spread. The sign-off command's figure nearest the limit is again the idle PLL arm's padded latency,
 324.8 ps (``ck_fast`` at its own arm in reduced mode, run w16_partial1), against 329.2 ps in release
 1.2, with 38.2 ps of skew and 22.8 ps of port skew.
+
+In the derivative's layout of release 1.2 the tree builder padded the rate multiplexer's registers to
+375.5 ps on ``ck_fast`` and 380.2 ps on ``ck_slow`` at SS, over the limit, because the routed core root
+came out about 30 ps faster than its estimate. Release 1.3 takes two buffers out of each padding chain
+on the routed layout (``eco/pll_padding.tcl``), which puts them at 333.7 and 338.8 ps (run w16_1_3).
 
 The static IR drop limit is 3% per rail, with 3.5 mW for each of the 20 macros (70 mW).
 

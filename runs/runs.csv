@@ -152,3 +152,4 @@ w16_1_3,2026-12-23,eco,85.6,0,274.0,13.5,0,0,8739.3,"make w16-release THREADS=5:
 own_w16_1_3,2026-12-23,own checks,,,,,,,,"make w16-release-checks on w16_1_3: PASS (ratemux 8 runs; fourstate 6; scan shift 16 chains, 78 non-scan flops; capture both arms; schedule rtl and gates, 0 of 5120 words changed; floorplan; SLVT 4.93%; clock check with the rate multiplexer's registers)"
 handoff_w16_1_3,2026-12-23,hand-off,,,,,,,,"make w16-release-handoff THREADS=4 on w16_1_3: 7 of 7 checks; ck_fast minimum period at SS in the full-mode model 733.4 ps; make w16-pin-order: table equal pin for pin to w16_1_2's"
 signoff_w16_1_3,2026-12-23,sign-off,111.5,0,299.4,12.5,0,0,8739.3,"signoff run signoff/umeara_nx_w16.toml -D layout=build/w16/eco/pll_padding -j 15 --record on w16_1_3 with the bench of 3eeab6a: SIGNOFF PASS with 28 checks in 23 min; shift +223.1; latency 336.6 ps at ck_slow (377.9 before), skew 43.7, port skew 23.1; 137.6 mW; IR 0.89% VDD 0.97% VSS; drc on 331 of 1653 windows; coverage 99.25/98.92%; mutants 30 of 30 and 19 of 20 (survivor 94); bench 417 s, mutants 1277 s"
+ci_1_4,2026-12-23,ci,,,,,,,,"bash .ci/run on a clean clone of 4b02b59 with an empty HOME at THREADS=15, nothing else running: CI PASS in 552 s (umeara_nx layout 335 s sources 498 s; umeara_nx_w16 layout 352 s sources 548 s; umeara_nx_compact layout 332 s); umeara_nx bench and coverage checks 219 s, mutants 271 s; mutants 30 of 30 and 19 of 20 at both levels"
