@@ -6,7 +6,8 @@ Umeara-NX is built at three levels from one RTL: ``umeara_nx`` with a replicatio
 derivative ``umeara_nx_w16`` with a window of 16, and ``umeara_nx_compact``, which is ``umeara_nx`` laid
 out on a smaller outline. Each release is one commit. The latest release of each level and
 ``umeara_nx_w16`` 1.2 were signed off by a whole sign-off of their layout, and each earlier release by
-its release run on the layout that a clean checkout built. The layout flow is deterministic, so a rebuild gives the routed DEF byte for byte.
+its release run on the layout that a clean checkout built. The layout flow is deterministic, so a
+rebuild gives the routed DEF byte for byte.
 
 =====================  =======  =======  ========  ========================  ======  =====================
 Level                  Release  Commit   Tag       Sign-off or release run   Checks  Layout run
@@ -68,6 +69,10 @@ the core reset's release at FF, against +45.0 ps in release 1.2.
 In a checkout of commit 4b02b59, ``make w16-signoff`` synthesizes the RTL, lays the level out (routed
 DEF sha256 f11813e5, at 5 threads), applies the change (a08ed9c1), runs the whole sign-off and the own
 checks. No release run from a clean checkout was made for this release.
+
+The bench now runs each test in a process of its own, which cut CI from 62 to 9 minutes (runs
+ci_1_3_alone and ci_1_4). Its runs and their results are unchanged, so ``umeara_nx`` 1.3 and
+``umeara_nx_compact`` 1.1 stand (run record "CI time and the bench build").
 
 Releases 1.3, w16 1.2 and compact 1.1: resets, APB answers and the window code
 ==============================================================================
